@@ -1,0 +1,122 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it and recomputing
+its budgets. Each fault below was shown with a failing case and fixed in the plan, and the table names
+the bench run or flow run that covers it. The bench runs are workload, contention, mailbox, resets,
+loop, line, long_frame, overlong, dc and errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - In a line a frame passes node X twice, through thread 0 on the way out and thread 1 on the
+       way back, and both execute it. A BRD counts three for two nodes, an LRW counts 9 instead of
+       6, overlapping windows copy inputs into outputs and a mailbox can be emptied twice.
+     - A process enable per port in DL control, set for port 0 only at reset. A disabled thread
+       forwards with the same timing and executes nothing.
+     - line
+   * - R2
+     - high
+     - Eight one-byte windows in bank 0 and an LRW on all four ports need 1.2 accesses per cycle
+       from a one-port bank. Read waits reach 8 to 41 cycles and the transmit buffers run dry.
+     - Thread reads on macro port 1, write-backs and MCU on port 0, round robin per port, a
+       one-word write buffer per thread and forwarding. A read waits at most three cycles.
+     - contention, and the pipeline model (make model)
+   * - R3
+     - high
+     - A late byte of a 1,518-byte frame can trail the first by 124 ns, but the start reserve was
+       88 ns, so the transmitter underruns. The latency table counted the buffer read twice.
+     - A reserve of four ``tx_clk`` cycles (160 ns) against 112 ns after R2, and the table
+       recounted from the pins.
+     - long_frame, the underrun counter in all runs, and the latency figures of workload
+   * - R4
+     - high
+     - After port 2 opens, frames of two threads choose port 3 at once. Its transmit buffer
+       overflows and the transmitter closes the mixture with a good CRC.
+     - A thread claims its port at SOF until the transmitter has ended the frame, and drops its
+       frame, before any access, when the port is claimed.
+     - loop
+   * - R5
+     - high
+     - ``rst_tx_n`` pulses during an FPRD of the full read mailbox. The frame never leaves, but the
+       thread sees a good receive FCS and empties the mailbox, so the retry finds nothing.
+     - A transmit reset aborts all frames in flight. A hand-over commits 50 cycles after the
+       frame's end and is dropped on a transmit reset.
+     - resets, mailbox
+   * - R6
+     - high
+     - A reset of one side alone leaves an elastic buffer's pointers apart (the reader sees 12
+       entries in 8), or moves a Gray pointer several bits in one step.
+     - Both sides of each buffer restart together, and the reader restarts at an SOF entry.
+     - resets
+   * - R7
+     - medium
+     - RX_DV held high for 10 ms during a mailbox write keeps the mailbox owned, and the transmit
+       buffer underflows after about 4,000 bytes.
+     - Receive ends a frame at 1,530 bytes with an error and drops the rest until RX_DV falls.
+     - overlong
+   * - R8
+     - medium
+     - Macro address and mask pins allow 0.04 ns of slew, but 185 um of wire from the central band
+       gives 64 to 102 ps behind the strongest drivers.
+     - A strong inverter per pin, placed at the pin by script and kept ``dont_touch``.
+     - signoff timing on the routed database, floorplan check
+
+The architecture changes that followed were reviewed in the same way, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Ownership of a mailbox ended at the owner's frame end, but the hand-over commits 50 cycles
+       later. In between a datagram of another thread, or a later datagram of the same frame,
+       overwrites the message and the MCU reads a mixture of two. The read mailbox fails in the same
+       way.
+     - Reaching the last byte starts a settling state. Ownership is kept until the commit or drop,
+       and every later datagram access is ignored, the owner's included.
+     - mailbox, and the message model (make model)
+   * - S2
+     - high
+     - A reset of one domain cleared flops of another domain at once while that domain kept running
+       (``rst_rx0_n`` the core side of RX buffer 0, ``rst_tx_n`` the core side of all TX buffers,
+       ``rst_core_n`` the ``tx_clk`` side feeding ``mii_tx``). Static timing checks only the
+       release.
+     - Cross-domain reset assertion is synchronized by two flops in the receiving clock, and the
+       pointer synchronizers are three flops deep so that the reset arrives first. The delay bound
+       becomes 574 ns.
+     - resets, the clock-domain crossing check, and the latency figures of workload
+   * - S3
+     - high
+     - After a link loss cuts a segment off from the master, frames circulate in it forever and are
+       executed on each lap.
+     - A frame passing a port 0 closed by auto mode gets the circulating bit in its datagram
+       headers. A frame that already has it is cut.
+     - loop
+   * - S4
+     - high
+     - A receive clock that stops in mid-frame leaves its thread holding the transmit port and the
+       mailbox for good.
+     - A 32-cycle timeout in each thread aborts the frame and releases the port and the mailbox
+       without a hand-over.
+     - errors
+
+Two risks were not shown as faults and are measured early. The ``clk_core`` insertion delay from
+the east pin was estimated at 3.0 to 3.4 ns against the 3.5 ns bound, and the clock tree run reports
+it. The macros have typical views only, and a hot-corner view of a similar macro would not fit the
+half-cycle read, so all figures through the macros are marked as an estimate.

@@ -1,0 +1,588 @@
+=========================================
+esc frame-processing block specification
+=========================================
+
+The ``esc`` block is the frame-processing core of a four-port EtherCAT (IEC 61158 Type 12) slave
+controller in sky130hd. It runs at 83.33 MHz (``clk_core``, 12.0 ns) and is one flat level of about
+39,000 placed cells and six SRAM macros. Frames arrive on four MII ports. One datagram thread per
+receive port processes each frame on the fly, reading and writing an 8 KB process memory, two
+mailboxes and the register file as the bytes pass, and the frame leaves on the next open port. The
+application MCU reaches the same memories and registers through a 32-bit request and acknowledge
+port. A distributed-clock unit keeps system time, stamps frame arrivals and latch edges, and drives
+two SYNC outputs. The MCU's 140-bit flash bus passes through the block with one register stage.
+
+What is seen at the pins and registers is specified in the esc interface document. Here we cover
+how the block is built and why its sizes are what they are.
+
+
+Data flow and units
+===================
+
+A received byte takes one path through the block. ``mii_rx`` registers the pins, pairs nibbles,
+aligns the byte boundary on the SFD and checks the CRC. ``rx_buffer`` carries each byte into
+``clk_core`` with a Gray-coded write pointer. ``dg_thread`` parses it, reads or writes memory
+through ``mem_arbiter`` and registers through the register bus, and writes the output byte through
+``port_route`` into the ``tx_buffer`` of its transmit port. ``tx_buffer`` carries it into
+``tx_clk``, and ``mii_tx`` sends it with a regenerated CRC. Receive errors travel in the buffer
+entries, so no other signal crosses a clock boundary with the data.
+
+Cell counts are estimates of synthesized cells before scan. They include the logic added for cases S1 to S4
+of the design review (three-flop pointer synchronizers, reset exchange, thread timeout, circulating
+bit, mailbox settling state).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 16 48 12
+
+   * - unit
+     - copies
+     - clock
+     - job
+     - cells each
+   * - ``mii_rx``
+     - 4
+     - ``rx_clkN``
+     - input register, preamble and SFD, nibble to byte, CRC-32 check, RX_ER, cut at 1,530 bytes
+     - 600
+   * - ``rx_buffer``
+     - 4
+     - ``rx_clkN``, ``clk_core``
+     - 8-entry elastic buffer of 11-bit entries, three-flop pointer synchronizer, reset exchange,
+       SOF time stamp
+     - 720
+   * - ``tx_buffer``
+     - 4
+     - ``clk_core``, ``tx_clk``
+     - 8-entry elastic buffer, start threshold, reset exchange, underrun count into ``clk_core``
+     - 620
+   * - ``mii_tx``
+     - 4
+     - ``tx_clk``
+     - preamble and nibble out, CRC-32 regeneration, bad-frame marking, output register
+     - 500
+   * - ``dg_thread``
+     - 4
+     - ``clk_core``
+     - frame and datagram parser, addressing, memory and register requests, WKC, IRQ field, FCS tag,
+       circulating bit, timeout
+     - 2,850
+   * - ``map_window``
+     - ``WINDOWS``
+     - ``clk_core``
+     - window registers and the 32-bit compare for each thread
+     - 600
+   * - ``mem_arbiter``
+     - 1
+     - ``clk_core``
+     - round robin per macro port, thread write buffers, forwarding
+     - 2,500
+   * - ``mailbox``
+     - 2
+     - ``clk_core``
+     - state, owner, settling and commit timer
+     - 330
+   * - ``dc_unit``
+     - 1
+     - ``clk_core``
+     - system time, drift control, receive and latch stamps, SYNC
+     - 5,000
+   * - ``esc_regs``, ``host_port``, ``irq``
+     - 1
+     - ``clk_core``
+     - register file, MCU access, events
+     - 3,500
+   * - ``flash_stage``
+     - 1
+     - ``clk_core``
+     - 140 flops, no reset
+     - 300
+   * - ``port_route``
+     - 1
+     - ``clk_core``
+     - loop control, route and claim per thread
+     - 150
+
+With ``WINDOWS`` at 8 the sum is about 38,100 cells. Clock trees, hold buffers and the slew drivers at
+the macro pins bring the placed design to about 39,000. Each window costs about 600 cells, so the
+allowed range of 6 to 12 windows moves the total by 1,200 down or 2,400 up.
+
+
+Routing and loop control
+------------------------
+
+A frame received on port N is sent on the first open port in the order N+1, N+2, N+3, N. For a
+fixed loop state every open port is the target of one thread only, so threads do not compete for a
+port in steady state. ``port_route`` answers a thread's request at its SOF entry with the port and a
+claim, and the route holds to the frame's end. A port stays claimed until its transmitter has sent
+the end of the frame, because a port can otherwise be handed to a second thread while the tail of
+the first frame is still in its transmit buffer. ``mii_tx`` reports its busy state into
+``clk_core`` through a ``sync_2ff`` for this. A thread whose chosen port is claimed by another
+thread, which can only happen just after a loop change, discards its frame before any memory
+access.
+
+The route also reports whether it skips a port 0 that is closed in auto mode with its link down.
+Such a frame is leaving a segment that has lost its master, and the thread marks or cuts it with the
+circulating bit as given in the esc interface document.
+
+
+Thread pipeline
+===============
+
+Each byte goes from RX buffer read to TX buffer write in seven ``clk_core`` cycles when there is no
+contention. The same seven cycles apply to executed, forwarded and non-EtherCAT frames, so the
+pin-to-pin delay does not depend on what a frame does. A frame that is not processed already
+carries its FCS, so the thread marks its EOF entry and ``mii_tx`` appends no FCS to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 1
+     - read RX buffer entry (registered output)
+   * - 2
+     - byte counter, field decode, logical address of this byte
+   * - 3
+     - 32-bit window compare, physical address, bank select, request registered
+   * - 4
+     - arbiter grant, address, data and mask set up at the macro, register-bus byte access
+   * - 5
+     - macro read, data out after the falling edge, registered at the next rising edge
+   * - 6
+     - merge the memory byte, working counter, output byte
+   * - 7
+     - write TX buffer
+
+A thread reads a memory word once, at the first byte it needs from it, and holds it for the word's
+other bytes. Writes to one word collect in a one-word write buffer per thread and go to the macro
+once, with a byte mask, when the thread leaves the word or the datagram ends. A thread's read of a
+word in its own write buffer takes those bytes from the buffer. Register bytes travel on the
+register bus in cycle 4, and the read byte is back, registered, in cycle 5.
+
+A thread read that has to wait for its grant delays the rest of the frame by up to three cycles
+(36 ns). Bytes arrive every 6.67 cycles, so the thread catches up within the next byte, and the
+start reserve of the transmit buffer absorbs the delay (see the latency budget).
+
+The thread has three states. It waits for an SOF entry, discarding anything else. In a frame it
+runs the pipeline. After an abort or a cut it discards up to the next SOF entry. It starts no frame
+while the core side of its RX buffer or of the TX buffers is held in reset. In mid-frame a counter
+aborts the frame when no entry has arrived for 32 cycles (384 ns). Normal gaps are at most about ten
+cycles (one byte time plus a dropped SFD nibble and clock phase), so the timeout cannot fire on a
+running port. An abort writes an EOF entry marked bad, releases the claim and drops the frame's
+mailbox hand-over.
+
+
+Memory and arbitration
+======================
+
+Process memory is four 512x32 banks (``sky130_sram_2kbyte_1rw1r_32x512_8``) interleaved by word,
+so that the bank is byte-address bits [3:2] of the offset from 0x1000. Each mailbox is one 256x32
+macro (``sky130_sram_1kbyte_1rw1r_32x256_8``). Thread reads use each macro's read-only port 1.
+Thread write-backs and all MCU accesses use port 0. The arbiter keeps a separate round robin for
+each port of each macro.
+
+The worst load comes from byte-granular windows that put every byte of a datagram in a new word of
+one bank. Each thread then needs one read and one write per byte, every 6.67 cycles, and four
+threads ask the bank for 0.6 reads and 0.6 writes per cycle. Two ports carry that, and one port
+(1.2 accesses per cycle) could not. With four threads on port 1 a read waits for at most three
+others, so at most three cycles. With four threads and the MCU on port 0 a write-back or MCU access
+waits at most four cycles.
+
+The macro leaves a write on port 0 and a read of the same word on port 1 in one cycle undefined. The
+arbiter compares the two addresses and forwards the written bytes into the read data.
+
+The read has half a cycle (6 ns) from the falling edge to the capturing flop. The typical view with
+10% derating gives 4.4 to 4.7 ns. These macros have a typical view only, so this and all other
+figures through them are estimates.
+
+
+Mailbox hand-over
+=================
+
+Each mailbox is one buffer, EMPTY or FULL, with an owner and a settling flag. The access rules as
+seen by the master and the MCU are given in the esc interface document. The write mailbox carries
+messages from the master to the MCU, and the read mailbox the other way.
+
+A datagram may write the write mailbox while it is EMPTY and read the read mailbox while it is FULL.
+The first thread that touches a mailbox in a frame becomes its owner, and other threads are ignored
+while it owns it. The access that reaches the mailbox's last byte sets the settling flag. From then
+on all datagram accesses to that mailbox are ignored, the owner's included, until the hand-over
+is committed or dropped. The commit comes 50 cycles (600 ns) after the owner's EOF, if the frame was
+good and its transmit port saw no reset in that time. It turns the write mailbox FULL or the read
+mailbox EMPTY. A drop leaves the state as it was. Ownership ends at the commit or the drop, or at
+the frame's EOF when the last byte was not reached.
+
+The 50 cycles cover the frame's tail. The last FCS byte reaches the TX buffer about 32 ns after the
+thread reads the EOF entry. Its slot on the wire comes at most 356 ns later (120 ns of synchronizer,
+200 ns of reserve and output register, and 36 ns by which it can be early against the first byte),
+and its second nibble, TX_EN falling and clock-to-out add 100 ns. TX_EN therefore falls within about
+490 ns of the EOF. A transmit reset at that moment reaches ``clk_core`` within 24 ns, which leaves
+about 85 ns of margin.
+
+The MCU side needs no delay. Its read of the write mailbox's last byte makes it EMPTY at once, and
+its write of the read mailbox's last byte makes it FULL at once.
+
+The Murphi models of the hand-over and what they leave out are described at the end of this
+document.
+
+
+Latency budget
+==============
+
+Pin-to-pin delay is measured from RX_DV rising to TX_EN rising. Preamble bytes pass through both
+buffers as data, and the receive side aligns the byte boundary on the SFD, so the first byte leaves
+as soon as the transmit buffer starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step, from RX_DV at the pin
+     - ns
+   * - to the sampling ``rx_clk`` edge (setup 8, hold 6)
+     - 8 to 34
+   * - second nibble, entry and Gray pointer written on one edge
+     - 80
+   * - three-flop synchronizer into ``clk_core``, thread cycle 1 (buffer read)
+     - 36 to 48
+   * - thread cycles 2 to 7, TX buffer write and pointer
+     - 72
+   * - three-flop synchronizer into ``tx_clk``
+     - 80 to 120
+   * - start reserve of four cycles, and output register
+     - 200
+   * - clock-to-out
+     - 2 to 20
+   * - total
+     - 478 to 574
+
+The maximum of 574 ns is 26 ns inside the specification's 600 ns. The input window and the
+clock-to-out are fixed for a given board, so the spread from frame to frame comes only from the two
+clock phases, 12 ns at the entry into ``clk_core`` and 40 ns at the entry into ``tx_clk``. That is
+52 ns against the 60 ns bound. Nothing else in the path may depend on contention or on the clock
+phases. The third synchronizer stage (see Resets) added 12 ns and 40 ns to the two crossings but
+nothing to the spread.
+
+The start reserve covers a late byte. Against the first byte of its frame, a later byte can be late
+by 12 ns of ``clk_core`` phase, 36 ns of read wait, 24 ns of drift (0.61 nibble at 200 ppm over
+1,518 bytes) and 40 ns of ``tx_clk`` phase, 112 ns in all. The reserve of 160 ns leaves 48 ns.
+
+The buffer depths follow from the same figures. An RX buffer entry is read 36 to 48 ns after it is
+written, or up to 36 ns later after a read wait, so at most two of its eight entries are in use. A
+TX buffer starts sending 240 to 280 ns after its first entry is written, when up to four entries are
+in. Drift over a 1,530-byte frame adds 0.3 entry and phase adds less than one, so at most five of
+eight entries are in use. The pointers therefore need only three bits of Gray code, since no buffer ever holds eight
+entries.
+
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 40 12 12
+
+   * - clock
+     - period
+     - pin edge
+     - drives
+     - insertion
+     - skew
+   * - ``clk_core``
+     - 12.0 ns
+     - east
+     - threads, arbiter, registers, DC unit, flash stage, core side of all buffers
+     - 3.5 ns max
+     - 0.6 ns max
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 40 ns
+     - west
+     - ``mii_rx`` N and the write side of RX buffer N, inside band N of the port strip
+     - 3.0 ns max
+     - 0.5 ns max
+   * - ``tx_clk``
+     - 40 ns
+     - west
+     - four ``mii_tx`` and the read side of all TX buffers, in all four bands
+     - 3.0 ns max
+     - 0.5 ns max
+
+In scan shift (mode ``shift``) all clocks run at 25 MHz. Setup uncertainty is 0.4 ns on
+``clk_core`` and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere. The ``clk_core``
+insertion delay from the east pin across the central band and the flash channel was estimated at
+3.0 to 3.4 ns against the 3.5 ns bound, which makes it the first figure to check after the clock
+tree.
+
+Only these signals cross between clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - signal
+     - direction
+     - synchronizer
+   * - RX buffer write pointer (3-bit Gray)
+     - ``rx_clkN`` to ``clk_core``
+     - three flops
+   * - TX buffer write pointer (3-bit Gray)
+     - ``clk_core`` to ``tx_clk``
+     - three flops
+   * - buffer entries
+     - either
+     - none, read only after the pointer that covers them
+   * - TX underrun count (8-bit Gray)
+     - ``tx_clk`` to ``clk_core``
+     - three flops, as for the pointers
+   * - reset requests and acknowledges of each buffer
+     - both ways
+     - two flops
+   * - transmitter busy, per port
+     - ``tx_clk`` to ``clk_core``
+     - two flops
+   * - ``latch_in[1:0]``
+     - pin to ``clk_core``
+     - two flops
+
+Each of these paths gets ``set_max_delay -ignore_clock_latency`` of at most 8 ns and
+``set_false_path -hold``. Each Gray bus is placed inside its port band, so bit-to-bit skew at the
+first flop stays well inside the 1.5 ns limit. Entries are read at least three ``clk_core`` cycles
+after they were written, which the 8 ns bound on their paths keeps safe with a wide margin.
+
+Clock gates (``clock_gate``, wrapping ``sky130_fd_sc_hd__sdlclkp``) cover the thread datapaths, the
+buffer entries, the register file and the DC stamp registers. ``test_mode`` enables all gates.
+
+
+Resets
+======
+
+Each domain has an active-low reset pin (``rst_core_n``, ``rst_rx0_n`` to ``rst_rx3_n``,
+``rst_tx_n``). The pin clears the domain's flops asynchronously and is released through a
+``reset_sync`` (two flops) in the domain's clock. A reset does not clear a flop of another clock
+asynchronously, because that flop may feed logic that keeps running, and static timing checks only
+the release.
+
+Where a buffer joins two domains, the two sides must restart together, or the reader sees a wrong
+count of entries. A side whose domain is reset raises a request, and the request reaches the other
+side through two flops of that side's clock. That side then clears its pointer, holds its end of the
+buffer and answers through two flops the other way. Both sides hold until the exchange is complete,
+and the writer then opens again at an SOF entry. The exchange is level-based, so a reset pulse of any
+length is seen, and a side whose partner's clock has stopped stays held until the clock returns.
+The core side of an RX buffer needs no exchange after its own reset. On release it takes over the
+synchronized write pointer as its read pointer and so starts empty.
+
+An asynchronous clear can move a Gray pointer by several bits in one step, and the far side could
+capture a wrong count. The pointer synchronizers are three flops deep, one more than the request, so
+the far side is held before any disturbed pointer value leaves its synchronizer. If the request's
+first flop resolves late, the request still arrives with the pointer, a cycle before logic uses it.
+The third stage costs 12 ns and 40 ns of latency, which the budget above includes.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - clears at once
+     - follows through the exchange
+   * - ``rst_rxN_n``
+     - ``mii_rx`` N and the write side of RX buffer N. The frame being received on port N is lost.
+     - After two ``clk_core`` edges the core side of RX buffer N is held and thread N aborts any
+       frame in flight, which leaves truncated with a failing FCS and commits no hand-over.
+   * - ``rst_tx_n``
+     - All four ``mii_tx`` and the read side of all TX buffers. TX_EN and TXD go low on all ports.
+     - After two ``clk_core`` edges the core sides of all TX buffers are held, all threads abort
+       their frames, pending hand-overs are dropped, and no thread starts a frame until the exchange
+       ends. Frames arriving meanwhile are dropped whole.
+   * - ``rst_core_n``
+     - Threads, ``port_route``, arbiter, register file (reset values), mailboxes (both EMPTY, no
+       owner, nothing pending), DC unit (system time 0), ``host_port`` (``reg_ack`` low) and the
+       core sides of all buffers.
+     - Within three ``tx_clk`` edges each transmitter ends a frame in flight by dropping TX_EN.
+       Frames arriving on the receive side are dropped, because the core side of each RX buffer
+       starts empty.
+
+The flash stage has no reset, and ``flash_out`` follows ``flash_in`` through all resets. Process
+memory and mailbox contents are not cleared.
+
+After the pin is released, each side first passes its ``reset_sync`` and then completes the
+exchange, which takes up to about 330 ns for a TX buffer. A frame whose RX_DV rises 400 ns or more
+after any reset pin is released is therefore processed and forwarded intact. An earlier frame is
+dropped whole or forwarded intact, never in part. The register port samples requests from the third
+``clk_core`` edge after ``rst_core_n`` is released, and a request held through the reset is served
+then.
+
+In test mode the reset synchronizers are bypassed, so that scan controls the reset of each flop
+straight from the pins. The exchange drives no asynchronous clear, so it needs no bypass.
+
+
+Floorplan
+=========
+
+The core is sized so that standard cells and macros together fill 46% of it. The six macros take
+1.52 mm2 (four of 683.1 x 416.54 um and two of 479.78 x 397.5 um). With about 0.40 mm2 of cells the
+core is (0.40 + 1.52) / 0.46 = 4.17 mm2, which at 1.5:1 is about 2,510 x 1,670 um. The final size is
+taken from the synthesized netlist, and the figures below are for this size.
+
+::
+
+     north edge: flash_in[139:0] over the flash channel
+    +----------+---------+----------------------------------------------+
+    |          |         |  40 um channel, macro port 0 (writes, MCU)   |
+    |  port 0  |         +-------------+-------------+---------+        |
+    |          |         |  PM bank 0  |  PM bank 1  | MBX wr  |        |
+    |----------|  flash  +-------------+-------------+---------+        |
+    |  port 1  | channel |  threads   arbiter   windows                 |
+    |----------|   140   |  registers   host_port   DC unit   irq       |<- east pins
+    |  port 2  |  flops  +-------------+-------------+---------+        |
+    |          |         |  PM bank 2  |  PM bank 3  | MBX rd  |        |
+    |----------|         +-------------+-------------+---------+        |
+    |  port 3  |         |  40 um channel, macro port 0 (writes, MCU)   |
+    +----------+---------+----------------------------------------------+
+     west edge: MII, rx_clkN, tx_clk,        south edge: flash_out[139:0],
+     rst_rxN_n, rst_tx_n                     test pins east of it
+
+Port strip, 300 um wide
+  One band per port, north to south in port order, each about 417 um tall. The whole of both
+  elastic buffers of a port sits inside its band, so the Gray buses are short and the port clocks
+  stay in the strip. Only ``clk_core`` crosses the flash channel.
+
+Flash channel, 200 um wide
+  The 140 flash pins sit at the same x on both edges and in bit order, about 1.4 um apart, and the
+  140 flops sit in a fenced column at mid-height. Each side has 5.6 ns (12.0 ns less 6.0 ns outside
+  and 0.4 ns uncertainty) for about 835 um of wire, estimated at 1.7 ns.
+
+Macro rows
+  Each row holds two banks and one mailbox with 60 um between macros, 1,966 um in all. With the
+  strip and the channel that makes 2,466 um, so the core must not shrink below about 2,470 um wide
+  whatever the netlist gives. The macros have port 0 pins on their south edge and port 1 pins on
+  their north edge. The north row is therefore flipped (MX) and the south row kept (R0), so that
+  port 1, which carries the latency-critical thread reads, faces the central band. Port 0 faces a
+  40 um channel along the core edge.
+
+Macro pin drivers
+  The macros' Liberty limits slew on address and mask pins to 0.04 ns. A wire of 185 um from the
+  central band (47 fF) gives 64 ps behind ``clkinv_16`` and 102 ps behind ``buf_16`` at the slow
+  corner. Each such pin therefore gets a strong inverter, placed at the pin by script and kept
+  ``dont_touch``.
+
+Central band, about 700 um tall
+  Threads at its west end, next to the flash channel, the arbiter under the bank pins, and the
+  registers, ``host_port`` and DC unit at its east end by their pins. Two macro rows of 416.54 um,
+  two channels of 40 um and the band make 1,613 um of the 1,670 um height.
+
+The cells fill only about 15% of the area left by the macros, since the size is set by the macro
+area. Pins per edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - edge
+     - pins
+     - content
+   * - west
+     - 54
+     - per band the port's MII pins and ``rx_clkN`` and ``rst_rxN_n``, with ``tx_clk`` and
+       ``rst_tx_n`` at mid-height
+   * - east
+     - 92
+     - ``reg_*``, ``latch_in``, ``sync_out``, ``irq``, ``clk_core``, ``rst_core_n``
+   * - north
+     - 140
+     - ``flash_in`` in bit order, over the flash channel
+   * - south
+     - 168
+     - ``flash_out`` in bit order under the flash channel, then ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out`` to the east of it
+
+Power grid
+  Signals route on met1 to met4, and power runs on met4 and met5. Standard-cell rows have met1
+  rails, and the straps run north to south on met4 and east to west on met5. The macros keep met4 over
+  their area, so they are joined from the met5 straps that cross them down to their met4 supply
+  rings. The grid is fed at the ends of the met5 straps on the west and east edges, and IR analysis
+  uses the same points as sources. Each macro counts as 4 mW. Static IR drop must stay within 3% on
+  each rail.
+
+
+Scan and test
+=============
+
+All flops are scan flops. Chains stay within one clock, so no lockup latch is needed. There are 13
+chains: eight on ``clk_core`` (``scan_in[7:0]``), one on each ``rx_clkN`` (``scan_in[8+N]``) and one
+on ``tx_clk`` (``scan_in[12]``). No chain ends on the first stage of a synchronizer. The flow
+inserts and stitches the chains, so in RTL ``scan_in`` is unused and ``scan_out`` is tied low.
+
+
+Measured figures and estimates
+==============================
+
+No run of the flow or the testbench has been made yet, so no figure in this document is measured.
+The table gives the nature of each main figure and the run that will measure it. Figures that pass
+through the SRAM macros stay estimates even after sign-off timing, because the macros have a
+typical view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 22 28
+
+   * - figure
+     - value here
+     - nature
+     - measured by
+   * - macro sizes
+     - 683.1 x 416.54 um, 479.78 x 397.5 um
+     - macro LEF, exact
+     - (none needed)
+   * - cells
+     - about 38,100 before scan
+     - estimate
+     - synthesis
+   * - core size
+     - 2,510 x 1,670 um
+     - estimate from the cell estimate
+     - floorplan from the synthesized netlist
+   * - pin-to-pin delay
+     - 478 to 574 ns, spread 52 ns
+     - hand calculation from the pin budgets
+     - workload run (``FIGURE latency_max_ns``, ``FIGURE latency_spread_ns``)
+   * - forwarding rate
+     - 100 Mb/s on each port
+     - requirement
+     - workload run (``FIGURE forward_mbps``)
+   * - start reserve margin
+     - 48 ns of 160 ns
+     - hand calculation
+     - long_frame run (underrun counter)
+   * - window compare to address
+     - about 6 of 12 ns
+     - estimate
+     - signoff timing on the routed database
+   * - half-cycle macro read
+     - 4.4 to 4.7 of 6 ns
+     - estimate, typical view with 10% derate
+     - signoff timing on the routed database, still an estimate
+   * - flash bus, each side
+     - about 1.7 of 5.6 ns
+     - estimate
+     - signoff timing on the routed database
+   * - ``clk_core`` insertion delay
+     - 3.0 to 3.4 ns
+     - estimate
+     - clock tree run
+   * - slew at macro address pins
+     - 64 ps and 102 ps at 47 fF
+     - library calculation
+     - signoff timing on the routed database
+   * - static IR drop
+     - within 3%
+     - not computed
+     - signoff IR on the routed database, with the macro power of 4 mW assumed
+
+The 60 ns spread bound and the 600 ns delay bound are measured only by the workload run, since the
+phases they depend on are not seen by static timing.
+
+
+.. include:: protocol.rst
