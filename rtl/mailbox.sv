@@ -1,0 +1,146 @@
+// Hand-over state of one mailbox buffer and its sync manager registers. The first
+// thread whose access is allowed owns the buffer for its frame; the access that
+// reaches the last byte freezes the buffer (settling) until the owner's frame is
+// judged. A good frame commits 50 cycles after its end unless a transmit reset
+// comes first or its TX port underruns (the thread's frame_good falls), and the MCU
+// side changes the state at once.
+
+module mailbox #(
+  parameter bit READ_MAILBOX = 1'b0
+) (
+  input  logic             clk_core,
+  input  logic             rst_n,
+
+  input  logic [3:0]       thread_access,
+  input  logic [3:0]       thread_last,
+  output logic [3:0]       thread_deny,
+  input  logic [3:0]       frame_end,
+  input  logic [3:0]       frame_good,
+  input  logic             tx_reset,
+
+  input  logic             host_last,
+  output logic             full,
+
+  input  logic [3:0][11:0] treg_addr,
+  output logic [3:0][7:0]  treg_rdata,
+  input  logic [11:2]      hreg_addr,
+  output logic [31:0]      hreg_rdata
+);
+
+  localparam logic [11:0] BASE = READ_MAILBOX ? 12'h808 : 12'h800;
+  localparam logic [7:0] START_HIGH = READ_MAILBOX ? 8'h34 : 8'h30;
+  localparam logic [7:0] CONTROL = READ_MAILBOX ? 8'h22 : 8'h26;
+  localparam logic [5:0] COMMIT_DELAY = 6'd49;
+
+  logic       owned;
+  logic [1:0] owner;
+  logic       settling;
+  logic       committing;
+  logic [5:0] countdown;
+  logic       state_allows;
+  logic [3:0] allowed;
+  logic [3:0] lower_access;
+  logic       owner_end;
+  logic       owner_good;
+
+  // Access decision, in the thread's request cycle
+  assign state_allows = READ_MAILBOX ? full : ~full;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      lower_access[t] = 1'b0;
+      for (int u = 0; u < 4; u++) begin
+        lower_access[t] = lower_access[t] | ((u < t) & thread_access[u]);
+      end
+      allowed[t] = thread_access[t] & state_allows & ~settling & (owned ? (owner == 2'(t)) : ~lower_access[t]);
+      thread_deny[t] = thread_access[t] & ~allowed[t];
+    end
+  end
+
+  assign owner_end = owned & ~committing & frame_end[owner];
+  assign owner_good = frame_good[owner];
+
+  // Ownership and hand-over
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+      owned <= 1'b0;
+      owner <= 2'd0;
+      settling <= 1'b0;
+      committing <= 1'b0;
+      countdown <= 6'd0;
+    end else begin
+      if (|allowed) begin
+        owned <= 1'b1;
+      end
+      for (int t = 3; t >= 0; t--) begin
+        if (allowed[t]) begin
+          owner <= 2'(t);
+        end
+      end
+      if (|(allowed & thread_last)) begin
+        settling <= 1'b1;
+      end
+
+      if (owner_end & (~settling | ~owner_good)) begin
+        owned <= 1'b0;
+        settling <= 1'b0;
+      end
+      if (owner_end & settling & owner_good) begin
+        committing <= 1'b1;
+        countdown <= COMMIT_DELAY;
+      end
+
+      if (committing) begin
+        countdown <= countdown - 6'd1;
+        if (tx_reset | (countdown == 6'd0)) begin
+          committing <= 1'b0;
+          owned <= 1'b0;
+          settling <= 1'b0;
+        end
+        if (~tx_reset & owner_good & (countdown == 6'd0)) begin
+          full <= ~READ_MAILBOX;
+        end
+      end
+
+      if (host_last) begin
+        full <= READ_MAILBOX;
+      end
+    end
+  end
+
+  // Sync manager registers
+  logic [7:0] status;
+
+  assign status = {4'd0, full, 3'd0};
+
+  for (genvar t = 0; t < 4; t++) begin : thread_read
+    logic [11:0] address;
+    logic [7:0]  value;
+
+    assign address = treg_addr[t];
+
+    always_comb begin
+      value = 8'd0;
+      if (address[11:3] == BASE[11:3]) begin
+        case (address[2:0])
+          3'd1: value = START_HIGH;
+          3'd3: value = 8'h04;
+          3'd4: value = CONTROL;
+          3'd5: value = status;
+          default: value = 8'd0;
+        endcase
+      end
+    end
+
+    assign treg_rdata[t] = value;
+  end
+
+  always_comb begin
+    hreg_rdata = 32'd0;
+    if (hreg_addr[11:3] == BASE[11:3]) begin
+      hreg_rdata = hreg_addr[2] ? {16'd0, status, CONTROL} : {8'h04, 8'h00, START_HIGH, 8'h00};
+    end
+  end
+
+endmodule

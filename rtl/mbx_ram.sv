@@ -1,0 +1,29 @@
+// Mailbox buffer, one 256x32 macro with byte write mask
+module mbx_ram (
+  input  logic        clk_core,
+  input  logic        enable0,
+  input  logic        write0,
+  input  logic [3:0]  mask0,
+  input  logic [7:0]  address0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+  input  logic        enable1,
+  input  logic [7:0]  address1,
+  output logic [31:0] rdata1
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0(clk_core),
+    .csb0(~enable0),
+    .web0(~write0),
+    .wmask0(mask0),
+    .addr0(address0),
+    .din0(wdata0),
+    .dout0(rdata0),
+    .clk1(clk_core),
+    .csb1(~enable1),
+    .addr1(address1),
+    .dout1(rdata1)
+  );
+
+endmodule
