@@ -1,0 +1,1487 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of esc
+module esc_tb;
+  import esc_tb_pkg::*;
+  import esc_tb_check::*;
+
+  // Clocks and resets
+  realtime core_period;
+  real tx_ppm;
+  realtime tx_phase;
+  logic clk_core;
+  logic tx_clk;
+  logic rst_core_n;
+  logic [3:0] rst_rx_n;
+  logic rst_tx_n;
+
+  // MII pins
+  logic [3:0] rx_clk;
+  logic [3:0] rxd [4];
+  logic [3:0] rx_dv;
+  logic [3:0] rx_er;
+  logic [3:0] txd [4];
+  logic [3:0] tx_en;
+
+  // Receive drivers and loopback
+  logic [3:0] drive_clk;
+  logic [3:0] drive_rxd [4];
+  logic [3:0] drive_dv;
+  logic [3:0] drive_er;
+  logic [3:0] loop_rxd [4];
+  logic [3:0] loop_dv;
+  logic [3:0] loop_mask;
+
+  // Register port, latch, SYNC, flash, test
+  logic reg_req;
+  logic reg_we;
+  logic [15:2] reg_addr;
+  logic [3:0] reg_be;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [1:0] latch_in;
+  logic [1:0] sync_out;
+  logic irq;
+  logic [139:0] flash_in;
+  logic [139:0] flash_out;
+  logic test_mode;
+  logic scan_en;
+  logic [12:0] scan_in;
+  logic [12:0] scan_out;
+
+  esc dut (
+    .clk_core   (clk_core),
+    .rx_clk0    (rx_clk[0]),
+    .rx_clk1    (rx_clk[1]),
+    .rx_clk2    (rx_clk[2]),
+    .rx_clk3    (rx_clk[3]),
+    .tx_clk     (tx_clk),
+    .rst_core_n (rst_core_n),
+    .rst_rx0_n  (rst_rx_n[0]),
+    .rst_rx1_n  (rst_rx_n[1]),
+    .rst_rx2_n  (rst_rx_n[2]),
+    .rst_rx3_n  (rst_rx_n[3]),
+    .rst_tx_n   (rst_tx_n),
+    .mii0_rxd   (rxd[0]),
+    .mii1_rxd   (rxd[1]),
+    .mii2_rxd   (rxd[2]),
+    .mii3_rxd   (rxd[3]),
+    .mii0_rx_dv (rx_dv[0]),
+    .mii1_rx_dv (rx_dv[1]),
+    .mii2_rx_dv (rx_dv[2]),
+    .mii3_rx_dv (rx_dv[3]),
+    .mii0_rx_er (rx_er[0]),
+    .mii1_rx_er (rx_er[1]),
+    .mii2_rx_er (rx_er[2]),
+    .mii3_rx_er (rx_er[3]),
+    .mii0_txd   (txd[0]),
+    .mii1_txd   (txd[1]),
+    .mii2_txd   (txd[2]),
+    .mii3_txd   (txd[3]),
+    .mii0_tx_en (tx_en[0]),
+    .mii1_tx_en (tx_en[1]),
+    .mii2_tx_en (tx_en[2]),
+    .mii3_tx_en (tx_en[3]),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_be     (reg_be),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .latch_in   (latch_in),
+    .sync_out   (sync_out),
+    .irq        (irq),
+    .flash_in   (flash_in),
+    .flash_out  (flash_out),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  mii_rx_driver rx_driver0 (.port(0), .rx_clk(drive_clk[0]), .rxd(drive_rxd[0]), .rx_dv(drive_dv[0]), .rx_er(drive_er[0]));
+  mii_rx_driver rx_driver1 (.port(1), .rx_clk(drive_clk[1]), .rxd(drive_rxd[1]), .rx_dv(drive_dv[1]), .rx_er(drive_er[1]));
+  mii_rx_driver rx_driver2 (.port(2), .rx_clk(drive_clk[2]), .rxd(drive_rxd[2]), .rx_dv(drive_dv[2]), .rx_er(drive_er[2]));
+  mii_rx_driver rx_driver3 (.port(3), .rx_clk(drive_clk[3]), .rxd(drive_rxd[3]), .rx_dv(drive_dv[3]), .rx_er(drive_er[3]));
+
+  mii_tx_monitor tx_monitor0 (.port(0), .tx_clk(tx_clk), .txd(txd[0]), .tx_en(tx_en[0]));
+  mii_tx_monitor tx_monitor1 (.port(1), .tx_clk(tx_clk), .txd(txd[1]), .tx_en(tx_en[1]));
+  mii_tx_monitor tx_monitor2 (.port(2), .tx_clk(tx_clk), .txd(txd[2]), .tx_en(tx_en[2]));
+  mii_tx_monitor tx_monitor3 (.port(3), .tx_clk(tx_clk), .txd(txd[3]), .tx_en(tx_en[3]));
+
+  mcu_port mcu (
+    .clk_core  (clk_core),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_be    (reg_be),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // A looped port takes TX back on the falling edge of tx_clk, so that no receive flop
+  // samples a transmit output on the edge that launches it
+  for (genvar p = 0; p < 4; p++) begin : pins
+    always @(negedge tx_clk) begin
+      loop_rxd[p] <= txd[p];
+      loop_dv[p] <= tx_en[p];
+    end
+    assign rx_clk[p] = loop_mask[p] ? tx_clk : drive_clk[p];
+    assign rxd[p] = loop_mask[p] ? loop_rxd[p] : drive_rxd[p];
+    assign rx_dv[p] = loop_mask[p] ? loop_dv[p] : drive_dv[p];
+    assign rx_er[p] = loop_mask[p] ? 1'b0 : drive_er[p];
+  end
+
+  // Core and transmit clocks
+  bit clocks_on = 0;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    tx_clk = 1'b0;
+    wait (clocks_on);
+    edge_time = $realtime + tx_phase;
+    forever begin
+      if (edge_time > $realtime)
+        #(edge_time - $realtime);
+      tx_clk = ~tx_clk;
+      edge_time += 20.0 / (1.0 + tx_ppm * 1.0e-6);
+    end
+  end
+
+  // Register port rules
+  always @(negedge clk_core) begin
+    if (reg_ack === 1'b1 && rst_core_n !== 1'b1)
+      fail("reg_ack high while rst_core_n is low");
+    if (reg_ack === 1'b1 && reg_req !== 1'b1)
+      fail("reg_ack without reg_req");
+    if (rst_core_n === 1'b1 && $isunknown({reg_ack, irq, sync_out}))
+      fail("unknown reg_ack, irq or sync_out");
+    if (clocks_on && rst_core_n === 1'b0 && {irq, sync_out} !== 3'b000)
+      fail($sformatf("irq %b, sync_out %b while rst_core_n is low", irq, sync_out));
+  end
+
+  // Register port timing: a request is taken from the third clk_core edge after rst_core_n
+  // rises, and the edge that ends the ack cycle still sees the old request
+  int core_edges = 0;
+  int request_cycle = -1;
+  logic [15:0] request_address;
+  bit request_late = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      core_edges = 0;
+      request_cycle = -1;
+    end else begin
+      if (core_edges < 3)
+        core_edges++;
+      if (request_cycle == -2)
+        request_cycle = -1;
+      else if (request_cycle >= 0)
+        request_cycle++;
+      else if (reg_req === 1'b1 && core_edges >= 3) begin
+        request_cycle = 0;
+        request_address = {reg_addr, 2'b00};
+        request_late = 0;
+      end
+    end
+  end
+
+  function automatic bit memory_address(logic [15:0] address);
+    return address >= 16'h1000 && address < 16'h3800;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (reg_ack === 1'b1 && rst_core_n === 1'b1) begin
+      if (request_cycle < 1)
+        fail($sformatf("reg_ack in cycle %0d of a request, before cycle 2", request_cycle + 1));
+      else if (!memory_address(request_address) && request_cycle != 1)
+        fail($sformatf("reg_ack for register 0x%04h in cycle %0d, expected cycle 2", request_address, request_cycle + 1));
+      request_cycle = -2;
+    end else if (request_cycle >= 1 && !request_late
+                 && (!memory_address(request_address) || request_cycle > 11)) begin
+      fail($sformatf("no reg_ack for 0x%04h in cycle %0d", request_address, request_cycle + 1));
+      request_late = 1;
+    end
+  end
+
+  // Reset pins for the frame checker
+  always @(negedge rst_core_n) if (board != null) board.reset_asserted(5, $realtime);
+  always @(posedge rst_core_n) if (board != null) board.reset_released(5, $realtime);
+  always @(negedge rst_tx_n) if (board != null) board.reset_asserted(4, $realtime);
+  always @(posedge rst_tx_n) if (board != null) board.reset_released(4, $realtime);
+  for (genvar p = 0; p < 4; p++) begin : receive_resets
+    always @(negedge rst_rx_n[p]) if (board != null) board.reset_asserted(p, $realtime);
+    always @(posedge rst_rx_n[p]) if (board != null) board.reset_released(p, $realtime);
+  end
+
+  // Transmit pins in reset: low at once under rst_tx_n, and from the third tx_clk edge
+  // of rst_core_n; an idle transmitter drives TXD low
+  int core_tx_edges = 0;
+
+  always @(posedge tx_clk)
+    core_tx_edges = rst_core_n === 1'b0 ? core_tx_edges + 1 : 0;
+
+  always @(negedge tx_clk)
+    if (monitors_on)
+      for (int p = 0; p < 4; p++) begin
+        if (rst_tx_n === 1'b0 && (tx_en[p] !== 1'b0 || txd[p] !== 4'h0))
+          fail($sformatf("tx%0d: TX_EN %b, TXD %h while rst_tx_n is low", p, tx_en[p], txd[p]));
+        if (core_tx_edges >= 3 && (tx_en[p] !== 1'b0 || txd[p] !== 4'h0))
+          fail($sformatf("tx%0d: TX_EN %b, TXD %h three tx_clk edges into rst_core_n", p, tx_en[p], txd[p]));
+        if (tx_en[p] === 1'b0 && txd[p] !== 4'h0)
+          fail($sformatf("tx%0d: TXD %h while TX_EN is low", p, txd[p]));
+      end
+
+  always @(negedge rst_tx_n) begin
+    #0.1;
+    if (monitors_on && (tx_en !== 4'h0 || {txd[0], txd[1], txd[2], txd[3]} !== 16'h0))
+      fail($sformatf("TX_EN %b just after rst_tx_n fell", tx_en));
+  end
+
+  // Flash bus stage
+  logic [139:0] flash_sent;
+  int flash_step;
+
+  initial begin
+    flash_in = '0;
+    flash_sent = '0;
+    flash_step = 0;
+  end
+
+  always @(negedge clk_core) begin
+    flash_step = (flash_step + 1) % 8;
+    if (flash_step == 1 && flash_out !== flash_sent)
+      fail("flash_out is not flash_in of one cycle before");
+    if (flash_step == 0) begin
+      logic [139:0] previous;
+      previous = flash_sent;
+      flash_sent = 140'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
+      flash_in = flash_sent;
+      #1.0;
+      if (flash_out !== previous)
+        fail("flash_out follows flash_in without a register stage");
+    end
+  end
+
+  // Run state
+  string test;
+  int seed;
+  int phase = 0;
+  bit strict_order = 1;
+  logic [31:0] underrun_expected = 32'd0;
+
+  // Frame checking
+  initial begin
+    forever begin
+      #200.0;
+      if (board != null) begin
+        if (strict_order)
+          board.match_frames();
+        else
+          board.match_loose();
+      end
+    end
+  end
+
+  // Wait for quiet ports
+  task automatic settle(output bit ok);
+    longint seen_progress;
+    realtime since;
+    ok = 1;
+    seen_progress = progress;
+    since = $realtime;
+    forever begin
+      bit busy;
+      #500.0;
+      if (strict_order)
+        board.match_frames();
+      else
+        board.match_loose();
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (rx_queue[p].size() > 0 || rx_busy[p] != 0 || !monitor_idle(p))
+          busy = 1;
+      if (!busy && !board.expecting())
+        return;
+      if (progress != seen_progress) begin
+        seen_progress = progress;
+        since = $realtime;
+      end else if ($realtime - since > 20000.0) begin
+        board.report_missing();
+        fail("no progress on any port for 20 us");
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit monitor_idle(int p);
+    case (p)
+      0: return tx_monitor0.idle();
+      1: return tx_monitor1.idle();
+      2: return tx_monitor2.idle();
+      default: return tx_monitor3.idle();
+    endcase
+  endfunction
+
+  // Background register reads
+  logic [15:0] background_address [$];
+  logic [3:0] background_enables [$];
+  logic [31:0] background_expected [$];
+  logic [31:0] background_mask [$];
+  longint background_reads;
+
+  initial begin
+    int turn;
+    background_reads = 0;
+    turn = 0;
+    forever begin
+      @(posedge clk_core);
+      if (background_address.size() > 0 && !mcu.busy && mcu.waiting == 0) begin
+        logic [31:0] value;
+        turn = (turn + 1) % background_address.size();
+        mcu.read(background_address[turn], value, background_enables[turn]);
+        background_reads++;
+        if (turn < background_address.size() && (value & background_mask[turn]) != background_expected[turn])
+          fail($sformatf("background read of 0x%04h gave %08h, expected %08h under mask %08h",
+                         background_address[turn], value, background_expected[turn], background_mask[turn]));
+      end
+    end
+  end
+
+  // Case script
+  logic [31:0] script [0:65535];
+  int script_words;
+  string case_folder;
+
+  task automatic run_script(string name, output bit ended);
+    int pc;
+    bit ok;
+    string file;
+    ended = 0;
+    file = {case_folder, "/", name, ".hex"};
+    foreach (script[i])
+      script[i] = 32'd0;
+    $readmemh(file, script);
+    script_words = script[1];
+    if (script[0] != 32'hE5CA_5E01) begin
+      fail($sformatf("%s: no case file, or a bad magic word %08h", file, script[0]));
+      return;
+    end
+    if (script_words < 5 || script_words > 65536 || script[script_words - 1] != 32'hFF00_0000) begin
+      fail($sformatf("%s: word count %0d does not end on END", file, script_words));
+      return;
+    end
+    loop_mask = script[2][3:0];
+    board.clear();
+    note($sformatf("case %s: %0d words, loopback mask %04b", file, script_words, loop_mask));
+
+    pc = 4;
+    while (pc < script_words) begin
+      logic [31:0] word;
+      logic [7:0] opcode;
+      word = script[pc];
+      opcode = word[31:24];
+      case (opcode)
+        8'h01: begin
+          if (!fits(pc, 2))
+            return;
+          mcu.write(word[15:0], script[pc + 1], word[19:16]);
+          pc += 2;
+        end
+        8'h02: begin
+          logic [31:0] value;
+          if (!fits(pc, 3))
+            return;
+          mcu.read(word[15:0], value, word[19:16]);
+          if ((value & script[pc + 2]) != script[pc + 1])
+            fail($sformatf("read of 0x%04h gave %08h, expected %08h under mask %08h (word %0d)",
+                           word[15:0], value, script[pc + 1], script[pc + 2], pc));
+          pc += 3;
+        end
+        8'h03: begin
+          if (!fits(pc, 4))
+            return;
+          poll(word[15:0], word[19:16], script[pc + 1], script[pc + 2], script[pc + 3], pc);
+          pc += 4;
+        end
+        8'h04: begin
+          if (!fits(pc, 3))
+            return;
+          if (background_address.size() == 4)
+            fail($sformatf("more than four background reads at word %0d", pc));
+          background_address.push_back(word[15:0]);
+          background_enables.push_back(word[19:16]);
+          background_expected.push_back(script[pc + 1]);
+          background_mask.push_back(script[pc + 2]);
+          pc += 3;
+        end
+        8'h10: begin
+          rx_item item;
+          int count;
+          count = word[15:0];
+          if (!fits(pc, 3 + count))
+            return;
+          item = new;
+          item.gap = script[pc + 1];
+          if (script[pc + 2][31])
+            item.error_nibble = script[pc + 2][15:0];
+          if (script[pc + 2][30])
+            item.extra_nibble = script[pc + 2][27:24];
+          for (int i = 0; i < count; i++)
+            item.data.push_back(script[pc + 3 + i][7:0]);
+          send(word[17:16], item);
+          pc += 3 + count;
+        end
+        8'h11: begin
+          expect_item want;
+          int count;
+          count = word[15:0];
+          if (!fits(pc, 2 + count))
+            return;
+          want = new;
+          want.fcs_mode = word[23:20];
+          want.source_port = word[19:18];
+          want.port = word[17:16];
+          want.source_index = script[pc + 1];
+          want.phase_one = phase == 1;
+          for (int i = 0; i < count; i++)
+            want.bytes.push_back(script[pc + 2 + i][8:0]);
+          board.expected[want.port].push_back(want);
+          pc += 2 + count;
+        end
+        8'h20: begin
+          settle(ok);
+          repeat (word[23:0])
+            @(posedge clk_core);
+          if (background_address.size() > 0)
+            note($sformatf("%0d background reads", background_reads));
+          background_address.delete();
+          background_enables.delete();
+          background_expected.delete();
+          background_mask.delete();
+          board.check_unexpected($sformatf("wait at word %0d", pc));
+          if (!ok)
+            return;
+          pc += 1;
+        end
+        8'h30: begin
+          repeat (4)
+            @(posedge clk_core);
+          #1.0;
+          if (irq !== word[0])
+            fail($sformatf("irq is %b, expected %b (word %0d)", irq, word[0], pc));
+          pc += 1;
+        end
+        8'h40: begin
+          phase = word[7:0];
+          pc += 1;
+        end
+        8'hFF: begin
+          ended = 1;
+          return;
+        end
+        default: begin
+          fail($sformatf("%s: unknown opcode %02h at word %0d", file, opcode, pc));
+          return;
+        end
+      endcase
+    end
+    fail($sformatf("%s: ran past the last word", file));
+  endtask
+
+  function automatic bit fits(int pc, int count);
+    if (pc + count <= script_words - 1)
+      return 1;
+    fail($sformatf("record at word %0d runs past END", pc));
+    return 0;
+  endfunction
+
+  task automatic poll(logic [15:0] address, logic [3:0] enables, logic [31:0] want, logic [31:0] mask, int limit, int pc);
+    realtime start;
+    logic [31:0] value;
+    start = $realtime;
+    forever begin
+      mcu.read(address, value, enables);
+      if ((value & mask) == want)
+        return;
+      if ($realtime - start > limit * core_period) begin
+        fail($sformatf("poll of 0x%04h stayed %08h, expected %08h under mask %08h (word %0d)",
+                       address, value, want, mask, pc));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send(int port, rx_item item);
+    item.serial = sends[port].size();
+    sends[port].push_back(item);
+    rx_queue[port].push_back(item);
+  endtask
+
+  // TX underrun counters
+  task automatic check_underruns();
+    logic [31:0] value;
+    mcu.read(16'h0310, value);
+    if (value != underrun_expected)
+      fail($sformatf("TX underrun counters 0x0310: %08h, expected %08h", value, underrun_expected));
+    else
+      note($sformatf("TX underrun counters 0x0310: %08h", value));
+  endtask
+
+  // Full reset
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_rx_n = 4'b0000;
+    rst_tx_n = 1'b0;
+    #(20.0 * core_period + 3.1);
+    for (int p = 0; p < 4; p++) begin
+      #($urandom_range(500, 4500) / 100.0);
+      rst_rx_n[p] = 1'b1;
+    end
+    #7.3;
+    rst_tx_n = 1'b1;
+    #11.9;
+    rst_core_n = 1'b1;
+    repeat (20)
+      @(posedge clk_core);
+    monitors_on = 1;
+  endtask
+
+  // Watchdog
+  realtime watchdog_ns;
+
+  initial begin
+    wait (clocks_on);
+    case (test)
+      "loop", "overlong", "resets": watchdog_ns = 1.6e6;
+      "mailbox", "long_frame": watchdog_ns = 0.8e6;
+      default: watchdog_ns = 0.5e6;
+    endcase
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test, watchdog_ns / 1000.0));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  // Own traffic
+  scoreboard board = null;
+  bit feeding[4] = '{0, 0, 0, 0};
+  int feed_size[4] = '{64, 64, 64, 64};
+  int feed_kind = 0;
+
+  // Queue an own frame
+  task automatic offer(int port, bytes_t frame, bytes_t outputs[$], int ports, bit optional, output candidate entry,
+                       input int gap = 12);
+    rx_item item;
+    item = new;
+    item.data = frame;
+    item.gap = gap;
+    send(port, item);
+    entry = new;
+    entry.source_port = port;
+    entry.serial = item.serial;
+    entry.item = item;
+    entry.outputs = outputs;
+    entry.ports = ports;
+    entry.optional = optional;
+    board.candidates.push_back(entry);
+  endtask
+
+  // Mixed traffic frame
+  task automatic offer_mixed(int port, int size);
+    candidate entry;
+    if (feed_kind == 0 || size > 200 || sends[port].size() % 3 == 0) begin
+      bytes_t frame;
+      bytes_t outputs[$];
+      frame = plain_frame(size, port, sends[port].size());
+      outputs.push_back(frame);
+      offer(port, frame, outputs, board.ports_now(port), 0, entry);
+    end else
+      offer_ecat(port, board.ports_now(port), 12, 0, entry);
+  endtask
+
+  // BRD of 0x0000 and FPRD of process memory
+  task automatic offer_ecat(int port, int ports, int gap, bit optional, output candidate entry);
+    datagram list[$];
+    datagram brd;
+    datagram fprd;
+    bytes_t outputs[$];
+    brd = new(8'd7, 16'h0000, 16'h0000, 2);
+    brd.index = sends[port].size();
+    fprd = new(8'd4, 16'h1001, 16'h1000 + 16'(4 * (sends[port].size() % 48)), 8);
+    fprd.counter = 16'h0100;
+    list.push_back(brd);
+    list.push_back(fprd);
+    outputs.push_back(board.node_frame(list, port));
+    offer(port, ecat_frame(list, 8'(port)), outputs, ports, optional, entry, gap);
+    entry.list = list;
+  endtask
+
+  // Feed ports one frame deep
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      feeding[p] = 0;
+      feed_size[p] = 64;
+    end
+    feed_kind = 0;
+    forever begin
+      #200.0;
+      for (int p = 0; p < 4; p++)
+        if (feeding[p] && rx_queue[p].size() == 0)
+          offer_mixed(p, feed_size[p]);
+    end
+  end
+
+  // Open every port
+  task automatic open_all();
+    board.station = 16'h1001;
+    board.enables = 4'hF;
+    board.open_ports = 4'hF;
+    board.read_full = 0;
+    board.write_empty = 1;
+    mcu.write(16'h0F00, 32'h0000_000F);
+    mcu.write(16'h0100, 32'h0000_000F);
+    mcu.write(16'h0010, {16'h0000, board.station}, 4'b0011);
+    for (int i = 0; i < 64; i++) begin
+      board.memory[i] = {$urandom()};
+      mcu.write(16'h1000 + 16'(4 * i), board.memory[i]);
+    end
+  endtask
+
+  // Port clock offsets and phases
+  task automatic spread_clocks();
+    real offsets[4];
+    realtime launches[4];
+    offsets = '{-100.0, -37.0, 41.0, 100.0};
+    launches = '{6.0, 14.0, 24.0, 32.0};
+    offsets.shuffle();
+    launches.shuffle();
+    for (int p = 0; p < 4; p++) begin
+      rx_ppm[p] = offsets[p];
+      rx_phase[p] = $urandom_range(0, 3999) / 100.0;
+      rx_launch[p] = test == "workload" || test == "long_frame" ? launches[p] : 20.0;
+    end
+    tx_ppm = $urandom_range(0, 100) - 50.0;
+    tx_phase = $urandom_range(0, 3999) / 100.0;
+  endtask
+
+  task automatic start_ports();
+    for (int p = 0; p < 4; p++)
+      rx_run[p] = 1;
+    for (int p = 0; p < 4; p++)
+      note($sformatf("rx_clk%0d %0.0f ppm, phase %0.2f ns, data %0.2f ns after the edge",
+                     p, rx_ppm[p], rx_phase[p], rx_launch[p]));
+    note($sformatf("tx_clk %0.0f ppm, phase %0.2f ns", tx_ppm, tx_phase));
+  endtask
+
+  task automatic wait_rx_edge(int port);
+    case (port)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      default: @(posedge rx_clk[3]);
+    endcase
+  endtask
+
+  function automatic realtime launch_after(int port, realtime t);
+    case (port)
+      0: return rx_driver0.launch_after(t);
+      1: return rx_driver1.launch_after(t);
+      2: return rx_driver2.launch_after(t);
+      default: return rx_driver3.launch_after(t);
+    endcase
+  endfunction
+
+  function automatic realtime on_grid(realtime t);
+    return real'(longint'(t * 1000.0)) / 1000.0;
+  endfunction
+
+  // One reset alone in mid-traffic; kind 0 to 3 is rst_rxN_n, 4 rst_tx_n, 5 rst_core_n. It is
+  // asserted inside a frame of port q, at a byte offset that moves the buffer pointers from
+  // round to round, and released once q has been idle for an inter-frame gap. In the first
+  // cycle after the release the MCU starts an access (for rst_core_n in odd rounds it has
+  // held one through the reset), port q may start a frame that must be dropped whole or pass
+  // intact, and a frame starts exactly 400 ns after the release (on q in odd rounds of
+  // rst_rxN_n, on q + 2 for the others) that must pass intact in time.
+  task automatic reset_episode(int kind, int q, int round);
+    rx_item inflight;
+    realtime asserted;
+    realtime released;
+    realtime release_at;
+    realtime quiet;
+    realtime late_start;
+    int offset;
+    int late;
+    bit first;
+    bit held;
+    string name;
+    candidate first_entry;
+    candidate late_entry;
+    logic [15:0] alias_value;
+
+    first = kind >= 4 || round % 2 == 0;
+    late = kind >= 4 ? (q + 2) % 4 : round % 2 == 1 ? q : -1;
+    held = kind == 5 && round % 2 == 1;
+    name = kind < 4 ? $sformatf("rst_rx%0d_n", kind) : kind == 4 ? "rst_tx_n" : "rst_core_n";
+
+    feeding[q] = 0;
+    if (late >= 0)
+      feeding[late] = 0;
+    while (rx_queue[q].size() != 0 || (late >= 0 && rx_queue[late].size() != 0))
+      #10.0;
+    inflight = sends[q][sends[q].size() - 1];
+    while (inflight.dv_rise < 0.0)
+      #10.0;
+    offset = 4 + (3 * round + kind) % 8 + 8 * $urandom_range(0, (inflight.data.size() - 15) / 8);
+    #(inflight.dv_rise + offset * 80.0 + $urandom_range(0, 7999) / 100.0 - $realtime);
+    asserted = $realtime;
+    case (kind)
+      0, 1, 2, 3: rst_rx_n[kind] = 1'b0;
+      4: rst_tx_n = 1'b0;
+      default: rst_core_n = 1'b0;
+    endcase
+
+    // Request held through rst_core_n
+    if (held)
+      fork
+        begin
+          #(40.0 + $urandom_range(0, 3999) / 100.0);
+          mcu.write(16'h0F00, 32'h0000_000F);
+        end
+      join_none
+
+    // Release after an inter-frame gap on the ports that start frames
+    while (rx_busy[q] != 0 || (late >= 0 && rx_busy[late] != 0))
+      #10.0;
+    quiet = sends[q][sends[q].size() - 1].dv_fall + 960.0;
+    if ($realtime + 1.0 > quiet)
+      quiet = $realtime + 1.0;
+    release_at = quiet + $urandom_range(0, 3999) / 100.0;
+    if (late >= 0) begin
+      realtime late_quiet;
+      late_quiet = sends[late].size() > 0 ? sends[late][sends[late].size() - 1].dv_fall + 960.0 : 0.0;
+      if (release_at + 400.0 > late_quiet)
+        late_quiet = release_at + 400.0;
+      late_start = on_grid(launch_after(late, late_quiet));
+      release_at = late_start - 400.0;
+    end
+    if (kind == 5) begin
+      board.enables = 4'h1;
+      board.station = 16'h0000;
+      board.restate(asserted - 1000.0);
+    end
+    #(release_at - $realtime);
+    case (kind)
+      0, 1, 2, 3: rst_rx_n[kind] = 1'b1;
+      4: rst_tx_n = 1'b1;
+      default: rst_core_n = 1'b1;
+    endcase
+    released = $realtime;
+    note($sformatf("%s low for %0.1f ns from byte %0d of rx%0d send %0d", name, released - asserted,
+                   offset, q, inflight.serial));
+
+    // First cycle after the release
+    if (first) begin
+      bytes_t frame;
+      bytes_t outputs[$];
+      frame = plain_frame(64, q, sends[q].size());
+      outputs.push_back(frame);
+      offer(q, frame, outputs, 1 << board.route(q, board.open_ports), 1, first_entry, 0);
+    end
+    if (!held && mcu.busy)
+      fail("register port busy at the release");
+    alias_value = 16'($urandom());
+    if (kind == 5) begin
+      if (!held)
+        mcu.write(16'h0F00, 32'h0000_000F);
+      wait (!mcu.busy);
+    end else
+      mcu.write(16'h0010, {alias_value, 16'h0000}, 4'b1100);
+    note($sformatf("%s access served %0.1f ns after the release", kind == 5 ? "PHY link" : "alias",
+                   $realtime - released));
+
+    // Frame exactly 400 ns after the release
+    if (late >= 0) begin
+      if ($realtime > late_start - 10.0)
+        fail("bench: the register access ran past the start of the frame at 400 ns");
+      #(late_start - 10.0 - $realtime);
+      offer_ecat(late, 1 << board.route(late, board.open_ports), 0, 0, late_entry);
+    end
+
+    if (kind == 5) begin
+      check_register(16'h0F00, 32'h0000_000F, 32'h0000_000F);
+      check_register(16'h0100, 32'h0000_0001, 32'hFFFF_FFFF);
+      check_register(16'h0010, 32'h0000_0000, 32'h0000_FFFF);
+      check_register(16'h0130, 32'h0000_0001, 32'h0000_FFFF);
+    end else begin
+      check_register(16'h0010, {alias_value, board.station}, 32'hFFFF_FFFF);
+      check_register(16'h0000, 32'h0000_01E5, 32'h0000_FFFF);
+    end
+    feeding[q] = 1;
+    if (late >= 0)
+      feeding[late] = 1;
+    #(20000.0);
+
+    // Where the two frames started
+    if (first && (first_entry.item.dv_rise < released || first_entry.item.dv_rise > released + 40.01))
+      fail($sformatf("bench: RX_DV of rx%0d rose %0.3f ns after the release, not in its first cycle", q,
+                     first_entry.item.dv_rise - released));
+    if (late >= 0 && on_grid(late_entry.item.dv_rise - released) != 400.0)
+      fail($sformatf("bench: RX_DV of rx%0d rose %0.3f ns after the release, not 400 ns", late,
+                     late_entry.item.dv_rise - released));
+    if (first)
+      note($sformatf("rx%0d send %0d from %0.1f ns after the release %s", q, first_entry.serial,
+                     first_entry.item.dv_rise - released, first_entry.intact ? "passed intact" : "was dropped"));
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] want, logic [31:0] mask);
+    logic [31:0] value;
+    mcu.read(address, value);
+    if ((value & mask) != want)
+      fail($sformatf("register 0x%04h is %08h, expected %08h under mask %08h", address, value, want, mask));
+  endtask
+
+  task automatic run_resets();
+    strict_order = 0;
+    feed_kind = 1;
+    open_all();
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1;
+    #(15000.0);
+    for (int kind = 0; kind < 6; kind++)
+      for (int round = 0; round < 4; round++)
+        reset_episode(kind, kind < 4 ? kind : (kind + round) % 4, round);
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 0;
+    finish_own();
+  endtask
+
+  // Reset pulse at a given time
+  task automatic pulse_at(string name, realtime at, realtime width);
+    fork
+      begin
+        #(at - $realtime);
+        note($sformatf("%s low for %0.1f ns", name, width));
+        if (name == "rst_tx_n")
+          rst_tx_n = 1'b0;
+        else
+          rst_core_n = 1'b0;
+        #(width);
+        if (name == "rst_tx_n")
+          rst_tx_n = 1'b1;
+        else
+          rst_core_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_sent(rx_item item);
+    while (!item.done)
+      #100.0;
+  endtask
+
+  // Mailbox frame of the master: FPRD or FPWR of the last 256 bytes of a mailbox, which
+  // hands it over like a whole-buffer access because it reaches the last byte
+  task automatic offer_mailbox(int port, bit write, byte unsigned seed_byte, bit optional, output candidate entry);
+    datagram list[$];
+    datagram d;
+    bytes_t outputs[$];
+    if (write) begin
+      d = new(8'd5, board.station, 16'h3300, 256);
+      foreach (d.data[i])
+        d.data[i] = 8'(i * 3 + seed_byte);
+    end else
+      d = new(8'd4, board.station, 16'h3700, 256);
+    d.index = seed_byte;
+    list.push_back(d);
+    outputs.push_back(board.node_frame(list, port));
+    offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), optional, entry);
+    entry.list = list;
+  endtask
+
+  // Write mailbox contents
+  task automatic check_write_box(byte unsigned seed_byte, string who);
+    for (int i = 0; i < 64; i++) begin
+      logic [31:0] value;
+      logic [31:0] want;
+      for (int k = 0; k < 4; k++)
+        want[8*k +: 8] = 8'((4 * i + k) * 3 + seed_byte);
+      mcu.read(16'h3300 + 16'(4 * i), value);
+      if (value != want) begin
+        fail($sformatf("write mailbox word 0x%04h is %08h, %s wrote %08h", 16'h3300 + 16'(4 * i), value, who, want));
+        break;
+      end
+    end
+  endtask
+
+  // Mailbox FULL bits
+  task automatic check_mailboxes(bit write_full, bit read_now_full, string when);
+    logic [31:0] value;
+    mcu.read(16'h0804, value, 4'b0010);
+    if (value[11] != write_full)
+      fail($sformatf("write mailbox %s %s", value[11] ? "FULL" : "EMPTY", when));
+    mcu.read(16'h080C, value, 4'b0010);
+    if (value[11] != read_now_full)
+      fail($sformatf("read mailbox %s %s", value[11] ? "FULL" : "EMPTY", when));
+  endtask
+
+  // rst_tx_n inside the mailbox data, between its last byte and the frame end, and within
+  // 600 ns after the frame: each hand-over is dropped, and the retry gets the same reply
+  task automatic run_mailbox_resets();
+    candidate entry;
+    realtime start;
+    realtime last_byte;
+    realtime frame_end;
+    string where[3];
+    where = '{"inside the data", "after the last byte", "after the frame"};
+    strict_order = 0;
+    reset_all();
+    open_all();
+    for (int i = 0; i < 256; i++) begin
+      board.read_box[i] = $urandom();
+      mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+    end
+    board.read_full = 1;
+    check_mailboxes(0, 1, "after the MCU filled the read mailbox");
+
+    // Read mailbox, then write mailbox
+    for (int attempt = 0; attempt < 7; attempt++) begin
+      bit write;
+      int kind;
+      write = attempt >= 4;
+      kind = write ? (attempt == 4 ? 0 : attempt == 5 ? 2 : 3) : attempt;
+      offer_mailbox(0, write, 8'(attempt * 16), kind < 3, entry);
+      while (entry.item.dv_rise < 0.0)
+        #10.0;
+      start = entry.item.dv_rise;
+      last_byte = start + (34 + 255) * 80.0;
+      frame_end = start + entry.item.data.size() * 80.0;
+      case (kind)
+        0: pulse_at("rst_tx_n", start + (34 + 100) * 80.0 + $urandom_range(0, 7999) / 100.0, 200.0);
+        1: pulse_at("rst_tx_n", last_byte + 400.0 + $urandom_range(0, 3999) / 100.0, 200.0);
+        2: pulse_at("rst_tx_n", frame_end + 250.0 + $urandom_range(0, 19999) / 100.0, 200.0);
+        default: ;
+      endcase
+      wait_sent(entry.item);
+      #(2000.0);
+      repeat (100)
+        @(posedge clk_core);
+      if (!write)
+        check_mailboxes(0, kind < 3, kind < 3 ? {"after rst_tx_n ", where[kind]} : "after a good read");
+      else
+        check_mailboxes(kind == 3, 0, kind < 3 ? {"after rst_tx_n ", where[kind]} : "after a good write");
+      if (kind == 3 && !entry.intact)
+        fail($sformatf("the retry of the %s mailbox did not leave intact", write ? "write" : "read"));
+      if (attempt == 3)
+        board.read_full = 0;
+    end
+    check_write_box(8'(6 * 16), "the last FPWR");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+    finish_own();
+  endtask
+
+  logic [3:0] links;
+
+  // Loop fields by MCU or BWR
+  task automatic set_loops(logic [7:0] fields, bit by_frame);
+    logic [3:0] open;
+    for (int p = 0; p < 4; p++)
+      open[p] = fields[2*p +: 2] == 2'd2 || (fields[2*p +: 2] < 2'd2 && links[p]);
+    if (by_frame) begin
+      datagram list[$];
+      datagram d;
+      candidate entry;
+      bytes_t outputs[$];
+      feeding[0] = 0;
+      while (rx_queue[0].size() != 0)
+        #10.0;
+      d = new(8'd8, 16'h0000, 16'h0100, 2);
+      d.data[0] = {4'h0, board.enables};
+      d.data[1] = fields;
+      list.push_back(d);
+      outputs.push_back(board.node_frame(list, 0));
+      offer(0, ecat_frame(list, 8'd0), outputs, -1, 0, entry);
+      entry.list = list;
+      while (entry.item.dv_rise < 0.0)
+        #10.0;
+      board.loop_state(open, entry.item.dv_rise + 3000.0);
+      board.disturbance("loop change by datagram", entry.item.dv_rise, entry.item.dv_rise + 130000.0);
+      note($sformatf("loop fields %02h by a BWR from rx0, open ports %04b", fields, open));
+      feeding[0] = 1;
+      fork
+        begin
+          wait_sent(entry.item);
+          #(1000.0);
+          check_register(16'h0100, {16'h0000, fields, 4'h0, board.enables}, 32'h0000_FFFF);
+        end
+      join_none
+    end else begin
+      mcu.write(16'h0100, {16'h0000, fields, 4'h0, board.enables}, 4'b0011);
+      board.loop_state(open, $realtime);
+      board.disturbance("loop change by the MCU", $realtime - 1500.0, $realtime + 130000.0);
+      note($sformatf("loop fields %02h by the MCU, open ports %04b", fields, open));
+    end
+  endtask
+
+  // Loops open and close in mid-frame by the MCU and by datagram while ports 1 to 3 carry
+  // 1,518-byte frames, then link loss, then an rx clock that stops with RX_DV high. The BWR
+  // frames come from port 0 only while port 1 is open: with port 1 closed, thread 0 would
+  // route to a port that thread 1's last long frame may still claim, and lose the BWR.
+  task automatic run_loop_changes();
+    logic [7:0] fields[8];
+    bit by_frame[8];
+    candidate stalled;
+    candidate rescue;
+    realtime stop_time;
+    fields = '{8'b00_11_00_00, 8'b00_10_00_00, 8'b11_00_00_00, 8'b00_00_00_00, 8'b00_00_11_00, 8'b00_00_10_00,
+               8'b00_11_00_00, 8'b00_00_00_00};
+    by_frame = '{0, 0, 1, 1, 0, 0, 1, 0};
+    strict_order = 0;
+    reset_all();
+    open_all();
+    links = 4'hF;
+    board.loop_state(4'hF, $realtime);
+    feed_size[0] = 200;
+    for (int p = 1; p < 4; p++)
+      feed_size[p] = 1518;
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1;
+    #(20000.0);
+    for (int i = 0; i < 8; i++) begin
+      #(20000.0 + $urandom_range(0, 20000));
+      set_loops(fields[i], by_frame[i]);
+    end
+
+    // Link loss on port 1
+    #(20000.0 + $urandom_range(0, 20000));
+    feeding[1] = 0;
+    feeding[2] = 0;
+    links = 4'b1101;
+    mcu.write(16'h0F00, {28'd0, links});
+    board.loop_state(4'b1101, $realtime);
+    board.disturbance("link loss on port 1", $realtime - 1500.0, $realtime + 130000.0);
+    note("link bit of port 1 cleared");
+    #(40000.0);
+    links = 4'hF;
+    mcu.write(16'h0F00, {28'd0, links});
+    board.loop_state(4'hF, $realtime);
+    board.disturbance("link back on port 1", $realtime - 1500.0, $realtime + 130000.0);
+    note("link bit of port 1 set");
+
+    // rx_clk1 stops inside a write-mailbox FPWR, and port 1 is then closed so that thread 0
+    // routes to port 2, which the stalled thread 1 holds until its timeout
+    for (int p = 0; p < 4; p++)
+      feed_size[p] = 64;
+    while (rx_busy[1] != 0 || rx_busy[2] != 0)
+      #100.0;
+    offer_mailbox(1, 1, 8'h40, 1, stalled);
+    stalled.item.stop_nibble = 2 * (34 + 100);
+    stalled.item.stop_ns = 6000.0;
+    while (stalled.item.dv_rise < 0.0)
+      #10.0;
+    stop_time = stalled.item.dv_rise + (34 + 100) * 80.0;
+    #(stop_time - $realtime + 100.0);
+    board.disturbance("rx_clk1 stopped", stop_time - 1000.0, stop_time + 8000.0);
+    set_loops(8'b00_00_11_00, 0);
+    #(1000.0);
+    offer_mailbox(2, 1, 8'h50, 0, rescue);
+    wait_sent(rescue.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    check_mailboxes(1, 0, "after port 2 wrote the write mailbox while thread 1 was stalled");
+    check_write_box(8'h50, "port 2");
+    underrun_expected = 32'h0001_0000;
+    set_loops(8'b00_00_00_00, 0);
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1;
+    #(20000.0);
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 0;
+    finish_own();
+  endtask
+
+  // RX_DV held for 6,000 byte times on port 0 around a write-mailbox FPWR; port 1 then
+  // fills the mailbox while port 0 is still held, and port 0's next frame passes. The hold
+  // is shorter than 100,000 byte times because each 1,000 costs about 0.4 s of the bench's
+  // 40 s; 6,000 still wraps an 11- or 12-bit byte counter and outlasts the 4,000 bytes after
+  // which an uncut frame ran the transmit buffer dry at 200 ppm.
+  task automatic run_overlong_hold();
+    candidate held;
+    candidate rescue;
+    candidate next_frame;
+    bytes_t outputs[$];
+    logic [31:0] value;
+    strict_order = 0;
+    reset_all();
+    open_all();
+    offer_mailbox(0, 1, 8'h60, 1, held);
+    held.item.fill = 6000 - held.item.data.size();
+    while (held.item.dv_rise < 0.0)
+      #10.0;
+    board.disturbance("over-long frame on rx0", held.item.dv_rise, held.item.dv_rise + 6000 * 80.0);
+    #(130000.0);
+    offer_mailbox(1, 1, 8'h70, 0, rescue);
+    wait_sent(rescue.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    check_mailboxes(1, 0, "after port 1 wrote the write mailbox during the over-long frame");
+    check_write_box(8'h70, "port 1");
+    wait_sent(held.item);
+    begin
+      bytes_t frame;
+      frame = plain_frame(64, 0, sends[0].size());
+      outputs.push_back(frame);
+      offer(0, frame, outputs, 1 << 1, 0, next_frame);
+    end
+    wait_sent(next_frame.item);
+    finish_own();
+    mcu.read(16'h0300, value);
+    if (value[7:0] != 8'd1)
+      fail($sformatf("rx0 frame error counter is %0d after one over-long frame", value[7:0]));
+  endtask
+
+  // System time against bench time
+  real time_rate;
+  real offset_low;
+  real offset_high;
+
+  task automatic read_time(logic [15:0] address, output longint value, output realtime asked, output realtime answered);
+    logic [31:0] low;
+    logic [31:0] high;
+    asked = $realtime;
+    mcu.read(address, low);
+    answered = $realtime;
+    mcu.read(address + 16'd4, high);
+    value = {high, low};
+  endtask
+
+  task automatic calibrate();
+    longint value;
+    realtime asked;
+    realtime answered;
+    time_rate = 12.0 / core_period;
+    read_time(16'h0910, value, asked, answered);
+    offset_low = real'(value) - time_rate * answered;
+    offset_high = real'(value) - time_rate * asked;
+    note($sformatf("system time %0d read between %0.1f and %0.1f ns", value, asked, answered));
+  endtask
+
+  // SYNC edges
+  realtime sync_rise[2][$];
+  realtime sync_fall[2][$];
+
+  always @(posedge sync_out[0]) sync_rise[0].push_back($realtime);
+  always @(posedge sync_out[1]) sync_rise[1].push_back($realtime);
+  always @(negedge sync_out[0]) sync_fall[0].push_back($realtime);
+  always @(negedge sync_out[1]) sync_fall[1].push_back($realtime);
+
+  // Latch stamp check
+  task automatic check_stamp(string name, logic [15:0] address, realtime edge_time, output longint stamp);
+    realtime asked;
+    realtime answered;
+    real low;
+    real high;
+    read_time(address, stamp, asked, answered);
+    low = time_rate * edge_time + offset_low - 12.0;
+    high = time_rate * edge_time + offset_high + 12.0;
+    if (real'(stamp) < low || real'(stamp) > high)
+      fail($sformatf("%s stamp %0d outside %0.0f to %0.0f for the edge at %0.2f ns", name, stamp, low, high, edge_time));
+  endtask
+
+  task automatic run_dc();
+    realtime edges[4];
+    longint stamps[4];
+    longint now;
+    longint start;
+    realtime asked;
+    realtime answered;
+    logic [31:0] value;
+    int cycle0;
+    int cycle1;
+    int pulse;
+    strict_order = 0;
+    calibrate();
+
+    // Latch edges at random phases
+    for (int round = 0; round < 3; round++) begin
+      string names[4];
+      logic [15:0] addresses[4];
+      names = '{"latch0 rising", "latch0 falling", "latch1 rising", "latch1 falling"};
+      addresses = '{16'h09B0, 16'h09B8, 16'h09C0, 16'h09C8};
+      #($urandom_range(1000, 5000) + $urandom_range(0, 1199) / 100.0);
+      edges[0] = $realtime;
+      latch_in[0] = 1'b1;
+      #($urandom_range(0, 2) * 1.0 + $urandom_range(1, 1199) / 100.0);
+      edges[2] = $realtime;
+      latch_in[1] = 1'b1;
+      #($urandom_range(300, 900) + $urandom_range(0, 1199) / 100.0);
+      edges[1] = $realtime;
+      latch_in[0] = 1'b0;
+      #($urandom_range(20, 200) + $urandom_range(0, 1199) / 100.0);
+      edges[3] = $realtime;
+      latch_in[1] = 1'b0;
+      repeat (10)
+        @(posedge clk_core);
+      mcu.read(16'h09AC, value, 4'b1100);
+      if (value[17:16] != 2'b11 || value[25:24] != 2'b11)
+        fail($sformatf("latch status %02h %02h after both edges of both inputs", value[23:16], value[31:24]));
+      for (int i = 0; i < 4; i++)
+        check_stamp(names[i], addresses[i], edges[i], stamps[i]);
+      note($sformatf("latch stamps minus edge times: %0.1f %0.1f %0.1f %0.1f ns, system time offset %0.1f to %0.1f",
+                     real'(stamps[0]) - time_rate * edges[0], real'(stamps[1]) - time_rate * edges[1],
+                     real'(stamps[2]) - time_rate * edges[2], real'(stamps[3]) - time_rate * edges[3],
+                     offset_low, offset_high));
+      for (int i = 0; i < 4; i++)
+        for (int k = i + 1; k < 4; k++) begin
+          real apart;
+          apart = real'(stamps[k] - stamps[i]) - time_rate * (edges[k] - edges[i]);
+          if (apart > 12.0 || apart < -12.0)
+            fail($sformatf("%s and %s stamps are %0d ns apart for edges %0.2f ns apart",
+                           names[i], names[k], stamps[k] - stamps[i], edges[k] - edges[i]));
+        end
+      mcu.read(16'h09AC, value, 4'b1100);
+      if (value[17:16] != 2'b00 || value[25:24] != 2'b00)
+        fail($sformatf("latch status %02h %02h after reading every stamp", value[23:16], value[31:24]));
+    end
+
+    // System time offset
+    begin
+      longint later;
+      read_time(16'h0910, now, asked, answered);
+      mcu.write(16'h0920, 32'h0100_0000);
+      mcu.write(16'h0924, 32'h0000_0000);
+      read_time(16'h0910, later, asked, answered);
+      if (later - now < 64'h0100_0000 || later - now > 64'h0100_0000 + 2000)
+        fail($sformatf("system time went from %0d to %0d after an offset of 0x01000000", now, later));
+      calibrate();
+    end
+
+    // SYNC0 and SYNC1 pulses
+    cycle0 = 4000 + $urandom_range(0, 11);
+    cycle1 = 1500 + $urandom_range(0, 11);
+    pulse = 10;
+    read_time(16'h0910, now, asked, answered);
+    start = now + 30000;
+    mcu.write(16'h0990, start[31:0]);
+    mcu.write(16'h0994, start[63:32]);
+    mcu.write(16'h09A0, cycle0);
+    mcu.write(16'h09A4, cycle1);
+    mcu.write(16'h0204, 32'h0000_0008);
+    mcu.write(16'h0980, {pulse[15:0], 8'h07, 8'h00}, 4'b1110);
+    sync_rise[0].delete();
+    sync_rise[1].delete();
+    sync_fall[0].delete();
+    sync_fall[1].delete();
+    #(30000.0 + 5 * cycle0 + 2000.0);
+    mcu.write(16'h0980, 32'h0000_0000, 4'b0010);
+    if (irq !== 1'b1)
+      fail("irq low with SYNC0 status set and unmasked");
+    mcu.read(16'h098C, value, 4'b1100);
+    if (value[16] !== 1'b1 || value[24] !== 1'b1)
+      fail($sformatf("SYNC status %02h %02h after pulses", value[23:16], value[31:24]));
+    mcu.read(16'h098C, value, 4'b1100);
+    if (value[16] !== 1'b0 || value[24] !== 1'b0)
+      fail($sformatf("SYNC status %02h %02h after a read", value[23:16], value[31:24]));
+    repeat (4)
+      @(posedge clk_core);
+    #1.0;
+    if (irq !== 1'b0)
+      fail("irq still high after the SYNC status was read");
+
+    note($sformatf("%0d SYNC0 and %0d SYNC1 pulses, the first at %0.1f ns for system time %0d (due near %0.1f ns)",
+                   sync_rise[0].size(), sync_rise[1].size(), sync_rise[0].size() > 0 ? sync_rise[0][0] : -1.0,
+                   start, (real'(start) - offset_high) / time_rate));
+    if (sync_rise[0].size() < 6 || sync_rise[1].size() < 6)
+      fail($sformatf("%0d SYNC0 and %0d SYNC1 pulses, expected 6 each", sync_rise[0].size(), sync_rise[1].size()));
+    else
+      for (int k = 0; k < 6; k++) begin
+        real due;
+        due = (real'(start) + k * cycle0 - offset_high) / time_rate;
+        if (sync_rise[0][k] < due - 12.0 || sync_rise[0][k] > (real'(start) + k * cycle0 - offset_low) / time_rate + 36.0)
+          fail($sformatf("SYNC0 pulse %0d at %0.1f ns, due at system time %0d (about %0.1f ns)",
+                         k, sync_rise[0][k], start + k * cycle0, due));
+        if (k > 0 && (sync_rise[0][k] - sync_rise[0][0] - k * cycle0 / time_rate > 12.0
+                      || sync_rise[0][k] - sync_rise[0][0] - k * cycle0 / time_rate < -12.0))
+          fail($sformatf("SYNC0 pulse %0d is %0.1f ns after the first, expected %0d", k,
+                         sync_rise[0][k] - sync_rise[0][0], k * cycle0));
+        if (sync_fall[0].size() > k && sync_fall[0][k] - sync_rise[0][k] != pulse * core_period)
+          fail($sformatf("SYNC0 pulse %0d lasts %0.1f ns, expected %0d cycles", k, sync_fall[0][k] - sync_rise[0][k], pulse));
+        if (sync_rise[1][k] - sync_rise[0][k] - cycle1 / time_rate > 12.0 || sync_rise[1][k] - sync_rise[0][k] - cycle1 / time_rate < -12.0)
+          fail($sformatf("SYNC1 pulse %0d is %0.1f ns after SYNC0, expected %0d", k, sync_rise[1][k] - sync_rise[0][k], cycle1));
+        if (sync_fall[1].size() > k && sync_fall[1][k] - sync_rise[1][k] != pulse * core_period)
+          fail($sformatf("SYNC1 pulse %0d lasts %0.1f ns, expected %0d cycles", k, sync_fall[1][k] - sync_rise[1][k], pulse));
+      end
+    begin
+      int count;
+      count = sync_rise[0].size();
+      #(3.0 * cycle0);
+      if (sync_rise[0].size() != count)
+        fail("SYNC0 pulses go on after the unit was switched off");
+    end
+  endtask
+
+  // One 1,518-byte frame per port, first with the transmit clock faster than every receive
+  // clock by 200 ppm, then slower; receive phases 10 ns apart across the ports
+  task automatic long_frame_clocks(int round);
+    for (int p = 0; p < 4; p++) begin
+      rx_ppm[p] = round == 0 ? -100.0 : 100.0;
+      rx_shift[p] = 10.0 * p + 5.0 * round + $urandom_range(0, 199) / 100.0;
+    end
+    tx_ppm = round == 0 ? 100.0 : -100.0;
+    note($sformatf("round %0d: rx_clk %0.0f ppm, tx_clk %0.0f ppm", round, rx_ppm[0], tx_ppm));
+  endtask
+
+  task automatic finish_own();
+    bit ok;
+    settle(ok);
+    board.check_candidates();
+  endtask
+
+  // Runs: the case script, then the run's own part. Each own part is a process of its own,
+  // because one coroutine that holds every run takes Verilator minutes to compile.
+  int own_part = 0;
+  bit own_done = 0;
+
+  task automatic run_test();
+    spread_clocks();
+    start_ports();
+    clocks_on = 1;
+    reset_all();
+    if (test == "line")
+      board.check_latency = 0;
+    if (test != "resets" && test != "dc")
+      for (int round = 0; round < (test == "long_frame" ? 2 : 1); round++) begin
+        if (test == "long_frame")
+          long_frame_clocks(round);
+        if (round > 0)
+          reset_all();
+        script_go = 1;
+        wait (!script_go);
+      end
+    if (test == "workload")
+      board.print_figures();
+    if (test == "contention")
+      board.check_spread();
+
+    own_done = 0;
+    case (test)
+      "resets": own_part = 1;
+      "mailbox": own_part = 2;
+      "loop": own_part = 3;
+      "overlong": own_part = 4;
+      "dc": own_part = 5;
+      default: own_done = 1;
+    endcase
+    wait (own_done);
+    if (!strict_order)
+      check_underruns();
+  endtask
+
+  bit script_go = 0;
+
+  initial begin
+    bit ended;
+    script_go = 0;
+    forever begin
+      wait (script_go);
+      run_script(test, ended);
+      finish_script(ended);
+      script_go = 0;
+    end
+  end
+
+  initial begin
+    wait (own_part == 1);
+    run_resets();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 2);
+    run_mailbox_resets();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 3);
+    run_loop_changes();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 4);
+    run_overlong_hold();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 5);
+    run_dc();
+    own_done = 1;
+  end
+
+  task automatic finish_script(bit ended);
+    bit ok;
+    if (ended) begin
+      settle(ok);
+      board.check_unexpected("end of case");
+    end
+    check_underruns();
+  endtask
+
+  initial begin
+    real period;
+    core_period = 12.0;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    tx_ppm = 0.0;
+    tx_phase = 3.0;
+    loop_mask = 4'b0000;
+    phase = 0;
+    strict_order = 1;
+    underrun_expected = 32'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    latch_in = 2'b00;
+    rst_core_n = 1'b0;
+    rst_rx_n = 4'b0000;
+    rst_tx_n = 1'b0;
+    board = new;
+    own_part = 0;
+    note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test, seed, core_period));
+    run_test();
+    finish_run();
+  end
+
+endmodule
