@@ -1,0 +1,31 @@
+# ORFS synthesis of esc; flow.mk passes ESC_RTL, ESC_VIEWS and ESC_SDC
+export DESIGN_NAME = esc
+export DESIGN_NICKNAME = esc
+export PLATFORM = sky130hd
+
+export VERILOG_FILES = $(ESC_RTL)
+export SDC_FILE = $(ESC_SDC)
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(ESC_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                         $(ESC_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# Mapping
+# Adders go to the Kogge-Stone map instead of full-adder cells, whose ripple chains
+# miss 12 ns at the slow corner in the 64-bit time arithmetic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# ABC maps against the typical library, which is about twice as fast as the slow
+# corner, so it gets half of the 12 ns clk_core period.
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+
+# Every flop must have a scan twin of the same footprint; the enable flops' twin
+# (sedfxtp) is 0.4 ns slower, so enables map to a mux ahead of a plain flop.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
+                         sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2

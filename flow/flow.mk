@@ -1,0 +1,112 @@
+# esc implementation through placement: ORFS synthesis, then our own OpenROAD stages.
+# A stage runs again only when the content of one of its inputs has changed: each
+# stage's stamp holds the hashes of its inputs and is rewritten only when they differ.
+
+FLOW_BUILD := build/flow
+DESIGN_JSON ?= design.json
+NUM_CORES := 8
+FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_VIEW_FILES := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+  $(FLOW_VIEWS)/$(macro).lef $(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+FLOW_ORFS := $(FLOW_BUILD)/orfs
+FLOW_NETLIST := $(FLOW_BUILD)/1_synth.v
+FLOW_FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
+FLOW_GPLACE_ODB := $(FLOW_BUILD)/3_gplace.odb
+FLOW_PLACED_ODB := $(FLOW_BUILD)/4_place.odb
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
+OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+export FLOW_BUILD FLOW_VIEWS NUM_CORES
+
+.PHONY: synth floorplan gplace place floorplan-check FORCE
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_FLOORPLAN_ODB)
+gplace: $(FLOW_GPLACE_ODB)
+place: $(FLOW_PLACED_ODB)
+
+# run-time SRAM views
+$(FLOW_BUILD)/views.stamp: FORCE
+	@python3 flow/stamp.py $@ flow/views.py \
+	  $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef) \
+	  $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib)
+
+$(FLOW_VIEW_FILES) &: $(FLOW_BUILD)/views.stamp
+	python3 flow/views.py --out $(FLOW_VIEWS)
+
+# synthesis
+$(FLOW_BUILD)/synth.stamp: FORCE | $(FLOW_VIEW_FILES)
+	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES)
+
+$(FLOW_NETLIST): $(FLOW_BUILD)/synth.stamp
+	rm -rf $(FLOW_ORFS) && mkdir -p $(FLOW_LOGS)
+	$(FLOW_TIME) -o $(FLOW_LOGS)/1_synth.time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
+	  ESC_RTL="$(abspath $(FLOW_RTL))" ESC_VIEWS=$(CURDIR)/$(FLOW_VIEWS) ESC_SDC=$(CURDIR)/constraints/func.sdc \
+	  $(CURDIR)/$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	cp $(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v $@
+	cp $(FLOW_ORFS)/reports/sky130hd/esc/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	@echo "synth: $$(cat $(FLOW_LOGS)/1_synth.time)"
+
+# floorplan: core, macros, pins, fences, scan flops, SRAM pin drivers, taps, grid
+$(FLOW_BUILD)/floorplan.stamp: FORCE | $(FLOW_NETLIST)
+	@python3 flow/stamp.py $@ $(FLOW_NETLIST) $(FLOW_VIEW_FILES) constraints/func.sdc \
+	  flow/common.tcl flow/floorplan.tcl flow/pdn.tcl
+
+$(FLOW_FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.stamp
+	$(call flow_stage,2_floorplan,flow/floorplan.tcl)
+
+# Runs one OpenROAD stage with its log; the stage fails on a constraint that matches nothing.
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "$(1): log in $(FLOW_LOGS)/$(1).log"
+	@$(FLOW_TIME) -o $(FLOW_LOGS)/$(1).time $(OPENROAD_RUN) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/$(1).log; rm -f $@; exit 1; }
+	@python3 flow/log_check.py $(FLOW_LOGS)/$(1).log || { rm -f $@; exit 1; }
+	@echo "$(1): $$(cat $(FLOW_LOGS)/$(1).time)"
+endef
+
+# global placement and scan stitching
+$(FLOW_BUILD)/gplace.stamp: FORCE | $(FLOW_FLOORPLAN_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_FLOORPLAN_ODB) constraints/func.sdc flow/common.tcl flow/gplace.tcl flow/scan.tcl
+
+$(FLOW_GPLACE_ODB): $(FLOW_BUILD)/gplace.stamp
+	$(call flow_stage,3_gplace,flow/gplace.tcl)
+
+# repair and detailed placement, then the placed timing of both modes
+$(FLOW_BUILD)/place.stamp: FORCE | $(FLOW_GPLACE_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_GPLACE_ODB) $(FLOW_SDC) flow/common.tcl flow/place.tcl flow/report.tcl \
+	  flow/layout_picture.py
+
+$(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
+	$(call flow_stage,4_place,flow/place.tcl)
+	$(foreach mode,func shift,$(call flow_report,$(mode)))
+	@klayout -zz -r flow/layout_picture.py -rd layout_def=$(FLOW_BUILD)/4_place.def \
+	  -rd picture=$(FLOW_BUILD)/4_place.png > $(FLOW_LOGS)/4_place_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
+
+define flow_report
+	@FLOW_MODE=$(1) FLOW_ODB=$@ $(OPENROAD_RUN) flow/report.tcl > $(FLOW_LOGS)/4_place_report_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/4_place_report_$(1).log; rm -f $@; exit 1; }
+	@python3 flow/log_check.py $(FLOW_LOGS)/4_place_report_$(1).log || { rm -f $@; exit 1; }
+	@cat $(FLOW_BUILD)/4_place_timing_$(1).txt
+
+endef
+
+# floorplan and scan targets on the placed database; the check must also catch planted faults
+FLOW_FAULTS := macro_orientation keepout chain
+FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_PLACED_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt
+floorplan-check: $(FLOW_PLACED_ODB)
+	@for fault in $(FLOW_FAULTS); do \
+	  $(FLOW_CHECK) --mutate $$fault > $(FLOW_LOGS)/check_floorplan_$$fault.log 2>&1 & \
+	done; \
+	$(FLOW_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; wait; \
+	grep -E '^(check|FAIL)' $(FLOW_LOGS)/check_floorplan.log; \
+	for fault in $(FLOW_FAULTS); do \
+	  if ! grep -q '^FAIL' $(FLOW_LOGS)/check_floorplan_$$fault.log; then \
+	    echo "check_floorplan: the planted fault $$fault was not caught"; exit 1; fi; \
+	  echo "check_floorplan: planted fault $$fault caught: $$(grep -m1 '^FAIL' $(FLOW_LOGS)/check_floorplan_$$fault.log)"; \
+	done; \
+	exit $$status
