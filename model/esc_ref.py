@@ -130,7 +130,8 @@ class Result:
 
 
 class Esc:
-    def __init__(self, windows=8):
+    def __init__(self, windows=6):
+        assert 6 <= windows <= 12
         self.windows = windows
         self.pm = [None] * 0x2000
         self.write_mbx = Mailbox(WRITE_MBX_BASE)

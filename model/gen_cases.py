@@ -343,13 +343,17 @@ def case_workload(windows):
     case.read(0x0110, mask=0xFF, note="DL status")
     case.write(0x0130, 0x0002, be=0x3, note="AL status, sets ECAT event bit 3")
 
-    # windows: per port an output window (write only) and an overlapping one (read and write)
-    bases = [0x00010000 * (port + 1) for port in range(4)]
-    table = [window_bytes(bases[p], 32, 0x1000 + 0x100 * p, False, True) for p in range(4)]
-    table += [window_bytes(bases[p] + 16, 32, 0x1040 + 0x100 * p, True, True) for p in range(4)]
-    table = table[:windows]
+    # windows: a write-only window shared by two ports, overlapped at each end by one port's
+    # read/write window, so six windows give every port the three kinds of byte. The odd port's
+    # span runs write-only, overlap, read/write; the even port's runs the other way round.
+    shared = [0x00010040 + 0x00010000 * pair for pair in range(2)]
+    spans = [shared[port // 2] + (32 if port % 2 else -16) for port in range(4)]
+    table = [window_bytes(shared[pair], 64, 0x1000 + 0x200 * pair, False, True) for pair in range(2)]
+    table += [window_bytes(spans[p] + (16 if p % 2 else 0), 32, 0x1040 + 0x100 * p, True, True)
+              for p in range(4)]
+    for pair in range(2):
+        case.memory(0x1000 + 0x200 * pair, pattern(pair + 9, 64))
     for port in range(4):
-        case.memory(0x1000 + 0x100 * port, pattern(port + 9, 32))
         case.memory(0x1040 + 0x100 * port, pattern(port + 1, 32))
         case.memory(0x1800 + 0x100 * port, pattern(port + 5, 64))
     case.send(0, setup_frame(table, event_mask=0x0008), note="station, windows, event mask")
@@ -358,7 +362,7 @@ def case_workload(windows):
     case.phase(1)
     for k in range(24):
         for port in range(4):
-            base = bases[port]
+            base = spans[port]
             region = 0x1800 + 0x100 * port
             seed = port * 64 + k
             kind = k % 4
@@ -378,8 +382,9 @@ def case_workload(windows):
             case.send(port, frame_of(items, port), note=f"workload {port}.{k}")
     case.wait()
 
+    for pair in range(2):
+        case.check_memory(0x1000 + 0x200 * pair, 0x40)
     for port in range(4):
-        case.check_memory(0x1000 + 0x100 * port, 0x20)
         case.check_memory(0x1040 + 0x100 * port, 0x20)
         case.check_memory(0x1800 + 0x100 * port, 0x40)
     case.read(0x0300, note="receive errors ports 0, 1")
@@ -391,15 +396,21 @@ def case_contention(windows):
     case = Case("contention", windows)
     case.write(0x0100, ALL_OPEN, be=0x3, note="all ports open, all process enables")
 
-    # bank 0 only: byte k reads lane 0 of word k and writes lane 1 of word k+1
+    # bank 0 only: byte k reads lane 0 of word k and writes lane 1 of word k+1. Datagrams are as
+    # long as there are read windows: three bytes at six windows, where eight windows gave four
+    # (one write-buffer hand-over fewer per datagram). An odd count adds a last read-only byte.
     logical = 0x00030000
-    table = [window_bytes(logical + k, 1, 0x1000 + 16 * k, True, False) for k in range(4)]
-    table += [window_bytes(logical + k, 1, 0x1000 + 16 * (k + 1) + 1, False, True) for k in range(4)]
-    assert windows >= 8
-    for word in range(5):
+    reads = (windows + 1) // 2
+    writes = windows // 2
+    table = [window_bytes(logical + k, 1, 0x1000 + 16 * k, True, False) for k in range(reads)]
+    table += [window_bytes(logical + k, 1, 0x1000 + 16 * (k + 1) + 1, False, True) for k in range(writes)]
+    assert len(table) == windows
+    for word in range(writes + 1):
         case.memory(0x1000 + 16 * word, pattern(40 + word, 4))
     case.memory(0x1100, pattern(50, 4))
-    case.send(0, setup_frame(table), note="station, eight one-byte windows in bank 0")
+    shorter = ", one byte less than with eight windows" if reads < 4 else ""
+    case.send(0, setup_frame(table), note=f"station, {windows} one-byte windows in bank 0, "
+              f"{reads}-byte datagrams{shorter}")
     case.wait()
 
     case.background(0x1000, mask=0xFFFF00FF)
@@ -408,14 +419,14 @@ def case_contention(windows):
     for k in range(rounds):
         for port in range(4):
             seed = 100 + (0 if k == rounds - 1 else port * 16 + k)
-            items = [datagram(LRW, logical, pattern(seed + d, 4), index=d) for d in range(4)]
-            items.append(datagram(LRD, logical, [0] * 4, index=4))
-            items.append(datagram(LWR, logical, pattern(seed + 5, 4), index=5))
-            items.append(datagram(LRW, logical, pattern(seed + 6, 8), index=6))
+            items = [datagram(LRW, logical, pattern(seed + d, reads), index=d) for d in range(4)]
+            items.append(datagram(LRD, logical, [0] * reads, index=4))
+            items.append(datagram(LWR, logical, pattern(seed + 5, reads), index=5))
+            items.append(datagram(LRW, logical, pattern(seed + 6, 2 * reads), index=6))
             case.send(port, frame_of(items, port), note=f"contention {port}.{k}")
     case.wait()
 
-    for word in range(5):
+    for word in range(writes + 1):
         case.read(0x1000 + 16 * word, note=f"bank 0 word {word}")
     case.read(0x1100, note="bank 0 word 16")
     return case
@@ -743,7 +754,8 @@ CASES = [case_workload, case_contention, case_mailbox, case_line, case_long_fram
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--windows", type=int, default=8, help="mapping windows in the design")
+    parser.add_argument("--windows", type=int, default=6, choices=range(6, 13), metavar="6..12",
+                        help="mapping windows in the design")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")

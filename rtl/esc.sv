@@ -4,7 +4,7 @@
 // into the transmit buffer of the next open port. The MCU reaches the same memories and registers
 // through the register port, and the DC unit keeps system time, latch stamps and SYNC.
 module esc #(
-  parameter int WINDOWS = 8
+  parameter int WINDOWS = 6
 ) (
   input  logic         clk_core,
   input  logic         rx_clk0,

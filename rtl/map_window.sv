@@ -153,15 +153,16 @@ module map_window (
   // Shared compare. A thread's logical address is that of its next data byte, set
   // at least five cycles before the byte reaches cycle 3 because RX entries come five
   // or more cycles apart, so the thread's slot, every fourth cycle, always falls in
-  // between. The registers' next values are compared, so a window written in the slot
-  // cycle is already seen.
+  // between. The compare reads the window registers as stored, so a window write reaches a
+  // thread's result at its next slot, at most four cycles later. A thread's own write of a
+  // window comes in a datagram ahead of the one that uses it, many cycles earlier.
   logic [31:0] difference;
   logic        in_range;
   logic [15:0] slot_physical;
 
-  assign difference = logical_address[slot] - logical_start_next;
-  assign in_range = (difference[31:16] == 16'd0) & (difference[15:0] < length_next);
-  assign slot_physical = physical_start_next + difference[15:0];
+  assign difference = logical_address[slot] - logical_start;
+  assign in_range = (difference[31:16] == 16'd0) & (difference[15:0] < length);
+  assign slot_physical = physical_start + difference[15:0];
 
   for (genvar t = 0; t < 4; t++) begin : result
     logic        read_result;
@@ -173,8 +174,8 @@ module map_window (
         read_result <= 1'b0;
         write_result <= 1'b0;
       end else if (slot == 2'(t)) begin
-        read_result <= active_next & read_enable_next & in_range;
-        write_result <= active_next & write_enable_next & in_range;
+        read_result <= active & read_enable & in_range;
+        write_result <= active & write_enable & in_range;
       end
     end
 
