@@ -608,9 +608,11 @@ module esc_tb;
     board.candidates.push_back(entry);
   endtask
 
-  // Mixed traffic frame
+  // Mixed traffic frame, every other pair after a gap of an odd number of nibbles
   task automatic offer_mixed(int port, int size);
     candidate entry;
+    int gap_nibbles;
+    gap_nibbles = sends[port].size() / 2 % 2;
     if (feed_kind == 0 || size > 200 || sends[port].size() % 3 == 0) begin
       bytes_t frame;
       bytes_t outputs[$];
@@ -619,6 +621,7 @@ module esc_tb;
       offer(port, frame, outputs, board.ports_now(port), 0, entry);
     end else
       offer_ecat(port, board.ports_now(port), 12, 0, entry);
+    entry.item.gap_nibbles = gap_nibbles;
   endtask
 
   // BRD of 0x0000 and FPRD of process memory
@@ -626,13 +629,17 @@ module esc_tb;
     datagram list[$];
     datagram brd;
     datagram fprd;
+    datagram other;
     bytes_t outputs[$];
     brd = new(8'd7, 16'h0000, 16'h0000, 2);
     brd.index = sends[port].size();
     fprd = new(8'd4, 16'h1001, 16'h1000 + 16'(4 * (sends[port].size() % 48)), 8);
     fprd.counter = 16'h0100;
+    other = new(8'd4, board.station + 16'd1, 16'h1000, 2);
+    other.counter = 16'h0200;
     list.push_back(brd);
     list.push_back(fprd);
+    list.push_back(other);
     outputs.push_back(board.node_frame(list, port));
     offer(port, ecat_frame(list, 8'(port)), outputs, ports, optional, entry, gap);
     entry.list = list;
@@ -713,17 +720,20 @@ module esc_tb;
     endcase
   endfunction
 
+  task automatic wait_until(realtime t, string what);
+    if (t < $realtime)
+      fail($sformatf("bench: %s due at %0.3f ns, already past", what, t));
+    else
+      #(t - $realtime);
+  endtask
+
   function automatic realtime on_grid(realtime t);
     return real'(longint'(t * 1000.0)) / 1000.0;
   endfunction
 
-  // One reset alone in mid-traffic; kind 0 to 3 is rst_rxN_n, 4 rst_tx_n, 5 rst_core_n. It is
-  // asserted inside a frame of port q, at a byte offset that moves the buffer pointers from
-  // round to round, and released once q has been idle for an inter-frame gap. In the first
-  // cycle after the release the MCU starts an access (for rst_core_n in odd rounds it has
-  // held one through the reset), port q may start a frame that must be dropped whole or pass
-  // intact, and a frame starts exactly 400 ns after the release (on q in odd rounds of
-  // rst_rxN_n, on q + 2 for the others) that must pass intact in time.
+  // One reset alone in mid-traffic, kind 0 to 3 rst_rxN_n, 4 rst_tx_n, 5 rst_core_n. The byte
+  // offset of the assertion moves the buffer pointers from round to round. We release only
+  // after an inter-frame gap on q, so that a frame in the first cycle after it is a new frame.
   task automatic reset_episode(int kind, int q, int round);
     rx_item inflight;
     realtime asserted;
@@ -748,13 +758,13 @@ module esc_tb;
     feeding[q] = 0;
     if (late >= 0)
       feeding[late] = 0;
-    while (rx_queue[q].size() != 0 || (late >= 0 && rx_queue[late].size() != 0))
+    while (rx_queue[q].size() != 0)
       #10.0;
     inflight = sends[q][sends[q].size() - 1];
     while (inflight.dv_rise < 0.0)
       #10.0;
     offset = 4 + (3 * round + kind) % 8 + 8 * $urandom_range(0, (inflight.data.size() - 15) / 8);
-    #(inflight.dv_rise + offset * 80.0 + $urandom_range(0, 7999) / 100.0 - $realtime);
+    wait_until(inflight.dv_rise + offset * 80.0 + $urandom_range(0, 7999) / 100.0, "assertion");
     asserted = $realtime;
     case (kind)
       0, 1, 2, 3: rst_rx_n[kind] = 1'b0;
@@ -772,7 +782,7 @@ module esc_tb;
       join_none
 
     // Release after an inter-frame gap on the ports that start frames
-    while (rx_busy[q] != 0 || (late >= 0 && rx_busy[late] != 0))
+    while (rx_busy[q] != 0 || (late >= 0 && (rx_busy[late] != 0 || rx_queue[late].size() != 0)))
       #10.0;
     quiet = sends[q][sends[q].size() - 1].dv_fall + 960.0;
     if ($realtime + 1.0 > quiet)
@@ -791,7 +801,7 @@ module esc_tb;
       board.station = 16'h0000;
       board.restate(asserted - 1000.0);
     end
-    #(release_at - $realtime);
+    wait_until(release_at, "release");
     case (kind)
       0, 1, 2, 3: rst_rx_n[kind] = 1'b1;
       4: rst_tx_n = 1'b1;
@@ -823,9 +833,7 @@ module esc_tb;
 
     // Frame exactly 400 ns after the release
     if (late >= 0) begin
-      if ($realtime > late_start - 10.0)
-        fail("bench: the register access ran past the start of the frame at 400 ns");
-      #(late_start - 10.0 - $realtime);
+      wait_until(late_start - 10.0, "frame at 400 ns");
       offer_ecat(late, 1 << board.route(late, board.open_ports), 0, 0, late_entry);
     end
 
@@ -853,6 +861,9 @@ module esc_tb;
     if (first)
       note($sformatf("rx%0d send %0d from %0.1f ns after the release %s", q, first_entry.serial,
                      first_entry.item.dv_rise - released, first_entry.intact ? "passed intact" : "was dropped"));
+    if (late >= 0)
+      note($sformatf("rx%0d send %0d from 400.0 ns after the release %s", late, late_entry.serial,
+                     late_entry.intact ? "passed intact" : "is missing"));
   endtask
 
   task automatic check_register(logic [15:0] address, logic [31:0] want, logic [31:0] mask);
@@ -1341,6 +1352,113 @@ module esc_tb;
       if (sync_rise[0].size() != count)
         fail("SYNC0 pulses go on after the unit was switched off");
     end
+
+    check_register_file();
+    check_drift(1);
+    check_drift(0);
+    finish_own();
+  endtask
+
+  // Mailbox SMs and DC registers by the MCU, then DC registers by datagram from every port
+  task automatic check_register_file();
+    logic [15:0] addresses[7];
+    logic [3:0] enables[7];
+    logic [31:0] values[7];
+    addresses = '{16'h0928, 16'h0930, 16'h0980, 16'h0990, 16'h0994, 16'h09A0, 16'h09A4};
+    enables = '{4'b1111, 4'b0011, 4'b1100, 4'b1111, 4'b1111, 4'b1111, 4'b1111};
+    check_register(16'h0800, 32'h0400_3000, 32'hFFFF_FFFF);
+    check_register(16'h0804, 32'h0000_0026, 32'hFFFF_FFFF);
+    check_register(16'h0808, 32'h0400_3400, 32'hFFFF_FFFF);
+    check_register(16'h080C, 32'h0000_0022, 32'hFFFF_FFFF);
+    check_register(16'h0A00, 32'h0000_0000, 32'hFFFF_FFFF);
+    for (int i = 0; i < 7; i++) begin
+      logic [31:0] mask;
+      values[i] = {$urandom()};
+      mcu.write(addresses[i], values[i], enables[i]);
+      for (int k = 0; k < 4; k++)
+        mask[8*k +: 8] = {8{enables[i][k]}};
+      values[i] &= mask;
+    end
+    for (int i = 0; i < 7; i++)
+      check_register(addresses[i], values[i], 32'hFFFF_FFFF);
+
+    open_all();
+    for (int p = 0; p < 4; p++) begin
+      datagram list[$];
+      datagram write;
+      datagram read;
+      candidate entry;
+      bytes_t outputs[$];
+      logic [31:0] delay;
+      delay = {$urandom()};
+      write = new(8'd5, board.station, 16'h0928, 4);
+      for (int k = 0; k < 4; k++)
+        write.data[k] = delay[8*k +: 8];
+      read = new(8'd4, board.station, 16'h0928, 4);
+      list.push_back(write);
+      list.push_back(read);
+      for (int k = 0; k < 4; k++)
+        board.register_bytes[16'h0928 + k] = delay[8*k +: 8];
+      outputs.push_back(board.node_frame(list, p));
+      offer(p, ecat_frame(list, 8'(p)), outputs, 1 << board.route(p, board.open_ports), 0, entry);
+      wait_sent(entry.item);
+      #(1000.0);
+      check_register(16'h0928, delay, 32'hFFFF_FFFF);
+
+      // A read alone must leave it
+      list.delete();
+      list.push_back(read);
+      outputs.delete();
+      outputs.push_back(board.node_frame(list, p));
+      offer(p, ecat_frame(list, 8'(p)), outputs, 1 << board.route(p, board.open_ports), 0, entry);
+      wait_sent(entry.item);
+      #(1000.0);
+      check_register(16'h0928, delay, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Drift compare by datagram, then the rate of system time with a speed counter start of 4:
+  // one cycle in four counts 13 ns (ahead) or 11 ns (behind)
+  task automatic check_drift(bit ahead);
+    datagram list[$];
+    datagram write;
+    candidate entry;
+    bytes_t outputs[$];
+    longint now;
+    realtime asked;
+    realtime answered;
+    logic [31:0] target;
+    logic [31:0] value;
+    logic [31:0] first_low;
+    realtime first_time;
+    real extra;
+    mcu.write(16'h0928, 32'h0000_0000);
+    mcu.write(16'h0930, 32'h0000_0004, 4'b0011);
+    read_time(16'h0910, now, asked, answered);
+    target = ahead ? now[31:0] + 32'd1_000_000 : now[31:0] - 32'd1_000_000;
+    write = new(8'd5, board.station, 16'h0910, 4);
+    for (int k = 0; k < 4; k++)
+      write.data[k] = target[8*k +: 8];
+    list.push_back(write);
+    outputs.push_back(board.node_frame(list, 0));
+    offer(0, ecat_frame(list, 8'd0), outputs, 1 << board.route(0, board.open_ports), 0, entry);
+    wait_sent(entry.item);
+    #(1000.0);
+
+    mcu.read(16'h092C, value);
+    if (value[31] != !ahead || value[30:0] > 31'd1_030_000 || value[30:0] < 31'd970_000)
+      fail($sformatf("system time difference %08h after a drift compare %0s by 1,000,000 ns",
+                     value, ahead ? "ahead" : "behind"));
+    mcu.read(16'h0910, first_low);
+    first_time = $realtime;
+    #(12000.0);
+    mcu.read(16'h0910, value);
+    extra = real'(int'(value - first_low)) - time_rate * ($realtime - first_time);
+    note($sformatf("system time ran %0.1f ns off bench time in %0.1f ns after a drift compare %0s",
+                   extra, $realtime - first_time, ahead ? "ahead" : "behind"));
+    if ((ahead && (extra < 200.0 || extra > 300.0)) || (!ahead && (extra > -200.0 || extra < -300.0)))
+      fail($sformatf("system time ran %0.1f ns off bench time in 12 us, expected %s250 with a speed counter start of 4",
+                     extra, ahead ? "" : "-"));
   endtask
 
   // One 1,518-byte frame per port, first with the transmit clock faster than every receive

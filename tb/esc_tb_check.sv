@@ -38,6 +38,7 @@ package esc_tb_check;
     logic [3:0] open_ports;
     logic [31:0] memory [0:63];
     logic [31:0] read_box [0:255];
+    logic [7:0] register_bytes [int];
     bit read_full;
     bit write_empty;
     realtime open_time[$];
@@ -416,6 +417,12 @@ package esc_tb_check;
             end
             out.counter = d.counter + 1;
           end
+          if (d.position == station && d.offset + d.data.size() <= 16'h1000) begin
+            for (int i = 0; i < d.data.size(); i++)
+              if (register_bytes.exists(d.offset + i))
+                out.data[i] = register_bytes[d.offset + i];
+            out.counter = d.counter + 1;
+          end
           if (d.position == station && d.offset >= 16'h3400 && d.offset + d.data.size() <= 16'h3800 && read_full) begin
             for (int i = 0; i < d.data.size(); i++) begin
               int address;
@@ -427,6 +434,8 @@ package esc_tb_check;
         end
         8'd5:
           if (d.position == station && d.offset >= 16'h3000 && d.offset + d.data.size() <= 16'h3400 && write_empty)
+            out.counter = d.counter + 1;
+          else if (d.position == station && d.offset + d.data.size() <= 16'h1000)
             out.counter = d.counter + 1;
         default: ;
       endcase
@@ -510,6 +519,9 @@ package esc_tb_check;
         if (!found.ports[seen.port])
           fail($sformatf("tx%0d: frame from rx%0d send %0d left on a port outside mask %04b",
                          seen.port, found.source_port, found.serial, found.ports[3:0]));
+        if (first != payload_start(found.item.data) && !early(found.source_port, found.item.dv_rise))
+          fail($sformatf("tx%0d: frame from rx%0d send %0d left with %0d preamble bytes, received with %0d",
+                         seen.port, found.source_port, found.serial, first - 1, payload_start(found.item.data) - 1));
         fault = whole_fault(found, seen);
         if (fault != "")
           fail($sformatf("tx%0d: frame from rx%0d send %0d (RX_DV at %0.1f ns) left whole at %0.1f ns, but %s",

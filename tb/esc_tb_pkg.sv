@@ -9,6 +9,7 @@ package esc_tb_pkg;
   class rx_item;
     bytes_t data;
     int gap = 12;
+    int gap_nibbles = 0;
     int error_nibble = -1;
     int extra_nibble = -1;
     int fill = 0;

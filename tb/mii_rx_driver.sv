@@ -84,7 +84,7 @@ module mii_rx_driver (
         return;
       end
       current = rx_queue[port].pop_front();
-      position = -2 * current.gap;
+      position = -2 * current.gap - current.gap_nibbles;
       length = 2 * current.data.size() + (current.extra_nibble >= 0 ? 1 : 0) + 2 * current.fill;
       rx_busy[port] = 1;
     end
