@@ -125,6 +125,10 @@ module dg_thread #(
   logic        adp_station;
   logic [31:0] byte_address;
 
+  logic       rx_resetting;
+  logic [3:0] tx_resetting;
+  logic [3:0][7:0] underruns;
+
   logic can_start;
   logic start_now;
   logic abort;
@@ -233,7 +237,7 @@ module dg_thread #(
   logic        stage6_register;
   logic        stage6_time;
   logic        stage6_patch;
-  logic [2:0]  stage6_read_lane;
+  logic [1:0]  stage6_read_lane;
   logic [1:0]  stage6_write_lane;
   logic [1:0]  stage6_increment;
   logic [7:0]  stage6_register_byte;
@@ -297,11 +301,26 @@ module dg_thread #(
   logic datagram_adp_increment;
   logic [15:0] adp_arrival;
 
+  // Port-strip status. It comes from the west edge, so we register it here and act a
+  // cycle late: an abort, the start refusal and the underrun snapshot and compare all use
+  // these copies, which keeps them consistent with each other.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_resetting <= 1'b1;
+      tx_resetting <= 4'hF;
+      underruns <= '0;
+    end else begin
+      rx_resetting <= rx_in_reset;
+      tx_resetting <= tx_in_reset;
+      underruns <= underrun_count;
+    end
+  end
+
   // Frame start and abort
   assign pipeline_busy = stage3_valid | stage4_valid | stage5_valid | stage6_valid | claimed | route_req;
-  assign can_start = (frame_state != FRAME_ACTIVE) & ~pipeline_busy & ~rx_in_reset & ~(|tx_in_reset);
+  assign can_start = (frame_state != FRAME_ACTIVE) & ~pipeline_busy & ~rx_resetting & ~(|tx_resetting);
   assign start_now = route_req & route_ok;
-  assign abort = (frame_state == FRAME_ACTIVE) & (rx_in_reset | tx_in_reset[tx_port] | idle_cycles[5] | (entry_valid & entry_sof));
+  assign abort = (frame_state == FRAME_ACTIVE) & (rx_resetting | tx_resetting[tx_port] | idle_cycles[5] | (entry_valid & entry_sof));
   assign take = start_now | (entry_valid & (frame_state == FRAME_ACTIVE) & ~abort);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -369,12 +388,12 @@ module dg_thread #(
         tx_port <= route_port;
         pass_port0 <= route_pass_port0;
         frame_execute <= process_enable;
-        underrun_snapshot <= underrun_count[route_port];
+        underrun_snapshot <= underruns[route_port];
       end
 
       if (start_now) begin
         tx_reset_seen <= 1'b0;
-      end else if (claimed & tx_in_reset[tx_port]) begin
+      end else if (claimed & tx_resetting[tx_port]) begin
         tx_reset_seen <= 1'b1;
       end
 
@@ -944,16 +963,16 @@ module dg_thread #(
     stage6_register <= stage5_register;
     stage6_time <= stage5_time;
     stage6_patch <= stage5_patch;
-    stage6_read_lane <= stage5_read_lane;
+    stage6_read_lane <= stage5_read_lane[1:0];
     stage6_write_lane <= stage5_write_lane;
     stage6_increment <= stage5_increment;
-    stage6_register_byte <= treg_rdata;
+    // The frame's time stamp comes from the port strip, so its byte is picked a cycle early
+    stage6_register_byte <= stage5_time ? rx_time[8 * stage5_read_lane +: 8] : treg_rdata;
   end
 
   // Cycle 6: merge
   logic [31:0] memory_word;
   logic [7:0]  memory_byte;
-  logic [7:0]  time_byte;
   logic [7:0]  read_byte;
   logic        read_any;
   logic [7:0]  addend;
@@ -962,19 +981,10 @@ module dg_thread #(
   logic [31:0] patched_word;
 
   assign memory_word = stage6_fresh ? mem_rdata : held_word;
-  assign memory_byte = memory_word[8 * stage6_read_lane[1:0] +: 8];
-  assign time_byte = rx_time[8 * stage6_read_lane +: 8];
+  assign memory_byte = memory_word[8 * stage6_read_lane +: 8];
   assign read_any = stage6_fresh | stage6_held | stage6_register | stage6_time;
 
-  always_comb begin
-    if (stage6_register) begin
-      read_byte = stage6_register_byte;
-    end else if (stage6_time) begin
-      read_byte = time_byte;
-    end else begin
-      read_byte = memory_byte;
-    end
-  end
+  assign read_byte = (stage6_register | stage6_time) ? stage6_register_byte : memory_byte;
 
   always_comb begin
     if (stage6_adp_low) begin
@@ -1041,7 +1051,7 @@ module dg_thread #(
   logic no_underrun;
 
   assign frame_done = abort | (stage6_valid & stage6_eof);
-  assign no_underrun = underrun_count[tx_port] == underrun_snapshot;
+  assign no_underrun = underruns[tx_port] == underrun_snapshot;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -1080,10 +1090,11 @@ module dg_thread #(
 
   // Assertions, left out of the four-state Icarus run, which has no concurrent ones
 `ifndef __ICARUS__
-  // A logical data byte leaves cycle 2 with an address that stood for four cycles,
-  // a full round of the window compare slots, so its window results are fresh
+  // A logical data byte leaves cycle 2 with an address that stood for five cycles, a
+  // full round of the window compare slots and the result cycle, so its window results
+  // are fresh
   assert property (@(posedge clk_core)
-    !(take & decode_datagram_data & command_logical) || ((byte_address == $past(byte_address)) && ($past(byte_address) == $past(byte_address, 2)) && ($past(byte_address, 2) == $past(byte_address, 3))));
+    !(take & decode_datagram_data & command_logical) || ((byte_address == $past(byte_address)) && ($past(byte_address) == $past(byte_address, 2)) && ($past(byte_address, 2) == $past(byte_address, 3)) && ($past(byte_address, 3) == $past(byte_address, 4))));
 
   // A byte never enters cycle 4 while the one before still waits for its read
   assert property (@(posedge clk_core)

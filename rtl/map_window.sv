@@ -1,8 +1,8 @@
 // One logical mapping window: its registers at 0x0600 + 16 * index, written by
 // datagrams only, and one compare that the four threads share. Thread t has the
-// compare in every fourth cycle; it takes the thread's next data byte address and
-// keeps the hits and the physical address in that thread's result registers, which
-// the thread reads in its cycle 3.
+// compare in every fourth cycle; it takes the thread's next data byte address and,
+// a cycle later, keeps the hits and the physical address in that thread's result
+// registers, which the thread reads in its cycle 3.
 
 module map_window (
   input  logic             clk_core,
@@ -139,7 +139,8 @@ module map_window (
     end
   end
 
-  // Compare slot
+  // Compare slots. Thread t's address is taken in slot t, and its result is ready at the
+  // end of the following cycle.
   logic [1:0] slot;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -150,19 +151,29 @@ module map_window (
     end
   end
 
-  // Shared compare. A thread's logical address is that of its next data byte, set
-  // at least five cycles before the byte reaches cycle 3 because RX entries come five
-  // or more cycles apart, so the thread's slot, every fourth cycle, always falls in
-  // between. The compare reads the window registers as stored, so a window write reaches a
-  // thread's result at its next slot, at most four cycles later. A thread's own write of a
-  // window comes in a datagram ahead of the one that uses it, many cycles earlier.
+  // Shared compare, in two steps: the offset from the logical start, then the range
+  // check and the physical address. A thread's logical address is that of its next
+  // data byte, set at least five cycles before the byte reaches cycle 3 because RX
+  // entries come five or more cycles apart, so the thread's slot and the result cycle
+  // after it always fall in between. The compare reads the window registers as stored,
+  // so a window write reaches a thread's result within five cycles. A thread's own
+  // write of a window comes in a datagram ahead of the one that uses it, many cycles
+  // earlier.
   logic [31:0] difference;
+  logic        offset_fits;
+  logic [15:0] offset;
   logic        in_range;
   logic [15:0] slot_physical;
 
   assign difference = logical_address[slot] - logical_start;
-  assign in_range = (difference[31:16] == 16'd0) & (difference[15:0] < length);
-  assign slot_physical = physical_start + difference[15:0];
+
+  always_ff @(posedge clk_core) begin
+    offset_fits <= difference[31:16] == 16'd0;
+    offset <= difference[15:0];
+  end
+
+  assign in_range = offset_fits & (offset < length);
+  assign slot_physical = physical_start + offset;
 
   for (genvar t = 0; t < 4; t++) begin : result
     logic        read_result;
@@ -173,14 +184,14 @@ module map_window (
       if (!rst_n) begin
         read_result <= 1'b0;
         write_result <= 1'b0;
-      end else if (slot == 2'(t)) begin
+      end else if (slot == 2'(t + 1)) begin
         read_result <= active & read_enable & in_range;
         write_result <= active & write_enable & in_range;
       end
     end
 
     always_ff @(posedge clk_core) begin
-      if (slot == 2'(t)) begin
+      if (slot == 2'(t + 1)) begin
         physical_result <= slot_physical;
       end
     end

@@ -1,4 +1,4 @@
-// Mailbox buffer, one 256x32 macro with byte write mask
+// Mailbox buffer: one 256x32 macro with byte write mask, and a port-0 read register
 module mbx_ram (
   input  logic        clk_core,
   input  logic        enable0,
@@ -12,6 +12,8 @@ module mbx_ram (
   output logic [31:0] rdata1
 );
 
+  logic [31:0] dout0;
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0(clk_core),
     .csb0(~enable0),
@@ -19,11 +21,18 @@ module mbx_ram (
     .wmask0(mask0),
     .addr0(address0),
     .din0(wdata0),
-    .dout0(rdata0),
+    .dout0(dout0),
     .clk1(clk_core),
     .csb1(~enable1),
     .addr1(address1),
     .dout1(rdata1)
   );
+
+  // Port-0 read data is registered here, at the edge after the read, so that the register
+  // can sit at the data pins. Port 0 faces the core edge, and its data would not reach the
+  // arbiter in the half cycle after the falling edge.
+  always_ff @(posedge clk_core) begin
+    rdata0 <= dout0;
+  end
 
 endmodule

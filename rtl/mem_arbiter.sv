@@ -62,10 +62,12 @@ module mem_arbiter (
   input  logic [31:0]      read_mailbox_rdata1
 );
 
-  localparam logic [1:0] HOST_IDLE = 2'd0;
-  localparam logic [1:0] HOST_WAIT = 2'd1;
-  localparam logic [1:0] HOST_ACCESS = 2'd2;
-  localparam logic [1:0] HOST_DONE = 2'd3;
+  localparam logic [2:0] HOST_IDLE = 3'd0;
+  localparam logic [2:0] HOST_WAIT = 3'd1;
+  localparam logic [2:0] HOST_ACCESS = 3'd2;
+  localparam logic [2:0] HOST_READ = 3'd3;
+  localparam logic [2:0] HOST_CAPTURE = 3'd4;
+  localparam logic [2:0] HOST_DONE = 3'd5;
 
   // Port 0 of banks 0-3 and the write mailbox (index 4), port 1 of banks 0-3 and
   // the read mailbox (index 4)
@@ -100,7 +102,7 @@ module mem_arbiter (
   logic [3:0][31:0] pending_data;
 
   // Host access
-  logic [1:0]  host_state;
+  logic [2:0]  host_state;
   logic        host_we;
   logic [5:0]  host_target;
   logic [11:0] host_address;
@@ -201,11 +203,22 @@ module mem_arbiter (
       end
     end
 
-    assign enable0[m] = |grant;
-    assign write0[m] = (|grant[3:0]) | (grant[4] & host_we);
-    assign mask0[m] = mask;
-    assign address0[m] = address;
-    assign wdata0[m] = wdata;
+    // Port 0 faces the core edge, so the granted access is registered here and reaches
+    // the macro pins a cycle later, with that whole cycle for the wire.
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        enable0[m] <= 1'b0;
+      end else begin
+        enable0[m] <= |grant;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      write0[m] <= (|grant[3:0]) | (grant[4] & host_we);
+      mask0[m] <= mask;
+      address0[m] <= address;
+      wdata0[m] <= wdata;
+    end
   end
 
   // Port 1 of banks and read mailbox
@@ -483,6 +496,13 @@ module mem_arbiter (
           end
         end
         HOST_ACCESS: begin
+          host_state <= host_we ? HOST_DONE : HOST_READ;
+          hmem_done <= host_we;
+        end
+        HOST_READ: begin
+          host_state <= HOST_CAPTURE;
+        end
+        HOST_CAPTURE: begin
           host_state <= HOST_DONE;
           hmem_done <= 1'b1;
         end
@@ -502,11 +522,11 @@ module mem_arbiter (
     end
   end
 
-  // Port-0 read data arrives after the falling edge of the access cycle
+  // Port-0 read data comes from the wrappers' registers in the cycle after the macro read
   always_ff @(posedge clk_core) begin
     if ((host_state == HOST_IDLE) & hmem_req) begin
       hmem_rdata <= 32'd0;
-    end else if ((host_state == HOST_ACCESS) & ~host_we) begin
+    end else if (host_state == HOST_CAPTURE) begin
       hmem_rdata <= (bank_rdata0[0] & {32{host_target[0]}}) | (bank_rdata0[1] & {32{host_target[1]}}) | (bank_rdata0[2] & {32{host_target[2]}}) | (bank_rdata0[3] & {32{host_target[3]}}) | (write_mailbox_rdata0 & {32{host_target[4]}});
     end
   end
