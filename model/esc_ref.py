@@ -374,13 +374,14 @@ class Esc:
         return None
 
     # datagram access to one physical byte: (accessed, value)
-    def _mailbox_allowed(self, mailbox, thread, wanted_state):
+    # A free mailbox is taken only at its first byte, so a datagram that starts in its
+    # middle is ignored as a whole and a master's message is never split between owners.
+    def _mailbox_allowed(self, mailbox, thread, address, wanted_state):
         if mailbox.state != wanted_state or mailbox.settling:
             return False
-        if mailbox.owner not in (None, thread):
-            return False
-        mailbox.owner = thread
-        return True
+        if mailbox.owner is None and address == mailbox.base:
+            mailbox.owner = thread
+        return mailbox.owner == thread
 
     def _datagram_read(self, thread, address):
         if address is None:
@@ -390,7 +391,7 @@ class Esc:
         if address < 0x3000:
             return True, self.pm[address - 0x1000]
         mailbox = self.read_mbx
-        if mailbox.holds(address) and self._mailbox_allowed(mailbox, thread, FULL):
+        if mailbox.holds(address) and self._mailbox_allowed(mailbox, thread, address, FULL):
             if address == mailbox.last:
                 mailbox.settling = True
             return True, mailbox.ram[address - mailbox.base]
@@ -406,7 +407,7 @@ class Esc:
             self.pm[address - 0x1000] = value
             return True
         mailbox = self.write_mbx
-        if mailbox.holds(address) and self._mailbox_allowed(mailbox, thread, EMPTY):
+        if mailbox.holds(address) and self._mailbox_allowed(mailbox, thread, address, EMPTY):
             mailbox.ram[address - mailbox.base] = value
             if address == mailbox.last:
                 mailbox.settling = True
@@ -647,17 +648,52 @@ def _known_answers(fault):
     model = Esc()
     _open_all(model)
     model.host_write(0x0010, 0x3, 0x1001)
-    message = ecat_frame([datagram(FPWR, physical(0x1001, 0x33FC), [1, 2, 3, 4])])
+    message = ecat_frame([datagram(FPWR, physical(0x1001, 0x3000), [1, 2, 3, 4]),
+                          datagram(FPWR, physical(0x1001, 0x33FC), [5, 6, 7, 8])])
     corrupt = message[:-1] + [message[-1] ^ 0x01]
     result = model.receive(0, PREAMBLE + corrupt)
     out = _payload(result)
-    check("lost frame wkc", out[30], 1)
+    check("lost frame wkc", (out[30], out[46]), (1, 1))
     check("lost frame FCS inverted", out[63], fcs_bytes(out[:60])[3] ^ 0xFF)
     check("lost frame leaves EMPTY", model.host_read(0x0804)[0] >> 8 & 0x08, 0)
     model.receive(0, PREAMBLE + message)
     check("retry makes FULL", model.host_read(0x0804)[0] >> 8 & 0x08, 0x08)
-    check("MCU reads message", model.host_read(0x33FC)[0], 0x04030201)
+    check("MCU reads message", (model.host_read(0x3000)[0], model.host_read(0x33FC)[0]),
+          (0x04030201, 0x08070605))
     check("MCU read empties", model.host_read(0x0804)[0] >> 8 & 0x08, 0)
+
+    # a free mailbox is taken only at its first byte
+    model = Esc()
+    _open_all(model)
+    model.host_write(0x0010, 0x3, 0x1001)
+    middle = ecat_frame([datagram(FPWR, physical(0x1001, 0x3010), [0xEE] * 8, wkc=3)])
+    out = _payload(model.receive(0, PREAMBLE + middle))
+    check("write from mid-mailbox ignored, wkc unchanged", out[34], 3)
+    check("write from mid-mailbox leaves it EMPTY and free",
+          (model.write_mbx.state, model.write_mbx.owner, model.write_mbx.settling), (EMPTY, None, False))
+    late = ecat_frame([datagram(FPWR, physical(0x1001, 0x3200), [0xDD] * 4),
+                       datagram(FPWR, physical(0x1001, 0x3000), [1, 2, 3, 4], index=1),
+                       datagram(FPWR, physical(0x1001, 0x33FC), [5, 6, 7, 8], index=2)])
+    out = _payload(model.receive(0, PREAMBLE + late))
+    check("first byte then takes it", (out[30], out[46], out[62]), (0, 1, 1))
+    check("taken from the first byte makes FULL", model.host_read(0x0804)[0] >> 8 & 0x08, 0x08)
+    check("mid-mailbox data never taken", (model.host_read(0x3010)[1], model.host_read(0x3200)[1]), (0, 0))
+    model.host_read(0x33FC)
+    for offset in range(0, MBX_SIZE, 4):
+        model.host_write(READ_MBX_BASE + offset, 0xF, 0x30201000 + offset)
+    middle = ecat_frame([datagram(FPRD, physical(0x1001, 0x3410), [0xA5] * 8)])
+    out = _payload(model.receive(0, PREAMBLE + middle))
+    check("read from mid-mailbox ignored", (out[26:34], out[34]), ([0xA5] * 8, 0))
+    check("read from mid-mailbox leaves it FULL and free",
+          (model.read_mbx.state, model.read_mbx.owner, model.read_mbx.settling), (FULL, None, False))
+    fetch = ecat_frame([datagram(FPRD, physical(0x1001, 0x3400), [0] * 4),
+                        datagram(FPRD, physical(0x1001, 0x3410), [0] * 4, index=1),
+                        datagram(FPRD, physical(0x1001, 0x37FC), [0] * 4, index=2)])
+    out = _payload(model.receive(0, PREAMBLE + fetch))
+    check("owner reads on from mid-mailbox",
+          (out[26:30], out[42:46], out[58:62], out[30], out[46], out[62]),
+          ([0, 0x10, 0x20, 0x30], [0x10, 0x10, 0x20, 0x30], [0xFC, 0x13, 0x20, 0x30], 1, 1, 1))
+    check("read mailbox taken from the first byte empties", model.host_read(0x080C)[0] >> 8 & 0x08, 0)
 
     # frame shorter than its header
     model = Esc()
@@ -711,9 +747,10 @@ def _known_answers(fault):
     check("port 0 cleared", model.host_read(0x0300)[0], 0)
 
     # wrong-direction MCU mailbox accesses, DL control width
-    model.host_write(0x3000, 0xF, 0x12345678)
+    model.host_write(0x0010, 0x3, 0x1001)
     model.receive(0, PREAMBLE + message)
-    check("MCU write of the write mailbox ignored", model.host_read(0x3000)[0], 0)
+    model.host_write(0x3000, 0xF, 0x12345678)
+    check("MCU write of the write mailbox ignored", model.host_read(0x3000), (0x04030201, 0xFFFFFFFF))
     model.host_write(0x37FC, 0xF, 0x55AA55AA)
     check("MCU read of the read mailbox returns 0", model.host_read(0x37FC)[0], 0)
     model.host_write(0x0100, 0xF, 0xFFFFFFFF)

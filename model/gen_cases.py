@@ -89,6 +89,11 @@ class Case:
                        note or f"poll {address:04x}")
         return data
 
+    def mailbox_status(self, address, full, note):
+        """Read an SM status word, and stop when the mailbox is not in the state the case is built on."""
+        value = self.read(address, mask=0xFFFF, note=note)
+        assert bool(value & 0x0800) == full, f"{self.name}: {note}: mailbox is {'EMPTY' if full else 'FULL'}"
+
     def background(self, address, mask=0xFFFFFFFF):
         assert 0x1000 <= address < 0x3000 and len(self.backgrounds) < 4
         data, known = self.model.host_read(address)
@@ -304,6 +309,19 @@ def frame_of(datagrams, port=0, pad_to=60):
     return ecat_frame(datagrams, source=mac(port), pad_to=pad_to)
 
 
+def datagrams_out(frame):
+    """(data, WKC) of every datagram in a frame as it left the node."""
+    found = []
+    offset = 16
+    while True:
+        lenfield = frame[offset + 6] | (frame[offset + 7] << 8)
+        end = offset + 10 + (lenfield & 0x7FF)
+        found.append((frame[offset + 10:end], frame[end] | (frame[end + 1] << 8)))
+        if not lenfield & 0x8000:
+            return found
+        offset = end + 2
+
+
 def window_bytes(logical, length, physical_start, read, write):
     kind = (1 if read else 0) | (2 if write else 0)
     return ([logical & 0xFF, (logical >> 8) & 0xFF, (logical >> 16) & 0xFF, logical >> 24,
@@ -451,62 +469,90 @@ def case_mailbox(windows):
     case.send(0, frame_of([to_station(FPWR, 0x3000, message), to_station(FPWR, 0x33F8, pattern(8, 8), 1)]),
               note="write mailbox message")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="write mailbox status FULL")
+    case.mailbox_status(0x0804, True, "write mailbox status FULL")
     case.read(0x0220, note="AL event bit 8")
     case.irq()
     case.check_memory(0x3000, 32)
     case.read(0x33F8)
     case.read(0x33FC, note="last word, empties the mailbox")
-    case.read(0x0804, mask=0xFFFF, note="write mailbox status EMPTY")
+    case.mailbox_status(0x0804, False, "write mailbox status EMPTY")
     case.read(0x3000, note="EMPTY mailbox reads 0")
 
+    # a free mailbox is taken only at its first byte, so a write from its middle takes nothing
+    case.send(0, frame_of([to_station(FPWR, 0x3010, [0xEE] * 8)]), note="starts mid-mailbox, ignored")
+    case.wait()
+    assert datagrams_out(case.sent_frame(0)) == [([0xEE] * 8, 0)], "mailbox: mid-mailbox write counted"
+    case.mailbox_status(0x0804, False, "still EMPTY")
+    case.send(0, frame_of([to_station(FPWR, 0x3000, pattern(15, 4)), to_station(FPWR, 0x33FC, pattern(16, 4), 1)]),
+              note="from the first byte, takes it")
+    case.wait()
+    case.mailbox_status(0x0804, True, "FULL")
+    case.read(0x3000)
+    kept = [case.read(0x3010 + offset, note="first message, not the ignored write") for offset in (0, 4)]
+    assert kept == [sum(message[16 + offset + k] << (8 * k) for k in range(4)) for offset in (0, 4)], \
+        "mailbox: mid-mailbox write reached the mailbox"
+    case.read(0x33FC, note="empties")
+
     # the owner's own access after the last byte is ignored
-    case.send(0, frame_of([to_station(FPWR, 0x33FC, pattern(9, 4)), to_station(FPWR, 0x3000, [0xEE] * 4, 1)]),
+    case.send(0, frame_of([to_station(FPWR, 0x3000, pattern(17, 4)), to_station(FPWR, 0x33FC, pattern(9, 4), 1),
+                           to_station(FPWR, 0x3000, [0xEE] * 4, 2)]),
               note="last byte, then an ignored write")
     case.wait()
+    assert datagrams_out(case.sent_frame(0))[2] == ([0xEE] * 4, 0), "mailbox: write while SETTLING counted"
     case.read(0x3000, note="unchanged by the ignored write")
     case.read(0x33FC, note="empties")
 
     # a write to a FULL mailbox is ignored
-    case.send(0, frame_of([to_station(FPWR, 0x33FC, pattern(10, 4))]), note="fills")
+    case.send(0, frame_of([to_station(FPWR, 0x3000, pattern(18, 4)), to_station(FPWR, 0x33FC, pattern(10, 4), 1)]),
+              note="fills")
     case.send(0, frame_of([to_station(FPWR, 0x3000, [0xDD] * 8)]), note="denied while FULL")
     case.wait()
+    assert datagrams_out(case.sent_frame(0, 1)) == [([0xDD] * 8, 0)], "mailbox: write while FULL counted"
     case.read(0x3000, note="unchanged")
     case.read(0x33FC, note="empties")
 
     # lost frame and retry, CRC error and frame longer than its header
-    retry = frame_of([to_station(FPWR, 0x3010, pattern(11, 16)), to_station(FPWR, 0x33FC, pattern(12, 4), 1)])
+    retry = frame_of([to_station(FPWR, 0x3000, pattern(11, 16)), to_station(FPWR, 0x33FC, pattern(12, 4), 1)])
     corrupt = retry[:-1] + [retry[-1] ^ 0x80]
     case.send(0, corrupt, note="CRC error, hand-over dropped")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="still EMPTY")
+    case.mailbox_status(0x0804, False, "still EMPTY")
     case.send(0, retry[:-4] + [0x5A] * 6 + fcs_bytes(retry[:-4] + [0x5A] * 6),
               note="longer than its header, hand-over dropped")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="still EMPTY")
+    case.mailbox_status(0x0804, False, "still EMPTY")
     case.send(0, retry, note="retry")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="FULL")
-    case.check_memory(0x3010, 16)
+    case.mailbox_status(0x0804, True, "FULL")
+    case.check_memory(0x3000, 16)
     case.read(0x33FC, note="empties")
 
     # read mailbox: MCU fills, master reads, retry after a lost frame
     reply = pattern(13, 32)
-    case.read(0x080C, mask=0xFFFF, note="read mailbox status EMPTY")
+    case.mailbox_status(0x080C, False, "read mailbox status EMPTY")
     for offset in range(0, 32, 4):
         case.write(0x3400 + offset, sum(reply[offset + j] << (8 * j) for j in range(4)), note="read mailbox")
     case.write(0x37FC, 0x44332211, note="last word, fills")
     case.write(0x3400, 0xFFFFFFFF, note="ignored while FULL")
-    case.read(0x080C, mask=0xFFFF, note="read mailbox status FULL")
+    case.mailbox_status(0x080C, True, "read mailbox status FULL")
     case.read(0x0220, note="AL event bit 9 clear")
     case.irq()
+
+    # a read from the middle of a FULL read mailbox takes nothing
+    case.send(0, frame_of([to_station(FPRD, 0x3410, [0x5A] * 8)]), note="starts mid-mailbox, ignored")
+    case.wait()
+    assert datagrams_out(case.sent_frame(0)) == [([0x5A] * 8, 0)], "mailbox: mid-mailbox read counted"
+    case.mailbox_status(0x080C, True, "still FULL")
+    case.irq()
+
     fetch = frame_of([to_station(FPRD, 0x3400, [0] * 32), to_station(FPRD, 0x37FC, [0] * 4, 1)])
     case.send(0, fetch, rx_er_nibble=100, note="RX_ER, hand-over dropped")
     case.wait()
-    case.read(0x080C, mask=0xFFFF, note="still FULL")
+    case.mailbox_status(0x080C, True, "still FULL")
     case.send(0, fetch, note="retry reads the same reply")
     case.wait()
-    case.read(0x080C, mask=0xFFFF, note="EMPTY")
+    assert [wkc for _, wkc in datagrams_out(case.sent_frame(0))] == [1, 1], "mailbox: retry not counted"
+    case.mailbox_status(0x080C, False, "EMPTY")
     case.read(0x0220, note="AL event bit 9")
     case.irq()
     case.send(0, fetch, note="EMPTY, nothing read, not counted")
@@ -514,17 +560,20 @@ def case_mailbox(windows):
 
     # settling read mailbox, and wrong-direction accesses
     case.write(0x37FC, 0x88776655, note="fills again")
-    case.send(0, frame_of([to_station(FPRD, 0x37FC, [0] * 4), to_station(FPRD, 0x3400, [0] * 4, 1),
-                           to_station(FPRD, 0x3000, [0] * 4, 2), to_station(FPWR, 0x3400, [0xCC] * 4, 3)]),
+    case.send(0, frame_of([to_station(FPRD, 0x3400, [0] * 4), to_station(FPRD, 0x37FC, [0] * 4, 1),
+                           to_station(FPRD, 0x3400, [0] * 4, 2), to_station(FPRD, 0x3000, [0] * 4, 3),
+                           to_station(FPWR, 0x3400, [0xCC] * 4, 4)]),
               note="last byte, then ignored accesses")
     case.wait()
-    case.read(0x080C, mask=0xFFFF, note="EMPTY")
+    assert [wkc for _, wkc in datagrams_out(case.sent_frame(0))] == [1, 1, 0, 0, 0], \
+        "mailbox: access after the last byte counted"
+    case.mailbox_status(0x080C, False, "EMPTY")
 
     # a port without process enable forwards unchanged
     case.write(0x37FC, 0x0C0B0A09, note="fills again")
     case.send(1, fetch, note="port 1 not enabled, passes through")
     case.wait()
-    case.read(0x080C, mask=0xFFFF, note="still FULL")
+    case.mailbox_status(0x080C, True, "still FULL")
 
     # ECAT event into the IRQ field, and AL control event
     case.write(0x0130, 0x0002, be=0x3, note="AL status, sets ECAT event bit 3")
@@ -566,10 +615,10 @@ def case_line(windows):
                            to_station(FPWR, 0x33FC, pattern(24, 4), 1)]),
               note="write mailbox")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="FULL once")
+    case.mailbox_status(0x0804, True, "FULL once")
     case.check_memory(0x3000, 16)
     case.read(0x33FC, note="empties")
-    case.read(0x0804, mask=0xFFFF, note="EMPTY")
+    case.mailbox_status(0x0804, False, "EMPTY")
 
     for offset in range(0, 16, 4):
         case.write(0x3400 + offset, 0x01010101 * (offset + 1))
@@ -577,7 +626,7 @@ def case_line(windows):
     fetch = frame_of([to_station(FPRD, 0x3400, [0] * 16), to_station(FPRD, 0x37FC, [0] * 4, 1)])
     case.send(0, fetch, note="read mailbox")
     case.wait()
-    case.read(0x080C, mask=0xFFFF, note="EMPTY after one pass")
+    case.mailbox_status(0x080C, False, "EMPTY after one pass")
     case.send(0, fetch, note="nothing left to read")
     case.wait()
 
@@ -635,11 +684,13 @@ def case_overlong(windows):
     assert len(body) == 1534
     case.send(0, body[:-4] + pattern(94, 2000 - 1530), note="2000 byte times, cut at 1530 by the MAC")
     case.wait()
-    case.send(1, frame_of([to_station(FPWR, 0x33F0, pattern(95, 16))], 1), note="mailbox free again")
+    case.send(1, frame_of([to_station(FPWR, 0x3000, pattern(97, 16)), to_station(FPWR, 0x33F0, pattern(95, 16), 1)], 1),
+              note="mailbox free again")
     case.wait()
-    case.read(0x0804, mask=0xFFFF, note="write mailbox FULL")
+    case.mailbox_status(0x0804, True, "write mailbox FULL")
+    case.check_memory(0x3000, 16)
     case.check_memory(0x33F0, 16)
-    case.read(0x0804, mask=0xFFFF, note="EMPTY")
+    case.mailbox_status(0x0804, False, "EMPTY")
     case.send(0, frame_of([to_station(FPRD, 0x1000, [0] * 16), to_station(FPRD, 0x15B0, [0] * 18, 1)]),
               note="port 0 works again")
     case.wait()
