@@ -63,12 +63,15 @@ loop, line, long_frame, overlong, dc and errors.
      - RX_DV held high for 10 ms during a mailbox write keeps the mailbox owned, and the transmit
        buffer underflows after about 4,000 bytes.
      - Receive ends a frame at 1,530 bytes with an error and drops the rest until RX_DV falls.
-     - overlong
+     - overlong, which holds RX_DV for 2,000 and for 6,000 byte times rather than 100,000,
+       because a hold of 100,000 takes 38 s of simulation, over the bench's 40 s budget for all ten
+       runs
    * - R8
      - medium
      - Macro address and mask pins allow 0.04 ns of slew, but 185 um of wire from the central band
        gives 64 to 102 ps behind the strongest drivers.
-     - A strong inverter per pin, placed at the pin by script and kept ``dont_touch``.
+     - A ``buf_8`` per pin, placed beside the pin by the floorplan script and fixed there, with a
+       ``dont_touch`` net to the pin.
      - signoff timing on the routed database, floorplan check
 
 The architecture changes that followed were reviewed in the same way, with these results.
@@ -115,6 +118,11 @@ The architecture changes that followed were reviewed in the same way, with these
      - A 32-cycle timeout in each thread aborts the frame and releases the port and the mailbox
        without a hand-over.
      - errors
+
+The Murphi models of the hand-over later found faults in the mailbox rules themselves. Ownership
+taken by the first access to any byte loses or mixes messages, so ownership is now taken only at a
+mailbox's first byte. These findings and their bench cases are given in Mailbox hand-over protocol
+(Findings and bench cases).
 
 Two risks were not shown as faults and are measured early. The ``clk_core`` insertion delay from
 the east pin was estimated at 3.0 to 3.4 ns against the 3.5 ns bound, and the clock tree run reports

@@ -17,9 +17,9 @@ Ports
 
 MII receive inputs are timed against the ``rx_clkN`` pin and MII transmit outputs against the
 ``tx_clk`` pin. The register port, SYNC, interrupt and flash bus are timed against the mean arrival
-of ``clk_core`` at the flops. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF.
-In scan shift (mode ``shift``) all clocks run at 25 MHz and all ports have 16 ns (40%) of outside
-delay.
+of ``clk_core`` at the flops. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20
+fF. In scan shift (mode ``shift``) all clocks run at 25 MHz and all ports have 16 ns (40%) of
+outside delay.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - while in reset
    * - MII receive N
      - Frames are ignored during ``rst_rxN_n`` and ``rst_core_n``. A frame under way when the reset
-       ends is dropped whole.
+       ends is dropped whole, except that a frame whose RX_DV rises in the last 100 ns of
+       ``rst_core_n`` can pass intact.
    * - MII transmit
      - TX_EN and TXD are low at once during ``rst_tx_n`` and within three ``tx_clk`` cycles of
        ``rst_core_n``. A frame in flight is cut.
@@ -193,7 +194,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - not reset
 
 A frame whose RX_DV rises 400 ns or more after any reset pin is released is processed and forwarded
-intact. An earlier frame is dropped whole or forwarded intact, never in part. The effect of each
+intact, within 600 ns. An earlier frame is dropped whole or forwarded intact, never in part. The
+receive MACs run on through ``rst_core_n``, and an asynchronous pin cannot be ignored to the
+nanosecond, so a frame that rises in the last 100 ns of ``rst_core_n`` may be forwarded intact. One
+that rises earlier in a reset of its port or of the core is dropped. The effect of each
 reset on the rest of the block is given in the specification (Resets).
 
 
@@ -212,8 +216,9 @@ mailbox) act only on lanes whose ``reg_be`` bit is set.
 
 Counting the cycle in which ``reg_req`` first goes high as cycle 0, a register access, or an access
 that is refused without reaching a macro, is acknowledged in cycle 2. A process memory or mailbox
-access waits for the arbiter (at most four cycles) and the macro read, and is acknowledged by cycle
-12 at the latest.
+access goes through the arbiter to port 0 of its macro. Granted at once, a read is acknowledged in
+cycle 8 and a write in cycle 6. The arbiter can hold it for up to four cycles behind thread
+write-backs, so a read is acknowledged by cycle 12 and a write by cycle 10 at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +329,7 @@ Identity and addressing
      - R
      - R
      - ``WINDOWS``
-     - number of mapping windows (8)
+     - number of mapping windows, 6 in this design
    * - 0x0006
      - 1
      - process memory
@@ -369,11 +374,11 @@ Data link, application layer and PHY link
      - reset
      - content
    * - 0x0100
-     - 4
+     - 2
      - DL control
      - RW
      - RW
-     - 0x00000001
+     - 0x0001
      - [3:0] process enable of port 3 to 0. [9+2n:8+2n] loop of port n (0 or 1 auto, 2 open,
        3 closed).
    * - 0x0110
@@ -492,10 +497,10 @@ Error counters
      - 0
      - transmit underruns, wrapping at 256
 
-An MCU write of any byte from 0x0300 to 0x0307 clears all eight counter bytes, and the clear wins
-over a count in the same cycle. All received frames count, whether their port is open or not and
-whatever the thread does with it. A frame with both kinds of error counts in both fields. The TX
-underrun counters are cleared by ``rst_tx_n`` and ``rst_core_n``.
+An MCU write of either byte of a port's RX error counter clears both bytes of that counter only, and
+the clear wins over a count in the same cycle. All received frames count, whether their port is open
+or not and whatever the thread does with it. A frame with both kinds of error counts in both fields.
+The TX underrun counters are cleared by ``rst_tx_n`` and ``rst_core_n``.
 
 Mapping windows
 ---------------
@@ -785,29 +790,38 @@ open port in the order N+1, N+2, N+3, N (modulo 4), so with no other port open i
 The thread takes the route when it reads the frame's SOF entry, from the loop state of that cycle,
 and keeps it to the frame's end.
 
-The chosen port is claimed from then until its transmitter has sent the end of the frame. A frame
-whose chosen port is claimed by another thread is dropped whole, so nothing of it is sent or
-executed. In a ring without loop changes this does not happen.
+The chosen port is claimed by the thread from then until the frame has ended and the port is idle,
+that is, its transmit buffer is empty and 12 byte times (the inter-frame gap) have passed since its
+TX_EN fell. The same thread may take the port again for its next frame at once. A frame whose
+chosen port is claimed by or still busy with another thread's frame is dropped whole, so nothing of
+it is sent or executed. In a ring without loop changes this does not happen.
 
-A forwarded frame leaves with TX_EN rising 478 to 574 ns after RX_DV rose, and the delay varies by at
-most 52 ns on a given board. It carries the preamble as received, with the byte boundary aligned on
-the SFD (an unpaired preamble nibble is dropped), then the frame bytes as processed.
+The transmitter adds no inter-frame gap of its own, since a hold there would delay every later frame
+of a back-to-back stream. Frames from one receive port leave with the gaps they arrived with, to
+within a ``tx_clk`` cycle. On one transmit port, frames from different receive ports leave at least
+12 byte times apart.
+
+A forwarded frame leaves with TX_EN rising 478 to 574 ns after RX_DV rose, and the delay varies by
+at most 52 ns on a given board. It carries the preamble as received, with the byte boundary aligned
+on the SFD (an unpaired preamble nibble is dropped), then the frame bytes as processed.
 
 Frame layout
 ------------
 
 Byte b counts from the first byte after the SFD. b0 to b5 are the destination, b6 to b11 the source
 and b12 to b13 the EtherType (big-endian). A frame is processed when its EtherType is 0x88A4 and the
-type field of its EtherCAT header (b14 to b15, length in [10:0], type in [15:12]) is 1. Any other
-frame, including one that ends before b16, is forwarded as received, its own FCS included, and a
-receive error does not change it.
+type field of its EtherCAT header (b14 to b15, length in [10:0], type in [15:12]) is 1. A frame
+with another EtherType, or with EtherType 0x88A4 and another type, is forwarded as received, its own
+FCS included, and a receive error does not change it. A frame that ends before its EtherType or
+type is known (before b14, or before b16 with EtherType 0x88A4) is handled as a processed frame that
+ended early: it leaves with its bytes followed by four FCS bytes, the last one inverted.
 
 Datagrams start at b16. Each has a command (1 byte), an index (1), an address (4), a length field
 (2), an IRQ field (2), the data (len bytes) and a working counter (2). The address holds ADP in
 bytes 2 to 3 and ADO in bytes 4 to 5, or a 32-bit logical address in bytes 2 to 5. The length field
-holds len in [10:0], the circulating bit C in bit 14 and the more bit M in bit 15. A further datagram
-follows when M is set. Processing stops at the first datagram without M, or at b16 + length,
-whichever comes first.
+holds len in [10:0], the circulating bit C in bit 14 and the more bit M in bit 15. A further
+datagram follows when M is set. Processing stops at the first datagram without M, or at b16 +
+length, whichever comes first.
 
 Commands and addressing
 -----------------------
@@ -978,6 +992,11 @@ the lowest-numbered matching read window gives the read address and the lowest-n
 write window the write address, and the two may differ. A byte without a matching window in a
 direction is not accessed in that direction.
 
+The windows compare each logical byte ahead of its access. A window write applies to logical bytes
+of other frames from at most six ``clk_core`` cycles after the write, and a byte within those cycles
+may see the old or the new window. A datagram sees every window written by an earlier datagram of
+its own frame.
+
 Working counter
 ---------------
 
@@ -1008,10 +1027,10 @@ The circulating bit applies to a frame whose route skips port 0 while port 0 is 
 down. In each datagram header of such a frame, a C bit that arrives clear is set. A C bit that
 arrives set cuts the frame. Its bytes up to the datagram's length low byte are sent, followed by
 four FCS bytes with the last one inverted, and the rest is dropped. Datagrams before the cut are
-processed normally. Of the cut datagram only the ADP increment has taken place, since ADP has already
-passed, and nothing after it is executed. This applies whether or not
-the thread's process enable is set, because the return path of a line, where such frames turn, runs
-through disabled threads.
+processed normally. Of the cut datagram only the ADP increment has taken place, since ADP has
+already passed, and nothing after it is executed. This applies whether or not the thread's process
+enable is set, because the return path of a line, where such frames turn, runs through disabled
+threads.
 
 FCS, length and bad frames
 --------------------------
@@ -1054,11 +1073,11 @@ its last byte (0x33FF or 0x37FF) is accessed.
      - last byte
    * - datagram write
      - write
-     - EMPTY, not settling, not owned by another thread
+     - EMPTY, not settling, and owned by this thread or, at the first byte 0x3000, owned by none
      - settling, FULL at commit
    * - datagram read
      - read
-     - FULL, not settling, not owned by another thread
+     - FULL, not settling, and owned by this thread or, at the first byte 0x3400, owned by none
      - settling, EMPTY at commit
    * - MCU read
      - write
@@ -1073,13 +1092,16 @@ A refused datagram access leaves the frame byte as it came and does not count. A
 returns 0 and a refused MCU write is ignored, and both are acknowledged. The MCU cannot write the
 write mailbox or read the read mailbox.
 
-The first accepted datagram access to a mailbox in a frame makes that frame's thread the owner. A
-refused access takes no ownership. While settling, all datagram accesses to the mailbox are refused,
-the owner's included. The hand-over is committed 50 ``clk_core`` cycles (600 ns) after the owner's
-frame ends, if the frame was good (no receive error, right length, not cut or aborted) and no
-transmit reset came in those 50 cycles. Otherwise it is dropped and the state stays as it was.
-Ownership ends at the commit or the drop, or at the frame's end when the last byte was not reached.
-While settling, the MCU sees the state from before.
+A thread becomes the owner with an accepted datagram access to the mailbox's first byte (0x3000 or
+0x3400). A refused access takes no ownership, and an access to any other byte by a thread that does
+not own the mailbox is refused. A master writes and reads a mailbox from its first byte, so a
+mailbox datagram is either taken whole or refused whole. While settling, all datagram accesses to
+the mailbox are refused, the owner's included. The hand-over is committed 50 ``clk_core`` cycles
+(600 ns) after the owner's frame ends, if the frame was good (no receive error, right length, not
+cut or aborted), no transmit reset came in those 50 cycles and the frame's transmit port had no
+underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at the commit or the
+drop, or at the frame's end when the last byte was not reached. While settling, the MCU sees the
+state from before.
 
 ``rst_core_n`` leaves both mailboxes EMPTY with no owner and nothing pending. ``rst_tx_n`` drops
 all pending hand-overs.
@@ -1115,19 +1137,19 @@ Contention and ordering
      - The read returns the written bytes in the lanes of the write mask and the old bytes in the
        others.
    * - two threads on one mailbox
-     - The first thread with an accepted access owns the mailbox, and if two reach it in the same
-       cycle the lower-numbered thread does. Accesses by the other thread are refused, without
-       data or count, until ownership ends. Once the last byte is reached, all accesses are refused
-       until the commit or drop, so a second message cannot mix into the first.
+     - The first thread with an accepted access to the first byte owns the mailbox, and if two reach
+       it in the same cycle the lower-numbered thread does. Accesses by the other thread are
+       refused, without data or count, until ownership ends. Once the last byte is reached, all
+       accesses are refused until the commit or drop, so a second message cannot mix into the first.
    * - MCU and datagram on one mailbox
      - The state decides, and the two sides are not allowed on a mailbox in the same state. A
        change made by the MCU applies from the next cycle, so a datagram access in the same cycle
        sees the old state, and so does an MCU access in the cycle of a commit.
    * - loop change against a frame in flight
      - A frame keeps the route it took at its SOF. A change of DL control or of a link bit applies
-       to frames whose SOF entry is read from the next cycle on. A frame whose new route meets a port
-       still claimed by another thread is dropped whole. Closing the loop of the port a frame is
-       arriving on does not stop that frame.
+       to frames whose SOF entry is read from the next cycle on. A frame whose new route meets a
+       port still claimed by another thread is dropped whole. Closing the loop of the port a frame
+       is arriving on does not stop that frame.
    * - two threads asking for one port in one cycle
      - The lower-numbered thread gets it, and the other drops its frame whole.
    * - register written by datagram and MCU in one cycle

@@ -3,10 +3,11 @@ esc frame-processing block specification
 =========================================
 
 The ``esc`` block is the frame-processing core of a four-port EtherCAT (IEC 61158 Type 12) slave
-controller in sky130hd. It runs at 83.33 MHz (``clk_core``, 12.0 ns) and is one flat level of about
-39,000 placed cells and six SRAM macros. Frames arrive on four MII ports. One datagram thread per
+controller in sky130hd. It runs at 83.33 MHz (``clk_core``, 12.0 ns) and is one flat level of
+standard cells and six SRAM macros. Frames arrive on four MII ports. One datagram thread per
 receive port processes each frame on the fly, reading and writing an 8 KB process memory, two
-mailboxes and the register file as the bytes pass, and the frame leaves on the next open port. The
+mailboxes and the register file as the bytes pass, and the frame leaves on the next open port.
+Logical addresses go through ``WINDOWS`` mapping windows, a top parameter set to 6. The
 application MCU reaches the same memories and registers through a 32-bit request and acknowledge
 port. A distributed-clock unit keeps system time, stamps frame arrivals and latch edges, and drives
 two SYNC outputs. The MCU's 140-bit flash bus passes through the block with one register stage.
@@ -23,88 +24,119 @@ aligns the byte boundary on the SFD and checks the CRC. ``rx_buffer`` carries ea
 ``clk_core`` with a Gray-coded write pointer. ``dg_thread`` parses it, reads or writes memory
 through ``mem_arbiter`` and registers through the register bus, and writes the output byte through
 ``port_route`` into the ``tx_buffer`` of its transmit port. ``tx_buffer`` carries it into
-``tx_clk``, and ``mii_tx`` sends it with a regenerated CRC. Receive errors travel in the buffer
-entries, so no other signal crosses a clock boundary with the data.
+``tx_clk``, and ``mii_tx`` sends it with a regenerated CRC, or as received for a frame that is not
+processed. Receive errors travel in the buffer entries, so no other signal crosses a clock boundary
+with the data.
 
-Cell counts are estimates of synthesized cells before scan. They include the logic added for cases S1 to S4
-of the design review (three-flop pointer synchronizers, reset exchange, thread timeout, circulating
-bit, mailbox settling state).
+Cell counts are synthesized cells before scan. The estimate column is the plan's, made before the
+RTL, and includes the logic for cases S1 to S4 of the design review. The synthesized column comes
+from a hierarchical synthesis run of the flow, made beside the flat one to count each unit, with
+eight windows. That run cannot optimize across unit boundaries and totalled 73,760 cells, so its
+figures are relative sizes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 16 48 12
+   :widths: 16 6 14 44 10 10
 
    * - unit
      - copies
      - clock
      - job
-     - cells each
+     - estimate, each
+     - synthesized, each
    * - ``mii_rx``
      - 4
      - ``rx_clkN``
      - input register, preamble and SFD, nibble to byte, CRC-32 check, RX_ER, cut at 1,530 bytes
      - 600
+     - 530
    * - ``rx_buffer``
      - 4
      - ``rx_clkN``, ``clk_core``
      - 8-entry elastic buffer of 11-bit entries, three-flop pointer synchronizer, reset exchange,
        SOF time stamp
      - 720
+     - 449
    * - ``tx_buffer``
      - 4
      - ``clk_core``, ``tx_clk``
-     - 8-entry elastic buffer, start threshold, reset exchange, underrun count into ``clk_core``
+     - 8-entry elastic buffer, start threshold, reset exchange, underrun count and transmitter busy
+       into ``clk_core``
      - 620
+     - 425
    * - ``mii_tx``
      - 4
      - ``tx_clk``
-     - preamble and nibble out, CRC-32 regeneration, bad-frame marking, output register
+     - preamble and nibble out, CRC-32 regeneration or pass-through, bad-frame marking, busy and
+       gap count, output register
      - 500
+     - 636
    * - ``dg_thread``
      - 4
      - ``clk_core``
      - frame and datagram parser, addressing, memory and register requests, WKC, IRQ field, FCS tag,
        circulating bit, timeout
      - 2,850
+     - 3,388
    * - ``map_window``
      - ``WINDOWS``
      - ``clk_core``
-     - window registers and the 32-bit compare for each thread
+     - window registers, one 32-bit compare shared by the four threads in turn, result registers
+       per thread
      - 600
+     - 2,915
    * - ``mem_arbiter``
      - 1
      - ``clk_core``
-     - round robin per macro port, thread write buffers, forwarding
+     - round robin per macro port, thread write buffers, forwarding, port-0 pin registers
      - 2,500
+     - 8,060
    * - ``mailbox``
      - 2
      - ``clk_core``
      - state, owner, settling and commit timer
      - 330
+     - 253
    * - ``dc_unit``
      - 1
      - ``clk_core``
      - system time, drift control, receive and latch stamps, SYNC
      - 5,000
+     - 14,322
    * - ``esc_regs``, ``host_port``, ``irq``
      - 1
      - ``clk_core``
      - register file, MCU access, events
      - 3,500
+     - 4,425
    * - ``flash_stage``
      - 1
      - ``clk_core``
      - 140 flops, no reset
      - 300
+     - 140
    * - ``port_route``
      - 1
      - ``clk_core``
      - loop control, route and claim per thread
      - 150
+     - 599
 
-With ``WINDOWS`` at 8 the sum is about 38,100 cells. Clock trees, hold buffers and the slew drivers at
-the macro pins bring the placed design to about 39,000. Each window costs about 600 cells, so the
-allowed range of 6 to 12 windows moves the total by 1,200 down or 2,400 up.
+With eight windows the estimates summed to about 38,100 cells. The first synthesis of the flow
+(ORFS, flat, ``ABC_AREA=1`` with ``-noabc``) gave 64,607 cells at eight windows, about 2,200 of them
+for each window. Two units make most of the difference. ``dc_unit`` holds about 1,100 readable
+register bits (times, stamps, offset, delay, SYNC settings), and each of them sits behind four
+thread byte read ports and one host word port, so the read multiplexers outweigh the time
+arithmetic. A window holds a 32-bit compare with its registers, a result register set for each
+thread and five read ports of its own (four thread bytes, one host word). The arbiter's four write
+buffers with their pending writes, the forwarding into four read words and the port-0 pin registers
+make it more than three times its estimate. The ``esc_regs`` row is 4,093 cells of register file and
+332 of ``host_port`` and ``irq``.
+
+Since a window cost about 2,200 cells, ``WINDOWS`` was set to 6, the allowed count nearest the
+planned size. That takes about 4,400 cells off the eight-window figure (an estimate from the
+per-window cost). The placed count, with scan, clock trees, hold buffers and the SRAM pin drivers,
+is measured at placement, see the run records.
 
 
 Routing and loop control
@@ -113,12 +145,21 @@ Routing and loop control
 A frame received on port N is sent on the first open port in the order N+1, N+2, N+3, N. For a
 fixed loop state every open port is the target of one thread only, so threads do not compete for a
 port in steady state. ``port_route`` answers a thread's request at its SOF entry with the port and a
-claim, and the route holds to the frame's end. A port stays claimed until its transmitter has sent
-the end of the frame, because a port can otherwise be handed to a second thread while the tail of
-the first frame is still in its transmit buffer. ``mii_tx`` reports its busy state into
-``clk_core`` through a ``sync_2ff`` for this. A thread whose chosen port is claimed by another
-thread, which can only happen just after a loop change, discards its frame before any memory
-access.
+claim, and the route holds to the frame's end. The claim belongs to the thread. It ends when the
+thread's frame has ended and the port's ``tx_busy`` is low, that is, when the TX buffer is empty
+and ``mii_tx`` is not busy. ``mii_tx`` is busy from the frame's first nibble until 12 byte times
+(the inter-frame gap) after TX_EN falls, and ``tx_buffer`` brings that flag into ``clk_core``
+through a ``sync_2ff``. Without the wait a port could be handed to a second thread while the tail of
+the first frame is still in its transmit buffer. The owning thread may take the port again for its
+next frame at any time. Any other thread that asks while the port is claimed or busy discards its
+frame before any memory access, which can only happen just after a loop change. Of two threads
+asking for one free port in the same cycle the lower-numbered wins.
+
+``mii_tx`` starts a frame without waiting out an inter-frame gap of its own. A hold there would push
+every later frame of a back-to-back stream from a receive clock faster than ``tx_clk`` back a
+little further, beyond the latency bound and the buffer depth. Frames of one source therefore leave
+with the gaps they arrived with, to within a cycle, and the busy flag keeps frames of different
+threads at least 12 byte times apart.
 
 The route also reports whether it skips a port 0 that is closed in auto mode with its link down.
 Such a frame is leaving a segment that has lost its master, and the thread marks or cuts it with the
@@ -130,8 +171,12 @@ Thread pipeline
 
 Each byte goes from RX buffer read to TX buffer write in seven ``clk_core`` cycles when there is no
 contention. The same seven cycles apply to executed, forwarded and non-EtherCAT frames, so the
-pin-to-pin delay does not depend on what a frame does. A frame that is not processed already
-carries its FCS, so the thread marks its EOF entry and ``mii_tx`` appends no FCS to it.
+pin-to-pin delay does not depend on what a frame does. A frame that is not processed as EtherCAT
+commands (EtherType other than 0x88A4, or EtherCAT type other than 1) already carries its FCS. The
+thread writes no FCS tag for it and sets data bit 0 of its TX EOF entry, and ``mii_tx`` then sends
+every byte as it came, with no CRC of its own and no bad marking. A frame that ends before its
+EtherType and type are known counts as a runt EtherCAT frame: its EOF entry has bit 0 clear, and
+``mii_tx`` appends four CRC bytes with the last one inverted.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +187,12 @@ carries its FCS, so the thread marks its EOF entry and ``mii_tx`` appends no FCS
    * - 1
      - read RX buffer entry (registered output)
    * - 2
-     - byte counter, field decode, logical address of this byte
+     - byte counter, field decode, logical address of the next data byte to the windows
    * - 3
-     - 32-bit window compare, physical address, bank select, request registered
+     - lowest-numbered hit of the window results, physical address, bank select, request
+       registered
    * - 4
-     - arbiter grant, address, data and mask set up at the macro, register-bus byte access
+     - arbiter grant, read address at macro port 1, register-bus byte access
    * - 5
      - macro read, data out after the falling edge, registered at the next rising edge
    * - 6
@@ -164,13 +210,32 @@ A thread read that has to wait for its grant delays the rest of the frame by up 
 (36 ns). Bytes arrive every 6.67 cycles, so the thread catches up within the next byte, and the
 start reserve of the transmit buffer absorbs the delay (see the latency budget).
 
+Each window has one compare, shared by the four threads, and it works on a byte's logical address
+ahead of the byte. A slot counter gives each thread the compare in every fourth cycle. A thread
+presents the logical address of its next data byte, set as the byte before it passes cycle 2, so the
+address stands at least five cycles before that byte reaches cycle 3. The compare works in two
+steps. In the thread's slot it registers the offset from the window's logical start, and in the next
+cycle it checks the offset against the length, adds the physical start and stores the read hit, the
+write hit and the physical address in that thread's result registers. A slot comes within four
+cycles, so the results are ready by cycle 3, where the thread takes the lowest-numbered hit in each
+direction.
+
+This rests on logical data bytes coming at least five cycles apart. The MII ports give 6 to 7 cycles
+between bytes, and 5 at worst. An assertion in ``dg_thread`` checks that a logical data byte leaves
+cycle 2 with an address that stood for five cycles. The compare reads the window registers as
+stored, so a window write reaches a thread's results within five cycles. A datagram that writes a
+window comes ahead of one in the same frame that uses it by far more than that.
+
 The thread has three states. It waits for an SOF entry, discarding anything else. In a frame it
 runs the pipeline. After an abort or a cut it discards up to the next SOF entry. It starts no frame
 while the core side of its RX buffer or of the TX buffers is held in reset. In mid-frame a counter
 aborts the frame when no entry has arrived for 32 cycles (384 ns). Normal gaps are at most about ten
 cycles (one byte time plus a dropped SFD nibble and clock phase), so the timeout cannot fire on a
 running port. An abort writes an EOF entry marked bad, releases the claim and drops the frame's
-mailbox hand-over.
+mailbox hand-over. The reset indications of the buffers and the underrun counts come from the port
+strip at the west edge, so the thread registers ``rx_in_reset``, ``tx_in_reset`` and
+``underrun_count`` at its input and acts on them a cycle later. The abort, the start refusal and the
+underrun compare all use these copies and so agree with each other.
 
 
 Memory and arbitration
@@ -189,12 +254,21 @@ threads ask the bank for 0.6 reads and 0.6 writes per cycle. Two ports carry tha
 others, so at most three cycles. With four threads and the MCU on port 0 a write-back or MCU access
 waits at most four cycles.
 
+Port 0 faces the core edge, so its wires cross the macro row. The arbiter registers each granted
+port-0 access (enable, write, mask, address and data) before the macro pins, which gives the wire a
+whole cycle, and the SRAM wrappers ``pm_bank`` and ``mbx_ram`` register port-0 read data at the
+macro, on the edge after the read. From the arbiter's request to done, an MCU memory read therefore
+takes 5 cycles and a write 3 when the access is granted at once, to which ``host_port`` adds its
+pin registers and ``reg_ack``. An MCU read is then acknowledged in cycle 8 and a write in cycle 6,
+counted from ``reg_req`` rising, and with the port-0 wait of up to four cycles a read by cycle 12.
+The bench holds every memory access to an acknowledge by cycle 12.
+
 The macro leaves a write on port 0 and a read of the same word on port 1 in one cycle undefined. The
 arbiter compares the two addresses and forwards the written bytes into the read data.
 
-The read has half a cycle (6 ns) from the falling edge to the capturing flop. The typical view with
-10% derating gives 4.4 to 4.7 ns. These macros have a typical view only, so this and all other
-figures through them are estimates.
+A thread read on port 1 has half a cycle (6 ns) from the falling edge to the capturing flop. The
+typical view with 10% derating gives 4.4 to 4.7 ns. These macros have a typical view only, so this
+and all other figures through them are estimates.
 
 
 Mailbox hand-over
@@ -205,13 +279,16 @@ seen by the master and the MCU are given in the esc interface document. The writ
 messages from the master to the MCU, and the read mailbox the other way.
 
 A datagram may write the write mailbox while it is EMPTY and read the read mailbox while it is FULL.
-The first thread that touches a mailbox in a frame becomes its owner, and other threads are ignored
-while it owns it. The access that reaches the mailbox's last byte sets the settling flag. From then
-on all datagram accesses to that mailbox are ignored, the owner's included, until the hand-over
-is committed or dropped. The commit comes 50 cycles (600 ns) after the owner's EOF, if the frame was
-good and its transmit port saw no reset in that time. It turns the write mailbox FULL or the read
-mailbox EMPTY. A drop leaves the state as it was. Ownership ends at the commit or the drop, or at
-the frame's EOF when the last byte was not reached.
+A thread takes ownership only with an accepted access to the mailbox's first byte (0x3000 or
+0x3400), while the mailbox has no owner. An access by any thread that does not own the mailbox is
+ignored, whatever byte it touches, so a datagram that starts inside a mailbox is ignored whole
+(Mailbox hand-over protocol, rule 1). The access that reaches the mailbox's last byte sets the
+settling flag. From then on all datagram accesses to that mailbox are ignored, the owner's included,
+until the hand-over is committed or dropped. The commit comes 50 cycles (600 ns) after the owner's
+EOF, if the frame was good, its transmit port saw no reset in that time and that port's underrun
+count did not change between the frame's SOF and the commit. It turns the write mailbox FULL or the
+read mailbox EMPTY. A drop leaves the state as it was. Ownership ends at the commit or the drop, or
+at the frame's EOF when the last byte was not reached.
 
 The 50 cycles cover the frame's tail. The last FCS byte reaches the TX buffer about 32 ns after the
 thread reads the EOF entry. Its slot on the wire comes at most 356 ns later (120 ns of synchronizer,
@@ -220,8 +297,9 @@ and its second nibble, TX_EN falling and clock-to-out add 100 ns. TX_EN therefor
 490 ns of the EOF. A transmit reset at that moment reaches ``clk_core`` within 24 ns, which leaves
 about 85 ns of margin.
 
-The MCU side needs no delay. Its read of the write mailbox's last byte makes it EMPTY at once, and
-its write of the read mailbox's last byte makes it FULL at once.
+The MCU side needs no delay. Its read of the write mailbox's last byte makes it EMPTY, and its write
+of the read mailbox's last byte makes it FULL, in the cycle in which the arbiter grants that access
+on port 0.
 
 The Murphi models of the hand-over and what they leave out are described at the end of this
 document.
@@ -264,6 +342,10 @@ clock phases, 12 ns at the entry into ``clk_core`` and 40 ns at the entry into `
 phases. The third synchronizer stage (see Resets) added 12 ns and 40 ns to the two crossings but
 nothing to the spread.
 
+In the signoff bench run the workload run measured a maximum of 536.9 ns and a spread of 40.5 ns
+(``latency_max_ns``, ``latency_spread_ns``, limits 600 and 60 ns) and forwarded 99.997 Mb/s on each
+port (``forward_mbps``, limit 99.9).
+
 The start reserve covers a late byte. Against the first byte of its frame, a later byte can be late
 by 12 ns of ``clk_core`` phase, 36 ns of read wait, 24 ns of drift (0.61 nibble at 200 ppm over
 1,518 bytes) and 40 ns of ``tx_clk`` phase, 112 ns in all. The reserve of 160 ns leaves 48 ns.
@@ -272,8 +354,8 @@ The buffer depths follow from the same figures. An RX buffer entry is read 36 to
 written, or up to 36 ns later after a read wait, so at most two of its eight entries are in use. A
 TX buffer starts sending 240 to 280 ns after its first entry is written, when up to four entries are
 in. Drift over a 1,530-byte frame adds 0.3 entry and phase adds less than one, so at most five of
-eight entries are in use. The pointers therefore need only three bits of Gray code, since no buffer ever holds eight
-entries.
+eight entries are in use. The pointers therefore need only three bits of Gray code, since no buffer
+ever holds eight entries.
 
 
 Clocks and crossings
@@ -308,11 +390,10 @@ Clocks and crossings
      - 3.0 ns max
      - 0.5 ns max
 
-In scan shift (mode ``shift``) all clocks run at 25 MHz. Setup uncertainty is 0.4 ns on
-``clk_core`` and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere. The ``clk_core``
-insertion delay from the east pin across the central band and the flash channel was estimated at
-3.0 to 3.4 ns against the 3.5 ns bound, which makes it the first figure to check after the clock
-tree.
+In scan shift (mode ``shift``) all clocks run at 25 MHz. Setup uncertainty is 0.4 ns on ``clk_core``
+and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere. The ``clk_core`` insertion
+delay from the east pin across the central band and the flash channel was estimated at 3.0 to 3.4 ns
+against the 3.5 ns bound, which makes it the first figure to check after the clock tree.
 
 Only these signals cross between clocks:
 
@@ -367,8 +448,8 @@ Where a buffer joins two domains, the two sides must restart together, or the re
 count of entries. A side whose domain is reset raises a request, and the request reaches the other
 side through two flops of that side's clock. That side then clears its pointer, holds its end of the
 buffer and answers through two flops the other way. Both sides hold until the exchange is complete,
-and the writer then opens again at an SOF entry. The exchange is level-based, so a reset pulse of any
-length is seen, and a side whose partner's clock has stopped stays held until the clock returns.
+and the writer then opens again at an SOF entry. The exchange is level-based, so a reset pulse of
+any length is seen, and a side whose partner's clock has stopped stays held until the clock returns.
 The core side of an RX buffer needs no exchange after its own reset. On release it takes over the
 synchronized write pointer as its read pointer and so starts empty.
 
@@ -389,13 +470,14 @@ A reset of one domain alone has these effects:
      - follows through the exchange
    * - ``rst_rxN_n``
      - ``mii_rx`` N and the write side of RX buffer N. The frame being received on port N is lost.
-     - After two ``clk_core`` edges the core side of RX buffer N is held and thread N aborts any
-       frame in flight, which leaves truncated with a failing FCS and commits no hand-over.
+     - After two ``clk_core`` edges the core side of RX buffer N is held, and a cycle later thread
+       N aborts any frame in flight, which leaves truncated with a failing FCS and commits no
+       hand-over.
    * - ``rst_tx_n``
      - All four ``mii_tx`` and the read side of all TX buffers. TX_EN and TXD go low on all ports.
-     - After two ``clk_core`` edges the core sides of all TX buffers are held, all threads abort
-       their frames, pending hand-overs are dropped, and no thread starts a frame until the exchange
-       ends. Frames arriving meanwhile are dropped whole.
+     - After two ``clk_core`` edges the core sides of all TX buffers are held, and a cycle later
+       all threads abort their frames. Pending hand-overs are dropped, and no thread starts a frame
+       until the exchange ends. Frames arriving meanwhile are dropped whole.
    * - ``rst_core_n``
      - Threads, ``port_route``, arbiter, register file (reset values), mailboxes (both EMPTY, no
        owner, nothing pending), DC unit (system time 0), ``host_port`` (``reg_ack`` low) and the
@@ -409,8 +491,12 @@ memory and mailbox contents are not cleared.
 
 After the pin is released, each side first passes its ``reset_sync`` and then completes the
 exchange, which takes up to about 330 ns for a TX buffer. A frame whose RX_DV rises 400 ns or more
-after any reset pin is released is therefore processed and forwarded intact. An earlier frame is
-dropped whole or forwarded intact, never in part. The register port samples requests from the third
+after any reset pin is released is therefore processed and forwarded intact, within 600 ns. An
+earlier frame is dropped whole or forwarded intact, never in part. The receive MACs run on through
+``rst_core_n``, and its release takes effect a few clock edges after the pin, so a frame whose RX_DV
+rises in the last 100 ns of ``rst_core_n`` can also pass intact. Only a frame that rises earlier in
+the reset is sure to be dropped, since an asynchronous pin cannot be ignored to the nanosecond. The
+register port samples requests from the third
 ``clk_core`` edge after ``rst_core_n`` is released, and a request held through the reset is served
 then.
 
@@ -421,59 +507,66 @@ straight from the pins. The exchange drives no asynchronous clear, so it needs n
 Floorplan
 =========
 
-The core is sized so that standard cells and macros together fill 46% of it. The six macros take
-1.52 mm2 (four of 683.1 x 416.54 um and two of 479.78 x 397.5 um). With about 0.40 mm2 of cells the
-core is (0.40 + 1.52) / 0.46 = 4.17 mm2, which at 1.5:1 is about 2,510 x 1,670 um. The final size is
-taken from the synthesized netlist, and the figures below are for this size.
+The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros
+together fill 46% of it at 1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
+of 479.78 x 397.5 um). The floorplan run of the flow gave a core of 2,533.68 x 1,689.12 um (1.50:1)
+in a die of 2,574.16 x 1,732.64 um, at 46.0% utilization, and the figures below are for this size.
 
 ::
 
      north edge: flash_in[139:0] over the flash channel
     +----------+---------+----------------------------------------------+
     |          |         |  40 um channel, macro port 0 (writes, MCU)   |
-    |  port 0  |         +-------------+-------------+---------+        |
+    |  port 0  |         +-------------+-------------+---------+  40 um |
     |          |         |  PM bank 0  |  PM bank 1  | MBX wr  |        |
     |----------|  flash  +-------------+-------------+---------+        |
     |  port 1  | channel |  threads   arbiter   windows                 |
     |----------|   140   |  registers   host_port   DC unit   irq       |<- east pins
     |  port 2  |  flops  +-------------+-------------+---------+        |
     |          |         |  PM bank 2  |  PM bank 3  | MBX rd  |        |
-    |----------|         +-------------+-------------+---------+        |
+    |----------|         +-------------+-------------+---------+  40 um |
     |  port 3  |         |  40 um channel, macro port 0 (writes, MCU)   |
     +----------+---------+----------------------------------------------+
      west edge: MII, rx_clkN, tx_clk,        south edge: flash_out[139:0],
      rst_rxN_n, rst_tx_n                     test pins east of it
 
 Port strip, 300 um wide
-  One band per port, north to south in port order, each about 417 um tall. The whole of both
+  One band per port, north to south in port order, each about 422 um tall. The whole of both
   elastic buffers of a port sits inside its band, so the Gray buses are short and the port clocks
   stay in the strip. Only ``clk_core`` crosses the flash channel.
 
 Flash channel, 200 um wide
   The 140 flash pins sit at the same x on both edges and in bit order, about 1.4 um apart, and the
   140 flops sit in a fenced column at mid-height. Each side has 5.6 ns (12.0 ns less 6.0 ns outside
-  and 0.4 ns uncertainty) for about 835 um of wire, estimated at 1.7 ns.
+  and 0.4 ns uncertainty) for about 870 um of wire, half the die height. We estimated 1.7 ns for the
+  planned 835 um, and the figure is measured at placement, see the run records.
 
 Macro rows
-  Each row holds two banks and one mailbox with 60 um between macros, 1,966 um in all. With the
-  strip and the channel that makes 2,466 um, so the core must not shrink below about 2,470 um wide
-  whatever the netlist gives. The macros have port 0 pins on their south edge and port 1 pins on
-  their north edge. The north row is therefore flipped (MX) and the south row kept (R0), so that
-  port 1, which carries the latency-critical thread reads, faces the central band. Port 0 faces a
-  40 um channel along the core edge.
+  Each row holds two banks and one mailbox with 60 um between macros, 1,966 um in all, and stands
+  40 um in from the east edge of the core, because the mailboxes have pins on their east side that
+  need a channel. The rows, the port strip and a flash channel of at least 150 um need a core of
+  about 2,470 um width whatever the netlist gives, and at the built size the flash channel has its
+  full 200 um. The macros have port 0 pins on their south edge and port 1 pins on their north edge.
+  The north row is therefore flipped (MX) and the south row kept (R0), so that port 1, which carries
+  the latency-critical thread reads, faces the central band. Port 0 faces a 40 um channel along the
+  core edge, and its wires reach it through the gaps between the macros. These gaps keep
+  standard-cell rows only beside the address and mask pins on the macros' sides, for their drivers,
+  since cells placed there would crowd the wires at the mouths of the gaps.
 
 Macro pin drivers
   The macros' Liberty limits slew on address and mask pins to 0.04 ns. A wire of 185 um from the
-  central band (47 fF) gives 64 ps behind ``clkinv_16`` and 102 ps behind ``buf_16`` at the slow
-  corner. Each such pin therefore gets a strong inverter, placed at the pin by script and kept
-  ``dont_touch``.
+  central band (47 fF) gives 64 ps even behind ``clkinv_16`` at the slow corner, so the driver has
+  to sit at the pin. The floorplan script gives each such pin its own ``buf_8`` on the nearest free
+  sites outside the macro's halo and fixes it there. The nets from these buffers to the pins are
+  ``dont_touch``, and the buffers themselves are not, so that the resizer can still buffer the net
+  that feeds them.
 
-Central band, about 700 um tall
+Central band, about 776 um tall
   Threads at its west end, next to the flash channel, the arbiter under the bank pins, and the
   registers, ``host_port`` and DC unit at its east end by their pins. Two macro rows of 416.54 um,
-  two channels of 40 um and the band make 1,613 um of the 1,670 um height.
+  two channels of 40 um and the band make the 1,689.12 um height.
 
-The cells fill only about 15% of the area left by the macros, since the size is set by the macro
+The cells fill only about 16% of the area left by the macros, since the size is set by the macro
 area. Pins per edge:
 
 .. list-table::
@@ -500,8 +593,8 @@ area. Pins per edge:
 
 Power grid
   Signals route on met1 to met4, and power runs on met4 and met5. Standard-cell rows have met1
-  rails, and the straps run north to south on met4 and east to west on met5. The macros keep met4 over
-  their area, so they are joined from the met5 straps that cross them down to their met4 supply
+  rails, and the straps run north to south on met4 and east to west on met5. The macros keep met4
+  over their area, so they are joined from the met5 straps that cross them down to their met4 supply
   rings. The grid is fed at the ends of the met5 straps on the west and east edges, and IR analysis
   uses the same points as sources. Each macro counts as 4 mW. Static IR drop must stay within 3% on
   each rail.
@@ -519,61 +612,82 @@ inserts and stitches the chains, so in RTL ``scan_in`` is unused and ``scan_out`
 Measured figures and estimates
 ==============================
 
-No run of the flow or the testbench has been made yet, so no figure in this document is measured.
-The table gives the nature of each main figure and the run that will measure it. Figures that pass
-through the SRAM macros stay estimates even after sign-off timing, because the macros have a
-typical view only.
+The flow has run through synthesis, floorplan and placement, and the bench has run on the RTL with
+its mutants. Timing at placement is still being closed, so this document gives no slack figure, and
+the clock tree, routing and sign-off timing have not been run. The table gives the nature of each
+main figure and the run that made it or will make it. Figures that pass through the SRAM macros
+stay estimates even after sign-off timing, because the macros have a typical view only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 22 28
+   :widths: 20 26 20 34
 
    * - figure
-     - value here
+     - value
      - nature
-     - measured by
+     - run
    * - macro sizes
      - 683.1 x 416.54 um, 479.78 x 397.5 um
      - macro LEF, exact
      - (none needed)
    * - cells
-     - about 38,100 before scan
+     - 38,100 before scan at eight windows
      - estimate
-     - synthesis
-   * - core size
-     - 2,510 x 1,670 um
-     - estimate from the cell estimate
-     - floorplan from the synthesized netlist
+     - replaced by the synthesized figure
+   * - cells
+     - 64,607 at eight windows
+     - measured
+     - first synthesis of the flow (flat)
+   * - cells per unit
+     - see Data flow and units (73,760 in all)
+     - measured, relative sizes
+     - hierarchical synthesis run of the flow, eight windows
+   * - cells at six windows
+     - about 4,400 fewer than at eight
+     - estimate from the per-window cost
+     - synthesis of the flow at six windows
+   * - core and die
+     - core 2,533.68 x 1,689.12 um, die 2,574.16 x 1,732.64 um, 46.0% utilization
+     - measured
+     - floorplan run of the flow
    * - pin-to-pin delay
      - 478 to 574 ns, spread 52 ns
      - hand calculation from the pin budgets
-     - workload run (``FIGURE latency_max_ns``, ``FIGURE latency_spread_ns``)
+     - replaced by the measured figure
+   * - pin-to-pin delay
+     - at most 536.9 ns, spread 40.5 ns
+     - measured
+     - signoff bench run, workload (``FIGURE latency_max_ns``, ``FIGURE latency_spread_ns``)
    * - forwarding rate
-     - 100 Mb/s on each port
-     - requirement
-     - workload run (``FIGURE forward_mbps``)
+     - 99.997 Mb/s on each port
+     - measured
+     - signoff bench run, workload (``FIGURE forward_mbps``)
+   * - mutants caught
+     - 28 of 30 over all modules, 15 of 20 in control logic
+     - measured
+     - signoff bench run, mutants
    * - start reserve margin
      - 48 ns of 160 ns
      - hand calculation
      - long_frame run (underrun counter)
-   * - window compare to address
-     - about 6 of 12 ns
-     - estimate
-     - signoff timing on the routed database
-   * - half-cycle macro read
+   * - window compare, thread cycle 3, port-0 pins
+     - two-step compare, registered port-0 access
+     - design choice
+     - measured at placement, see the run records
+   * - half-cycle macro read on port 1
      - 4.4 to 4.7 of 6 ns
      - estimate, typical view with 10% derate
      - signoff timing on the routed database, still an estimate
    * - flash bus, each side
-     - about 1.7 of 5.6 ns
+     - about 1.7 of 5.6 ns for 835 um
      - estimate
-     - signoff timing on the routed database
+     - measured at placement, see the run records
    * - ``clk_core`` insertion delay
      - 3.0 to 3.4 ns
      - estimate
-     - clock tree run
+     - clock tree run, not yet made
    * - slew at macro address pins
-     - 64 ps and 102 ps at 47 fF
+     - 64 ps at 47 fF behind ``clkinv_16``, hence a ``buf_8`` at each pin
      - library calculation
      - signoff timing on the routed database
    * - static IR drop
