@@ -60,9 +60,11 @@ module dg_thread #(
   output logic                     mem_flush,
 
   output logic                     mailbox_read_access,
+  output logic                     mailbox_read_first,
   output logic                     mailbox_read_last,
   input  logic                     mailbox_read_deny,
   output logic                     mailbox_write_access,
+  output logic                     mailbox_write_first,
   output logic                     mailbox_write_last,
   input  logic                     mailbox_write_deny,
   output logic                     frame_end,
@@ -795,8 +797,10 @@ module dg_thread #(
       treg_we <= 1'b0;
       treg_deferred <= 1'b0;
       mailbox_read_access <= 1'b0;
+      mailbox_read_first <= 1'b0;
       mailbox_read_last <= 1'b0;
       mailbox_write_access <= 1'b0;
+      mailbox_write_first <= 1'b0;
       mailbox_write_last <= 1'b0;
     end else begin
       stage4_valid <= ~abort & (stage3_valid | (stage4_valid & ~fire));
@@ -808,8 +812,10 @@ module dg_thread #(
       treg_we <= ~abort & ((register_write & (~register_read | same_address)) | treg_deferred);
       treg_deferred <= ~abort & register_read & register_write & ~same_address;
       mailbox_read_access <= ~abort & read_wanted & read_is_mailbox;
+      mailbox_read_first <= read_physical[9:0] == 10'h000;
       mailbox_read_last <= read_physical[9:0] == 10'h3FF;
       mailbox_write_access <= ~abort & write_wanted & write_is_mailbox;
+      mailbox_write_first <= write_physical[9:0] == 10'h000;
       mailbox_write_last <= write_physical[9:0] == 10'h3FF;
     end
   end

@@ -273,9 +273,11 @@ module esc #(
   logic [3:0][7:0]              mem_write_data;
   logic [3:0]                   mem_flush;
   logic [3:0]                   mailbox_read_access;
+  logic [3:0]                   mailbox_read_first;
   logic [3:0]                   mailbox_read_last;
   logic [3:0]                   mailbox_read_deny;
   logic [3:0]                   mailbox_write_access;
+  logic [3:0]                   mailbox_write_first;
   logic [3:0]                   mailbox_write_last;
   logic [3:0]                   mailbox_write_deny;
   logic [3:0]                   frame_end;
@@ -327,9 +329,11 @@ module esc #(
       .mem_write_data       (mem_write_data[t]),
       .mem_flush            (mem_flush[t]),
       .mailbox_read_access  (mailbox_read_access[t]),
+      .mailbox_read_first   (mailbox_read_first[t]),
       .mailbox_read_last    (mailbox_read_last[t]),
       .mailbox_read_deny    (mailbox_read_deny[t]),
       .mailbox_write_access (mailbox_write_access[t]),
+      .mailbox_write_first  (mailbox_write_first[t]),
       .mailbox_write_last   (mailbox_write_last[t]),
       .mailbox_write_deny   (mailbox_write_deny[t]),
       .frame_end            (frame_end[t]),
@@ -380,6 +384,7 @@ module esc #(
     .clk_core      (clk_core),
     .rst_n         (core_reset_n),
     .thread_access (mailbox_write_access),
+    .thread_first  (mailbox_write_first),
     .thread_last   (mailbox_write_last),
     .thread_deny   (mailbox_write_deny),
     .frame_end     (frame_end),
@@ -399,6 +404,7 @@ module esc #(
     .clk_core      (clk_core),
     .rst_n         (core_reset_n),
     .thread_access (mailbox_read_access),
+    .thread_first  (mailbox_read_first),
     .thread_last   (mailbox_read_last),
     .thread_deny   (mailbox_read_deny),
     .frame_end     (frame_end),

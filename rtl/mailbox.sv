@@ -1,9 +1,10 @@
-// Hand-over state of one mailbox buffer and its sync manager registers. The first
-// thread whose access is allowed owns the buffer for its frame; the access that
-// reaches the last byte freezes the buffer (settling) until the owner's frame is
-// judged. A good frame commits 50 cycles after its end unless a transmit reset
-// comes first or its TX port underruns (the thread's frame_good falls), and the MCU
-// side changes the state at once.
+// Hand-over state of one mailbox buffer and its sync manager registers. A thread takes
+// the buffer only with an access to its first byte while nobody owns it and the state
+// allows it; every access of a thread that does not own it is ignored, so a datagram
+// that starts inside the buffer takes nothing. The owner's access to the last byte
+// freezes the buffer (settling) until its frame is judged: a good frame commits 50
+// cycles after its end unless a transmit reset comes first or its TX port underruns
+// (the thread's frame_good falls), and the MCU side changes the state at once.
 
 module mailbox #(
   parameter bit READ_MAILBOX = 1'b0
@@ -12,6 +13,7 @@ module mailbox #(
   input  logic             rst_n,
 
   input  logic [3:0]       thread_access,
+  input  logic [3:0]       thread_first,
   input  logic [3:0]       thread_last,
   output logic [3:0]       thread_deny,
   input  logic [3:0]       frame_end,
@@ -39,20 +41,24 @@ module mailbox #(
   logic [5:0] countdown;
   logic       state_allows;
   logic [3:0] allowed;
-  logic [3:0] lower_access;
+  logic [3:0] first_access;
+  logic [3:0] lower_first;
   logic       owner_end;
   logic       owner_good;
 
   // Access decision, in the thread's request cycle
   assign state_allows = READ_MAILBOX ? full : ~full;
 
+  assign first_access = thread_access & thread_first;
+
+  // Only a first-byte access can compete for a free buffer; the lowest thread wins
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      lower_access[t] = 1'b0;
+      lower_first[t] = 1'b0;
       for (int u = 0; u < 4; u++) begin
-        lower_access[t] = lower_access[t] | ((u < t) & thread_access[u]);
+        lower_first[t] = lower_first[t] | ((u < t) & first_access[u]);
       end
-      allowed[t] = thread_access[t] & state_allows & ~settling & (owned ? (owner == 2'(t)) : ~lower_access[t]);
+      allowed[t] = thread_access[t] & state_allows & ~settling & (owned ? (owner == 2'(t)) : (first_access[t] & ~lower_first[t]));
       thread_deny[t] = thread_access[t] & ~allowed[t];
     end
   end
@@ -142,5 +148,12 @@ module mailbox #(
       hreg_rdata = hreg_addr[2] ? {16'd0, status, CONTROL} : {8'h04, 8'h00, START_HIGH, 8'h00};
     end
   end
+
+  // Assertions, left out of the four-state Icarus run, which has no concurrent ones
+`ifndef __ICARUS__
+  // A free buffer goes only to an access of its first byte
+  assert property (@(posedge clk_core)
+    !(~owned & (|allowed)) || (|(allowed & thread_first)));
+`endif
 
 endmodule
