@@ -912,35 +912,48 @@ module esc_tb;
       #100.0;
   endtask
 
-  // Mailbox frame of the master: FPRD or FPWR of the last 256 bytes of a mailbox, which
-  // hands it over like a whole-buffer access because it reaches the last byte
+  // Mailbox frame of the master: a short FPRD or FPWR at the first byte of a mailbox, which
+  // takes it, then one of its last 256 bytes, which hands it over. The second datagram's
+  // data starts at byte mailbox_tail of the frame, preamble included.
+  localparam int mailbox_tail = 8 + 14 + 2 + (10 + 4 + 2) + 10;
+
   task automatic offer_mailbox(int port, bit write, byte unsigned seed_byte, bit optional, output candidate entry);
     datagram list[$];
-    datagram d;
+    datagram head;
+    datagram tail;
     bytes_t outputs[$];
     if (write) begin
-      d = new(8'd5, board.station, 16'h3300, 256);
-      foreach (d.data[i])
-        d.data[i] = 8'(i * 3 + seed_byte);
-    end else
-      d = new(8'd4, board.station, 16'h3700, 256);
-    d.index = seed_byte;
-    list.push_back(d);
+      head = new(8'd5, board.station, 16'h3000, 4);
+      tail = new(8'd5, board.station, 16'h3300, 256);
+      foreach (head.data[i])
+        head.data[i] = 8'(i * 3 + seed_byte);
+      foreach (tail.data[i])
+        tail.data[i] = 8'((16'h300 + i) * 3 + seed_byte);
+    end else begin
+      head = new(8'd4, board.station, 16'h3400, 4);
+      tail = new(8'd4, board.station, 16'h3700, 256);
+    end
+    head.index = seed_byte;
+    tail.index = seed_byte + 8'd1;
+    list.push_back(head);
+    list.push_back(tail);
     outputs.push_back(board.node_frame(list, port));
     offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), optional, entry);
     entry.list = list;
   endtask
 
-  // Write mailbox contents
+  // Write mailbox words that offer_mailbox wrote
   task automatic check_write_box(byte unsigned seed_byte, string who);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 65; i++) begin
+      logic [15:0] address;
       logic [31:0] value;
       logic [31:0] want;
+      address = i == 0 ? 16'h3000 : 16'h3300 + 16'(4 * (i - 1));
       for (int k = 0; k < 4; k++)
-        want[8*k +: 8] = 8'((4 * i + k) * 3 + seed_byte);
-      mcu.read(16'h3300 + 16'(4 * i), value);
+        want[8*k +: 8] = 8'((address - 16'h3000 + k) * 3 + seed_byte);
+      mcu.read(address, value);
       if (value != want) begin
-        fail($sformatf("write mailbox word 0x%04h is %08h, %s wrote %08h", 16'h3300 + 16'(4 * i), value, who, want));
+        fail($sformatf("write mailbox word 0x%04h is %08h, %s wrote %08h", address, value, who, want));
         break;
       end
     end
@@ -986,10 +999,10 @@ module esc_tb;
       while (entry.item.dv_rise < 0.0)
         #10.0;
       start = entry.item.dv_rise;
-      last_byte = start + (34 + 255) * 80.0;
+      last_byte = start + (mailbox_tail + 255) * 80.0;
       frame_end = start + entry.item.data.size() * 80.0;
       case (kind)
-        0: pulse_at("rst_tx_n", start + (34 + 100) * 80.0 + $urandom_range(0, 7999) / 100.0, 200.0);
+        0: pulse_at("rst_tx_n", start + (mailbox_tail + 100) * 80.0 + $urandom_range(0, 7999) / 100.0, 200.0);
         1: pulse_at("rst_tx_n", last_byte + 400.0 + $urandom_range(0, 3999) / 100.0, 200.0);
         2: pulse_at("rst_tx_n", frame_end + 250.0 + $urandom_range(0, 19999) / 100.0, 200.0);
         default: ;
@@ -1107,11 +1120,11 @@ module esc_tb;
     while (rx_busy[1] != 0 || rx_busy[2] != 0)
       #100.0;
     offer_mailbox(1, 1, 8'h40, 1, stalled);
-    stalled.item.stop_nibble = 2 * (34 + 100);
+    stalled.item.stop_nibble = 2 * (mailbox_tail + 100);
     stalled.item.stop_ns = 6000.0;
     while (stalled.item.dv_rise < 0.0)
       #10.0;
-    stop_time = stalled.item.dv_rise + (34 + 100) * 80.0;
+    stop_time = stalled.item.dv_rise + (mailbox_tail + 100) * 80.0;
     #(stop_time - $realtime + 100.0);
     board.disturbance("rx_clk1 stopped", stop_time - 1000.0, stop_time + 8000.0);
     set_loops(8'b00_00_11_00, 0);

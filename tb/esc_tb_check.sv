@@ -390,6 +390,27 @@ package esc_tb_check;
       return target < 0 ? 0 : 1 << target;
     endfunction
 
+    // Mailbox ownership of one frame, write mailbox first. The frame takes a free mailbox
+    // with a datagram that starts at its first byte, and a datagram that reaches the last
+    // byte freezes it for the rest of the frame. Other threads' frames are not modelled: the
+    // bench offers a mailbox frame only when no earlier one can still own that mailbox.
+    bit box_owned[2];
+    bit box_settling[2];
+
+    function bit mailbox_taken(int box, datagram d);
+      int base;
+      base = box == 0 ? 'h3000 : 'h3400;
+      if (box_settling[box] || d.data.size() == 0 || !(box == 0 ? write_empty : read_full))
+        return 0;
+      if (d.offset == base)
+        box_owned[box] = 1;
+      if (!box_owned[box])
+        return 0;
+      if (d.offset + d.data.size() == base + 'h400)
+        box_settling[box] = 1;
+      return 1;
+    endfunction
+
     // BRD, BWR, FPRD and FPWR results
     function datagram node_result(datagram d, int port);
       datagram out;
@@ -423,7 +444,8 @@ package esc_tb_check;
                 out.data[i] = register_bytes[d.offset + i];
             out.counter = d.counter + 1;
           end
-          if (d.position == station && d.offset >= 16'h3400 && d.offset + d.data.size() <= 16'h3800 && read_full) begin
+          if (d.position == station && d.offset >= 16'h3400 && d.offset + d.data.size() <= 16'h3800
+              && mailbox_taken(1, d)) begin
             for (int i = 0; i < d.data.size(); i++) begin
               int address;
               address = d.offset - 16'h3400 + i;
@@ -433,7 +455,8 @@ package esc_tb_check;
           end
         end
         8'd5:
-          if (d.position == station && d.offset >= 16'h3000 && d.offset + d.data.size() <= 16'h3400 && write_empty)
+          if (d.position == station && d.offset >= 16'h3000 && d.offset + d.data.size() <= 16'h3400
+              && mailbox_taken(0, d))
             out.counter = d.counter + 1;
           else if (d.position == station && d.offset + d.data.size() <= 16'h1000)
             out.counter = d.counter + 1;
@@ -444,6 +467,10 @@ package esc_tb_check;
 
     function bytes_t node_frame(datagram list[$], int port);
       datagram results[$];
+      for (int box = 0; box < 2; box++) begin
+        box_owned[box] = 0;
+        box_settling[box] = 0;
+      end
       foreach (list[i])
         results.push_back(node_result(list[i], port));
       return ecat_frame(results, 8'(port));
