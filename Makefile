@@ -34,10 +34,12 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
+# constraints and taps on the globally placed database
+early: gplace
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_GPLACE_ODB) --out build/signoff/early
 
-ci: model-selftest cases-check mutants gplace early floorplan-check
+# CI: the RTL's function checks, and the flow through global placement with its checks
+ci: model-selftest cases-check gplace mutants early floorplan-check-gplace
 
 cases-check:
 	python3 model/gen_cases.py --check

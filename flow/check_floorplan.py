@@ -1,6 +1,6 @@
 """Holds the placed esc database and the flow's settings to the floorplan and scan targets.
 
-Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py ODB [--mutate KIND]
+Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py ODB --stat STAT [--global-placement] [--mutate KIND]
 With --mutate, one fault is planted in memory first and the check must then fail.
 """
 import argparse
@@ -10,6 +10,7 @@ import re
 import sys
 import traceback
 
+import odb
 from openroad import Design, Tech
 
 SITE_WIDTH = 0.46
@@ -153,7 +154,9 @@ def check_macros(layout):
                 fail(f"{plain(a.getName())} overlaps {plain(b.getName())}")
 
 
-def check_keepouts(layout):
+def check_keepouts(layout, legal):
+    # Global placement leaves cells overlapping the halos by a little; legalization puts them
+    # on rows. So there the rows and the fixed cells are judged in place of the movable cells.
     north, south = macro_rows(layout)
     keepouts = []
     for inst in layout.macros:
@@ -176,18 +179,24 @@ def check_keepouts(layout):
         for left, right in zip(row, row[1:]):
             a, b = layout.box(left), layout.box(right)
             keepouts.append((a[2], min(a[1], b[1]), b[0], max(a[3], b[3]), "a macro channel"))
-    hits = 0
+    objects = []
     for inst in layout.insts:
-        if inst.getMaster().isBlock():
+        if inst.getMaster().isBlock() or (not legal and inst.getPlacementStatus() == "PLACED"):
             continue
-        box = layout.box(inst)
+        objects.append((plain(inst.getName()), layout.box(inst)))
+    if not legal:
+        for row in layout.block.getRows():
+            box = row.getBBox()
+            objects.append((f"row {row.getName()}", (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))))
+    hits = 0
+    for name, box in objects:
         for keepout in keepouts:
             beside_pin = keepout[4] == "a macro channel" and any(
                 box[1] < high and low < box[3] for low, high in side_rows)
             if overlaps(box, keepout[:4]) and not beside_pin:
                 hits += 1
                 if hits <= 5:
-                    fail(f"{plain(inst.getName())} lies in {keepout[4]}")
+                    fail(f"{name} lies in {keepout[4]}")
                 break
     if hits > 5:
         fail(f"{hits} cells lie in keep-outs")
@@ -350,10 +359,7 @@ def check_drivers(layout):
 
 # Scan chains
 def driver_of(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
+    return net.getFirstOutput()
 
 
 def through_buffers(net):
@@ -366,8 +372,21 @@ def through_buffers(net):
     return net
 
 
+clock_roots = {}
+
+
 def clock_root(iterm):
+    # Clock nets reach thousands of pins before the tree, so each net is traced once.
     net = iterm.getNet()
+    if net is None:
+        return None
+    key = net.getId()
+    if key not in clock_roots:
+        clock_roots[key] = trace_clock(net)
+    return clock_roots[key]
+
+
+def trace_clock(net):
     for _ in range(60):
         if net is None:
             return None
@@ -405,6 +424,7 @@ def loads_through_buffers(net, depth=0):
 def check_scan(layout):
     block = layout.block
     flops = [i for i in layout.insts if re.match(r"sky130_fd_sc_hd__s(e?)df", i.getMaster().getName())]
+    flop_ids = {inst.getId() for inst in flops}
     plain_flops = [i for i in layout.insts if re.match(r"sky130_fd_sc_hd__e?df", i.getMaster().getName())]
     if plain_flops:
         fail(f"{len(plain_flops)} flops are not scan flops, {plain(plain_flops[0].getName())} first")
@@ -425,7 +445,7 @@ def check_scan(layout):
             if any(b.getName() == f"scan_in[{chain}]" for b in net.getBTerms()):
                 break
             driver = driver_of(net)
-            if driver is None or driver.getInst() not in flops or driver.getMTerm().getName() != "Q":
+            if driver is None or driver.getInst().getId() not in flop_ids or driver.getMTerm().getName() != "Q":
                 fail(f"chain {chain} breaks at net {plain(net.getName())}")
                 members = []
                 break
@@ -449,7 +469,7 @@ def check_scan(layout):
         last = members[0]
         functional = [i for i in loads_through_buffers(last.findITerm("Q").getNet())
                       if i.getMTerm().getName() == "D"]
-        if len(functional) == 1 and functional[0].getInst() in flops \
+        if len(functional) == 1 and functional[0].getInst().getId() in flop_ids \
                 and re.search(r"\.stage(\[\d+\])*\$", plain(last.getName())) \
                 and clock_root(functional[0].getInst().findITerm("CLK")) == clock:
             fail(f"chain {chain} ends on the synchronizer stage {plain(last.getName())}")
@@ -504,13 +524,26 @@ def plant(layout, kind):
         north[0].setPlacementStatus("PLACED")
         north[0].setOrient("R0")
         north[0].setPlacementStatus("FIRM")
+    elif kind == "macro_overlap":
+        box = layout.box(north[1])
+        north[0].setPlacementStatus("PLACED")
+        north[0].setLocation(int((box[0] - 100) * 1000), north[0].getLocation()[1])
+        north[0].setPlacementStatus("FIRM")
+    elif kind == "supply":
+        cell = next(i for i in layout.insts if not i.getMaster().isBlock() and i.findITerm("VPWR") is not None)
+        cell.findITerm("VPWR").disconnect()
     elif kind == "chain":
         flop = next(i for i in layout.insts if re.match(r"sky130_fd_sc_hd__sdf", i.getMaster().getName()))
         flop.findITerm("SCD").disconnect()
     elif kind == "keepout":
+        # a cell and a row in the channel between the first two macros of the south row
         cell = next(i for i in layout.insts if i.getMaster().getName() == "sky130_fd_sc_hd__buf_4")
         box = layout.box(south[0])
         cell.setLocation(int((box[2] + 10) * 1000), int((box[1] + 300) * 1000))
+        row = next(iter(layout.block.getRows()))
+        y = layout.block.getCoreArea().yMin() + round((box[1] + 300 - layout.core[1]) / ROW_HEIGHT) * int(ROW_HEIGHT * 1000)
+        odb.dbRow_create(layout.block, "planted_row", row.getSite(), int((box[2] + 10) * 1000), y, "R0",
+                         "HORIZONTAL", 20, row.getSite().getWidth())
     else:
         sys.exit(f"check_floorplan: unknown fault {kind}")
 
@@ -521,6 +554,8 @@ def main():
     parser.add_argument("--stat", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--mutate")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is placed globally, not yet legalized")
     args = parser.parse_args()
 
     tech = Tech()
@@ -532,7 +567,8 @@ def main():
         layout = Layout(design.getBlock())
 
     for check in (lambda: check_core(layout, args.stat), lambda: check_macros(layout),
-                  lambda: check_keepouts(layout), lambda: check_pins(layout), lambda: check_units(layout),
+                  lambda: check_keepouts(layout, not args.global_placement), lambda: check_pins(layout),
+                  lambda: check_units(layout),
                   lambda: check_drivers(layout), lambda: check_scan(layout), lambda: check_supplies(layout),
                   lambda: check_settings(args.flow)):
         try:

@@ -14,11 +14,15 @@ export ADDITIONAL_LIBS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_
                          $(ESC_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Mapping
-# Adders go to the Kogge-Stone map instead of full-adder cells, whose ripple chains
-# miss 12 ns at the slow corner in the 64-bit time arithmetic.
+# The delay mapping sends adders to the Kogge-Stone map instead of full-adder cells, whose
+# ripple chains miss 12 ns at the slow corner in the 64-bit time arithmetic.
+ifeq ($(ESC_MAPPING),delay)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
+else ifneq ($(ESC_MAPPING),stock)
+$(error ESC_MAPPING must be delay or stock, not '$(ESC_MAPPING)')
+endif
 export SYNTH_HIERARCHICAL = 0
 
 # ABC maps against the typical library, which is about twice as fast as the slow

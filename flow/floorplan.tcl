@@ -296,6 +296,36 @@ for {set port 0} {$port < 4} {incr port} {
   puts "floorplan: $members cells in the port $port band"
 }
 
+# Port-0 read registers
+# Each wrapper registers its port-0 read data at the edge after the read. Port 0 faces the edge
+# channel and the data has only the half cycle after the falling edge, so each register is set
+# in the channel beside its data pin, two rows out from the halo, odd bits one row further. They
+# stay put through global placement (small regions made the placer diverge) and are then legalized.
+set register_count 0
+foreach macro [concat $north_row $south_row] {
+  set inst [$block findInst $macro]
+  set wrapper [string range $macro 0 end-[string length .u_sram]]
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout0\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set register [$block findInst "$wrapper.rdata0\\\[$bit\\\]\$_DFF_P_"]
+    if {$register eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [snap [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $site_width $core_left down]
+    set row [expr {1 + $bit % 2}]
+    if {$macro in $north_row} {
+      set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMax]}]] $row_height $core_bottom up] + ($row + 1) * $row_height}]
+    } else {
+      set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMin]}]] $row_height $core_bottom down] - ($row + 2) * $row_height}]
+    }
+    $register setLocation [microns $x] [microns $y]
+    $register setPlacementStatus FIRM
+    incr register_count
+  }
+}
+if {!$register_count} { error "floorplan: no port-0 read register found in the SRAM wrappers" }
+puts "floorplan: $register_count port-0 read registers set beside their data pins"
+
 # SRAM pin drivers
 # The macros' Liberty limits address and mask slew to 0.04 ns, which only a strong driver
 # right at the pin comes near, so each such pin gets its own buf_8 on the nearest free sites

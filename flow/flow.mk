@@ -2,9 +2,13 @@
 # A stage runs again only when the content of one of its inputs has changed: each
 # stage's stamp holds the hashes of its inputs and is rewritten only when they differ.
 
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
+# Technology mapping: delay (ABC's area script after a coarse synth without ABC, adders
+# left to it) or stock (the ORFS defaults)
+FLOW_MAPPING ?= delay
 NUM_CORES := 8
+FLOW_PLACE_DENSITY ?= 0.70
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -18,7 +22,7 @@ FLOW_PLACED_ODB := $(FLOW_BUILD)/4_place.odb
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-export FLOW_BUILD FLOW_VIEWS NUM_CORES
+export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY
 
 .PHONY: synth floorplan gplace place floorplan-check FORCE
 synth: $(FLOW_NETLIST)
@@ -37,13 +41,14 @@ $(FLOW_VIEW_FILES) &: $(FLOW_BUILD)/views.stamp
 
 # synthesis
 $(FLOW_BUILD)/synth.stamp: FORCE | $(FLOW_VIEW_FILES)
-	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES)
+	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING)
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth.stamp
 	rm -rf $(FLOW_ORFS) && mkdir -p $(FLOW_LOGS)
 	$(FLOW_TIME) -o $(FLOW_LOGS)/1_synth.time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
 	  ESC_RTL="$(abspath $(FLOW_RTL))" ESC_VIEWS=$(CURDIR)/$(FLOW_VIEWS) ESC_SDC=$(CURDIR)/constraints/func.sdc \
+	  ESC_MAPPING=$(FLOW_MAPPING) \
 	  $(CURDIR)/$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	cp $(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v $@
@@ -70,7 +75,8 @@ endef
 
 # global placement and scan stitching
 $(FLOW_BUILD)/gplace.stamp: FORCE | $(FLOW_FLOORPLAN_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_FLOORPLAN_ODB) constraints/func.sdc flow/common.tcl flow/gplace.tcl flow/scan.tcl
+	@python3 flow/stamp.py $@ $(FLOW_FLOORPLAN_ODB) constraints/func.sdc flow/common.tcl flow/gplace.tcl flow/scan.tcl \
+	  text=density=$(FLOW_PLACE_DENSITY)
 
 $(FLOW_GPLACE_ODB): $(FLOW_BUILD)/gplace.stamp
 	$(call flow_stage,3_gplace,flow/gplace.tcl)
@@ -88,25 +94,34 @@ $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
 	  || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
 
 define flow_report
-	@FLOW_MODE=$(1) FLOW_ODB=$@ $(OPENROAD_RUN) flow/report.tcl > $(FLOW_LOGS)/4_place_report_$(1).log 2>&1 \
+	@FLOW_MODE=$(1) FLOW_ODB=$@ FLOW_STAGE=4_place $(OPENROAD_RUN) flow/report.tcl > $(FLOW_LOGS)/4_place_report_$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/4_place_report_$(1).log; rm -f $@; exit 1; }
 	@python3 flow/log_check.py $(FLOW_LOGS)/4_place_report_$(1).log || { rm -f $@; exit 1; }
 	@cat $(FLOW_BUILD)/4_place_timing_$(1).txt
 
 endef
 
-# floorplan and scan targets on the placed database; the check must also catch planted faults
-FLOW_FAULTS := macro_orientation keepout chain
-FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_PLACED_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt
-floorplan-check: $(FLOW_PLACED_ODB)
+# floorplan and scan targets on a database, by default the placed one; CI checks the globally
+# placed one. The check must also catch each planted fault.
+FLOW_CHECK_ODB ?= $(FLOW_PLACED_ODB)
+FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply
+FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt \
+  $(FLOW_CHECK_ARGS)
+.PHONY: floorplan-check-gplace
+floorplan-check-gplace:
+	@$(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FLOW_GPLACE_ODB) FLOW_CHECK_ARGS=--global-placement
+
+floorplan-check: $(FLOW_CHECK_ODB)
 	@for fault in $(FLOW_FAULTS); do \
 	  $(FLOW_CHECK) --mutate $$fault > $(FLOW_LOGS)/check_floorplan_$$fault.log 2>&1 & \
 	done; \
 	$(FLOW_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; wait; \
 	grep -E '^(check|FAIL)' $(FLOW_LOGS)/check_floorplan.log; \
+	grep '^FAIL' $(FLOW_LOGS)/check_floorplan.log > $(FLOW_LOGS)/check_floorplan.fails; \
 	for fault in $(FLOW_FAULTS); do \
-	  if ! grep -q '^FAIL' $(FLOW_LOGS)/check_floorplan_$$fault.log; then \
+	  caught=$$(grep '^FAIL' $(FLOW_LOGS)/check_floorplan_$$fault.log | grep -vxF -f $(FLOW_LOGS)/check_floorplan.fails | head -1); \
+	  if [ -z "$$caught" ]; then \
 	    echo "check_floorplan: the planted fault $$fault was not caught"; exit 1; fi; \
-	  echo "check_floorplan: planted fault $$fault caught: $$(grep -m1 '^FAIL' $(FLOW_LOGS)/check_floorplan_$$fault.log)"; \
+	  echo "check_floorplan: planted fault $$fault caught: $$caught"; \
 	done; \
 	exit $$status

@@ -5,9 +5,10 @@ read_stage $flow_build/2_floorplan.odb
 read_constraints func
 
 # Placement
-# Each SRAM row leaves the cells about 60% of the core, at a quarter of its area, so a
-# moderate density keeps the units compact without crowding the port strip.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# The cells need only a third of the free area, so at a low target density the placer
+# spreads each unit over the whole central band and its paths cross it on buffered wires.
+# A high target keeps related logic together; repair adds about a tenth to the area.
+global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # The port bands have done their work once the units sit in them: the legalizer would keep
 # every later buffer out of an inclusive region, port buffers included.
@@ -16,6 +17,13 @@ foreach region [$block getRegions] {
   if {![string match port*_band [$region getName]]} continue
   foreach group [$region getGroups] { odb::dbGroup_destroy $group }
   odb::dbRegion_destroy $region
+}
+
+# The port-0 read registers may now move onto legal sites.
+foreach inst [$block getInsts] {
+  if {[regexp {\.rdata0\[\d+\]\$_DFF_P_$} [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Scan chains

@@ -70,6 +70,11 @@ estimate_parasitics -placement
 # the scan enable and the long nets around the macros get their buffers here.
 repair_design -slew_margin 20 -cap_margin 20
 
+# Setup repair at the slow corner, before legalization; hold waits for the clock tree.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+report_worst_slack -max
+report_tns
+
 # Detailed placement
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -2,6 +2,7 @@
 source flow/common.tcl
 
 set mode $::env(FLOW_MODE)
+set stage $::env(FLOW_STAGE)
 read_stage $::env(FLOW_ODB)
 read_constraints $mode
 estimate_parasitics -placement
@@ -24,7 +25,7 @@ proc clock_slack {clock delay corner} {
   return [list [format %.3f [sta::time_sta_ui $worst]] [sta::time_sta_ui $total] $count]
 }
 
-set report [open $flow_build/4_place_timing_$mode.txt w]
+set report [open $flow_build/${stage}_timing_$mode.txt w]
 puts $report [format "%-10s %-6s %-6s %10s %10s %10s" clock check corner wns_ns tns_ns failing]
 foreach clock [lmap clock [all_clocks] {get_property $clock name}] {
   foreach {check delay corner} {setup max ss hold min ff} {
@@ -33,18 +34,18 @@ foreach clock [lmap clock [all_clocks] {get_property $clock name}] {
   }
 }
 close $report
-puts [exec cat $flow_build/4_place_timing_$mode.txt]
+puts [exec cat $flow_build/${stage}_timing_$mode.txt]
 
 # Worst paths
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} \
-  -format full_clock_expanded > $flow_build/4_place_paths_${mode}_setup.txt
+  -format full_clock_expanded > $flow_build/${stage}_paths_${mode}_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 \
-  -format full_clock_expanded > $flow_build/4_place_paths_${mode}_hold.txt
+  -format full_clock_expanded > $flow_build/${stage}_paths_${mode}_hold.txt
 
 # Unconstrained endpoints, unclocked registers and loops fail the report.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
-  > $flow_build/4_place_check_setup_$mode.txt
-set findings [string trim [exec cat $flow_build/4_place_check_setup_$mode.txt]]
+  > $flow_build/${stage}_check_setup_$mode.txt
+set findings [string trim [exec cat $flow_build/${stage}_check_setup_$mode.txt]]
 if {$findings ne ""} {
   puts $findings
   error "report: check_setup finds problems in $mode"
