@@ -279,7 +279,7 @@ Further cuts:
 Decisions
 ---------
 
-These points were open in the plan or the contract and had to be fixed for the models.
+These points were open in the plan and had to be fixed for the models.
 The RTL and the interface document should follow them.
 
 1. Ownership is taken only at the first byte of a mailbox (rule 1). The plan's rule,

@@ -18,5 +18,35 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - hold WNS (ns)
      - overflow
      - DRC
-     - area (um2)
+     - area
      - record
+   * - 001
+     - 3bc1c6b
+     - place
+     - -4.791
+     - -456.2
+     - +0.053 (-1.666 MII out)
+     - not routed
+     - not run
+     - 54.2% utilization
+     - 001-first-placement.rst
+   * - 002
+     - 2e3dfda
+     - place
+     - +0.191
+     - 0
+     - +0.055 (-1.658 MII out)
+     - not routed
+     - not run
+     - 52.6% utilization
+     - 002-placement-closed.rst
+   * - bench
+     - 58bff34
+     - signoff bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 003-bench.rst

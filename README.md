@@ -16,11 +16,34 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-STATUS_TEXT
+Not signed off. The RTL is complete and passes its testbench; the flow runs through detailed
+placement, where timing at the slow corner is met on clk_core. Clock trees, routing, GDS and the
+full sign-off are the next work, so every check that needs them stands open in
+[signoff/pending](signoff/pending). Figures below are from commit 2e3dfda and the runs named; the
+run records are in [runs/](runs/README.rst). The picture shows the placed design (run 002): the
+port strip on the west edge, the flash column beside it, SRAM rows north and south, logic in the
+central band.
+
+`WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
+planned, so six, the count in the allowed range nearest the plan, was chosen; the design now
+synthesizes to 57,211 cells.
 
 ## Targets
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 003 |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 003 |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 003 |
+| underruns in every bench run | none | none | signoff bench, 003 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93%, 75% | signoff mutants, 003 |
+| clk_core setup at ss (placement) | met in both modes | +0.191 ns (func) | make place, 002 |
+| hold at ff (placement) | met in both modes | -1.66 ns on the 20 MII outputs, -0.11 ns on port reset synchronizers in shift | make place, 002 |
+| clock skew and insertion delay | 0.6/3.5 ns clk_core, 0.5/3.0 ns port clocks | not measured, no clock tree yet | |
+| Gray bus skew and launch to capture | 1.5 ns, 8 ns | bounded by set_max_delay 8 ns in the SDC, not measured after routing | |
+| static IR drop | at most 3% per rail | not measured, no routed grid yet | |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 57,211 | make synth, 002 |
+| die | 1.5:1, 46% starting utilization | 2574.16 x 1732.64 um, 46.0% | make floorplan, 001 |
 
 ## Layout of the repository
 
