@@ -250,6 +250,17 @@ module esc_tb;
       fail($sformatf("TX_EN %b just after rst_tx_n fell", tx_en));
   end
 
+  // Last TX_EN fall per port
+  realtime tx_fall[4] = '{-1.0, -1.0, -1.0, -1.0};
+  logic [3:0] tx_en_before = 4'h0;
+
+  always @(tx_en) begin
+    for (int p = 0; p < 4; p++)
+      if (tx_en_before[p] === 1'b1 && tx_en[p] === 1'b0)
+        tx_fall[p] = $realtime;
+    tx_en_before = tx_en;
+  end
+
   // Flash bus stage
   logic [139:0] flash_sent;
   int flash_step;
@@ -566,8 +577,8 @@ module esc_tb;
   initial begin
     wait (clocks_on);
     case (test)
-      "loop", "overlong", "resets": watchdog_ns = 1.6e6;
-      "mailbox", "long_frame": watchdog_ns = 0.8e6;
+      "loop", "overlong", "resets", "mailbox": watchdog_ns = 1.6e6;
+      "long_frame": watchdog_ns = 0.8e6;
       default: watchdog_ns = 0.5e6;
     endcase
     #(watchdog_ns);
@@ -977,6 +988,7 @@ module esc_tb;
     realtime start;
     realtime last_byte;
     realtime frame_end;
+    realtime committed;
     string where[3];
     where = '{"inside the data", "after the last byte", "after the frame"};
     strict_order = 0;
@@ -1007,7 +1019,10 @@ module esc_tb;
         2: pulse_at("rst_tx_n", frame_end + 250.0 + $urandom_range(0, 19999) / 100.0, 200.0);
         default: ;
       endcase
-      wait_sent(entry.item);
+      if (kind == 3)
+        watch_commit(entry, write, committed);
+      else
+        wait_sent(entry.item);
       #(2000.0);
       repeat (100)
         @(posedge clk_core);
@@ -1022,7 +1037,203 @@ module esc_tb;
     end
     check_write_box(8'(6 * 16), "the last FPWR");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
+    core_reset_mailboxes();
+    mailbox_races();
     finish_own();
+  endtask
+
+  // Poll the mailbox status from the end of the owning frame on RX until the hand-over
+  // commits. The frame's TX_EN must have fallen before the last poll that still saw the
+  // old state was asked, so that the master has the whole frame before the commit.
+  task automatic watch_commit(candidate entry, bit write, output realtime committed);
+    int port;
+    logic [15:0] address;
+    logic [31:0] value;
+    realtime asked;
+    realtime last_old;
+    realtime limit;
+    port = board.route(entry.source_port, board.open_ports);
+    address = write ? 16'h0804 : 16'h080C;
+    while (!entry.item.done)
+      #10.0;
+    limit = $realtime + 3000.0;
+    last_old = -1.0;
+    asked = $realtime;
+    mcu.read(address, value, 4'b0010);
+    while (value[11] != write && $realtime < limit) begin
+      last_old = asked;
+      asked = $realtime;
+      mcu.read(address, value, 4'b0010);
+    end
+    committed = $realtime;
+    if (value[11] != write)
+      fail($sformatf("%s mailbox not handed over within 3 us after the frame", write ? "write" : "read"));
+    else if (tx_en[port] !== 1'b0 || tx_fall[port] < entry.item.dv_rise || last_old < 0.0 || tx_fall[port] > last_old)
+      fail($sformatf("%s mailbox committed before %0.1f ns, TX_EN of tx%0d %s", write ? "write" : "read",
+                     committed, port, tx_fall[port] < entry.item.dv_rise ? "still high"
+                     : $sformatf("fell at %0.1f ns, after the last poll that saw no commit", tx_fall[port])));
+    else
+      note($sformatf("%s mailbox committed %0.1f to %0.1f ns after TX_EN of tx%0d fell", write ? "write" : "read",
+                     last_old - tx_fall[port], committed - tx_fall[port], port));
+  endtask
+
+  // One datagram over a whole mailbox, from rx0
+  task automatic offer_whole_box(bit write, output candidate entry);
+    datagram list[$];
+    datagram whole;
+    bytes_t outputs[$];
+    whole = new(write ? 8'd5 : 8'd4, board.station, write ? 16'h3000 : 16'h3400, 1024);
+    foreach (whole.data[i])
+      whole.data[i] = write ? 8'(i * 7 + 1) : 8'h00;
+    whole.index = 8'hC5;
+    list.push_back(whole);
+    outputs.push_back(board.node_frame(list, 0));
+    offer(0, ecat_frame(list, 8'd0), outputs, 1 << board.route(0, board.open_ports), 0, entry);
+    entry.list = list;
+    while (entry.item.dv_rise < 0.0)
+      #10.0;
+  endtask
+
+  // The MCU fills or empties a mailbox while a datagram over the whole of it is past its
+  // first byte: that datagram is ignored as a whole, and the next one is taken whole
+  task automatic mailbox_races();
+    candidate entry;
+    realtime committed;
+    logic [31:0] value;
+    realtime middle;
+
+    // Read mailbox filled under a passing FPRD
+    for (int i = 0; i < 256; i++)
+      board.read_box[i] = $urandom();
+    for (int i = 0; i < 255; i++)
+      mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+    offer_whole_box(0, entry);
+    middle = entry.item.dv_rise + (8 + 14 + 2 + 10 + 200) * 80.0;
+    wait_until(middle, "MCU write of 0x37FC");
+    mcu.write(16'h37FC, board.read_box[255]);
+    board.read_full = 1;
+    wait_sent(entry.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPRD passing while the MCU filled the read mailbox did not leave unchanged");
+    check_mailboxes(0, 1, "after an FPRD that passed while the MCU filled it");
+    offer_mailbox(0, 0, 8'hD0, 0, entry);
+    watch_commit(entry, 0, committed);
+    board.read_full = 0;
+    wait_sent(entry.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("the FPRD after the race did not return the whole message");
+
+    // Write mailbox emptied under a passing FPWR
+    offer_mailbox(0, 1, 8'hE0, 0, entry);
+    watch_commit(entry, 1, committed);
+    for (int i = 0; i < 255; i++)
+      mcu.read(16'h3000 + 16'(4 * i), value);
+    board.write_empty = 0;
+    offer_whole_box(1, entry);
+    middle = entry.item.dv_rise + (8 + 14 + 2 + 10 + 200) * 80.0;
+    wait_until(middle, "MCU read of 0x33FC");
+    mcu.read(16'h33FC, value, 4'b1000);
+    board.write_empty = 1;
+    wait_sent(entry.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPWR passing while the MCU emptied the write mailbox did not leave unchanged");
+    check_mailboxes(0, 0, "after an FPWR that passed while the MCU emptied it");
+    mcu.read(16'h0220, value);
+    if (value[8])
+      fail("AL event bit 8 set by an FPWR that passed while the MCU emptied the write mailbox");
+    offer_mailbox(0, 1, 8'hF0, 0, entry);
+    watch_commit(entry, 1, committed);
+    check_write_box(8'hF0, "the FPWR after the race");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // rst_core_n while the MCU is part-way through a mailbox. A write mailbox message is lost,
+  // as the mailbox is EMPTY after the reset and reads 0 from then on; a read mailbox message
+  // that the MCU was writing is completed after the reset.
+  task automatic core_reset_mailboxes();
+    candidate entry;
+    realtime committed;
+    logic [31:0] value;
+    logic [31:0] held_value;
+    logic [7:0] last;
+
+    // First poll that sees FULL, then the last byte alone
+    offer_mailbox(0, 1, 8'h90, 0, entry);
+    watch_commit(entry, 1, committed);
+    mcu.read(16'h33FC, value, 4'b1000);
+    last = 8'(16'h3FF * 3 + 8'h90);
+    if (value[31:24] != last)
+      fail($sformatf("byte 0x33FF read %0.1f ns after the commit is %02h, the frame wrote %02h",
+                     $realtime - committed, value[31:24], last));
+    check_mailboxes(0, 0, "after the MCU read byte 0x33FF");
+
+    // Write mailbox read part-way, rst_core_n, then read on
+    offer_mailbox(0, 1, 8'hA0, 0, entry);
+    watch_commit(entry, 1, committed);
+    #(2000.0);
+    for (int i = 0; i < 64; i++) begin
+      mcu.read(16'h3000 + 16'(4 * i), value);
+      if (i == 0 && value != {8'(9 + 8'hA0), 8'(6 + 8'hA0), 8'(3 + 8'hA0), 8'hA0})
+        fail($sformatf("write mailbox word 0x3000 is %08h before rst_core_n", value));
+    end
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(40.0 + $urandom_range(0, 3999) / 100.0);
+        mcu.read(16'h3100, held_value);
+      end
+    join_none
+    #(20.0 * core_period + 5.3);
+    rst_core_n = 1'b1;
+    repeat (20)
+      @(posedge clk_core);
+    wait (!mcu.busy);
+    if (held_value != 32'd0)
+      fail($sformatf("write mailbox word 0x3100 read across rst_core_n is %08h, expected 0", held_value));
+    open_all();
+    for (int i = 0; i < 64; i++) begin
+      mcu.read(16'h3104 + 16'(4 * i), value);
+      if (value != 32'd0) begin
+        fail($sformatf("write mailbox word 0x%04h is %08h after rst_core_n, expected 0", 16'h3104 + 16'(4 * i), value));
+        break;
+      end
+    end
+    check_mailboxes(0, 0, "after rst_core_n in the MCU's read");
+
+    // Read mailbox written half, rst_core_n, then the other half
+    for (int i = 0; i < 256; i++)
+      board.read_box[i] = $urandom();
+    for (int i = 0; i < 128; i++)
+      mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+    rst_core_n = 1'b0;
+    #(20.0 * core_period + 7.9);
+    rst_core_n = 1'b1;
+    repeat (20)
+      @(posedge clk_core);
+    open_all();
+    check_mailboxes(0, 0, "after rst_core_n in the MCU's write");
+    for (int i = 128; i < 256; i++)
+      mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+    board.read_full = 1;
+    check_mailboxes(0, 1, "after the MCU completed the read mailbox across rst_core_n");
+    offer_mailbox(0, 0, 8'hB0, 0, entry);
+    watch_commit(entry, 0, committed);
+    board.read_full = 0;
+    wait_sent(entry.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("the read mailbox completed across rst_core_n did not leave intact");
   endtask
 
   logic [3:0] links;
@@ -1078,6 +1289,7 @@ module esc_tb;
     candidate stalled;
     candidate rescue;
     realtime stop_time;
+    realtime committed;
     fields = '{8'b00_11_00_00, 8'b00_10_00_00, 8'b11_00_00_00, 8'b00_00_00_00, 8'b00_00_11_00, 8'b00_00_10_00,
                8'b00_11_00_00, 8'b00_00_00_00};
     by_frame = '{0, 0, 1, 1, 0, 0, 1, 0};
@@ -1130,7 +1342,7 @@ module esc_tb;
     set_loops(8'b00_00_11_00, 0);
     #(1000.0);
     offer_mailbox(2, 1, 8'h50, 0, rescue);
-    wait_sent(rescue.item);
+    watch_commit(rescue, 1, committed);
     #(2000.0);
     repeat (100)
       @(posedge clk_core);
@@ -1155,6 +1367,7 @@ module esc_tb;
     candidate held;
     candidate rescue;
     candidate next_frame;
+    realtime committed;
     bytes_t outputs[$];
     logic [31:0] value;
     strict_order = 0;
@@ -1167,7 +1380,7 @@ module esc_tb;
     board.disturbance("over-long frame on rx0", held.item.dv_rise, held.item.dv_rise + 6000 * 80.0);
     #(130000.0);
     offer_mailbox(1, 1, 8'h70, 0, rescue);
-    wait_sent(rescue.item);
+    watch_commit(rescue, 1, committed);
     #(2000.0);
     repeat (100)
       @(posedge clk_core);
