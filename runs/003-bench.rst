@@ -30,3 +30,12 @@ test yet), and the transmit gap counter, which only matters for a port claim tim
 The mutants run predates the first-byte mailbox rule (73acde4); CI reruns it on every landing.
 
 Not run: coverage, gate-level simulation, the four-state Icarus run.
+
+Model counterexamples as bench cases (commit after 58bff34, build/bench4). The mailbox, loop and
+overlong runs now check B1 and B2 (an MCU access to a mailbox in the middle of a datagram's data:
+the datagram is ignored whole), B5 (the owning frame's TX_EN falls 206 to 301 ns before the
+commit is seen), B6 (``rst_core_n`` in the middle of an MCU mailbox read and write) and part of P8.
+B7 and B8 were already covered by the mailbox case and run. Not covered yet: B3 (a second port
+already past the first byte when the owner is cut), the second part of B7, and P1 and P3 to P7 as
+directed cases; P1's spacing and the arbiter's wait bounds are RTL assertions. B4 is the R5 window,
+which the specification accepts, so it is no test. All ten runs pass in 21.3 s of simulation.
