@@ -38,10 +38,11 @@ module mii_rx (
   logic       dv_q;
   logic       er_q;
 
+  // RX_DV is taken as high in reset, so that the MAC leaves DISCARD only once it has seen the pin low
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       rxd_q <= 4'h0;
-      dv_q  <= 1'b0;
+      dv_q  <= 1'b1;
       er_q  <= 1'b0;
     end else begin
       rxd_q <= rxd;
@@ -105,9 +106,8 @@ module mii_rx (
     end
   end
 
-  // We leave reset in DISCARD with the input register cleared, so a frame that starts on the first
-  // edge after release is taken whole. One already running is taken from the next SFD nibble on,
-  // and without one it ends with the alignment error.
+  // We leave reset in DISCARD and stay there until RX_DV has been seen low, so a frame that is
+  // already running when the reset ends is dropped whole.
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= DISCARD;

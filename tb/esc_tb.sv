@@ -261,6 +261,14 @@ module esc_tb;
     tx_en_before = tx_en;
   end
 
+  // TX_EN rises per port
+  int tx_starts[4] = '{0, 0, 0, 0};
+
+  for (genvar p = 0; p < 4; p++) begin : transmit_starts
+    always @(posedge tx_en[p])
+      tx_starts[p]++;
+  end
+
   // Flash bus stage
   logic [139:0] flash_sent;
   int flash_step;
@@ -578,7 +586,7 @@ module esc_tb;
     wait (clocks_on);
     case (test)
       "loop", "overlong", "resets", "mailbox": watchdog_ns = 1.6e6;
-      "long_frame": watchdog_ns = 0.8e6;
+      "long_frame", "contention", "errors": watchdog_ns = 0.8e6;
       default: watchdog_ns = 0.5e6;
     endcase
     #(watchdog_ns);
@@ -885,6 +893,7 @@ module esc_tb;
   endtask
 
   task automatic run_resets();
+    bit quiet;
     strict_order = 0;
     feed_kind = 1;
     open_all();
@@ -895,9 +904,117 @@ module esc_tb;
       for (int round = 0; round < 4; round++)
         reset_episode(kind, kind < 4 ? kind : (kind + round) % 4, round);
     for (int p = 0; p < 4; p++)
+      release_under_frame(p);
+    for (int p = 0; p < 4; p++)
       feeding[p] = 0;
+    settle(quiet);
+    for (int p = 0; p < 4; p++) begin
+      release_inside_frame(p, 0);
+      release_inside_frame(p, 1);
+    end
     finish_own();
   endtask
+
+  // A frame that rises during rst_rxN_n and falls just after the release leaves nothing on
+  // TXD. We release halfway between the rx_clk edges that sample the frame's third-last and
+  // second-last nibbles, so the port's own synchronized release comes after its last nibble.
+  task automatic release_under_frame(int port);
+    candidate entry;
+    bytes_t frame;
+    bytes_t outputs[$];
+    realtime period;
+    realtime last_launch;
+    realtime released;
+    int target;
+    int starts;
+
+    feeding[port] = 0;
+    while (rx_queue[port].size() != 0 || rx_busy[port] != 0)
+      #10.0;
+    #(1000.0);
+    target = board.route(port, board.open_ports);
+    rst_rx_n[port] = 1'b0;
+    #(200.0);
+    frame = plain_frame(64, port, sends[port].size());
+    outputs.push_back(frame);
+    offer(port, frame, outputs, 0, 0, entry, 0);
+    while (entry.item.dv_rise < 0.0)
+      #10.0;
+    starts = tx_starts[target];
+    period = 40.0 / (1.0 + rx_ppm[port] * 1.0e-6);
+    last_launch = launch_after(port, entry.item.dv_rise + (2 * frame.size() - 1.5) * period);
+    wait_until(last_launch - period, "release under the frame");
+    rst_rx_n[port] = 1'b1;
+    released = $realtime;
+    wait_sent(entry.item);
+    #(2000.0);
+    note($sformatf("rst_rx%0d_n released %0.1f ns before RX_DV fell on rx%0d send %0d", port,
+                   entry.item.dv_fall - released, port, entry.serial));
+    if (tx_starts[target] != starts)
+      fail($sformatf("tx%0d: %0d frames started after rst_rx%0d_n ended under a frame that rose during it",
+                     target, tx_starts[target] - starts, port));
+    feeding[port] = 1;
+  endtask
+
+  // A frame that rises during rst_rxN_n, with the pin released inside its preamble or its body
+  // and at least 1 us before it ends, leaves nothing on any port, and the port's next frame
+  // passes intact. Every other port is idle, so the TX_EN rises count this port's frames only.
+  task automatic release_inside_frame(int port, bit in_body);
+    candidate entry;
+    candidate next_entry;
+    bytes_t frame;
+    bytes_t outputs[$];
+    realtime released;
+    realtime offset;
+    string where;
+    int starts;
+
+    where = in_body ? "body" : "preamble";
+    starts = all_starts();
+    rst_rx_n[port] = 1'b0;
+    #(100.0);
+    frame = plain_frame(64, port, sends[port].size());
+    outputs.push_back(frame);
+    offer(port, frame, outputs, 0, 0, entry, 0);
+    frame = plain_frame(64, port, sends[port].size());
+    outputs.delete();
+    outputs.push_back(frame);
+    offer(port, frame, outputs, 1 << board.route(port, board.open_ports), 0, next_entry);
+
+    // Release
+    while (entry.item.dv_rise < 0.0)
+      #10.0;
+    offset = in_body ? 80.0 * (12 + 13 * port + $urandom_range(0, 7)) : 40.0 * (1 + 3 * port);
+    wait_until(entry.item.dv_rise + offset + $urandom_range(0, 3999) / 100.0, "release inside the frame");
+    rst_rx_n[port] = 1'b1;
+    released = $realtime;
+
+    // Nothing until the next frame rises
+    while (next_entry.item.dv_rise < 0.0)
+      #10.0;
+    note($sformatf("rst_rx%0d_n released in the %s of rx%0d send %0d, %0.1f ns after RX_DV rose and %0.1f ns before it fell",
+                   port, where, port, entry.serial, released - entry.item.dv_rise, entry.item.dv_fall - released));
+    if (entry.item.dv_fall - released < 1000.0)
+      fail($sformatf("bench: rx%0d send %0d ended %0.1f ns after the release, not 1 us", port, entry.serial,
+                     entry.item.dv_fall - released));
+    if (all_starts() != starts)
+      fail($sformatf("%0d frames started on TX from rx%0d send %0d, which rose during rst_rx%0d_n released in its %s",
+                     all_starts() - starts, port, entry.serial, port, where));
+
+    // Next frame whole, and nothing else
+    wait_sent(next_entry.item);
+    #(1000.0);
+    if (!next_entry.intact)
+      fail($sformatf("rx%0d send %0d, the next frame after rst_rx%0d_n was released in the %s of send %0d, did not leave intact",
+                     port, next_entry.serial, port, where, entry.serial));
+    if (all_starts() != starts + 1)
+      fail($sformatf("%0d frames started on TX for rx%0d sends %0d and %0d, expected 1", all_starts() - starts, port,
+                     entry.serial, next_entry.serial));
+  endtask
+
+  function automatic int all_starts();
+    return tx_starts[0] + tx_starts[1] + tx_starts[2] + tx_starts[3];
+  endfunction
 
   // Reset pulse at a given time
   task automatic pulse_at(string name, realtime at, realtime width);
@@ -1039,6 +1156,9 @@ module esc_tb;
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
     core_reset_mailboxes();
     mailbox_races();
+    mailbox_owner_cut();
+    mailbox_settling_other_port();
+    read_mailbox_race();
     finish_own();
   endtask
 
@@ -1154,6 +1274,159 @@ module esc_tb;
     watch_commit(entry, 1, committed);
     check_write_box(8'hF0, "the FPWR after the race");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // Ports 0 and 1 on the write mailbox: port 1 takes it about 100 bytes ahead of port 0, and its
+  // frame turns bad (RX_ER at byte 200) while port 0 is inside its datagrams. Port 1's hand-over
+  // is dropped before port 0 reaches 0x33FF, and port 0 is still refused as a whole. A later
+  // message is then taken whole.
+  task automatic mailbox_owner_cut();
+    candidate ahead;
+    candidate behind;
+    candidate later;
+    realtime committed;
+    while (rx_busy[0] != 0 || rx_busy[1] != 0)
+      #10.0;
+    offer_mailbox(1, 1, 8'h31, 0, ahead);
+    ahead.item.error_nibble = 2 * 200;
+    while (ahead.item.dv_rise < 0.0)
+      #10.0;
+    board.disturbance("RX_ER on rx1", ahead.item.dv_rise, ahead.item.dv_rise + ahead.item.data.size() * 80.0 + 1000.0);
+    wait_until(ahead.item.dv_rise + 100 * 80.0 - 980.0, "FPWR from rx0");
+    offer_mailbox(0, 1, 8'h32, 0, behind);
+    behind.outputs[0] = ecat_frame(behind.list, 8'd0);
+    wait_sent(behind.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    board.match_loose();
+    note($sformatf("rx1 send %0d took the write mailbox %0.1f ns ahead of rx0 send %0d", ahead.serial,
+                   behind.item.dv_rise - ahead.item.dv_rise, behind.serial));
+    if (!behind.intact)
+      fail("FPWR from rx0 behind rx1's owner did not leave unchanged");
+    if (!ahead.used || ahead.intact)
+      fail("FPWR from rx1 with RX_ER did not leave with a bad FCS");
+    check_mailboxes(0, 0, "after the owner's frame turned bad");
+    offer_mailbox(1, 1, 8'h33, 0, later);
+    watch_commit(later, 1, committed);
+    check_write_box(8'h33, "the FPWR after the bad frame");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // Port 1's FPWR reaches 0x3000 about 300 ns after thread 0's end of a frame that wrote the
+  // write mailbox, while that hand-over settles: refused as a whole, and the MCU reads port 0's
+  // message. A first data byte reaches its thread about 2,900 ns after RX_DV rises, a thread
+  // ends its frame about 180 ns after RX_DV falls, and a frame offered to an idle port rises
+  // 960 to 1,000 ns later.
+  task automatic mailbox_settling_other_port();
+    candidate owner;
+    candidate second;
+    realtime committed;
+    realtime fall;
+    while (rx_busy[0] != 0 || rx_busy[1] != 0)
+      #10.0;
+    offer_mailbox(0, 1, 8'h41, 0, owner);
+    while (owner.item.dv_rise < 0.0)
+      #10.0;
+    fall = owner.item.dv_rise + owner.item.data.size() * 80.0;
+    wait_until(fall + 180.0 + 300.0 - 2900.0 - 980.0, "FPWR from rx1");
+    offer_mailbox(1, 1, 8'h42, 0, second);
+    second.outputs[0] = ecat_frame(second.list, 8'd1);
+    watch_commit(owner, 1, committed);
+    wait_sent(second.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    board.match_loose();
+    note($sformatf("rx1 send %0d rose %0.1f ns before rx0 send %0d fell", second.serial,
+                   fall - second.item.dv_rise, owner.serial));
+    if (!second.intact)
+      fail("FPWR from rx1 during the settling of rx0's hand-over did not leave unchanged");
+    check_write_box(8'h41, "rx0, before rx1's FPWR");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // The MCU writes the read mailbox's last word while FPRDs over the whole of it, one per port,
+  // reach 0x3400. Each is refused whole or returns the whole message, and at most one takes it.
+  task automatic read_mailbox_race();
+    candidate reads[4];
+    candidate entry;
+    realtime middle;
+    realtime committed;
+    int takers;
+    string who;
+
+    for (int i = 0; i < 256; i++)
+      board.read_box[i] = $urandom();
+    for (int i = 0; i < 255; i++)
+      mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+    for (int p = 0; p < 4; p++)
+      while (rx_busy[p] != 0 || rx_queue[p].size() != 0)
+        #10.0;
+    #(1000.0);
+
+    for (int p = 0; p < 4; p++) begin
+      datagram list[$];
+      datagram out[$];
+      datagram whole;
+      datagram result;
+      bytes_t outputs[$];
+      whole = new(8'd4, board.station, 16'h3400, 1024);
+      whole.index = 8'hA0 + 8'(p);
+      result = whole.copy();
+      for (int i = 0; i < 1024; i++)
+        result.data[i] = board.read_box[i / 4][8 * (i % 4) +: 8];
+      result.counter = 16'd1;
+      list.push_back(whole);
+      out.push_back(result);
+      outputs.push_back(ecat_frame(list, 8'(p)));
+      outputs.push_back(ecat_frame(out, 8'(p)));
+      offer(p, ecat_frame(list, 8'(p)), outputs, 1 << board.route(p, board.open_ports), 0, reads[p], 0);
+    end
+    for (int p = 0; p < 4; p++)
+      while (reads[p].item.dv_rise < 0.0)
+        #10.0;
+
+    // The first data byte reaches its thread about 2,900 ns after RX_DV rises. The MCU's write
+    // fills the mailbox about three cycles after reg_req, among the four threads' first bytes.
+    middle = 0.0;
+    for (int p = 0; p < 4; p++)
+      middle += reads[p].item.dv_rise / 4.0;
+    wait_until(middle + 2900.0 - 4.0 * core_period, "MCU write of 0x37FC");
+    mcu.write(16'h37FC, board.read_box[255]);
+    note($sformatf("MCU write of 0x37FC acknowledged %0.1f ns after the mean RX_DV rise", $realtime - middle));
+
+    for (int p = 0; p < 4; p++)
+      wait_sent(reads[p].item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    board.match_loose();
+    takers = 0;
+    who = "";
+    for (int p = 0; p < 4; p++) begin
+      if (!reads[p].intact)
+        fail($sformatf("FPRD of the whole read mailbox from rx%0d neither refused whole nor returned the whole message", p));
+      else if (reads[p].chosen == 1) begin
+        takers++;
+        who = {who, $sformatf(" rx%0d", p)};
+      end
+    end
+    note($sformatf("%0d FPRDs took the read mailbox as the MCU filled it:%s", takers, who));
+    if (takers > 1)
+      fail($sformatf("%0d FPRDs returned the read mailbox message", takers));
+    check_mailboxes(0, takers == 0, "after the FPRDs that met the MCU's last write");
+    if (takers == 0) begin
+      board.read_full = 1;
+      offer_whole_box(0, entry);
+      watch_commit(entry, 0, committed);
+      wait_sent(entry.item);
+      #(2000.0);
+      board.match_loose();
+      if (!entry.intact)
+        fail("the FPRD after the race did not return the whole message");
+    end
+    board.read_full = 0;
   endtask
 
   // rst_core_n while the MCU is part-way through a mailbox. A write mailbox message is lost,
@@ -1400,6 +1673,629 @@ module esc_tb;
       fail($sformatf("rx0 frame error counter is %0d after one over-long frame", value[7:0]));
   endtask
 
+  // Frame cases beside the error script, first with exact expected frames, then receive clock
+  // pauses that run a transmit buffer dry, then port claims inside a transmit gap
+  task automatic run_frame_cases();
+    bit ok;
+    reset_all();
+    open_all();
+    register_writes_by_port();
+    unknown_commands();
+    empty_datagrams();
+    split_windows();
+    frame_without_preamble();
+    settle(ok);
+    board.check_unexpected("frame cases");
+    even_preambles();
+    receive_clock_pauses();
+    transmit_gaps();
+  endtask
+
+  task automatic expect_output(int source, int serial, bytes_t data);
+    expect_item want;
+    want = new;
+    want.port = board.route(source, board.open_ports);
+    want.source_port = source;
+    want.source_index = serial;
+    want.fcs_mode = 1;
+    want.phase_one = 0;
+    foreach (data[i])
+      want.bytes.push_back(data[i]);
+    board.expected[want.port].push_back(want);
+  endtask
+
+  task automatic send_frame(int port, bytes_t frame, bytes_t output_frame);
+    rx_item item;
+    item = new;
+    item.data = frame;
+    send(port, item);
+    expect_output(port, item.serial, output_frame);
+    wait_sent(item);
+  endtask
+
+  task automatic send_datagrams(int port, datagram list[$]);
+    send_frame(port, ecat_frame(list, 8'(port)), board.node_frame(list, port));
+  endtask
+
+  // Station alias written by a datagram from each port in turn
+  task automatic register_writes_by_port();
+    bit ok;
+    for (int p = 0; p < 4; p++) begin
+      datagram list[$];
+      datagram write;
+      logic [15:0] alias_value;
+      alias_value = 16'($urandom());
+      write = new(8'd5, board.station, 16'h0012, 2);
+      write.data[0] = alias_value[7:0];
+      write.data[1] = alias_value[15:8];
+      list.push_back(write);
+      send_datagrams(p, list);
+      settle(ok);
+      check_register(16'h0010, {alias_value, board.station}, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Codes 15 to 255 act as NOP, whatever their low bits, and a later datagram still runs
+  task automatic unknown_commands();
+    datagram list[$];
+    byte unsigned codes[4];
+    datagram read;
+    bit ok;
+    codes = '{8'h0F, 8'hA4, 8'hA5, 8'hFE};
+    foreach (codes[i]) begin
+      datagram d;
+      d = new(codes[i], board.station, 16'h1000 + 16'(4 * i), 4);
+      foreach (d.data[k])
+        d.data[k] = 8'($urandom());
+      list.push_back(d);
+    end
+    read = new(8'd4, board.station, 16'h1010, 4);
+    read.counter = 16'h0010;
+    list.push_back(read);
+    send_datagrams(1, list);
+    settle(ok);
+    for (int i = 0; i < 4; i++)
+      check_register(16'h1000 + 16'(4 * i), board.memory[i], 32'hFFFF_FFFF);
+  endtask
+
+  // Datagrams without data: ADP still counts for BWR and BRD, the counter does not
+  task automatic empty_datagrams();
+    datagram list[$];
+    datagram write;
+    datagram broadcast;
+    datagram read;
+    write = new(8'd8, 16'h0000, 16'h0000, 0);
+    broadcast = new(8'd7, 16'h0005, 16'h0004, 0);
+    read = new(8'd4, board.station, 16'h1020, 8);
+    list.push_back(write);
+    list.push_back(broadcast);
+    list.push_back(read);
+    send_datagrams(2, list);
+  endtask
+
+  // LRW whose byte is read through window 0 from the station alias and written through
+  // window 1 into the ECAT event mask
+  task automatic split_windows();
+    datagram list[$];
+    datagram out[$];
+    datagram lrw;
+    datagram result;
+    logic [31:0] alias_word;
+    logic [15:0] mask_value;
+    bit ok;
+    for (int w = 0; w < 2; w++) begin
+      datagram window;
+      window = new(8'd5, board.station, 16'h0600 + 16'(16 * w), 16);
+      window.data[2] = 8'h01;
+      window.data[4] = 8'h02;
+      window.data[8] = w == 0 ? 8'h12 : 8'h00;
+      window.data[9] = w == 0 ? 8'h00 : 8'h02;
+      window.data[11] = w == 0 ? 8'h01 : 8'h02;
+      window.data[12] = 8'h01;
+      list.push_back(window);
+    end
+    send_datagrams(0, list);
+    settle(ok);
+    check_register(16'h0600, 32'h0001_0000, 32'hFFFF_FFFF);
+    check_register(16'h0608, 32'h0100_0012, 32'hFFFF_FFFF);
+    check_register(16'h0614, 32'h0000_0002, 32'hFFFF_FFFF);
+    check_register(16'h061C, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    mcu.read(16'h0010, alias_word);
+    mask_value = 16'hA570;
+    lrw = new(8'd12, 16'h0000, 16'h0001, 2);
+    lrw.data[0] = mask_value[7:0];
+    lrw.data[1] = mask_value[15:8];
+    result = lrw.copy();
+    result.data[0] = alias_word[23:16];
+    result.data[1] = alias_word[31:24];
+    result.counter = 16'd3;
+    list.delete();
+    list.push_back(lrw);
+    out.push_back(result);
+    send_frame(0, ecat_frame(list, 8'd0), ecat_frame(out, 8'd0));
+    settle(ok);
+    check_register(16'h0200, {16'h0000, mask_value}, 32'hFFFF_FFFF);
+    check_register(16'h0010, alias_word, 32'hFFFF_FFFF);
+  endtask
+
+  // A frame whose RX_DV rises with the SFD leaves with no preamble
+  task automatic frame_without_preamble();
+    bytes_t frame;
+    frame = plain_frame(64, 3, sends[3].size());
+    frame = frame[7:$];
+    send_frame(3, frame, frame);
+  endtask
+
+  // rx_clk stops for 240 ns, once in the body of a plain frame on rx3 and once before the
+  // second FCS byte of an EtherCAT frame on rx1. That is beyond the transmit start reserve but
+  // inside the thread timeout: each frame leaves with a bad FCS, its transmit port counts one
+  // underrun, and the next frame on the port passes intact.
+  task automatic receive_clock_pauses();
+    int sources[2];
+    sources = '{3, 1};
+    strict_order = 0;
+    foreach (sources[i]) begin
+      candidate paused;
+      candidate next;
+      bytes_t outputs[$];
+      int source;
+      int late;
+      source = sources[i];
+      if (i == 0) begin
+        bytes_t frame;
+        frame = plain_frame(64, source, sends[source].size());
+        outputs.push_back(frame);
+        offer(source, frame, outputs, 1 << board.route(source, board.open_ports), 0, paused);
+        late = 30;
+      end else begin
+        offer_ecat(source, 1 << board.route(source, board.open_ports), 12, 0, paused);
+        late = 16 + {paused.item.data[8 + 15][2:0], paused.item.data[8 + 14]};
+        if (late < 60)
+          late = 60;
+        late++;
+      end
+
+      // The receive MAC registers its pins, so a byte is complete on the edge after its
+      // second nibble, and that is the edge we hold back
+      paused.item.stop_nibble = 2 * (8 + late) + 2;
+      paused.item.stop_ns = 240.0;
+      while (paused.item.dv_rise < 0.0)
+        #10.0;
+      board.disturbance($sformatf("rx_clk%0d paused", source), paused.item.dv_rise,
+                        paused.item.dv_rise + paused.item.data.size() * 80.0 + 1000.0);
+      wait_sent(paused.item);
+      outputs.delete();
+      outputs.push_back(plain_frame(64, source, sends[source].size()));
+      offer(source, outputs[0], outputs, 1 << board.route(source, board.open_ports), 0, next);
+      wait_sent(next.item);
+      #(2000.0);
+      board.match_loose();
+      if (paused.intact)
+        fail($sformatf("frame from rx%0d with a 240 ns clock pause left with a good FCS", source));
+      if (!paused.used)
+        fail($sformatf("frame from rx%0d with a 240 ns clock pause did not leave as a bad frame", source));
+      if (!next.intact)
+        fail($sformatf("frame from rx%0d after the clock pause did not leave intact", source));
+      underrun_expected[8 * board.route(source, board.open_ports) +: 8] += 8'd1;
+    end
+    finish_own();
+  endtask
+
+  // Frames whose preamble has 14 nibbles before the SFD nibble, an even count, after idle gaps
+  // of even and odd nibble counts. The transmitted preamble follows from the received one alone,
+  // so every one of these frames leaves with the same number of whole preamble bytes, six or seven.
+  task automatic even_preambles();
+    rx_item items[4][3];
+    bytes_t bodies[4][3];
+    int preamble;
+    bit ok;
+    preamble = -1;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        bytes_t frame;
+        bytes_t nibble_bytes;
+        logic [3:0] nibbles[$];
+        rx_item item;
+        frame = plain_frame(64, p, sends[p].size());
+        repeat (14)
+          nibbles.push_back(4'h5);
+        nibbles.push_back(4'hD);
+        for (int i = 8; i < frame.size(); i++) begin
+          nibbles.push_back(frame[i][3:0]);
+          nibbles.push_back(frame[i][7:4]);
+        end
+        for (int i = 0; i + 1 < nibbles.size(); i += 2)
+          nibble_bytes.push_back({nibbles[i + 1], nibbles[i]});
+        item = new;
+        item.data = nibble_bytes;
+        item.extra_nibble = nibbles[nibbles.size() - 1];
+        item.gap_nibbles = k % 2;
+        send(p, item);
+        items[p][k] = item;
+        bodies[p][k] = frame[8:$];
+      end
+    settle(ok);
+
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        tx_record seen;
+        int source;
+        int count;
+        bit equal;
+        source = (p + 3) % 4;
+        if (tx_seen[p].size() == 0) begin
+          fail($sformatf("tx%0d: frame %0d with a 14-nibble preamble from rx%0d never left", p, k, source));
+          continue;
+        end
+        seen = tx_seen[p].pop_front();
+        count = 0;
+        while (count < seen.data.size() && seen.data[count] == 8'h55)
+          count++;
+        equal = !seen.odd && seen.data.size() == count + 1 + bodies[source][k].size() && seen.data[count] == 8'hD5;
+        for (int i = 0; equal && i < bodies[source][k].size(); i++)
+          equal = seen.data[count + 1 + i] == bodies[source][k][i];
+        if (!equal)
+          fail($sformatf("tx%0d: frame %0d from rx%0d with a 14-nibble preamble left changed: %s", p, k, source,
+                         board.leading(seen.data)));
+        else if (count < 6 || count > 7)
+          fail($sformatf("tx%0d: frame %0d from rx%0d left with %0d preamble bytes", p, k, source, count));
+        else if (preamble >= 0 && count != preamble)
+          fail($sformatf("tx%0d: frame %0d from rx%0d left with %0d preamble bytes, an earlier one with %0d", p, k,
+                         source, count, preamble));
+        else
+          preamble = count;
+        if (seen.en_rise - items[source][k].dv_rise > 600.0)
+          fail($sformatf("tx%0d: latency %0.1f ns for a frame with a 14-nibble preamble", p,
+                         seen.en_rise - items[source][k].dv_rise));
+      end
+    note($sformatf("frames with a 14-nibble preamble left with %0d preamble bytes", preamble));
+  endtask
+
+  // Port claims across a loop change. With port N-1 closed, thread N-2 routes to port N, which
+  // thread N-1 has just used. A frame that asks for port N about 700 ns after its TX_EN fell,
+  // inside the 12 byte times of the gap, is dropped whole, and the next one passes.
+  task automatic transmit_gaps();
+    strict_order = 0;
+    for (int target = 0; target < 4; target++) begin
+      candidate first;
+      candidate early;
+      candidate later;
+      bytes_t frame;
+      bytes_t outputs[$];
+      logic [7:0] fields;
+      realtime fell;
+      int closed;
+      int source;
+      closed = (target + 3) % 4;
+      source = (target + 2) % 4;
+      while (rx_busy[closed] != 0 || rx_busy[source] != 0)
+        #10.0;
+
+      frame = plain_frame(64, closed, sends[closed].size());
+      outputs.push_back(frame);
+      offer(closed, frame, outputs, 1 << target, 0, first);
+      wait_sent(first.item);
+      fields = 8'h00;
+      fields[2 * closed +: 2] = 2'd3;
+      mcu.write(16'h0100, {16'h0000, fields, 4'h0, board.enables}, 4'b0011);
+      board.loop_state(4'hF & ~(4'h1 << closed), $realtime);
+      while (tx_fall[target] < first.item.dv_rise)
+        #10.0;
+      fell = tx_fall[target];
+
+      wait_until(fell + 560.0, "frame inside the transmit gap");
+      frame = plain_frame(64, source, sends[source].size());
+      outputs.delete();
+      outputs.push_back(frame);
+      offer(source, frame, outputs, 0, 0, early, 0);
+      frame = plain_frame(64, source, sends[source].size());
+      outputs.delete();
+      outputs.push_back(frame);
+      offer(source, frame, outputs, 1 << target, 0, later);
+      wait_sent(later.item);
+      #(2000.0);
+      board.match_loose();
+      note($sformatf("rx%0d send %0d rose %0.1f ns after TX_EN of tx%0d fell behind rx%0d send %0d", source,
+                     early.serial, early.item.dv_rise - fell, target, closed, first.serial));
+      if (early.used)
+        fail($sformatf("tx%0d: frame from rx%0d that asked for it inside the gap after rx%0d's frame was sent",
+                       target, source, closed));
+      if (!later.intact)
+        fail($sformatf("tx%0d: frame from rx%0d after the gap did not leave intact", target, source));
+
+      mcu.write(16'h0100, {16'h0000, 8'h00, 4'h0, board.enables}, 4'b0011);
+      board.loop_state(4'hF, $realtime);
+      #(1000.0);
+    end
+    finish_own();
+  endtask
+
+
+  // Memory forwarding cases of the pipeline model, with all ports open: own writes read back
+  // from the write buffer and the write request register, writes into the held word, a held
+  // word that another word's write leaves alone, the held word dropped at the datagram end, and
+  // an MCU write that meets a thread read. Where each thread's result is its own whatever the
+  // others do, all four ports run the case at once.
+  task automatic run_forwarding_cases();
+    logic [31:0] logical[$];
+    logic [15:0] physical[$];
+    logic [1:0] kinds[$];
+    strict_order = 0;
+    reset_all();
+    open_all();
+
+    logical = '{32'h0001_0000, 32'h0001_0001, 32'h0002_0000, 32'h0002_0001, 32'h0002_0000};
+    physical = '{16'h1000, 16'h1000, 16'h1001, 16'h1000, 16'h1000};
+    kinds = '{2'b10, 2'b01, 2'b01, 2'b01, 2'b10};
+    set_windows(logical, physical, kinds);
+    own_write_buffer();
+    write_through();
+
+    logical = '{32'h0001_0000, 32'h0001_0001, 32'h0001_0002, 32'h0004_0000, 32'h0004_0001, 32'h0004_0002};
+    physical = '{16'h1000, 16'h1010, 16'h1000, 16'h1001, 16'h1010, 16'h1000};
+    kinds = '{2'b10, 2'b10, 2'b01, 2'b01, 2'b10, 2'b01};
+    set_windows(logical, physical, kinds);
+    for (int p = 0; p < 4; p++)
+      own_write_request(p);
+    held_word_kept();
+    held_word_dropped();
+
+    read_meets_mcu_write(2);
+    finish_own();
+  endtask
+
+  // One-byte windows in order from window 0, the rest switched off
+  task automatic set_windows(logic [31:0] logical[$], logic [15:0] physical[$], logic [1:0] kinds[$]);
+    datagram list[$];
+    datagram settings;
+    candidate entry;
+    bytes_t outputs[$];
+    settings = new(8'd5, board.station, 16'h0600, 16 * 6);
+    foreach (logical[w]) begin
+      for (int k = 0; k < 4; k++)
+        settings.data[16 * w + k] = logical[w][8*k +: 8];
+      settings.data[16 * w + 4] = 8'd1;
+      settings.data[16 * w + 8] = physical[w][7:0];
+      settings.data[16 * w + 9] = physical[w][15:8];
+      settings.data[16 * w + 11] = {6'd0, kinds[w]};
+      settings.data[16 * w + 12] = 8'd1;
+    end
+    list.push_back(settings);
+    outputs.push_back(board.node_frame(list, 0));
+    offer(0, ecat_frame(list, 8'd0), outputs, 1 << board.route(0, board.open_ports), 0, entry);
+    wait_sent(entry.item);
+    #(1000.0);
+  endtask
+
+  task automatic set_word(logic [15:0] address, logic [31:0] value);
+    mcu.write(address, value);
+    board.memory[(address - 16'h1000) / 4] = value;
+  endtask
+
+  // LRW with its expected returned bytes and a working counter of 3
+  task automatic offer_lrw(int port, logic [31:0] logical, bytes_t data, bytes_t returned, output candidate entry);
+    datagram list[$];
+    datagram out[$];
+    datagram lrw;
+    datagram result;
+    bytes_t outputs[$];
+    lrw = new(8'd12, logical[15:0], logical[31:16], data.size());
+    lrw.data = data;
+    result = lrw.copy();
+    result.data = returned;
+    result.counter = 16'd3;
+    list.push_back(lrw);
+    out.push_back(result);
+    outputs.push_back(ecat_frame(out, 8'(port)));
+    offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entry);
+  endtask
+
+  task automatic check_returned(candidate entries[$], string name);
+    foreach (entries[i])
+      wait_sent(entries[i].item);
+    #(1500.0);
+    board.match_loose();
+    foreach (entries[i])
+      if (!entries[i].intact)
+        fail($sformatf("%s: frame from rx%0d send %0d did not return the expected bytes", name,
+                       entries[i].source_port, entries[i].serial));
+  endtask
+
+  // Lane 0 of a word that every thread wrote holds one thread's byte
+  task automatic check_lane(logic [15:0] address, logic [23:0] upper, logic [7:0] base);
+    logic [31:0] value;
+    mcu.read(address, value);
+    if (value[31:8] != upper || value[7:2] != base[7:2])
+      fail($sformatf("word 0x%04h is %08h after four threads wrote %02h to %02h into lane 0", address, value,
+                     base, base + 8'd3));
+  endtask
+
+  // Byte 0 writes 0x1000 into the write buffer and byte 1 reads it back
+  task automatic own_write_buffer();
+    candidate entries[$];
+    set_word(16'h1000, 32'h4433_2211);
+    for (int p = 0; p < 4; p++) begin
+      candidate entry;
+      logic [7:0] value;
+      bytes_t data;
+      bytes_t returned;
+      value = 8'h20 + 8'(p);
+      data = '{value, 8'h55};
+      returned = '{value, value};
+      offer_lrw(p, 32'h0001_0000, data, returned, entry);
+      entries.push_back(entry);
+    end
+    check_returned(entries, "write buffer forwarding");
+    check_lane(16'h1000, 24'h44_3322, 8'h20);
+  endtask
+
+  // Byte 0 reads 0x1001 and writes 0x1000 of the same word, byte 1 reads 0x1000 from the held word
+  task automatic write_through();
+    candidate entries[$];
+    set_word(16'h1000, 32'h4433_4411);
+    for (int p = 0; p < 4; p++) begin
+      candidate entry;
+      logic [7:0] value;
+      bytes_t data;
+      bytes_t returned;
+      value = 8'h30 + 8'(p);
+      data = '{value, 8'h33};
+      returned = '{8'h44, value};
+      offer_lrw(p, 32'h0002_0000, data, returned, entry);
+      entries.push_back(entry);
+    end
+    check_returned(entries, "write into the held word");
+    check_lane(16'h1000, 24'h44_3344, 8'h30);
+  endtask
+
+  // Byte 0 writes 0x1000, byte 1 writes 0x1010 of the same bank, which moves 0x1000 on to the
+  // write request register, and byte 2 reads 0x1000. One port at a time, because once the
+  // write is granted another thread's later byte may come back instead.
+  task automatic own_write_request(int port);
+    candidate entries[$];
+    candidate entry;
+    bytes_t data;
+    bytes_t returned;
+    logic [7:0] value;
+    value = 8'h40 + 8'(port);
+    set_word(16'h1000, 32'h4433_2211);
+    set_word(16'h1010, 32'h8877_66AA);
+    data = '{value, 8'h55, 8'h66};
+    returned = '{value, 8'h55, value};
+    offer_lrw(port, 32'h0001_0000, data, returned, entry);
+    entries.push_back(entry);
+    check_returned(entries, "write request forwarding");
+    check_register(16'h1000, {24'h44_3322, value}, 32'hFFFF_FFFF);
+    check_register(16'h1010, 32'h8877_6655, 32'hFFFF_FFFF);
+  endtask
+
+  // Byte 0 reads 0x1001, which the thread then holds, byte 1 writes 0x1010 of another word, and
+  // byte 2 reads 0x1000 from the held word, untouched by that write
+  task automatic held_word_kept();
+    candidate entries[$];
+    set_word(16'h1000, 32'h4433_22C1);
+    set_word(16'h1010, 32'h8877_66AA);
+    for (int p = 0; p < 4; p++) begin
+      candidate entry;
+      logic [7:0] value;
+      bytes_t data;
+      bytes_t returned;
+      value = 8'h50 + 8'(p);
+      data = '{8'h01, value, 8'h03};
+      returned = '{8'h22, value, 8'hC1};
+      offer_lrw(p, 32'h0004_0000, data, returned, entry);
+      entries.push_back(entry);
+    end
+    check_returned(entries, "held word beside another word's write");
+    check_lane(16'h1010, 24'h88_7766, 8'h50);
+  endtask
+
+  // FPRD of 0x1000, the MCU writes the word, and an FPRD of 0x1001 in the same frame returns
+  // the new byte. The first data byte is byte 34 of the frame and the second byte 47, and the
+  // MCU writes at byte 40.5 of the mean frame start.
+  task automatic held_word_dropped();
+    candidate entries[$];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    realtime middle;
+    old_word = 32'h4433_22D1;
+    new_word = {$urandom()};
+    new_word[15:8] = ~old_word[15:8];
+    set_word(16'h1000, old_word);
+    for (int p = 0; p < 4; p++) begin
+      datagram list[$];
+      datagram out[$];
+      datagram first;
+      datagram second;
+      candidate entry;
+      bytes_t outputs[$];
+      first = new(8'd4, board.station, 16'h1000, 1);
+      second = new(8'd4, board.station, 16'h1001, 1);
+      second.index = 8'd1;
+      list.push_back(first);
+      list.push_back(second);
+      out.push_back(first.copy());
+      out.push_back(second.copy());
+      out[0].data[0] = old_word[7:0];
+      out[0].counter = 16'd1;
+      out[1].data[0] = new_word[15:8];
+      out[1].counter = 16'd1;
+      outputs.push_back(ecat_frame(out, 8'(p)));
+      offer(p, ecat_frame(list, 8'(p)), outputs, 1 << board.route(p, board.open_ports), 0, entry);
+      entries.push_back(entry);
+    end
+    middle = 0.0;
+    foreach (entries[i]) begin
+      while (entries[i].item.dv_rise < 0.0)
+        #10.0;
+      middle += entries[i].item.dv_rise / 4.0;
+    end
+    wait_until(middle + 40.5 * 80.0, "MCU write between the datagrams");
+    set_word(16'h1000, new_word);
+    check_returned(entries, "held word dropped at the datagram end");
+  endtask
+
+  // One-byte FPRD of 0x1022 while the MCU writes the whole word, with reg_req one cycle later in
+  // each of 20 frames. Each frame returns the old or the new byte, the new one up to some frame
+  // and the old one from there on. The read reaches the macro about 2,900 ns after RX_DV rises.
+  task automatic read_meets_mcu_write(int port);
+    candidate entries[20];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int switched;
+    string pattern;
+    old_word = 32'h9A5E_3C71;
+    new_word = 32'h65A1_C38E;
+    for (int k = 0; k < 20; k++) begin
+      datagram list[$];
+      datagram replies[$];
+      datagram fetch;
+      bytes_t outputs[$];
+      realtime start;
+      if (k > 0)
+        wait_until(entries[k - 1].item.dv_rise + 4000.0, "word restored");
+      set_word(16'h1020, old_word);
+      fetch = new(8'd4, board.station, 16'h1022, 1);
+      fetch.index = 8'(k);
+      list.push_back(fetch);
+      for (int v = 0; v < 2; v++) begin
+        replies.delete();
+        replies.push_back(fetch.copy());
+        replies[0].data[0] = v == 0 ? old_word[23:16] : new_word[23:16];
+        replies[0].counter = 16'd1;
+        outputs.push_back(ecat_frame(replies, 8'(port)));
+      end
+      offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entries[k]);
+      while (entries[k].item.dv_rise < 0.0)
+        #10.0;
+      start = entries[k].item.dv_rise + 2720.0 + core_period * k;
+      wait_until(start, "MCU write against the read");
+      mcu.write(16'h1020, new_word);
+    end
+    wait_sent(entries[19].item);
+    #(1500.0);
+    board.match_loose();
+    board.memory[8] = new_word;
+
+    switched = -1;
+    pattern = "";
+    for (int k = 0; k < 20; k++) begin
+      if (!entries[k].intact) begin
+        fail($sformatf("rx%0d: FPRD %0d against the MCU write returned neither the old nor the new byte", port, k));
+        return;
+      end
+      pattern = {pattern, entries[k].chosen == 1 ? "n" : "o"};
+      if (entries[k].chosen == 0 && switched < 0)
+        switched = k;
+      if (entries[k].chosen == 1 && switched >= 0)
+        fail($sformatf("rx%0d: FPRD %0d returned the new byte after an earlier one returned the old", port, k));
+    end
+    note($sformatf("FPRDs against MCU writes a cycle later each: %s", pattern));
+    if (switched <= 0)
+      fail($sformatf("bench: the MCU writes did not span the thread read (%s)", pattern));
+  endtask
+
   // System time against bench time
   real time_rate;
   real offset_low;
@@ -1580,6 +2476,8 @@ module esc_tb;
     end
 
     check_register_file();
+    check_receive_times();
+    check_datagram_time_access();
     check_drift(1);
     check_drift(0);
     finish_own();
@@ -1687,6 +2585,136 @@ module esc_tb;
                      extra, ahead ? "" : "-"));
   endtask
 
+  // Receive times: a write of 0x0900 from rx1 takes rx1's SOF time, and each other port then
+  // takes the SOF time of its next frame only. SOF times sit a fixed delay after RX_DV rises,
+  // to within a cycle of clock phase.
+  task automatic check_receive_times();
+    datagram list[$];
+    datagram latch;
+    candidate entries[4];
+    candidate again;
+    bytes_t outputs[$];
+    logic [31:0] times[4];
+    logic [31:0] unit_low;
+    logic [31:0] unit_high;
+    logic [31:0] now_high;
+    real lag[4];
+    real lag_min;
+    real lag_max;
+    int order[3];
+
+    calibrate();
+    latch = new(8'd5, board.station, 16'h0900, 1);
+    latch.data[0] = 8'h5A;
+    list.push_back(latch);
+    outputs.push_back(board.node_frame(list, 1));
+    offer(1, ecat_frame(list, 8'd1), outputs, 1 << board.route(1, board.open_ports), 0, entries[1]);
+    entries[1].list = list;
+    wait_sent(entries[1].item);
+    #(1000.0);
+
+    order = '{2, 0, 3};
+    foreach (order[i]) begin
+      bytes_t frame;
+      bytes_t plain[$];
+      frame = plain_frame(64, order[i], sends[order[i]].size());
+      plain.push_back(frame);
+      offer(order[i], frame, plain, 1 << board.route(order[i], board.open_ports), 0, entries[order[i]]);
+      wait_sent(entries[order[i]].item);
+      #(1000.0);
+    end
+
+    // A second frame on rx0 leaves its time
+    begin
+      bytes_t frame;
+      bytes_t plain[$];
+      frame = plain_frame(64, 0, sends[0].size());
+      plain.push_back(frame);
+      offer(0, frame, plain, 1 << board.route(0, board.open_ports), 0, again);
+      wait_sent(again.item);
+      #(1000.0);
+    end
+
+    for (int p = 0; p < 4; p++)
+      mcu.read(16'h0900 + 16'(4 * p), times[p]);
+    mcu.read(16'h0918, unit_low);
+    mcu.read(16'h091C, unit_high);
+    mcu.read(16'h0914, now_high);
+    if (unit_low != times[1] || unit_high != now_high)
+      fail($sformatf("receive time of the processing unit %08h_%08h, expected %08h_%08h from rx1",
+                     unit_high, unit_low, now_high, times[1]));
+
+    lag_min = 1.0e9;
+    lag_max = -1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      lag[p] = real'(times[p]) - time_rate * entries[p].item.dv_rise - (offset_low + offset_high) / 2.0;
+      if (lag[p] < lag_min)
+        lag_min = lag[p];
+      if (lag[p] > lag_max)
+        lag_max = lag[p];
+    end
+    note($sformatf("receive times minus RX_DV rise: %0.1f %0.1f %0.1f %0.1f ns", lag[0], lag[1], lag[2], lag[3]));
+    if (lag_max - lag_min > 24.0 || lag_min < 0.0 || lag_max > 600.0)
+      fail($sformatf("receive times lie %0.1f to %0.1f ns after RX_DV rose, not one fixed delay", lag_min, lag_max));
+  endtask
+
+  // A datagram reads a latch stamp, which clears its status bit, and writes the start time.
+  // MCU reads with no byte enabled leave the status alone.
+  task automatic check_datagram_time_access();
+    datagram list[$];
+    datagram read;
+    datagram write;
+    candidate entry;
+    bytes_t outputs[$];
+    logic [31:0] value;
+    logic [31:0] stamp_low;
+    logic [31:0] stamp_high;
+    logic [63:0] start;
+
+    latch_in[0] = 1'b1;
+    repeat (10)
+      @(posedge clk_core);
+    mcu.read(16'h09B0, stamp_low, 4'b0000);
+    mcu.read(16'h09B4, stamp_high, 4'b0000);
+    mcu.read(16'h09AC, value, 4'b1100);
+    if (value[23:16] != 8'h01)
+      fail($sformatf("latch0 status %02h after a rising edge and stamp reads with no byte enabled", value[23:16]));
+
+    read = new(8'd4, board.station, 16'h09B0, 8);
+    list.push_back(read);
+    for (int k = 0; k < 4; k++) begin
+      board.register_bytes[16'h09B0 + k] = stamp_low[8*k +: 8];
+      board.register_bytes[16'h09B4 + k] = stamp_high[8*k +: 8];
+    end
+    outputs.push_back(board.node_frame(list, 0));
+    offer(0, ecat_frame(list, 8'd0), outputs, 1 << board.route(0, board.open_ports), 0, entry);
+    entry.list = list;
+    wait_sent(entry.item);
+    #(1000.0);
+    mcu.read(16'h09AC, value, 4'b1100);
+    if (value[23:16] != 8'h00)
+      fail($sformatf("latch0 status %02h after a datagram read its rising stamp", value[23:16]));
+    latch_in[0] = 1'b0;
+    repeat (10)
+      @(posedge clk_core);
+    mcu.read(16'h09B8, value);
+
+    start = {$urandom(), $urandom()};
+    write = new(8'd5, board.station, 16'h0990, 8);
+    for (int k = 0; k < 8; k++)
+      write.data[k] = start[8*k +: 8];
+    list.delete();
+    list.push_back(write);
+    outputs.delete();
+    outputs.push_back(board.node_frame(list, 3));
+    offer(3, ecat_frame(list, 8'd3), outputs, 1 << board.route(3, board.open_ports), 0, entry);
+    entry.list = list;
+    wait_sent(entry.item);
+    #(1000.0);
+    check_register(16'h0990, start[31:0], 32'hFFFF_FFFF);
+    check_register(16'h0994, start[63:32], 32'hFFFF_FFFF);
+  endtask
+
   // One 1,518-byte frame per port, first with the transmit clock faster than every receive
   // clock by 200 ppm, then slower; receive phases 10 ns apart across the ports
   task automatic long_frame_clocks(int round);
@@ -1737,6 +2765,8 @@ module esc_tb;
       "loop": own_part = 3;
       "overlong": own_part = 4;
       "dc": own_part = 5;
+      "errors": own_part = 6;
+      "contention": own_part = 7;
       default: own_done = 1;
     endcase
     wait (own_done);
@@ -1784,6 +2814,18 @@ module esc_tb;
   initial begin
     wait (own_part == 5);
     run_dc();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 6);
+    run_frame_cases();
+    own_done = 1;
+  end
+
+  initial begin
+    wait (own_part == 7);
+    run_forwarding_cases();
     own_done = 1;
   end
 

@@ -516,20 +516,22 @@ package esc_tb_check;
       // A cut frame may start like several; it needs one that the resets allow to be cut
       foreach (candidates[c]) begin
         candidate entry;
-        bit equal;
+        int equal;
         entry = candidates[c];
         if (entry.used || entry.item.dv_rise < 0.0 || entry.item.dv_rise > seen.en_rise)
           continue;
-        equal = 0;
+        equal = -1;
         foreach (entry.outputs[k])
-          if (first >= 0 && tail_equal(seen.data, first, length, entry.outputs[k], good))
-            equal = 1;
-        if (!equal)
+          if (equal < 0 && first >= 0 && tail_equal(seen.data, first, length, entry.outputs[k], good))
+            equal = k;
+        if (equal < 0)
           continue;
         if (matched == null)
           matched = entry;
         if (good || (cut_allowed(entry, seen, bad) && latency_ok(entry, seen))) begin
           found = entry;
+          if (good)
+            found.chosen = equal;
           break;
         end
       end

@@ -87,6 +87,7 @@ package esc_tb_pkg;
     bit used;
     bit intact;
     bit optional;
+    int chosen = -1;
   endclass
 
   // Receive port settings
