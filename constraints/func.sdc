@@ -112,6 +112,6 @@ crossing {receive[*].u_buffer.write_gray* receive[*].u_buffer.write_reset* recei
 # transmit buffers, clk_core into tx_clk: write pointer, writer request, entries
 crossing {transmit[*].u_buffer.write_gray* transmit[*].u_buffer.write_request* transmit[*].u_buffer.g_entry*} tx_clk
 
-# transmit buffers, tx_clk into clk_core: read pointer, reader handshake, underrun count
+# transmit buffers, tx_clk into clk_core: read pointer, reader handshake, MAC busy flag, underrun count
 crossing {transmit[*].u_buffer.read_gray* transmit[*].u_buffer.read_acknowledge* transmit[*].u_buffer.adopt*
-  transmit[*].u_mac.underrun_gray*} clk_core
+  transmit[*].u_mac.busy* transmit[*].u_mac.underrun_gray*} clk_core

@@ -16,6 +16,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Paths between clocks
+# During shift every flop takes its scan input, and each chain stays within one clock, so the
+# only paths from one clock to another end on functional D pins, which the scan enable
+# deselects. They keep their setup bound of one shift period; their hold is not checked.
+set shift_clocks {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
+foreach launch $shift_clocks {
+  foreach capture $shift_clocks {
+    if {$launch ne $capture} {
+      # no hold check on a D-pin path between shift clocks
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
 # Test mode
 # Shift holds the scan enable and the test mode high: every clock gate is open and the
 # reset synchronizers pass the pins through.
