@@ -19,16 +19,25 @@ FLOW_NETLIST := $(FLOW_BUILD)/1_synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
 FLOW_GPLACE_ODB := $(FLOW_BUILD)/3_gplace.odb
 FLOW_PLACED_ODB := $(FLOW_BUILD)/4_place.odb
+FLOW_CTS_ODB := $(FLOW_BUILD)/5_cts.odb
+FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
+FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
+FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan gplace place floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
 place: $(FLOW_PLACED_ODB)
+cts: $(FLOW_CTS_ODB)
+grt: $(FLOW_GRT_ODB)
+route: $(FLOW_ROUTED_ODB)
+final: $(FLOW_FINAL_GDS)
 
 # run-time SRAM views
 $(FLOW_BUILD)/views.stamp: FORCE
@@ -92,6 +101,51 @@ $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
 	@klayout -zz -r flow/layout_picture.py -rd layout_def=$(FLOW_BUILD)/4_place.def \
 	  -rd picture=$(FLOW_BUILD)/4_place.png > $(FLOW_LOGS)/4_place_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/cts.stamp: FORCE | $(FLOW_PLACED_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_PLACED_ODB) $(FLOW_SDC) flow/common.tcl flow/cts.tcl flow/shift_hold.tcl
+
+$(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.stamp
+	$(call flow_stage,5_1_cts,flow/cts.tcl)
+	$(call flow_stage,5_2_shift_hold,flow/shift_hold.tcl)
+
+# global routing, repair on its parasitics, antennas
+$(FLOW_BUILD)/grt.stamp: FORCE | $(FLOW_CTS_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_CTS_ODB) $(FLOW_SDC) flow/common.tcl flow/grt.tcl
+
+$(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.stamp
+	$(call flow_stage,5_grt,flow/grt.tcl)
+
+# detailed routing
+$(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_GRT_ODB) $(FLOW_SDC) flow/common.tcl flow/route.tcl
+
+$(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
+	$(call flow_stage,5_route,flow/route.tcl)
+
+# fill, final database, DEF, netlist and GDS
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+FLOW_SRAM_GDS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_ROUTED_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) flow/common.tcl flow/finish.tcl
+
+$(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.stamp
+	$(call flow_stage,6_final,flow/finish.tcl)
+
+# The layout's LEF paths count from the DEF's folder, so the technology file is written there.
+$(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB)
+	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sky130hd.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) \
+	  --lef-files $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(filter %.lef,$(FLOW_VIEW_FILES))
+	$(FLOW_TIME) -o $(FLOW_LOGS)/6_gds.time klayout -zz -rd design_name=esc -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@.part -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	@if grep -qiE 'error|warning' $(FLOW_LOGS)/6_gds.log; then grep -iE 'error|warning' $(FLOW_LOGS)/6_gds.log | head; exit 1; fi
+	mv $@.part $@
+	@echo "6_gds: $$(cat $(FLOW_LOGS)/6_gds.time)"
 
 define flow_report
 	@FLOW_MODE=$(1) FLOW_ODB=$@ FLOW_STAGE=4_place $(OPENROAD_RUN) flow/report.tcl > $(FLOW_LOGS)/4_place_report_$(1).log 2>&1 \

@@ -1,0 +1,33 @@
+# esc detailed routing
+source flow/common.tcl
+
+read_stage $flow_build/5_grt.odb
+set ::clock_tree_built 1
+read_constraints func
+if {![grt::have_routes]} { error "route: the database holds no global routes" }
+
+# The router stops after 25 rounds: a design that is still not clean by then is congested, and
+# the markers left are listed rather than ground down for hours.
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 25 \
+  -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Antennas left after routing get diodes and a local reroute, up to three rounds.
+set rounds 0
+while {[check_antennas -report_file $flow_build/5_route_antennas.rpt] && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 10 \
+    -output_drc $flow_build/5_route_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $flow_build/5_route_antennas.rpt
+
+# Every signal net with a driver and a load has wires.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { error "route: $unrouted nets have no wires" }
+
+stage_done route $flow_build/5_route.odb
