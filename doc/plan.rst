@@ -391,9 +391,27 @@ Clocks and crossings
      - 0.5 ns max
 
 In scan shift (mode ``shift``) all clocks run at 25 MHz. Setup uncertainty is 0.4 ns on ``clk_core``
-and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere. The ``clk_core`` insertion
-delay from the east pin across the central band and the flash channel was estimated at 3.0 to 3.4 ns
-against the 3.5 ns bound, which makes it the first figure to check after the clock tree.
+and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere.
+
+Clock trees
+-----------
+
+Each clock pin drives a ``clkbuf_16`` placed on the core edge beside it, and each tree starts
+there. Without it the port's own driver would see the whole wire to the middle of its tree. The
+port clocks reach only the port strip, so their trees stay inside it: each ``rx_clkN`` tree covers
+band N, and ``tx_clk`` enters at mid-height and covers all four bands.
+
+``clk_core`` enters on the east edge in the middle of the central band and reaches the whole core,
+across the flash channel to the core sides of the elastic buffers in the port strip. The farthest
+of these sinks is about 3,100 um of wire from the pin. Clock gates are upsized to ``sdlclkp_4``, and
+a gate with at most 18 registers drives them directly, because a tree below it would add two buffer
+levels to every gated register and the free registers would be delayed as much to balance them.
+Larger gated branches get their own tree below the gate.
+
+The 3.5 ns insertion delay bound is not met at ss. At about 0.5 ns per millimetre of buffered
+met3 at the slow corner, the wire alone costs 1.5 ns, and the tree levels, the gate and the leaf
+stage bring the free registers to 3.1 to 4.0 ns. The figures of each run are in the run records,
+and the miss is listed among the open sign-off items.
 
 Only these signals cross between clocks:
 
@@ -509,8 +527,9 @@ Floorplan
 
 The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros
 together fill 46% of it at 1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
-of 479.78 x 397.5 um). The floorplan run of the flow gave a core of 2,533.68 x 1,689.12 um (1.50:1)
-in a die of 2,574.16 x 1,732.64 um, at 46.0% utilization, and the figures below are for this size.
+of 479.78 x 397.5 um). The floorplan run of the flow at six windows gave a core of 2,515.28 x 1,675.52 um
+(1.50:1) in a die of 2,555.76 x 1,719.04 um, at 46.0% utilization, and the figures below are for
+this size.
 
 ::
 
@@ -561,10 +580,10 @@ Macro pin drivers
   ``dont_touch``, and the buffers themselves are not, so that the resizer can still buffer the net
   that feeds them.
 
-Central band, about 776 um tall
+Central band, about 762 um tall
   Threads at its west end, next to the flash channel, the arbiter under the bank pins, and the
   registers, ``host_port`` and DC unit at its east end by their pins. Two macro rows of 416.54 um,
-  two channels of 40 um and the band make the 1,689.12 um height.
+  two channels of 40 um and the band make the 1,675.52 um height.
 
 The cells fill only about 16% of the area left by the macros, since the size is set by the macro
 area. Pins per edge:
@@ -612,9 +631,9 @@ inserts and stitches the chains, so in RTL ``scan_in`` is unused and ``scan_out`
 Measured figures and estimates
 ==============================
 
-The flow has run through synthesis, floorplan and placement, and the bench has run on the RTL with
-its mutants. Timing at placement is still being closed, so this document gives no slack figure, and
-the clock tree, routing and sign-off timing have not been run. The table gives the nature of each
+The flow has run through clock trees and global routing, and the bench has run on the RTL with its
+mutants and coverage. Global routing still overflows at the west end of the central band, and the
+first sign-off of the routed layout has not been run, so this document gives no slack figure. The table gives the nature of each
 main figure and the run that made it or will make it. Figures that pass through the SRAM macros
 stay estimates even after sign-off timing, because the macros have a typical view only.
 
@@ -647,7 +666,7 @@ stay estimates even after sign-off timing, because the macros have a typical vie
      - estimate from the per-window cost
      - synthesis of the flow at six windows
    * - core and die
-     - core 2,533.68 x 1,689.12 um, die 2,574.16 x 1,732.64 um, 46.0% utilization
+     - core 2,515.28 x 1,675.52 um, die 2,555.76 x 1,719.04 um, 46.0% utilization (six windows)
      - measured
      - floorplan run of the flow
    * - pin-to-pin delay
@@ -685,7 +704,11 @@ stay estimates even after sign-off timing, because the macros have a typical vie
    * - ``clk_core`` insertion delay
      - 3.0 to 3.4 ns
      - estimate
-     - clock tree run, not yet made
+     - replaced by the measured figure
+   * - ``clk_core`` insertion delay and skew
+     - 4.46 ns and 1.40 ns at ss, 1.76 ns and 0.52 ns at ff, against 3.5 and 0.6
+     - measured, placement parasitics
+     - clock tree stage, run 004
    * - slew at macro address pins
      - 64 ps at 47 fF behind ``clkinv_16``, hence a ``buf_8`` at each pin
      - library calculation
@@ -700,3 +723,12 @@ phases they depend on are not seen by static timing.
 
 
 .. include:: protocol.rst
+
+
+RTL freeze
+==========
+
+The RTL was frozen at commit fd415b7, whose last change made ``mii_rx`` drop a frame that is
+already running when its reset ends (run 005). Every later change to rtl/ needs a reason from a
+report, a review or a failing test, and is listed here with it. At the freeze the die is
+2,555.76 x 1,719.04 um and the core 2,515.28 x 1,675.52 um.

@@ -7,15 +7,27 @@ read_constraints func
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The flash fence has placed its flops; repair buffers and antenna diodes may now use its sites.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  odb::dbRegion_destroy $region
+}
+
 # Routing resources
 # The stock reduction of 0.2 on every layer. With 0.5 and 0.35 on met1 and met2 the first pass
 # started from twice the overflow (runs/004). The thread and window logic at the west end of the
-# central band overflows at any placement density tried, so global routing gives up after 30
+# central band overflows at any placement density tried. Rounds of rip-up took from 1 to 7
+# minutes each there and 30 had not finished in 50 minutes, so global routing stops after 5
 # rounds and leaves what is left to the detailed router; the stage log gives the overflow.
 set_global_routing_layer_adjustment met1-met4 0.2
 
-pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# The tree's non-default rules come off: under congestion the router drops them one net at a
+# time and starts its rounds again each time.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $flow_build/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss
@@ -23,18 +35,20 @@ report_checks -path_delay min -format end -group_path_count 1 -scenes ff
 report_tns
 
 # Repair on global-route parasitics
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance were repaired with margin at placement and after the tree. Repair runs
+# outside the incremental router, which would reroute every touched net at once in the crowded
+# area and stalled repair_design for over 15 minutes; only the legalized moves are rerouted.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_repair.rpt
 
 # Antennas
 # The SRAM views carry an antenna gate area on every input pin, so nets into the macros are
 # judged too. A margin of 30% covers the detailed router's detours.
-global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_antenna.rpt
 check_placement -verbose

@@ -6,18 +6,16 @@ set ::clock_tree_built 1
 read_constraints func
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
-# The router stops after 25 rounds: a design that is still not clean by then is congested, and
+# The router stops after 5 rounds: the design is congested (runs/006), and
 # the markers left are listed rather than ground down for hours.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 25 \
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 5 \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Antennas left after routing get diodes and a local reroute, up to three rounds.
-set rounds 0
-while {[check_antennas -report_file $flow_build/5_route_antennas.rpt] && $rounds < 3} {
+# Antennas left after routing get diodes and a local reroute, in one round.
+if {[check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 10 \
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 3 \
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
-  incr rounds
 }
 check_antennas -report_file $flow_build/5_route_antennas.rpt
 

@@ -50,3 +50,33 @@ record says otherwise; hold is at ff n40C 1.95 V.
      -
      -
      - 003-bench.rst
+   * - 004
+     - 860c6ae
+     - global route, stopped
+     - +0.064 (cts)
+     - 0 (cts)
+     - +0.10 (cts)
+     - 155,137 at the first pass
+     - not run
+     - 52.2% utilization
+     - 004-clock-tree-and-congestion.rst
+   * - 005
+     - fd415b7
+     - signoff bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 005-bench-reset-release.rst
+   * - 006
+     - 37277a7
+     - global route with repair and antennas
+     - -0.270 (global route)
+     - -0.3 (global route)
+     - -0.267 (global route)
+     - 81,815 after five rounds
+     - not run
+     - 52% utilization
+     - 006-global-route.rst

@@ -1,0 +1,83 @@
+=====================================
+Run 006: global routing of the tree
+=====================================
+
+Commit 37277a7 with the changes to flow/grt.tcl recorded below, on the RTL of fd415b7 (57,211
+synthesized cells), ``make grt`` on 8 threads after ``make cts``. Placement density 0.70 as in run
+002, since the trials of run 004 showed that a lower density does not move the overflow.
+
+Clock tree and repair
+=====================
+
+The tree stage of run 004 on the new netlist repaired setup to +0.064 ns at ss (6 endpoints had
+failed) and inserted 415 hold buffers at ff, all with placement parasitics. The shift-mode hold
+session then inserted 167 hold buffers for 211 endpoints, all on chain links (SCD pins) and the
+port reset synchronizers.
+
+Global routing
+==============
+
+The stage went through four versions in this run, each stopped for a cause seen in its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - what happened
+     - change
+   * - 30 rounds, adjustments 0.2
+     - pin access 7 min, then rounds of 1 to 7 min each; at round 19 after 50 min
+     - 5 rounds
+   * - 5 rounds
+     - after each set of rounds the router dropped the tree's non-default rule on one more
+       clock net (GRT-0273, 22 nets) and started its rounds again
+     - non-default rules removed before routing, pin access left to the detailed router
+   * - repair inside the incremental router
+     - ``repair_design`` made no progress in 15 minutes, rerouting each touched net in the
+       crowded area
+     - repair_design dropped (done with margin at placement and after the tree), repair_timing
+       outside the incremental router, as the stock flow does
+   * - antenna repair
+     - ``DPL-0017 cannot place instance u_flash.flash_out[47]``: the diodes took the sites of
+       the flash fence, which only its flops may use
+     - the fence is removed once its flops are placed
+
+Final congestion report of the first global route (five rounds)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            690534        314324           45.52%            16 /  2 / 33370
+    met2            596403        315042           52.82%             2 / 14 / 26274
+    met3            444589        193350           43.49%             7 /  2 / 14860
+    met4            279205        100900           36.14%             1 /  9 / 7311
+    Total          2010731        923616           45.93%            26 / 27 / 81815
+
+Timing on global-route parasitics, before and after repair (func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before repair
+     - after repair
+   * - setup at ss
+     - -2.182 ns, TNS -45.3 ns, 116 endpoints
+     - -0.270 ns, TNS -0.3 ns, 1 endpoint (``u_regs.treg_rdata[17]``)
+   * - hold at ff
+     - 482 endpoints below the 0.1 ns margin
+     - -0.267 ns (``thread[2].u_thread.datagram_address[3]`` scan input)
+
+The worst setup path ends in the register read mux of ``esc_regs``, as in earlier placements; it
+crosses the crowded area and grows with its detours. Antenna repair found 1,878 violations, put
+651 jumpers on 564 nets and then 3,011 diodes; 1,390 remained after the first round.
+
+What is open
+============
+
+Global routing ends with 81,815 of overflow, nearly all in the west half of the central band,
+where no placement density or padding tried in run 004 moved it. Detailed routing, fill, the GDS
+and the first full sign-off were not reached in this session. The next pass needs less wiring
+there rather than more settings: the unnamed logic nets of the flat netlist, of 5 to 11 pins over
+300 to 400 um, lead mostly to the registers of the DC unit, the register file and the host port.
+Hierarchical synthesis would keep module names on that logic so that it can be placed by unit,
+and the plan's east-end placement of those units can be tried again with their logic, not only
+their flops, in the region.

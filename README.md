@@ -16,12 +16,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL is complete and passes its testbench; the flow runs through detailed
-placement, where timing at the slow corner is met on clk_core. Clock trees, routing, GDS and the
-full sign-off are the next work, so every check that needs them stands open in
-[signoff/pending](signoff/pending). Figures below are from commit 2e3dfda and the runs named; the
-run records are in [runs/](runs/README.rst). The picture shows the placed design (run 002): the
-port strip on the west edge, the flash column beside it, SRAM rows north and south, logic in the
+Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes
+its testbench with 99.3% line and 98.4% branch coverage. The flow runs through clock trees and
+global routing, but global routing ends with overflow at the west end of the central band
+(run 006), so the layout is not clean and the full sign-off has not been run on it yet. Every
+check that is not met stands in [signoff/pending](signoff/pending) with its figure. The run
+records are in [runs/](runs/README.rst). The picture shows the placed design (run 002): the port
+strip on the west edge, the flash column beside it, SRAM rows north and south, logic in the
 central band.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
@@ -32,18 +33,20 @@ synthesizes to 57,211 cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 003 |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 003 |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 003 |
-| underruns in every bench run | none | none | signoff bench, 003 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 75% | signoff mutants, 003 |
-| clk_core setup at ss (placement) | met in both modes | +0.191 ns (func) | make place, 002 |
-| hold at ff (placement) | met in both modes | -1.66 ns on the 20 MII outputs, -0.11 ns on port reset synchronizers in shift | make place, 002 |
-| clock skew and insertion delay | 0.6/3.5 ns clk_core, 0.5/3.0 ns port clocks | not measured, no clock tree yet | |
-| Gray bus skew and launch to capture | 1.5 ns, 8 ns | bounded by set_max_delay 8 ns in the SDC, not measured after routing | |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 005 |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 005 |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 005 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 005 |
+| coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 005 |
+| setup at ss, both modes | met | +0.064 ns after the tree (func, placement parasitics); -2.18 ns on global-route parasitics before repair | make cts, make grt, 004 and 006 |
+| hold at ff, both modes | met | met after the tree with 0.1 ns of margin (func and shift, placement parasitics) | make cts, 004 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 4.46 ns and 1.40 ns at ss; 1.76 ns and 0.52 ns at ff | make reports on the tree, 004 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.82 ns and 0.16 ns at ss | make reports on the tree, 004 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.71 ns and 4.83 ns at ss, placement parasitics | make reports on the tree, 004 |
+| global routing overflow | none | 81,815 after five rounds | make grt, 006 |
 | static IR drop | at most 3% per rail | not measured, no routed grid yet | |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 57,211 | make synth, 002 |
-| die | 1.5:1, 46% starting utilization | 2574.16 x 1732.64 um, 46.0% | make floorplan, 001 |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 57,211 | make synth, 006 |
+| die and core | 1.5:1, 46% starting utilization | die 2555.76 x 1719.04 um, core 2515.28 x 1675.52 um, 46.0% | make floorplan, 006 |
 
 ## Layout of the repository
 
@@ -73,15 +76,19 @@ The test command, run by CI on every landing:
     make ci
 
 It checks the reference model and that the committed cases are current, runs the flow through
-global placement, runs `signoff` on the RTL (lock, design, bench) and `signoff --early` on the
-placed database, and holds the placed design to the floorplan and scan targets.
+global placement, checks the grid's feed points in signoff/esc.toml against the floorplan, runs
+`signoff` on the RTL (lock, design, bench, coverage, mutants) and `signoff --early` on the placed
+database, and holds the placed design to the floorplan and scan targets.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make place` | the flow up to that stage; a stage reruns only when the content of its inputs changed |
+| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage (`final` ends with the GDS); a stage reruns only when the content of its inputs changed |
 | `make bench` | `signoff` design and bench checks |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | Murphi models of the mailbox hand-over (outside CI) |
-| `make signoff` | full sign-off (stages after placement are not written yet) |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, timing and crossing report per clock, in build/handoff/ |
+| `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
+| `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
+| `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
 
 Build results go to build/, which may be a link to a cache folder.
