@@ -1,31 +1,5 @@
 # Gray pointer buses at their first synchronizer stage in mode func, at one corner
-source flow/common.tcl
-
-set corner $::env(FLOW_CORNER)
-set odb $::env(FLOW_ODB)
-set report_file $::env(FLOW_REPORT)
-read_stage $odb $corner
-set block [ord::get_db_block]
-
-# Constraints and parasitics
-set ::clock_tree_built 1
-read_constraints func
-set spef [expr {[info exists ::env(FLOW_SPEF_$corner)] ? $::env(FLOW_SPEF_$corner) : ""}]
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "read from $spef"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "estimated from global routing"
-} else {
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-      error "gray_report: $odb has detailed routing but no global routes; give FLOW_SPEF_$corner"
-    }
-  }
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+source flow/report_setup.tcl
 
 # Buses
 # Source registers of each kind, the clock that is planned to capture them and the bus width.

@@ -14,6 +14,23 @@ failed) and inserted 415 hold buffers at ff, all with placement parasitics. The 
 session then inserted 167 hold buffers for 211 endpoints, all on chain links (SCD pins) and the
 port reset synchronizers.
 
+``make reports`` on that tree (placement parasitics), from its reports at ss::
+
+    clock       port_ns   mean_ns insert_ns  limit_ns   skew_ns  limit_ns   result
+    clk_core      0.000     3.875     4.607       3.5     1.589       0.6   fail
+    rx_clk0       0.000     1.342     1.410       3.0     0.151       0.5   pass
+    rx_clk1       0.000     1.342     1.413       3.0     0.156       0.5   pass
+    rx_clk2       0.000     1.363     1.420       3.0     0.123       0.5   pass
+    rx_clk3       0.000     1.313     1.390       3.0     0.169       0.5   pass
+    tx_clk        0.000     1.764     1.884       3.0     0.211       0.5   pass
+
+At ff ``clk_core`` reads 1.836 ns and a skew of 0.607 ns, so its skew misses there too, by 7 ps.
+The earliest sink is an SRAM clock pin (3.02 ns at ss) and the latest a gated thread register
+(4.61 ns). All 16 Gray buses pass at both corners: at ss the largest bit-to-bit skew is 0.716 ns
+(``transmit[2].u_buffer.write_gray``) and the longest launch to capture 4.909 ns
+(``transmit[0].u_buffer.read_gray``). Utilization is 0.523 of the core with the macros (68,465
+cells, 682,521 um2, taps not counted).
+
 Global routing
 ==============
 

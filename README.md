@@ -38,11 +38,11 @@ synthesizes to 57,211 cells.
 | pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 005 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 005 |
 | coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 005 |
-| setup at ss, both modes | met | +0.064 ns after the tree (func, placement parasitics); -2.18 ns on global-route parasitics before repair | make cts, make grt, 004 and 006 |
-| hold at ff, both modes | met | met after the tree with 0.1 ns of margin (func and shift, placement parasitics) | make cts, 004 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 4.46 ns and 1.40 ns at ss; 1.76 ns and 0.52 ns at ff | make reports on the tree, 004 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.82 ns and 0.16 ns at ss | make reports on the tree, 004 |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.71 ns and 4.83 ns at ss, placement parasitics | make reports on the tree, 004 |
+| setup at ss, both modes | met | met after the tree (func, placement parasitics); -0.270 ns on global-route parasitics after repair | make cts, make grt, 006 |
+| hold at ff, both modes | met | met after the tree with 0.1 ns of margin (func and shift, placement parasitics); -0.267 ns on global-route parasitics | make cts, make grt, 006 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 4.61 ns and 1.59 ns at ss; 1.84 ns and 0.61 ns at ff (placement parasitics) | make reports on the tree, 006 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.88 ns and 0.21 ns at ss | make reports on the tree, 006 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.72 ns and 4.91 ns at ss, placement parasitics | make reports on the tree, 006 |
 | global routing overflow | none | 81,815 after five rounds | make grt, 006 |
 | static IR drop | at most 3% per rail | not measured, no routed grid yet | |
 | synthesized cells | at most 117,000 (1.5 x 78,000) | 57,211 | make synth, 006 |
