@@ -97,4 +97,7 @@ there rather than more settings: the unnamed logic nets of the flat netlist, of 
 300 to 400 um, lead mostly to the registers of the DC unit, the register file and the host port.
 Hierarchical synthesis would keep module names on that logic so that it can be placed by unit,
 and the plan's east-end placement of those units can be tried again with their logic, not only
-their flops, in the region.
+their flops, in the region. The RTL of those units decodes and reads the register space separately
+for each of the four threads and for the host (in ``dc_unit`` a 256-way write decode per thread and
+a read multiplexer per thread), so the first place to look for less wiring is there; that would be
+an RTL change after the freeze, with this report as its reason.
