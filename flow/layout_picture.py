@@ -1,4 +1,5 @@
-"""Picture of a placed esc database, drawn from its DEF: klayout -zz -r ... -rd layout_def=DEF -rd picture=PNG"""
+"""Picture of a placed esc database, drawn from its DEF: klayout -zz -r ... -rd layout_def=DEF -rd picture=PNG,
+optionally with the overflowing cells of a global-routing congestion report: -rd congestion=RPT"""
 import os
 import re
 
@@ -54,11 +55,31 @@ for name, master, x, y, orient in pattern.findall(components):
     kind = next(kind for kind, _, test in kinds if test(master, name.replace("\\", "")))
     top.shapes(layers[kind]).insert(pya.Box(int(x), int(y), int(x) + width, int(y) + height))
 
+# Global-routing overflow, one box per congested cell of the routing grid, darker where it overflows more
+overflow_levels = [(1, 0xffb0b0), (4, 0xff6060), (10, 0xd00000)]
+congestion_report = globals().get("congestion", "")
+if congestion_report:
+    with open(congestion_report) as handle:
+        report = handle.read()
+    for index in range(len(overflow_levels)):
+        layers[f"overflow {index}"] = layout.layer(200 + index, 0)
+    marker = re.compile(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    markers = 0
+    for amount, x0, y0, x1, y1 in marker.findall(report):
+        level = max(index for index, (least, _) in enumerate(overflow_levels) if int(amount) >= least)
+        box = pya.Box(*[int(float(value) * units) for value in (x0, y0, x1, y1)])
+        top.shapes(layers[f"overflow {level}"]).insert(box)
+        markers += 1
+    if not markers:
+        raise SystemExit(f"layout_picture: no overflow markers read from {congestion_report}")
+    kinds = [kind for kind in kinds if kind[0] in ("macro", "flop", "logic")]
+    kinds += [(f"overflow {index}", color, None) for index, (_, color) in enumerate(overflow_levels)]
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
-for index, (kind, color, _) in enumerate(kinds):
+for kind, color, _ in kinds:
     node = pya.LayerPropertiesNode()
-    node.source = f"{index + 1}/0"
+    node.source = f"{layout.get_info(layers[kind]).layer}/0"
     node.name = kind
     node.fill_color = color
     node.frame_color = color

@@ -87,6 +87,17 @@ The worst setup path ends in the register read mux of ``esc_regs``, as in earlie
 crosses the crowded area and grows with its detours. Antenna repair found 1,878 violations, put
 651 jumpers on 564 nets and then 3,011 diodes; 1,390 remained after the first round.
 
+The picture shows the placed cells of this run (flops green, other logic blue, macros violet)
+under the overflowing cells of the routing grid from the first global route, pink for an overflow
+of 1 to 3 tracks, red for 4 to 9 and dark red for 10 or more. It was drawn by
+``klayout -zz -r flow/layout_picture.py -rd layout_def=build/flow/4_place.def -rd
+picture=runs/esc_congestion_006.png -rd congestion=build/flow/5_grt_congestion.rpt``. Most overflow
+lies between the port strip and the main logic, over the threads; the router also sends wires over
+the two western banks, where met1 to met4 are blocked.
+
+.. image:: esc_congestion_006.png
+   :width: 100%
+
 What is open
 ============
 
