@@ -19,7 +19,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes
 its testbench with 99.3% line and 98.4% branch coverage. The flow runs through clock trees and
 global routing, but global routing ends with overflow at the west end of the central band
-(run 006), so the layout is not clean and the full sign-off has not been run on it yet. Every
+(run 006, with a picture of it). The stages for detailed routing, fill and the GDS are written but
+have not been reached, so the full sign-off has not been run on a layout yet. Every
 check that is not met stands in [signoff/pending](signoff/pending) with its figure. The run
 records are in [runs/](runs/README.rst). The picture shows the placed design (run 002): the port
 strip on the west edge, the flash column beside it, SRAM rows north and south, logic in the
