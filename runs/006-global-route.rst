@@ -85,7 +85,9 @@ Timing on global-route parasitics, before and after repair (func):
 
 The worst setup path ends in the register read mux of ``esc_regs``, as in earlier placements; it
 crosses the crowded area and grows with its detours. Antenna repair found 1,878 violations, put
-651 jumpers on 564 nets and then 3,011 diodes; 1,390 remained after the first round.
+651 jumpers on 564 nets and then 3,011 diodes; 1,390 remained after the first round. Its next
+round, rerouting those nets in the crowded area on one thread, printed nothing for 44 minutes and
+was stopped, so this run wrote no global-routing database.
 
 The picture shows the placed cells of this run (flops green, other logic blue, macros violet)
 under the overflowing cells of the routing grid from the first global route, pink for an overflow
