@@ -72,7 +72,7 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 005-bench-reset-release.rst
    * - 006
      - 37277a7
-     - global route with repair and antennas
+     - global route and repair; second antenna round stopped
      - -0.270 (global route)
      - -0.3 (global route)
      - -0.267 (global route)
