@@ -8,13 +8,13 @@ if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
 # The router stops after 5 rounds: the design is congested (runs/006), and
 # the markers left are listed rather than ground down for hours.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 5 \
+detailed_route -droute_end_iter 5 \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Antennas left after routing get diodes and a local reroute, in one round.
 if {[check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 3 \
+  detailed_route -droute_end_iter 3 \
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $flow_build/5_route_antennas.rpt
