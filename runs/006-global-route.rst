@@ -100,6 +100,12 @@ the two western banks, where met1 to met4 are blocked.
 .. image:: esc_congestion_006.png
    :width: 100%
 
+A trial of flow/route.tcl on a global route of the same tree without the antenna step first
+stopped at once on ``DRT-0509 -bottom_routing_layer is deprecated`` (fixed: the layers come from
+``set_routing_layers``). Run again on 8 threads, pin access took 5 minutes and the first round of
+detailed routing reached 10% after 9 minutes, so a round takes about an hour and a half here; the
+session ended before it finished.
+
 What is open
 ============
 
