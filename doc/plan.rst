@@ -527,9 +527,10 @@ Floorplan
 
 The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros
 together fill 46% of it at 1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
-of 479.78 x 397.5 um). The floorplan run of the flow at six windows gave a core of 2,515.28 x 1,675.52 um
-(1.50:1) in a die of 2,555.76 x 1,719.04 um, at 46.0% utilization, and the figures below are for
-this size.
+of 479.78 x 397.5 um). The flat netlist of the RTL freeze gave a core of 2,515.28 x 1,675.52 um in a
+die of 2,555.76 x 1,719.04 um. Synthesis by unit (run 007) adds 2.3% of area, and the core is now
+2,543.80 x 1,697.28 um (1.50:1) in a die of 2,584.28 x 1,740.80 um, at 46.0% utilization. The
+figures below are for the earlier size unless a run is named.
 
 ::
 
@@ -732,3 +733,7 @@ The RTL was frozen at commit fd415b7, whose last change made ``mii_rx`` drop a f
 already running when its reset ends (run 005). Every later change to rtl/ needs a reason from a
 report, a review or a failing test, and is listed here with it. At the freeze the die is
 2,555.76 x 1,719.04 um and the core 2,515.28 x 1,675.52 um.
+
+The netlist, not the RTL, changed after the freeze: run 007 maps each unit on its own, for the
+routing overflow of run 006, and that netlist needs 2.3% more area. With the core sized at 46%
+starting utilization the die is now 2,584.28 x 1,740.80 um and the core 2,543.80 x 1,697.28 um.

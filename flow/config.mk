@@ -23,7 +23,12 @@ export ABC_AREA = 1
 else ifneq ($(ESC_MAPPING),stock)
 $(error ESC_MAPPING must be delay or stock, not '$(ESC_MAPPING)')
 endif
-export SYNTH_HIERARCHICAL = 0
+# Each unit is mapped on its own and keeps its instance path in its cells' names; flow.mk
+# flattens the mapped netlist. Flat synthesis shared logic between units (the four threads'
+# decodes and the register reads), and those shared gates pulled wires across the central band:
+# in run 007 the same floorplan and placement overflowed 66,600 first-pass global-routing tracks
+# from the flat netlist and 23,400 from this one.
+export SYNTH_HIERARCHICAL = 1
 
 # ABC maps against the typical library, which is about twice as fast as the slow
 # corner, so it gets half of the 12 ns clk_core period.

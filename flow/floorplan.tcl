@@ -27,8 +27,8 @@ set margin_x [expr {44 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
@@ -295,6 +295,30 @@ for {set port 0} {$port < 4} {incr port} {
   }
   puts "floorplan: $members cells in the port $port band"
 }
+
+# East units
+# The DC unit, register file, host port and interrupt unit keep to the east end of the central
+# band, beside the register port. Left to itself the placer drew the DC unit west over the flash
+# channel and the register file after the threads, and the host's read paths crossed the band
+# twice (-4.7 ns before repair at global routing, run 007); with this region the trials of run 007
+# left 388 tracks of overflow after ten rounds of global routing, against 1,323 without it.
+set east_region [odb::dbRegion_create $block east_band]
+$east_region setRegionType INCLUSIVE
+odb::dbBox_create $east_region [microns [expr {$core_right - 785.0}]] [microns [expr {$central_bottom + 20.0}]] \
+  [microns [expr {$core_right - 20.0}]] [microns [expr {$central_top - 20.0}]]
+set group [odb::dbGroup_create $east_region east_units]
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach prefix {u_dc u_regs u_host u_irq} {
+    if {[string first "$prefix." $name] == 0} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts "floorplan: $members cells in the east band"
 
 # Port-0 read registers
 # Each wrapper registers its port-0 read data at the edge after the read. Port 0 faces the edge

@@ -8,7 +8,10 @@ DESIGN_JSON ?= design.json
 # left to it) or stock (the ORFS defaults)
 FLOW_MAPPING ?= delay
 NUM_CORES := 8
-FLOW_PLACE_DENSITY ?= 0.70
+# Placement target density. The DC unit's register read multiplexers need more room than the
+# rest: in the trials of run 007 (global placement, then ten rounds of global routing) 0.70 left
+# 8,784 tracks of overflow over the DC unit, 0.55 left 3,457 and 0.45 left 1,056, for 6% more wire.
+FLOW_PLACE_DENSITY ?= 0.45
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -50,7 +53,7 @@ $(FLOW_VIEW_FILES) &: $(FLOW_BUILD)/views.stamp
 
 # synthesis
 $(FLOW_BUILD)/synth.stamp: FORCE | $(FLOW_VIEW_FILES)
-	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING)
+	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk flow/flatten.tcl $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING)
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth.stamp
 	rm -rf $(FLOW_ORFS) && mkdir -p $(FLOW_LOGS)
@@ -60,8 +63,11 @@ $(FLOW_NETLIST): $(FLOW_BUILD)/synth.stamp
 	  ESC_MAPPING=$(FLOW_MAPPING) \
 	  $(CURDIR)/$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
-	cp $(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v $@
-	cp $(FLOW_ORFS)/reports/sky130hd/esc/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	FLATTEN_IN=$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v FLATTEN_OUT=$@.part \
+	  FLATTEN_STAT=$(FLOW_BUILD)/1_synth_stat.txt \
+	  FLATTEN_LIBS="$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(FLOW_VIEW_FILES))" \
+	  yosys -q -c flow/flatten.tcl > $(FLOW_LOGS)/1_flatten.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_flatten.log; exit 1; }
+	mv $@.part $@
 	@echo "synth: $$(cat $(FLOW_LOGS)/1_synth.time)"
 
 # floorplan: core, macros, pins, fences, scan flops, SRAM pin drivers, taps, grid

@@ -5,16 +5,16 @@ read_stage $flow_build/2_floorplan.odb
 read_constraints func
 
 # Placement
-# The cells need only a third of the free area, so at a low target density the placer
-# spreads each unit over the whole central band and its paths cross it on buffered wires.
-# A high target keeps related logic together; repair adds about a tenth to the area.
+# The cells need only a third of the free area, so at a very low target density the placer
+# spreads each unit over the whole central band and its paths cross it on buffered wires; at a
+# high one the DC unit's read multiplexers overflow the routing above them (flow.mk).
 global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# The port bands have done their work once the units sit in them: the legalizer would keep
-# every later buffer out of an inclusive region, port buffers included.
+# The port and east bands have done their work once the units sit in them: the legalizer would
+# keep every later buffer out of an inclusive region, port buffers included.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-  if {![string match port*_band [$region getName]]} continue
+  if {[$region getName] eq "flash_fence"} continue
   foreach group [$region getGroups] { odb::dbGroup_destroy $group }
   odb::dbRegion_destroy $region
 }

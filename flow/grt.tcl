@@ -15,10 +15,10 @@ foreach region [$block getRegions] {
 
 # Routing resources
 # The stock reduction of 0.2 on every layer. With 0.5 and 0.35 on met1 and met2 the first pass
-# started from twice the overflow (runs/004). The thread and window logic at the west end of the
-# central band overflows at any placement density tried. Rounds of rip-up took from 1 to 7
-# minutes each there and 30 had not finished in 50 minutes, so global routing stops after 5
-# rounds and leaves what is left to the detailed router; the stage log gives the overflow.
+# started from twice the overflow (runs/004). On the netlist of the flat synthesis 30 rounds had
+# not finished in 50 minutes (runs/006); on the hierarchical one ten rounds took under five
+# minutes in the trials of run 007 and each round still lowered the overflow, so the router gets
+# 15; the stage log gives what is left for the detailed router.
 set_global_routing_layer_adjustment met1-met4 0.2
 
 # The tree's non-default rules come off: under congestion the router drops them one net at a
@@ -27,7 +27,7 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $flow_build/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss

@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_constraints func
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
-# The router stops after 5 rounds: the design is congested (runs/006), and
-# the markers left are listed rather than ground down for hours.
-detailed_route -droute_end_iter 5 \
+# The router stops after 20 rounds at most, and sooner once no marker is left; markers left then
+# are listed in the report rather than ground down for hours.
+detailed_route -droute_end_iter 20 \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Antennas left after routing get diodes and a local reroute, in one round.

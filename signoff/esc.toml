@@ -3,7 +3,7 @@ include = "signoff/esc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow ends at placement for now; the routed database and GDS will come from the finish stage.
+# Netlist of synthesis, and the database and GDS of the finish stage
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -73,5 +73,5 @@ reason = "An entry is read only after the Gray write pointer that covers it has 
 # lines below are written by flow/floorplan.tcl (build/flow/power_sources.toml) and pasted
 # here; make power-sources-check compares the two.
 [power]
-sources.VDD = [["met5", 0.00, 1680.96], ["met5", 2555.76, 1680.96], ["met5", 0.00, 1653.76], ["met5", 2555.76, 1653.76], ["met5", 0.00, 1626.56], ["met5", 2555.76, 1626.56], ["met5", 0.00, 1599.36], ["met5", 2555.76, 1599.36], ["met5", 0.00, 1572.16], ["met5", 2555.76, 1572.16], ["met5", 0.00, 1544.96], ["met5", 2555.76, 1544.96], ["met5", 0.00, 1517.76], ["met5", 2555.76, 1517.76], ["met5", 0.00, 1490.56], ["met5", 2555.76, 1490.56], ["met5", 0.00, 1463.36], ["met5", 2555.76, 1463.36], ["met5", 0.00, 1436.16], ["met5", 2555.76, 1436.16], ["met5", 0.00, 1408.96], ["met5", 2555.76, 1408.96], ["met5", 0.00, 1381.76], ["met5", 2555.76, 1381.76], ["met5", 0.00, 1354.56], ["met5", 2555.76, 1354.56], ["met5", 0.00, 1327.36], ["met5", 2555.76, 1327.36], ["met5", 0.00, 1300.16], ["met5", 2555.76, 1300.16], ["met5", 0.00, 1272.96], ["met5", 2555.76, 1272.96], ["met5", 0.00, 1245.76], ["met5", 2555.76, 1245.76], ["met5", 0.00, 1218.56], ["met5", 2555.76, 1218.56], ["met5", 0.00, 1191.36], ["met5", 2555.76, 1191.36], ["met5", 0.00, 1164.16], ["met5", 2555.76, 1164.16], ["met5", 0.00, 1136.96], ["met5", 2555.76, 1136.96], ["met5", 0.00, 1109.76], ["met5", 2555.76, 1109.76], ["met5", 0.00, 1082.56], ["met5", 2555.76, 1082.56], ["met5", 0.00, 1055.36], ["met5", 2555.76, 1055.36], ["met5", 0.00, 1028.16], ["met5", 2555.76, 1028.16], ["met5", 0.00, 1000.96], ["met5", 2555.76, 1000.96], ["met5", 0.00, 973.76], ["met5", 2555.76, 973.76], ["met5", 0.00, 946.56], ["met5", 2555.76, 946.56], ["met5", 0.00, 919.36], ["met5", 2555.76, 919.36], ["met5", 0.00, 892.16], ["met5", 2555.76, 892.16], ["met5", 0.00, 864.96], ["met5", 2555.76, 864.96], ["met5", 0.00, 837.76], ["met5", 2555.76, 837.76], ["met5", 0.00, 810.56], ["met5", 2555.76, 810.56], ["met5", 0.00, 783.36], ["met5", 2555.76, 783.36], ["met5", 0.00, 756.16], ["met5", 2555.76, 756.16], ["met5", 0.00, 728.96], ["met5", 2555.76, 728.96], ["met5", 0.00, 701.76], ["met5", 2555.76, 701.76], ["met5", 0.00, 674.56], ["met5", 2555.76, 674.56], ["met5", 0.00, 647.36], ["met5", 2555.76, 647.36], ["met5", 0.00, 620.16], ["met5", 2555.76, 620.16], ["met5", 0.00, 592.96], ["met5", 2555.76, 592.96], ["met5", 0.00, 565.76], ["met5", 2555.76, 565.76], ["met5", 0.00, 538.56], ["met5", 2555.76, 538.56], ["met5", 0.00, 511.36], ["met5", 2555.76, 511.36], ["met5", 0.00, 484.16], ["met5", 2555.76, 484.16], ["met5", 0.00, 456.96], ["met5", 2555.76, 456.96], ["met5", 0.00, 429.76], ["met5", 2555.76, 429.76], ["met5", 0.00, 402.56], ["met5", 2555.76, 402.56], ["met5", 0.00, 375.36], ["met5", 2555.76, 375.36], ["met5", 0.00, 348.16], ["met5", 2555.76, 348.16], ["met5", 0.00, 320.96], ["met5", 2555.76, 320.96], ["met5", 0.00, 293.76], ["met5", 2555.76, 293.76], ["met5", 0.00, 266.56], ["met5", 2555.76, 266.56], ["met5", 0.00, 239.36], ["met5", 2555.76, 239.36], ["met5", 0.00, 212.16], ["met5", 2555.76, 212.16], ["met5", 0.00, 184.96], ["met5", 2555.76, 184.96], ["met5", 0.00, 157.76], ["met5", 2555.76, 157.76], ["met5", 0.00, 130.56], ["met5", 2555.76, 130.56], ["met5", 0.00, 103.36], ["met5", 2555.76, 103.36], ["met5", 0.00, 76.16], ["met5", 2555.76, 76.16], ["met5", 0.00, 48.96], ["met5", 2555.76, 48.96]]
-sources.VSS = [["met5", 0.00, 1694.56], ["met5", 2555.76, 1694.56], ["met5", 0.00, 1667.36], ["met5", 2555.76, 1667.36], ["met5", 0.00, 1640.16], ["met5", 2555.76, 1640.16], ["met5", 0.00, 1612.96], ["met5", 2555.76, 1612.96], ["met5", 0.00, 1585.76], ["met5", 2555.76, 1585.76], ["met5", 0.00, 1558.56], ["met5", 2555.76, 1558.56], ["met5", 0.00, 1531.36], ["met5", 2555.76, 1531.36], ["met5", 0.00, 1504.16], ["met5", 2555.76, 1504.16], ["met5", 0.00, 1476.96], ["met5", 2555.76, 1476.96], ["met5", 0.00, 1449.76], ["met5", 2555.76, 1449.76], ["met5", 0.00, 1422.56], ["met5", 2555.76, 1422.56], ["met5", 0.00, 1395.36], ["met5", 2555.76, 1395.36], ["met5", 0.00, 1368.16], ["met5", 2555.76, 1368.16], ["met5", 0.00, 1340.96], ["met5", 2555.76, 1340.96], ["met5", 0.00, 1313.76], ["met5", 2555.76, 1313.76], ["met5", 0.00, 1286.56], ["met5", 2555.76, 1286.56], ["met5", 0.00, 1259.36], ["met5", 2555.76, 1259.36], ["met5", 0.00, 1232.16], ["met5", 2555.76, 1232.16], ["met5", 0.00, 1204.96], ["met5", 2555.76, 1204.96], ["met5", 0.00, 1177.76], ["met5", 2555.76, 1177.76], ["met5", 0.00, 1150.56], ["met5", 2555.76, 1150.56], ["met5", 0.00, 1123.36], ["met5", 2555.76, 1123.36], ["met5", 0.00, 1096.16], ["met5", 2555.76, 1096.16], ["met5", 0.00, 1068.96], ["met5", 2555.76, 1068.96], ["met5", 0.00, 1041.76], ["met5", 2555.76, 1041.76], ["met5", 0.00, 1014.56], ["met5", 2555.76, 1014.56], ["met5", 0.00, 987.36], ["met5", 2555.76, 987.36], ["met5", 0.00, 960.16], ["met5", 2555.76, 960.16], ["met5", 0.00, 932.96], ["met5", 2555.76, 932.96], ["met5", 0.00, 905.76], ["met5", 2555.76, 905.76], ["met5", 0.00, 878.56], ["met5", 2555.76, 878.56], ["met5", 0.00, 851.36], ["met5", 2555.76, 851.36], ["met5", 0.00, 824.16], ["met5", 2555.76, 824.16], ["met5", 0.00, 796.96], ["met5", 2555.76, 796.96], ["met5", 0.00, 769.76], ["met5", 2555.76, 769.76], ["met5", 0.00, 742.56], ["met5", 2555.76, 742.56], ["met5", 0.00, 715.36], ["met5", 2555.76, 715.36], ["met5", 0.00, 688.16], ["met5", 2555.76, 688.16], ["met5", 0.00, 660.96], ["met5", 2555.76, 660.96], ["met5", 0.00, 633.76], ["met5", 2555.76, 633.76], ["met5", 0.00, 606.56], ["met5", 2555.76, 606.56], ["met5", 0.00, 579.36], ["met5", 2555.76, 579.36], ["met5", 0.00, 552.16], ["met5", 2555.76, 552.16], ["met5", 0.00, 524.96], ["met5", 2555.76, 524.96], ["met5", 0.00, 497.76], ["met5", 2555.76, 497.76], ["met5", 0.00, 470.56], ["met5", 2555.76, 470.56], ["met5", 0.00, 443.36], ["met5", 2555.76, 443.36], ["met5", 0.00, 416.16], ["met5", 2555.76, 416.16], ["met5", 0.00, 388.96], ["met5", 2555.76, 388.96], ["met5", 0.00, 361.76], ["met5", 2555.76, 361.76], ["met5", 0.00, 334.56], ["met5", 2555.76, 334.56], ["met5", 0.00, 307.36], ["met5", 2555.76, 307.36], ["met5", 0.00, 280.16], ["met5", 2555.76, 280.16], ["met5", 0.00, 252.96], ["met5", 2555.76, 252.96], ["met5", 0.00, 225.76], ["met5", 2555.76, 225.76], ["met5", 0.00, 198.56], ["met5", 2555.76, 198.56], ["met5", 0.00, 171.36], ["met5", 2555.76, 171.36], ["met5", 0.00, 144.16], ["met5", 2555.76, 144.16], ["met5", 0.00, 116.96], ["met5", 2555.76, 116.96], ["met5", 0.00, 89.76], ["met5", 2555.76, 89.76], ["met5", 0.00, 62.56], ["met5", 2555.76, 62.56], ["met5", 0.00, 35.36], ["met5", 2555.76, 35.36]]
+sources.VDD = [["met5", 0.00, 1708.16], ["met5", 2584.28, 1708.16], ["met5", 0.00, 1680.96], ["met5", 2584.28, 1680.96], ["met5", 0.00, 1653.76], ["met5", 2584.28, 1653.76], ["met5", 0.00, 1626.56], ["met5", 2584.28, 1626.56], ["met5", 0.00, 1599.36], ["met5", 2584.28, 1599.36], ["met5", 0.00, 1572.16], ["met5", 2584.28, 1572.16], ["met5", 0.00, 1544.96], ["met5", 2584.28, 1544.96], ["met5", 0.00, 1517.76], ["met5", 2584.28, 1517.76], ["met5", 0.00, 1490.56], ["met5", 2584.28, 1490.56], ["met5", 0.00, 1463.36], ["met5", 2584.28, 1463.36], ["met5", 0.00, 1436.16], ["met5", 2584.28, 1436.16], ["met5", 0.00, 1408.96], ["met5", 2584.28, 1408.96], ["met5", 0.00, 1381.76], ["met5", 2584.28, 1381.76], ["met5", 0.00, 1354.56], ["met5", 2584.28, 1354.56], ["met5", 0.00, 1327.36], ["met5", 2584.28, 1327.36], ["met5", 0.00, 1300.16], ["met5", 2584.28, 1300.16], ["met5", 0.00, 1272.96], ["met5", 2584.28, 1272.96], ["met5", 0.00, 1245.76], ["met5", 2584.28, 1245.76], ["met5", 0.00, 1218.56], ["met5", 2584.28, 1218.56], ["met5", 0.00, 1191.36], ["met5", 2584.28, 1191.36], ["met5", 0.00, 1164.16], ["met5", 2584.28, 1164.16], ["met5", 0.00, 1136.96], ["met5", 2584.28, 1136.96], ["met5", 0.00, 1109.76], ["met5", 2584.28, 1109.76], ["met5", 0.00, 1082.56], ["met5", 2584.28, 1082.56], ["met5", 0.00, 1055.36], ["met5", 2584.28, 1055.36], ["met5", 0.00, 1028.16], ["met5", 2584.28, 1028.16], ["met5", 0.00, 1000.96], ["met5", 2584.28, 1000.96], ["met5", 0.00, 973.76], ["met5", 2584.28, 973.76], ["met5", 0.00, 946.56], ["met5", 2584.28, 946.56], ["met5", 0.00, 919.36], ["met5", 2584.28, 919.36], ["met5", 0.00, 892.16], ["met5", 2584.28, 892.16], ["met5", 0.00, 864.96], ["met5", 2584.28, 864.96], ["met5", 0.00, 837.76], ["met5", 2584.28, 837.76], ["met5", 0.00, 810.56], ["met5", 2584.28, 810.56], ["met5", 0.00, 783.36], ["met5", 2584.28, 783.36], ["met5", 0.00, 756.16], ["met5", 2584.28, 756.16], ["met5", 0.00, 728.96], ["met5", 2584.28, 728.96], ["met5", 0.00, 701.76], ["met5", 2584.28, 701.76], ["met5", 0.00, 674.56], ["met5", 2584.28, 674.56], ["met5", 0.00, 647.36], ["met5", 2584.28, 647.36], ["met5", 0.00, 620.16], ["met5", 2584.28, 620.16], ["met5", 0.00, 592.96], ["met5", 2584.28, 592.96], ["met5", 0.00, 565.76], ["met5", 2584.28, 565.76], ["met5", 0.00, 538.56], ["met5", 2584.28, 538.56], ["met5", 0.00, 511.36], ["met5", 2584.28, 511.36], ["met5", 0.00, 484.16], ["met5", 2584.28, 484.16], ["met5", 0.00, 456.96], ["met5", 2584.28, 456.96], ["met5", 0.00, 429.76], ["met5", 2584.28, 429.76], ["met5", 0.00, 402.56], ["met5", 2584.28, 402.56], ["met5", 0.00, 375.36], ["met5", 2584.28, 375.36], ["met5", 0.00, 348.16], ["met5", 2584.28, 348.16], ["met5", 0.00, 320.96], ["met5", 2584.28, 320.96], ["met5", 0.00, 293.76], ["met5", 2584.28, 293.76], ["met5", 0.00, 266.56], ["met5", 2584.28, 266.56], ["met5", 0.00, 239.36], ["met5", 2584.28, 239.36], ["met5", 0.00, 212.16], ["met5", 2584.28, 212.16], ["met5", 0.00, 184.96], ["met5", 2584.28, 184.96], ["met5", 0.00, 157.76], ["met5", 2584.28, 157.76], ["met5", 0.00, 130.56], ["met5", 2584.28, 130.56], ["met5", 0.00, 103.36], ["met5", 2584.28, 103.36], ["met5", 0.00, 76.16], ["met5", 2584.28, 76.16], ["met5", 0.00, 48.96], ["met5", 2584.28, 48.96]]
+sources.VSS = [["met5", 0.00, 1694.56], ["met5", 2584.28, 1694.56], ["met5", 0.00, 1667.36], ["met5", 2584.28, 1667.36], ["met5", 0.00, 1640.16], ["met5", 2584.28, 1640.16], ["met5", 0.00, 1612.96], ["met5", 2584.28, 1612.96], ["met5", 0.00, 1585.76], ["met5", 2584.28, 1585.76], ["met5", 0.00, 1558.56], ["met5", 2584.28, 1558.56], ["met5", 0.00, 1531.36], ["met5", 2584.28, 1531.36], ["met5", 0.00, 1504.16], ["met5", 2584.28, 1504.16], ["met5", 0.00, 1476.96], ["met5", 2584.28, 1476.96], ["met5", 0.00, 1449.76], ["met5", 2584.28, 1449.76], ["met5", 0.00, 1422.56], ["met5", 2584.28, 1422.56], ["met5", 0.00, 1395.36], ["met5", 2584.28, 1395.36], ["met5", 0.00, 1368.16], ["met5", 2584.28, 1368.16], ["met5", 0.00, 1340.96], ["met5", 2584.28, 1340.96], ["met5", 0.00, 1313.76], ["met5", 2584.28, 1313.76], ["met5", 0.00, 1286.56], ["met5", 2584.28, 1286.56], ["met5", 0.00, 1259.36], ["met5", 2584.28, 1259.36], ["met5", 0.00, 1232.16], ["met5", 2584.28, 1232.16], ["met5", 0.00, 1204.96], ["met5", 2584.28, 1204.96], ["met5", 0.00, 1177.76], ["met5", 2584.28, 1177.76], ["met5", 0.00, 1150.56], ["met5", 2584.28, 1150.56], ["met5", 0.00, 1123.36], ["met5", 2584.28, 1123.36], ["met5", 0.00, 1096.16], ["met5", 2584.28, 1096.16], ["met5", 0.00, 1068.96], ["met5", 2584.28, 1068.96], ["met5", 0.00, 1041.76], ["met5", 2584.28, 1041.76], ["met5", 0.00, 1014.56], ["met5", 2584.28, 1014.56], ["met5", 0.00, 987.36], ["met5", 2584.28, 987.36], ["met5", 0.00, 960.16], ["met5", 2584.28, 960.16], ["met5", 0.00, 932.96], ["met5", 2584.28, 932.96], ["met5", 0.00, 905.76], ["met5", 2584.28, 905.76], ["met5", 0.00, 878.56], ["met5", 2584.28, 878.56], ["met5", 0.00, 851.36], ["met5", 2584.28, 851.36], ["met5", 0.00, 824.16], ["met5", 2584.28, 824.16], ["met5", 0.00, 796.96], ["met5", 2584.28, 796.96], ["met5", 0.00, 769.76], ["met5", 2584.28, 769.76], ["met5", 0.00, 742.56], ["met5", 2584.28, 742.56], ["met5", 0.00, 715.36], ["met5", 2584.28, 715.36], ["met5", 0.00, 688.16], ["met5", 2584.28, 688.16], ["met5", 0.00, 660.96], ["met5", 2584.28, 660.96], ["met5", 0.00, 633.76], ["met5", 2584.28, 633.76], ["met5", 0.00, 606.56], ["met5", 2584.28, 606.56], ["met5", 0.00, 579.36], ["met5", 2584.28, 579.36], ["met5", 0.00, 552.16], ["met5", 2584.28, 552.16], ["met5", 0.00, 524.96], ["met5", 2584.28, 524.96], ["met5", 0.00, 497.76], ["met5", 2584.28, 497.76], ["met5", 0.00, 470.56], ["met5", 2584.28, 470.56], ["met5", 0.00, 443.36], ["met5", 2584.28, 443.36], ["met5", 0.00, 416.16], ["met5", 2584.28, 416.16], ["met5", 0.00, 388.96], ["met5", 2584.28, 388.96], ["met5", 0.00, 361.76], ["met5", 2584.28, 361.76], ["met5", 0.00, 334.56], ["met5", 2584.28, 334.56], ["met5", 0.00, 307.36], ["met5", 2584.28, 307.36], ["met5", 0.00, 280.16], ["met5", 2584.28, 280.16], ["met5", 0.00, 252.96], ["met5", 2584.28, 252.96], ["met5", 0.00, 225.76], ["met5", 2584.28, 225.76], ["met5", 0.00, 198.56], ["met5", 2584.28, 198.56], ["met5", 0.00, 171.36], ["met5", 2584.28, 171.36], ["met5", 0.00, 144.16], ["met5", 2584.28, 144.16], ["met5", 0.00, 116.96], ["met5", 2584.28, 116.96], ["met5", 0.00, 89.76], ["met5", 2584.28, 89.76], ["met5", 0.00, 62.56], ["met5", 2584.28, 62.56], ["met5", 0.00, 35.36], ["met5", 2584.28, 35.36]]
