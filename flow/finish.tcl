@@ -1,7 +1,7 @@
 # esc fill, final database, DEF and netlist
 source flow/common.tcl
 
-read_db $flow_build/5_route.odb
+read_db $flow_build/5_eco.odb
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

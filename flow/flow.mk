@@ -25,6 +25,7 @@ FLOW_PLACED_ODB := $(FLOW_BUILD)/4_place.odb
 FLOW_CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
+FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -32,7 +33,7 @@ FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan gplace place cts grt route final floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route eco final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
@@ -40,6 +41,7 @@ place: $(FLOW_PLACED_ODB)
 cts: $(FLOW_CTS_ODB)
 grt: $(FLOW_GRT_ODB)
 route: $(FLOW_ROUTED_ODB)
+eco: $(FLOW_ECO_ODB)
 final: $(FLOW_FINAL_GDS)
 
 # run-time SRAM views
@@ -78,11 +80,12 @@ $(FLOW_BUILD)/floorplan.stamp: FORCE | $(FLOW_NETLIST)
 $(FLOW_FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.stamp
 	$(call flow_stage,2_floorplan,flow/floorplan.tcl)
 
-# Runs one OpenROAD stage with its log; the stage fails on a constraint that matches nothing.
+# Runs one OpenROAD stage with its log, with settings $(3); the stage fails on a constraint that
+# matches nothing.
 define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "$(1): log in $(FLOW_LOGS)/$(1).log"
-	@$(FLOW_TIME) -o $(FLOW_LOGS)/$(1).time $(OPENROAD_RUN) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	@$(3) $(FLOW_TIME) -o $(FLOW_LOGS)/$(1).time $(OPENROAD_RUN) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/$(1).log; rm -f $@; exit 1; }
 	@python3 flow/log_check.py $(FLOW_LOGS)/$(1).log || { rm -f $@; exit 1; }
 	@echo "$(1): $$(cat $(FLOW_LOGS)/$(1).time)"
@@ -129,12 +132,20 @@ $(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)
 $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 	$(call flow_stage,5_route,flow/route.tcl)
 
+# timing repair on extracted parasitics, and routing of what it changed
+$(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/eco.tcl \
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff)
+
+$(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
+	$(call flow_stage,5_eco,flow/eco.tcl,ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff))
+
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 FLOW_SRAM_GDS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
-$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) flow/common.tcl flow/finish.tcl
+$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_ECO_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) flow/common.tcl flow/finish.tcl
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.stamp
 	$(call flow_stage,6_final,flow/finish.tcl)
