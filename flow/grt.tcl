@@ -45,15 +45,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_repair.rpt
 
 # Antennas
-# The SRAM views carry an antenna gate area on every input pin, so nets into the macros are
-# judged too. A margin of 30% covers the detailed router's detours. One round only: the first
-# took about five minutes, and the second, which reroutes every net that got a diode, ran for
-# over 15 minutes over the DC unit in run 007 (44 in run 006) and was stopped; the detailed
-# routing stage repairs what is left.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_antenna.rpt
+# Antenna repair is left to the detailed-routing stage. Here it stalled in the router's rip-up
+# over the DC unit: in run 006 a second round ran 44 minutes, and in run 007 even a single round
+# spent over 15 minutes in its incremental reroute after placing 3,581 diodes, both stopped.
+
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -11,7 +11,9 @@ if {![grt::have_routes]} { error "route: the database holds no global routes" }
 detailed_route -droute_end_iter 20 \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Antennas left after routing get diodes and a local reroute, in one round.
+# Antennas get diodes and a local reroute, in one round. The routed database is kept first, since
+# the repair's reroute stalled at global routing over the DC unit (run 007).
+write_db $flow_build/5_route_unrepaired.odb
 if {[check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   detailed_route -droute_end_iter 3 \
