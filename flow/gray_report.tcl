@@ -86,7 +86,11 @@ proc early_arrival {pin} {
 }
 
 # Measure
-# Each bus is judged for every clock that captures it; only the planned one may.
+# Each bus is judged for every clock that captures it; only the planned one may. Arrivals are
+# found for the whole design first: found on demand, the receive buses' queries left the transmit
+# write pointers' first stages without arrivals.
+report_worst_slack -max
+report_worst_slack -min
 set bus_rows {}
 set stage_rows {}
 foreach entry $buses {
@@ -105,7 +109,7 @@ foreach entry $buses {
           set early [early_arrival $pin]
           set capture_latency [get_property $clock arrival_max_rise]
           set path [expr {$late - $launch}]
-        }]} {
+        }] || abs($late) > 1e9 || abs($early) > 1e9 || abs($capture_latency) > 1e9} {
           lappend failures "[get_full_name $pin] has no data or clock arrival"
           continue
         }
