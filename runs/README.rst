@@ -80,3 +80,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - 52% utilization
      - 006-global-route.rst
+   * - 007
+     - 42cb9c4
+     - detailed route, time-boxed, stopped in its fourth round
+     - -1.63 (global route)
+     - -7.3 (global route)
+     - +0.10 (global route)
+     - 4,414 after fifteen rounds
+     - 162,525 router markers after three rounds
+     - 52.9% utilization
+     - 007-synthesis-by-unit.rst

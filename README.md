@@ -16,19 +16,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes
-its testbench with 99.3% line and 98.4% branch coverage. The flow runs through clock trees and
-global routing, but global routing ends with overflow at the west end of the central band
-(run 006, with a picture of it). The stages for detailed routing, fill and the GDS are written but
-have not been reached, so the full sign-off has not been run on a layout yet. Every
-check that is not met stands in [signoff/pending](signoff/pending) with its figure. The run
-records are in [runs/](runs/README.rst). The picture shows the placed design (run 002): the port
-strip on the west edge, the flash column beside it, SRAM rows north and south, logic in the
-central band.
+Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes its
+testbench with 99.3% line and 98.4% branch coverage. Since run 007 the flow maps each unit on its
+own and flattens the mapped netlist, places the DC unit, register file, host port and interrupt unit
+in a band at the east end of the central band, and places at a density of 0.45. Global routing now
+ends with 4,414 tracks of overflow, nearly all over the DC unit, where run 006 left 81,815 over the
+west half of the central band. Detailed routing was reached for the first time, in a run time-boxed
+to four rounds. It left 181,140 markers after its first round, mostly shorts on met1, and 162,525
+after its third, so there is no final database or GDS yet, and the full sign-off has not been run on
+a layout. Every check that is not met stands in [signoff/pending](signoff/pending) with its figure.
+The run records are in [runs/](runs/README.rst). The picture shows the placed design of run 007: the
+port strip on the west edge, the flash column beside it, SRAM rows north and south, the threads,
+windows and arbiter in the central band, and the DC unit, register file and host port at its east
+end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
-planned, so six, the count in the allowed range nearest the plan, was chosen; the design now
-synthesizes to 57,211 cells.
+planned, so six, the count in the allowed range nearest the plan, was chosen. Flat synthesis gave
+57,211 cells; synthesis by unit gives 66,751 (run 007).
 
 ## Targets
 
@@ -39,15 +43,16 @@ synthesizes to 57,211 cells.
 | pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 005 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 005 |
 | coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 005 |
-| setup at ss, both modes | met | met after the tree (func, placement parasitics); -0.270 ns on global-route parasitics after repair | make cts, make grt, 006 |
-| hold at ff, both modes | met | met after the tree with 0.1 ns of margin (func and shift, placement parasitics); -0.267 ns on global-route parasitics | make cts, make grt, 006 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 4.61 ns and 1.59 ns at ss; 1.84 ns and 0.61 ns at ff (placement parasitics) | make reports on the tree, 006 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.88 ns and 0.21 ns at ss | make reports on the tree, 006 |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.72 ns and 4.91 ns at ss, placement parasitics | make reports on the tree, 006 |
-| global routing overflow | none | 81,815 after five rounds | make grt, 006 |
-| static IR drop | at most 3% per rail | not measured, no routed grid yet | |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 57,211 | make synth, 006 |
-| die and core | 1.5:1, 46% starting utilization | die 2555.76 x 1719.04 um, core 2515.28 x 1675.52 um, 46.0% | make floorplan, 006 |
+| setup at ss, both modes | met | +0.01 ns after the tree (func, placement parasitics); -1.63 ns on global-route parasitics after repair (`u_host.reg_rdata[21]`) | make cts, make grt, 007 |
+| hold at ff, both modes | met | met after the tree and at global routing with 0.1 ns of margin (func) | make cts, make grt, 007 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 4.604 ns and 1.479 ns at ss; 1.816 ns and 0.527 ns at ff (placement parasitics) | make reports on the tree, 007 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.903 ns; skew at most 0.118 ns on the rx clocks and 0.508 ns on tx_clk at ss | make reports on the tree, 007 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.659 ns and 5.086 ns at ss, placement parasitics | make gray-report on the tree, 007 |
+| global routing overflow | none | 4,414 after fifteen rounds, over the DC unit | make grt, 007 |
+| detailed routing | no markers | 162,525 after three rounds (time-boxed); 181,140 after the first, mostly shorts on met1 | detailed routing, 007 |
+| static IR drop | at most 3% per rail | not measured, no finished routed grid yet | |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 66,751 | make synth, 007 |
+| die and core | 1.5:1, 46% starting utilization | die 2,584.28 x 1,740.80 um, core 2,543.80 x 1,697.28 um, 46.0% | make floorplan, 007 |
 
 ## Layout of the repository
 
@@ -83,7 +88,7 @@ database, and holds the placed design to the floorplan and scan targets.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage (`final` ends with the GDS); a stage reruns only when the content of its inputs changed |
+| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage (`eco` repairs timing on extracted parasitics and routes what it changed, `final` ends with the GDS); a stage reruns only when the content of its inputs changed |
 | `make bench` | `signoff` design and bench checks |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | Murphi models of the mailbox hand-over (outside CI) |
