@@ -14,14 +14,20 @@ export ADDITIONAL_LIBS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_
                          $(ESC_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Mapping
-# The delay mapping sends adders to the Kogge-Stone map instead of full-adder cells, whose
-# ripple chains miss 12 ns at the slow corner in the 64-bit time arithmetic.
-ifeq ($(ESC_MAPPING),delay)
+# lookahead: the ORFS defaults (ABC's speed script), except that adders are not extracted into
+# full-adder cells: they keep the carry-lookahead (Kogge-Stone) map, since ripple chains of
+# full-adder cells miss 12 ns at the slow corner in the 64-bit time arithmetic and the 32-bit
+# window compares. delay: the same adders, with a coarse synth without ABC and ABC's area script;
+# it was the flow's mapping up to run 007 and gave 66,751 cells where lookahead gives 46,746, at
+# about the same area and placed timing (run 008). stock: the ORFS defaults, full adders included.
+ifeq ($(ESC_MAPPING),lookahead)
+export ADDER_MAP_FILE =
+else ifeq ($(ESC_MAPPING),delay)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 else ifneq ($(ESC_MAPPING),stock)
-$(error ESC_MAPPING must be delay or stock, not '$(ESC_MAPPING)')
+$(error ESC_MAPPING must be lookahead, delay or stock, not '$(ESC_MAPPING)')
 endif
 # Each unit is mapped on its own and keeps its instance path in its cells' names; flow.mk
 # flattens the mapped netlist. Flat synthesis shared logic between units (the four threads'

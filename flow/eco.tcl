@@ -70,7 +70,7 @@ puts "eco: $changed cells added, removed, resized or moved, [dict size $touched]
 global_route -end_incremental -congestion_report_file $flow_build/5_eco_congestion.rpt
 
 # Routing of the touched nets
-detailed_route -droute_end_iter 20 \
+detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
   -output_drc $flow_build/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $flow_build/5_eco_antennas.rpt
 

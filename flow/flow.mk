@@ -4,14 +4,19 @@
 
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
-# Technology mapping: delay (ABC's area script after a coarse synth without ABC, adders
-# left to it) or stock (the ORFS defaults)
-FLOW_MAPPING ?= delay
+# Technology mapping: lookahead, delay or stock (flow/config.mk)
+FLOW_MAPPING ?= lookahead
 NUM_CORES := 8
 # Placement target density. The DC unit's register read multiplexers need more room than the
 # rest: in the trials of run 007 (global placement, then ten rounds of global routing) 0.70 left
 # 8,784 tracks of overflow over the DC unit, 0.55 left 3,457 and 0.45 left 1,056, for 6% more wire.
 FLOW_PLACE_DENSITY ?= 0.45
+# Last detailed-routing round, counted from 0: of the main route, of the reroute after antenna
+# repair, and of the ECO's reroute. The router stops sooner once no marker is left. Fewer rounds
+# give a time-boxed pass whose markers are listed, not a clean layout.
+FLOW_ROUTE_ROUNDS ?= 20
+FLOW_ANTENNA_ROUNDS ?= 3
+FLOW_ECO_ROUNDS ?= 20
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -31,7 +36,7 @@ FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY
+export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS
 
 .PHONY: synth floorplan gplace place cts grt route eco final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
@@ -127,7 +132,8 @@ $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.stamp
 
 # detailed routing
 $(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_GRT_ODB) $(FLOW_SDC) flow/common.tcl flow/route.tcl
+	@python3 flow/stamp.py $@ $(FLOW_GRT_ODB) $(FLOW_SDC) flow/common.tcl flow/route.tcl \
+	  text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_ANTENNA_ROUNDS)
 
 $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 	$(call flow_stage,5_route,flow/route.tcl)
@@ -135,7 +141,7 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/eco.tcl \
-	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff)
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS)
 
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
 	$(call flow_stage,5_eco,flow/eco.tcl,ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff))

@@ -6,9 +6,10 @@ set ::clock_tree_built 1
 read_constraints func
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
-# The router stops after 20 rounds at most, and sooner once no marker is left; markers left then
-# are listed in the report rather than ground down for hours.
-detailed_route -droute_end_iter 20 \
+# The router stops after round FLOW_ROUTE_ROUNDS (20 unless make is told otherwise), and sooner
+# once no marker is left; markers left then are listed in the report rather than ground down for
+# hours.
+detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Antennas get diodes and a local reroute, in one round. The routed database is kept first, since
@@ -16,7 +17,7 @@ detailed_route -droute_end_iter 20 \
 write_db $flow_build/5_route_unrepaired.odb
 if {[check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  detailed_route -droute_end_iter 3 \
+  detailed_route -droute_end_iter $::env(FLOW_ANTENNA_ROUNDS) \
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $flow_build/5_route_antennas.rpt
