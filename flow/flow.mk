@@ -12,8 +12,8 @@ NUM_CORES := 8
 # 8,784 tracks of overflow over the DC unit, 0.55 left 3,457 and 0.45 left 1,056, for 6% more wire.
 FLOW_PLACE_DENSITY ?= 0.45
 # Last detailed-routing round, counted from 0: of the main route, of the reroute after antenna
-# repair, and of the ECO's reroute. The router stops sooner once no marker is left. Fewer rounds
-# give a time-boxed pass whose markers are listed, not a clean layout.
+# repair, and of the ECO's reroute (none: no ECO stage). The router stops sooner once no marker is
+# left. Fewer rounds give a time-boxed pass whose markers are listed, not a clean layout.
 FLOW_ROUTE_ROUNDS ?= 20
 FLOW_ANTENNA_ROUNDS ?= 3
 FLOW_ECO_ROUNDS ?= 20
@@ -112,9 +112,10 @@ $(FLOW_BUILD)/place.stamp: FORCE | $(FLOW_GPLACE_ODB)
 $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
 	$(call flow_stage,4_place,flow/place.tcl)
 	$(foreach mode,func shift,$(call flow_report,$(mode)))
+	@rm -f $(FLOW_BUILD)/4_place.png
 	@klayout -zz -r flow/layout_picture.py -rd layout_def=$(FLOW_BUILD)/4_place.def \
 	  -rd picture=$(FLOW_BUILD)/4_place.png > $(FLOW_LOGS)/4_place_picture.log 2>&1 \
-	  || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
+	  && test -s $(FLOW_BUILD)/4_place.png || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/cts.stamp: FORCE | $(FLOW_PLACED_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_PLACED_ODB) $(FLOW_SDC) flow/common.tcl flow/cts.tcl flow/shift_hold.tcl
@@ -143,8 +144,15 @@ $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/eco.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS)
 
+# FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
+ifeq ($(FLOW_ECO_ROUNDS),none)
+	@mkdir -p $(FLOW_LOGS)
+	cp $(FLOW_ROUTED_ODB) $@
+	@echo "5_eco: skipped (FLOW_ECO_ROUNDS=none), the routed database taken as it is" | tee $(FLOW_LOGS)/5_eco.log
+else
 	$(call flow_stage,5_eco,flow/eco.tcl,ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff))
+endif
 
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
