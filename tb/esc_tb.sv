@@ -160,8 +160,10 @@ module esc_tb;
     end
   end
 
-  // Register port rules
-  always @(negedge clk_core) begin
+  // Register port rules. They start after time 0: a falling edge at time 0 comes in the same time
+  // step as the first fall of rst_core_n, and a gate netlist whose flops start at 1 had not yet
+  // cleared them when the rules read reg_ack, irq and sync_out.
+  always @(negedge clk_core) if ($realtime > 0) begin
     if (reg_ack === 1'b1 && rst_core_n !== 1'b1)
       fail("reg_ack high while rst_core_n is low");
     if (reg_ack === 1'b1 && reg_req !== 1'b1)
