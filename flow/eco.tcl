@@ -32,8 +32,11 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Only new and resized cells may move: the others are locked through legalization.
+# Buffer removal is left out: on run 008's routed database, whose nets still had markers, it
+# crashed repair_timing (signal 11 in estimateSlewsAfterBufferRemoval) after EST-0026 warnings of
+# missing routes.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 set locked {}
 foreach inst [$block getInsts] {

@@ -172,10 +172,10 @@ $(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB)
 	  $(filter %.lef,$(FLOW_VIEW_FILES))
 	$(FLOW_TIME) -o $(FLOW_LOGS)/6_gds.time klayout -zz -rd design_name=esc -rd in_def=$(FLOW_BUILD)/6_final.def \
 	  -rd in_files="$(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_SRAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@.part -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(FLOW_BUILD)/6_final.part.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
 	@if grep -qiE 'error|warning' $(FLOW_LOGS)/6_gds.log; then grep -iE 'error|warning' $(FLOW_LOGS)/6_gds.log | head; exit 1; fi
-	mv $@.part $@
+	mv $(FLOW_BUILD)/6_final.part.gds $@
 	@echo "6_gds: $$(cat $(FLOW_LOGS)/6_gds.time)"
 
 define flow_report
