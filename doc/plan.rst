@@ -138,6 +138,11 @@ planned size. That takes about 4,400 cells off the eight-window figure (an estim
 per-window cost). The placed count, with scan, clock trees, hold buffers and the SRAM pin drivers,
 is measured at placement, see the run records.
 
+Those figures come from ABC's area script after a coarse synthesis without ABC. From run 008 the
+flow maps with ABC's speed script and leaves adders to the Kogge-Stone map (``lookahead`` in
+flow/config.mk): the same RTL then gives 46,746 cells in place of 66,751, at about the same area and
+placed timing, with six windows and every unit mapped on its own (run 008 of the run records).
+
 
 Routing and loop control
 ------------------------
@@ -528,9 +533,11 @@ Floorplan
 The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros
 together fill 46% of it at 1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
 of 479.78 x 397.5 um). The flat netlist of the RTL freeze gave a core of 2,515.28 x 1,675.52 um in a
-die of 2,555.76 x 1,719.04 um. Synthesis by unit (run 007) adds 2.3% of area, and the core is now
-2,543.80 x 1,697.28 um (1.50:1) in a die of 2,584.28 x 1,740.80 um, at 46.0% utilization. The
-figures below are for the earlier size unless a run is named.
+die of 2,555.76 x 1,719.04 um. Synthesis by unit (run 007) added 2.3% of area, for a core of
+2,543.80 x 1,697.28 um in a die of 2,584.28 x 1,740.80 um. The lookahead mapping of run 008 takes
+0.9% of it off again: the core is now 2,531.84 x 1,689.12 um (1.50:1) in a die of
+2,572.32 x 1,732.64 um, at 46.0% utilization. The figures below are for the freeze size unless a
+run is named.
 
 ::
 
@@ -735,5 +742,7 @@ report, a review or a failing test, and is listed here with it. At the freeze th
 2,555.76 x 1,719.04 um and the core 2,515.28 x 1,675.52 um.
 
 The netlist, not the RTL, changed after the freeze: run 007 maps each unit on its own, for the
-routing overflow of run 006, and that netlist needs 2.3% more area. With the core sized at 46%
-starting utilization the die is now 2,584.28 x 1,740.80 um and the core 2,543.80 x 1,697.28 um.
+routing overflow of run 006, and that netlist needs 2.3% more area; run 008 maps with ABC's speed
+script and lookahead adders, for 30% fewer cells and 0.9% less area than run 007. With the core
+sized at 46% starting utilization the die is now 2,572.32 x 1,732.64 um and the core
+2,531.84 x 1,689.12 um.

@@ -1,7 +1,9 @@
 """Picture of a placed esc database, drawn from its DEF: klayout -zz -r ... -rd layout_def=DEF -rd picture=PNG,
-optionally with the overflowing cells of a global-routing congestion report: -rd congestion=RPT"""
+optionally with the overflowing cells of a global-routing congestion report (-rd congestion=RPT) or with the
+markers of a detailed-routing report (-rd route_markers=RPT), each drawn as a 6 um square so that it shows at full size"""
 import os
 import re
+import sys
 
 import pya
 
@@ -12,6 +14,13 @@ lefs = [
     os.path.join(views, "sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
     os.path.join(views, "sky130_sram_1kbyte_1rw1r_32x256_8.lef"),
 ]
+
+def fail(message):
+    """Stop with an error. KLayout exits 0 on SystemExit with a text, so the message is printed and
+    the exit code given as a number."""
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
 
 # Master sizes in um
 sizes = {}
@@ -71,9 +80,30 @@ if congestion_report:
         top.shapes(layers[f"overflow {level}"]).insert(box)
         markers += 1
     if not markers:
-        raise SystemExit(f"layout_picture: no overflow markers read from {congestion_report}")
+        fail(f"layout_picture: no overflow markers read from {congestion_report}")
     kinds = [kind for kind in kinds if kind[0] in ("macro", "flop", "logic")]
     kinds += [(f"overflow {index}", color, None) for index, (_, color) in enumerate(overflow_levels)]
+
+# Detailed-routing markers
+marker_report = globals().get("route_markers", "")
+if marker_report:
+    with open(marker_report) as handle:
+        report = handle.read()
+    layers["marker"] = layout.layer(210, 0)
+    marker = re.compile(r"bbox = \((-?[\d.]+), (-?[\d.]+)\) - \((-?[\d.]+), (-?[\d.]+)\)")
+    half = 3 * units
+    markers = 0
+    for x0, y0, x1, y1 in marker.findall(report):
+        x = int((float(x0) + float(x1)) / 2 * units)
+        y = int((float(y0) + float(y1)) / 2 * units)
+        top.shapes(layers["marker"]).insert(pya.Box(x - half, y - half, x + half, y + half))
+        markers += 1
+    if not markers:
+        fail(f"layout_picture: no markers read from {marker_report}")
+    if report.count("violation type") != markers:
+        fail(f"layout_picture: {report.count('violation type')} violations but {markers} boxes in {marker_report}")
+    kinds = [kind for kind in kinds if kind[0] in ("macro", "flop", "logic")]
+    kinds += [("marker", 0xd00000, None)]
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
