@@ -90,3 +90,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 162,525 router markers after three rounds
      - 52.9% utilization
      - 007-synthesis-by-unit.rst
+   * - 008
+     - 9878654
+     - GDS and whole sign-off; detailed routing time-boxed to one round and one antenna reroute
+     - -3.837 (extracted, make handoff)
+     - -84.4 (extracted, make handoff)
+     - -0.034 at tx_clk outputs (extracted)
+     - 2,862 after fifteen rounds
+     - 23,575 (signoff drc); router count 320,687 after the antenna reroute
+     - 54.0% (signoff), 46,746 synthesized cells
+     - 008-lookahead-mapping.rst
