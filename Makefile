@@ -56,13 +56,14 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 # Full sign-off: the flow to GDS, the hand-off views, the sign-off command and our own checks on
-# the final layout. Every part runs; the target fails at the end if any of them failed.
+# the final layout. Every part runs; the target fails at the end if any of them failed. The run's
+# figures go to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_OUT := build/signoff/esc
 SIGNOFF_OWN_CHECKS := gates reports reports-faults floorplan-check power-sources-check
 signoff: $(FLOW_FINAL_GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: hand-off views failed"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check REPORT_ODB=$(FLOW_FINAL_ODB) FLOW_CHECK_ODB=$(FLOW_FINAL_ODB) \
 	    REPORT_SPEF_ss=$(HANDOFF_DIR)/esc_ss.spef REPORT_SPEF_ff=$(HANDOFF_DIR)/esc_ff.spef \

@@ -97,8 +97,14 @@ set_false_path -hold -from $asynchronous
 # Pointers are Gray coded and change one bit a cycle, entries are read only after the pointer
 # that covers them has passed its synchronizer, and the reset handshakes are single flops. Each
 # source register therefore gets 8 ns from launch to capture in the other clock, without hold.
-proc crossing {sources clock} {
+# Synthesis may rename a register and keep only the name of the net that it drives (two bits
+# of each write_gray in run 008), so the pointer buses are also found by their nets.
+proc crossing {sources clock {pointers {}}} {
   set cells [get_cells $sources]
+  if {[llength $pointers]} {
+    set outputs [get_pins -of_objects [get_nets $pointers] -filter "direction == output && lib_pin_name =~ Q*"]
+    set cells [concat $cells [get_cells -of_objects $outputs]]
+  }
   # 8 ns from launch to capture, whatever the clock latencies
   set_max_delay 8.0 -ignore_clock_latency -from $cells -to [get_clocks $clock]
   # no hold check between asynchronous clocks
@@ -107,11 +113,14 @@ proc crossing {sources clock} {
 
 # Synthesis may merge equal registers of the four ports, so each pattern covers all four.
 # receive buffers, rx_clkN into clk_core: write pointer, writer reset, entries
-crossing {receive[*].u_buffer.write_gray* receive[*].u_buffer.write_reset* receive[*].u_buffer.g_entry*} clk_core
+crossing {receive[*].u_buffer.write_gray* receive[*].u_buffer.write_reset* receive[*].u_buffer.g_entry*} clk_core \
+  {receive[*].u_buffer.write_gray[*]}
 
 # transmit buffers, clk_core into tx_clk: write pointer, writer request, entries
-crossing {transmit[*].u_buffer.write_gray* transmit[*].u_buffer.write_request* transmit[*].u_buffer.g_entry*} tx_clk
+crossing {transmit[*].u_buffer.write_gray* transmit[*].u_buffer.write_request* transmit[*].u_buffer.g_entry*} tx_clk \
+  {transmit[*].u_buffer.write_gray[*]}
 
 # transmit buffers, tx_clk into clk_core: read pointer, reader handshake, MAC busy flag, underrun count
 crossing {transmit[*].u_buffer.read_gray* transmit[*].u_buffer.read_acknowledge* transmit[*].u_buffer.adopt*
-  transmit[*].u_mac.busy* transmit[*].u_mac.underrun_gray*} clk_core
+  transmit[*].u_mac.busy* transmit[*].u_mac.underrun_gray*} clk_core \
+  {transmit[*].u_buffer.read_gray[*]}

@@ -21,6 +21,9 @@ MACRO_HALO = 4.0
 MACRO_GAP = 60.0
 EDGE_CHANNEL = 40.0
 PORT_STRIP = 300.0
+FLASH_CHANNEL = 200.0
+FENCE_INSET = 10.0
+FENCE_HALF_HEIGHT = 8 * ROW_HEIGHT
 # Legalization after the bands are dropped may push a cell centre this far over a band edge.
 BAND_TOLERANCE = ROW_HEIGHT
 DRIVER_REACH = 20.0
@@ -76,6 +79,11 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def fill_or_decap(master):
+    return master.isFiller() or master.getType() == "CORE_SPACER" or \
+        re.search(r"__(fill|decap|lpflow_decapkapwr)_", master.getName()) is not None
+
+
 # Floorplan
 def check_core(layout, stat_file):
     x0, y0, x1, y1 = layout.core
@@ -92,8 +100,11 @@ def check_core(layout, stat_file):
     start = float(match.group(1)) / (width * height)
     if abs(start - UTILIZATION) > 0.01:
         fail(f"starting utilization is {start:.3f}, not {UTILIZATION}")
+    # Fill and decap cells come after routing and are not counted; taps are, as at placement.
     area = 0.0
     for inst in layout.insts:
+        if fill_or_decap(inst.getMaster()):
+            continue
         box = layout.box(inst)
         area += (box[2] - box[0]) * (box[3] - box[1])
     placed = area / (width * height)
@@ -296,33 +307,75 @@ def check_units(layout):
     elif outside:
         fail(f"{outside} of {members} named port-unit cells lie outside their band, up to {worst_overshoot:.1f} um")
 
+    # Global routing removes every region, so that repair buffers may use the fence's sites. From
+    # then on the flash flops are held to the box that the floorplan derives for the fence.
+    derived = fence_box(layout)
     regions = {region.getName(): region for region in layout.block.getRegions()}
     fence = regions.get("flash_fence")
-    if fence is None:
-        fail("there is no flash fence")
+    if fence is not None:
+        if fence.getRegionType() != "EXCLUSIVE":
+            fail("the flash fence is not exclusive")
+        box = fence.getBoundaries()[0]
+        area = (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+        if max(abs(a - b) for a, b in zip(area, derived)) > 2e-3:
+            fail(f"the flash fence is {format_box(area)}, not {format_box(derived)} as the floorplan derives it")
+        source = "region"
+    elif routed(layout.block):
+        area = derived
+        source = "derived box, the region being removed at global routing"
+    else:
+        fail("there is no flash fence, and the database is not routed")
         return
-    if fence.getRegionType() != "EXCLUSIVE":
-        fail("the flash fence is not exclusive")
-    box = fence.getBoundaries()[0]
-    area = (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
     flops = 0
     for bit in range(140):
-        net = layout.block.findBTerm(f"flash_out[{bit}]").getNet()
-        driver = None
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                driver = iterm.getInst()
-        while driver is not None and "__buf" in driver.getMaster().getName():
-            driver = driver.findITerm("A").getNet()
-            driver = next((i.getInst() for i in driver.getITerms() if i.isOutputSignal()), None)
-        if driver is None or "df" not in driver.getMaster().getName():
+        driver = flash_flop(layout.block, bit)
+        if driver is None:
             fail(f"flash_out[{bit}] is not driven by a flop")
             continue
         b = layout.box(driver)
         if b[0] < area[0] or b[1] < area[1] or b[2] > area[2] or b[3] > area[3]:
             fail(f"the flop of flash bit {bit} lies outside the fence")
         flops += 1
-    print(f"check: {flops} flash flops in the fence, {members - outside} of {members} port-unit cells in their bands")
+    print(f"check: {flops} flash flops in the fence {format_box(area)} ({source}), "
+          f"{members - outside} of {members} port-unit cells in their bands")
+
+
+def fence_box(layout):
+    """The flash fence as the floorplan derives it from the core and the west ends of the macro rows."""
+    x0, y0, x1, y1 = layout.core
+    north, south = macro_rows(layout)
+    if not north or not south:
+        raise ValueError("a macro row is empty")
+    flash_west = x0 + PORT_STRIP
+    flash_east = min(flash_west + FLASH_CHANNEL, min(layout.box(north[0])[0], layout.box(south[0])[0]) - FENCE_INSET)
+    middle = y0 + (y1 - y0) / 2
+    return (flash_west + FENCE_INSET, middle - FENCE_HALF_HEIGHT, flash_east - FENCE_INSET, middle + FENCE_HALF_HEIGHT)
+
+
+def format_box(box):
+    return "({:.2f} {:.2f}) to ({:.2f} {:.2f}) um".format(*box)
+
+
+def routed(block):
+    for net in block.getNets():
+        if not net.isSpecial() and (net.getWire() is not None or net.getGuides()):
+            return True
+    return False
+
+
+def flash_flop(block, bit):
+    """The flop behind flash_out[bit] and any buffers, or None."""
+    net = block.findBTerm(f"flash_out[{bit}]").getNet()
+    driver = None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            driver = iterm.getInst()
+    while driver is not None and "__buf" in driver.getMaster().getName():
+        driver = driver.findITerm("A").getNet()
+        driver = next((i.getInst() for i in driver.getITerms() if i.isOutputSignal()), None)
+    if driver is None or "df" not in driver.getMaster().getName():
+        return None
+    return driver
 
 
 # SRAM pin drivers
@@ -544,6 +597,11 @@ def plant(layout, kind):
         y = layout.block.getCoreArea().yMin() + round((box[1] + 300 - layout.core[1]) / ROW_HEIGHT) * int(ROW_HEIGHT * 1000)
         odb.dbRow_create(layout.block, "planted_row", row.getSite(), int((box[2] + 10) * 1000), y, "R0",
                          "HORIZONTAL", 20, row.getSite().getWidth())
+    elif kind == "fence":
+        # the flop of flash bit 0 a fence height south of its place
+        flop = flash_flop(layout.block, 0)
+        x, y = flop.getLocation()
+        flop.setLocation(x, y - int(2 * FENCE_HALF_HEIGHT * 1000))
     else:
         sys.exit(f"check_floorplan: unknown fault {kind}")
 

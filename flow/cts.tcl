@@ -9,16 +9,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_clock_inverters
 
 # Root buffers
-# Each clock pin gets a clkbuf_16 on the core edge beside it, locked there. Without it the
-# port's driver sees the whole wire to the middle of its tree: 0.2 to 0.3 pF and about 1 ns
-# of slew at the slow corner.
-set root_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+# Each clock pin gets a clkbuf_16 on the core edge beside it, locked there, and clk_core a
+# clkinv_16, since five inverting levels follow it. Without it the port's driver sees the
+# whole wire to the middle of its tree: 0.2 to 0.3 pF and about 1 ns of slew at the slow corner.
+set buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set inverter_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set core [$block getCoreArea]
 set root_nets {}
 foreach port {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
-  set buffer [odb::dbInst_create $block $root_master clock_root_$port]
+  set master [expr {$port eq "clk_core" ? $inverter_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master clock_root_$port]
   set root [odb::dbNet_create $block ${port}_root]
   $root setSigType CLOCK
   foreach iterm [$port_net getITerms] {
@@ -26,10 +28,10 @@ foreach port {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
     $iterm connect $root
   }
   [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $root
+  [$buffer findITerm [expr {$port eq "clk_core" ? "Y" : "X"}]] connect $root
   set pin [$bterm getBBox]
-  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$root_master getWidth]))}]
-  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$root_master getHeight]))}]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$buffer_master getHeight]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend root_nets ${port}_root
@@ -39,31 +41,185 @@ foreach port {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   [$block findInst clock_root_$port] setPlacementStatus LOCKED
 }
 
-# Gated branches
-# A clock gate whose branch has at most 17 registers drives them itself as an sdlclkp_4; a
-# tree below it would add two buffer levels, about 0.5 ns at the slow corner, to every gated
-# register, and the free registers would then be delayed as much to balance them.
+# Clock gates
+# Every gate becomes an sdlclkp_4. On the port clocks a gate with at most 17 registers drives
+# them itself, since a tree below it would add about 0.4 ns to its registers alone.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-set tree_nets $root_nets
-set direct 0
+set core_gates {}
+set port_gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
-  set branch [[$inst findITerm GCLK] getNet]
-  if {[$branch getITermCount] > 18} {
-    lappend tree_nets [$branch getName]
-  } else {
-    incr direct
+  if {[[[$inst findITerm CLK] getNet] getName] eq "clk_core_root"} {
+    lappend core_gates $inst
+  } elseif {[[[$inst findITerm GCLK] getNet] getITermCount] > 18} {
+    lappend port_gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-puts "cts: [llength $tree_nets] nets get a tree, $direct gated branches are driven by their gate"
 
-# Clock trees
-# clk_core enters on the east edge in the middle of the central band, the port clocks on the
-# west edge inside the port strip, whose flops they alone reach. Sinks are clustered by 20
-# within 60 um.
+# Tree building
+# A load is {x y iterm}. Groups of loads are split along the longer side of their box, at the
+# median, and each group is driven by a new cell at the mean of its loads.
+proc place_cell {inst x y} {
+  global core
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min(round($x) - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min(round($y) - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_load {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y $iterm]
+}
+
+proc split_loads {loads groups} {
+  if {$groups <= 1 || [llength $loads] <= 1} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set first [expr {$groups / 2}]
+  set cut [expr {max(1, round([llength $loads] * double($first) / $groups))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_loads [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+# Halves a group until its pins and an estimated Steiner wire on met3 fit the budget in pF.
+proc split_to_load {loads budget} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set count [llength $loads]
+  set wire [expr {max($width + $height, 0.7 * sqrt($count * $width * $height))}]
+  set pins [tcl::mathop::+ {*}[lmap load $loads {pin_cap [lindex $load 2]}]]
+  if {$count <= 1 || $pins + 2.15e-4 * $wire <= $budget} { return [list $loads] }
+  set halves [split_loads $loads 2]
+  return [concat [split_to_load [lindex $halves 0] $budget] [split_to_load [lindex $halves 1] $budget]]
+}
+
+proc pin_cap {iterm} {
+  global pin_caps
+  set mterm [$iterm getMTerm]
+  set key [[$mterm getMaster] getName]/[$mterm getName]
+  if {![info exists pin_caps($key)]} {
+    set lib_pin [get_lib_pins -quiet */[[$mterm getMaster] getName]/[$mterm getName]]
+    set pin_caps($key) [expr {[llength $lib_pin] ? [get_property [lindex $lib_pin 0] capacitance] / 1000.0 : 0.002}]
+  }
+  return $pin_caps($key)
+}
+
+proc drive_groups {groups master name} {
+  global block
+  set output [expr {[string match *clkinv* [$master getName]] ? "Y" : "X"}]
+  set inputs {}
+  foreach group $groups {
+    set index [llength $inputs]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+    set cell [odb::dbInst_create $block $master ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    [$cell findITerm $output] connect $net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    place_cell $cell $x $y
+    lappend inputs [list $x $y [$cell findITerm A]]
+  }
+  return $inputs
+}
+
+# Splits the loads level by level, into as many groups as the level's entry in splits, and puts
+# a clkinv_16 at every node, at the mean of what it drives. A load is {x y iterm depth} and hangs
+# on the node of its own depth on its way up.
+proc build_tree {loads depth splits name} {
+  global inverter_master
+  set own {}
+  set deeper {}
+  foreach load $loads {
+    if {[lindex $load 3] > $depth && $depth < [llength $splits]} { lappend deeper $load } else { lappend own $load }
+  }
+  if {[llength $deeper]} {
+    set count [expr {min([lindex $splits $depth], [llength $deeper])}]
+    set suffix 0
+    foreach group [split_loads $deeper $count] {
+      lappend own [build_tree $group [expr {$depth + 1}] $splits ${name}_$suffix]
+      incr suffix
+    }
+  }
+  set input [lindex [drive_groups [list $own] $inverter_master $name] 0]
+  return [concat $input [expr {$depth - 1}]]
+}
+
+set inverter_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+# Leaves carry at most 0.08 pF, so that a clkbuf_16 keeps the clock slew at tt under 150 ps.
+# The H-tree halves the nodes twice, quarters them and halves them again, which gives 32 tips
+# under a clkinv_16 root and five inverting levels.
+set leaf_budget 0.08
+set branch_budget 0.10
+set splits {2 2 4 2}
+set tip_depth [llength $splits]
+
+# Gated branches of clk_core
+# Each gate drives clkbuf_16 leaves at the middle of its register groups, through one more
+# clkbuf_16 beside the gate when there are several leaves. A thread's gate can have registers
+# 700 um apart, and the sdlclkp_4 alone took up to 1.2 ns on such wires at the slow corner.
+set node_leaves [dict create]
+set nodes {}
+foreach gate $core_gates {
+  set branch [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    pin_load $iterm
+  }]
+  set groups [split_to_load $sinks $leaf_budget]
+  set name clock_gate[llength $nodes]
+  set leaves [drive_groups $groups $buffer_master $name]
+  dict set node_leaves $gate [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}]
+  if {[llength $leaves] > 1} {
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    set driver [lindex [drive_groups [list $leaves] $buffer_master ${name}_driver] 0]
+    place_cell [[lindex $driver 2] getInst] $x $y
+    set leaves [list $driver]
+  }
+  foreach leaf $leaves { [lindex $leaf 2] connect $branch }
+  lappend nodes [concat [pin_load [$gate findITerm CLK]] $tip_depth]
+}
+
+# Free registers of clk_core
+# They get the same three stages as a gated branch: a clkbuf_2 where the gate would be, a
+# clkbuf_16 branch buffer, and clkbuf_16 leaves.
+set sinks {}
+foreach iterm [[$block findNet clk_core_root] getITerms] {
+  if {[$iterm isOutputSignal] || [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
+  lappend sinks [pin_load $iterm]
+}
+set leaves [drive_groups [split_to_load $sinks $leaf_budget] $buffer_master clock_leaf]
+set groups [split_to_load $leaves $branch_budget]
+set branches [drive_groups $groups $buffer_master clock_branch]
+set delays [drive_groups [lmap branch $branches {list $branch}] [$db findMaster sky130_fd_sc_hd__clkbuf_2] clock_branch_delay]
+foreach group $groups delay $delays {
+  set inst [[lindex $delay 2] getInst]
+  dict set node_leaves $inst [lmap leaf $group {[[lindex $leaf 2] getInst] getName}]
+  lappend nodes [concat $delay $tip_depth]
+}
+detailed_placement
+
+# clk_core H-tree
+set top [build_tree $nodes 0 $splits clock_tree]
+[lindex $top 2] connect [$block findNet clk_core_root]
+puts "cts: clk_core tree over [llength $core_gates] gates and [llength $branches] branch buffers, [dict size $node_leaves] nodes"
+
+# Port clock trees
+# The port clocks enter on the west edge inside the port strip, whose flops they alone reach.
+# Sinks are clustered by 20 within 60 um.
 clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
+  -clk_nets [join [concat [lrange $root_nets 1 end] $port_gated_nets] " "] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
@@ -75,9 +231,91 @@ clock_tree_synthesis \
 # Port budgets follow the tree, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints func
-estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+
+# Balancing
+# A node of the clk_core tree is a gate or a free branch, and its arrival is that of its latest
+# register at the slow corner. A node more than 0.6 ns later than the median moves two levels
+# up the tree. Then every node more than 0.15 ns before the latest gets clkbuf_2 cells in front
+# of it, in three rounds, each legalized and measured again.
+proc late_arrival {name} {
+  set pin [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+  set sinks [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+  return [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]
+}
+
+proc node_arrivals {} {
+  global node_leaves
+  set arrivals {}
+  dict for {node leaves} $node_leaves {
+    dict set arrivals $node [tcl::mathfunc::max {*}[lmap leaf $leaves {late_arrival $leaf}]]
+  }
+  return $arrivals
+}
+
+proc node_input {node} {
+  set pin [$node findITerm CLK]
+  if {$pin eq "NULL"} { set pin [$node findITerm A] }
+  return $pin
+}
+
+proc show_arrivals {label arrivals} {
+  set times [lsort -real [dict values $arrivals]]
+  puts [format "cts: %s, %d nodes from %.3f to %.3f ns, median %.3f ns" $label [llength $times] \
+    [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
+}
+
+set arrivals [node_arrivals]
+show_arrivals built $arrivals
+set times [lsort -real [dict values $arrivals]]
+set median [lindex $times [expr {[llength $times] / 2}]]
+set moved 0
+dict for {node arrival} $arrivals {
+  if {$arrival <= $median + 0.6} continue
+  set pin [node_input $node]
+  set net [$pin getNet]
+  foreach level {1 2} { set net [[[$net getFirstDriverInst] findITerm A] getNet] }
+  $pin disconnect
+  $pin connect $net
+  incr moved
+}
+estimate_parasitics -placement
+set arrivals [node_arrivals]
+show_arrivals "$moved moved up" $arrivals
+
+set delay_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set step 0.16
+set added 0
+foreach round {1 2 3} {
+  set added_before $added
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {node arrival} $arrivals {
+    set count [expr {int(($target - $arrival - 0.075) / $step)}]
+    set pin [node_input $node]
+    lassign [$pin getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set cell [odb::dbInst_create $block $delay_master clock_delay_$added]
+      set net [odb::dbNet_create $block clock_delay_$added]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$cell findITerm X] connect $net
+      place_cell $cell $x $y
+      incr added
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set before $arrivals
+  set arrivals [node_arrivals]
+  show_arrivals "round $round, $added delay cells" $arrivals
+  # The next round uses the delay that this round's cells gave on average.
+  set gain [expr {[tcl::mathop::+ {*}[dict values $arrivals]] - [tcl::mathop::+ {*}[dict values $before]]}]
+  if {$added > $added_before} { set step [expr {max(0.05, $gain / ($added - $added_before))}] }
+}
+
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner
 }

@@ -189,7 +189,7 @@ endef
 # floorplan and scan targets on a database, by default the placed one; CI checks the globally
 # placed one. The check must also catch each planted fault.
 FLOW_CHECK_ODB ?= $(FLOW_PLACED_ODB)
-FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply
+FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply fence
 FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt \
   $(FLOW_CHECK_ARGS)
 .PHONY: floorplan-check-gplace

@@ -7,8 +7,10 @@ read_constraints func
 # Placement
 # The cells need only a third of the free area, so at a very low target density the placer
 # spreads each unit over the whole central band and its paths cross it on buffered wires; at a
-# high one the DC unit's read multiplexers overflow the routing above them (flow.mk).
-global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1
+# high one the DC unit's read multiplexers overflow the routing above them (flow.mk). The
+# routability mode widens cells where its congestion estimate overflows: in run 009 global
+# routing then left 102 tracks of overflow where the same flow without it left 2,862.
+global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven
 
 # The port and east bands have done their work once the units sit in them: the legalizer would
 # keep every later buffer out of an inclusive region, port buffers included.
@@ -32,6 +34,13 @@ source flow/scan.tcl
 # Port buffers
 # Each port gets its own buffer, which detailed placement legalizes next to the pin.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# buffer_ports skips inputs under case analysis, which left scan_en driving its fanout tree
+# across the die from the pin (12.8 ns of slew in run 008).
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name ${port}_port_buffer
+}
 global_connect
 
 stage_done gplace $flow_build/3_gplace.odb

@@ -14,12 +14,13 @@ foreach region [$block getRegions] {
 }
 
 # Routing resources
-# The stock reduction of 0.2 on every layer. With 0.5 and 0.35 on met1 and met2 the first pass
-# started from twice the overflow (runs/004). On the netlist of the flat synthesis 30 rounds had
-# not finished in 50 minutes (runs/006); on the hierarchical one ten rounds took under five
-# minutes in the trials of run 007 and each round still lowered the overflow, so the router gets
-# 15; the stage log gives what is left for the detailed router.
-set_global_routing_layer_adjustment met1-met4 0.2
+# Pins and rails take much of met1 and met2 inside the rows, so those layers lose more tracks
+# than the stock 0.2. With 0.2 on every layer the router planned 45% of met1 and the detailed
+# router started from 131,184 violations (run 008). On run 009's routability-driven placement
+# these values left 2,772 tracks of overflow after 15 rounds; on run 008's placement, 24,152.
+foreach layer {met1 met2 met3 met4} adjustment {0.45 0.35 0.1 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The tree's non-default rules come off: under congestion the router drops them one net at a
 # time and starts its rounds again each time.
