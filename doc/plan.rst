@@ -401,22 +401,28 @@ and 1.0 ns on the port clocks, and hold uncertainty is 50 ps everywhere.
 Clock trees
 -----------
 
-Each clock pin drives a ``clkbuf_16`` placed on the core edge beside it, and each tree starts
-there. Without it the port's own driver would see the whole wire to the middle of its tree. The
+Each clock pin drives a ``clkbuf_16`` (``clk_core`` a ``clkinv_16``) placed on the core edge
+beside it, and each tree starts there. Without it the port's own driver would see the whole wire to the middle of its tree. The
 port clocks reach only the port strip, so their trees stay inside it: each ``rx_clkN`` tree covers
 band N, and ``tx_clk`` enters at mid-height and covers all four bands.
 
 ``clk_core`` enters on the east edge in the middle of the central band and reaches the whole core,
 across the flash channel to the core sides of the elastic buffers in the port strip. The farthest
-of these sinks is about 3,100 um of wire from the pin. Clock gates are upsized to ``sdlclkp_4``, and
-a gate with at most 18 registers drives them directly, because a tree below it would add two buffer
-levels to every gated register and the free registers would be delayed as much to balance them.
-Larger gated branches get their own tree below the gate.
+of these sinks is about 3,100 um of wire from the pin. We build this tree ourselves rather than
+leave it to the tree builder, which balanced the gated branches against the free registers only
+coarsely (1.48 ns of skew at ss in run 008). A ``clkinv_16`` at the pin drives an H-tree of
+``clkinv_16`` cells that splits the sinks by location into 32 tips. Every clock gate, upsized to
+``sdlclkp_4``, drives ``clkbuf_16`` leaves of at most 0.08 pF each, which keeps the clock slew at
+tt under 150 ps, through one more ``clkbuf_16`` beside the gate when it has several leaves. The
+free registers get the same three stages behind a ``clkbuf_2`` that stands where a gate would. A
+node that arrives late is moved up the H-tree, and an early one gets ``clkbuf_2`` cells in front of
+it until the arrivals agree at ss. The port clocks keep the tool's tree, with a gate of at most 18
+registers driving them directly.
 
-The 3.5 ns insertion delay bound is not met at ss. At about 0.5 ns per millimetre of buffered
-met3 at the slow corner, the wire alone costs 1.5 ns, and the tree levels, the gate and the leaf
-stage bring the free registers to 3.1 to 4.0 ns. The figures of each run are in the run records,
-and the miss is listed among the open sign-off items.
+The 3.5 ns insertion delay bound is not met at ss. The H-tree alone takes 2.4 to 2.9 ns, about
+0.3 ns a level, and the gate or its stand-in, the branch buffer and the leaf add 0.9 to 1.4 ns
+(4.3 ns at most in run 009, skew 0.34 ns). The figures of each run are in the run records, and
+the miss is listed among the open sign-off items.
 
 Only these signals cross between clocks:
 
