@@ -36,9 +36,8 @@ endif
 # from the flat netlist and 23,400 from this one.
 export SYNTH_HIERARCHICAL = 1
 
-# ABC maps against the typical library, which is about twice as fast as the slow
-# corner, so it gets half of the 12 ns clk_core period.
-export ABC_CLOCK_PERIOD_IN_PS = 6000
+# ABC's speed script has no delay target, so ABC_CLOCK_PERIOD_IN_PS, which reaches it only as
+# abc -D, is left at the flow's value: 6,000 and 4,500 ps gave the same netlist (run 009).
 
 # Every flop must have a scan twin of the same footprint; the enable flops' twin
 # (sedfxtp) is 0.4 ns slower, so enables map to a mux ahead of a plain flop.

@@ -36,9 +36,14 @@ report_checks -path_delay min -format end -group_path_count 1 -scenes ff
 report_tns
 
 # Repair on global-route parasitics
-# Slew and capacitance were repaired with margin at placement and after the tree. Repair runs
-# outside the incremental router, which would reroute every touched net at once in the crowded
-# area and stalled repair_design for over 15 minutes; only the legalized moves are rerouted.
+# Routes around the congestion are longer than placement estimated: on run 009's global route 440
+# pins broke the slew limit, up to 4.3 ns on a net of the system-time add. Electrical repair ahead
+# of timing repair took setup from -3.86 to -2.46 ns there. Repair runs outside the incremental
+# router, which would reroute every touched net at once in the crowded area and stalled
+# repair_design for over 15 minutes in run 006; only the legalized moves are rerouted.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental

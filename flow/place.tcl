@@ -68,7 +68,11 @@ estimate_parasitics -placement
 # Repair
 # Slew, capacitance and fanout, with margin for the clock tree and routing still to come;
 # the scan enable and the long nets around the macros get their buffers here.
+# Electrical repair leaves nets that case analysis holds constant alone, and the top of the
+# scan_en tree kept 10.3 ns of slew across the die in run 009, so it runs without the case values.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Setup repair at the slow corner, before legalization; hold waits for the clock tree.
 repair_timing -setup -setup_margin 0 -repair_tns 100
