@@ -121,7 +121,7 @@ proc drive_groups {groups master name} {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
     set cell [odb::dbInst_create $block $master ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     $net setSigType CLOCK
     [$cell findITerm $output] connect $net
     foreach load $group {
@@ -296,7 +296,7 @@ foreach round {1 2 3} {
     lassign [$pin getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
       set cell [odb::dbInst_create $block $delay_master clock_delay_$added]
-      set net [odb::dbNet_create $block clock_delay_$added]
+      set net [odb::dbNet_create $block clock_delay_${added}_net]
       $net setSigType CLOCK
       [$cell findITerm A] connect [$pin getNet]
       $pin disconnect

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 
 # Names
 # A Verilog netlist or a SPEF file cannot hold a net and a cell of one name, which the clk_core
-# tree of run 009 gave to each of its nets and drivers, so such a net takes a suffix.
+# tree of run 009 gave to each of its nets and drivers, so such a net takes a suffix. The tree
+# now names its nets apart, and this stays as a guard.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
