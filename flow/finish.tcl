@@ -2,6 +2,20 @@
 source flow/common.tcl
 
 read_db $flow_build/5_eco.odb
+set block [ord::get_db_block]
+
+# Names
+# A Verilog netlist or a SPEF file cannot hold a net and a cell of one name, which the clk_core
+# tree of run 009 gave to each of its nets and drivers, so such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { error "finish: $name and ${name}_net are both taken" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from the cells of their names"
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
