@@ -645,9 +645,9 @@ inserts and stitches the chains, so in RTL ``scan_in`` is unused and ``scan_out`
 Measured figures and estimates
 ==============================
 
-The flow has run through clock trees and global routing, and the bench has run on the RTL with its
-mutants and coverage. Global routing still overflows at the west end of the central band, and the
-first sign-off of the routed layout has not been run, so this document gives no slack figure. The table gives the nature of each
+The flow has run to a GDS and a whole sign-off run (run 009), on a layout whose detailed routing
+was time-boxed and is not clean, so slack figures are those of that layout and stand in the run
+records rather than here. The table gives the nature of each
 main figure and the run that made it or will make it. Figures that pass through the SRAM macros
 stay estimates even after sign-off timing, because the macros have a typical view only.
 

@@ -100,3 +100,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 23,575 (signoff drc); router count 320,687 after the antenna reroute
      - 54.0% (signoff), 46,746 synthesized cells
      - 008-lookahead-mapping.rst
+   * - 009
+     - 18ecf27
+     - make signoff from a clean checkout: GDS and whole sign-off; detailed routing time-boxed to two rounds and one antenna reroute
+     - -4.447 (signoff, extracted)
+     - -202.8 (signoff, extracted)
+     - -0.017 at tx_clk outputs (signoff)
+     - 2,615 after fifteen rounds (met1 0.45, met2 0.35)
+     - 12,049 (signoff drc); router count 29,257 after two rounds, 111,151 after the antenna reroute
+     - 53.8% (make reports), 46,740 synthesized cells
+     - 009-routability.rst

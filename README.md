@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_008.png)
+![routed layout, met1 to met4](runs/esc_routed_009.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -17,21 +17,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes its
-testbench with 99.3% line and 98.4% branch coverage. Run 008 took the flow through every stage to a
-GDS and a whole sign-off run for the first time, on a layout whose detailed routing was time-boxed
-to one round and one antenna reroute, so the layout is not clean: the router left 320,687
-violations. Every check that is not met stands in [signoff/pending](signoff/pending) with its
-figure, and the run records are in [runs/](runs/README.rst).
+testbench with 99.3% line and 98.4% branch coverage. Run 009 ran `make signoff` from a clean
+checkout to a GDS and a whole sign-off run (`SIGNOFF FAIL`: 21 checks passed; routing, antenna,
+DRC, LVS, slack, clocks and electrical open). Detailed routing was time-boxed to two rounds and one
+antenna reroute round, so the layout is not clean. Every check that is not met stands in
+[signoff/pending](signoff/pending) with its figure, and the run records are in
+[runs/](runs/README.rst).
 
-Run 008 also changed the technology mapping to ABC's speed script with lookahead adders: the same
-RTL now gives 46,746 cells in place of 66,751 at about the same area and placed timing, and global
-routing after the tree ends with 2,862 tracks of overflow (4,414 in run 007). The overflow now
-lies in two columns across the central band, in line with the channels between the SRAMs, through
-which port 0 of each bank is wired. Detailed routing needs more rounds than a session holds at this
-congestion (about 20 minutes a round on 14 threads); the next runs take the overflow in those
-columns off first.
+Run 009 placed in the placer's routability mode and gave the global router honest resources on met1
+and met2. The detailed router now converges (71,701 violations after its first round and 29,257
+after the second, against 131,184 after the first in run 008), and the sign-off counts fell to
+30,787 routing and 12,049 DRC violations. One antenna reroute round still undoes the route, and
+setup misses by 4.4 ns on the DC unit's system-time add after routes around the congestion. The
+changes that followed the run (electrical repair on global-route parasitics and on the scan
+enable, and the finish stage's renaming) are in the flow but not yet in a sign-off run.
 
-The picture shows met1 to met4 of the GDS of run 008: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 009: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -43,22 +44,22 @@ gives 46,746 cells with the lookahead mapping (run 008).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 008 |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 008 |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 008 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 008 |
-| coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 008 |
-| setup at ss, both modes | met | -3.841 ns (func, `u_regs.treg_rdata[6]`, 173 endpoints) on the time-boxed routing; -2.628 ns on global-route parasitics after repair | signoff slack, make grt, 008 |
-| hold at ff, both modes | met | -0.034 ns at the MII transmit outputs (8 of 209); registers met | signoff slack, 008 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.165 ns and 1.568 ns at ss, extracted parasitics of the time-boxed routing | make reports, 008 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.717 ns; skew at most 0.177 ns on the rx clocks and 0.185 ns on tx_clk at ss | make reports, 008 |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.200 ns and 2.107 ns at ss on 8 of 16 buses; the 8 write_gray buses are not found, since the mapping leaves two of their bits unnamed | make reports, 008 |
-| global routing overflow | none | 2,862 after fifteen rounds, in two columns in line with the SRAM channels | make grt, 008 |
-| detailed routing | no markers | 131,184 after the first round; 320,687 after the one antenna reroute round (time-boxed) | make route, 008 |
-| static IR drop | at most 3% per rail | 0.254% on VDD, 0.261% on VSS (workload activity, 88.9 mW at tt) | signoff ir and power, 008 |
-| DRC and LVS | clean | 23,575 DRC violations; 946 shorts in LVS (time-boxed routing) | signoff drc and lvs, 008 |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,746 | make synth, 008 |
-| die and core | 1.5:1, 46% starting utilization | die 2,572.32 x 1,732.64 um, core 2,531.84 x 1,689.12 um, 46.0% | make floorplan, 008 |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 009 |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 009 |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 009 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 009 |
+| coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 009 |
+| setup at ss, both modes | met | -4.447 ns (func, `u_dc.system_time[63]`, 289 endpoints) on the time-boxed routing; -3.86 ns on global-route parasitics after repair | signoff slack, make grt, 009 |
+| hold at ff, both modes | met | -0.017 ns at the MII transmit outputs (3 of 209); registers met | signoff slack, 009 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.620 ns and 0.714 ns at ss, extracted parasitics of the time-boxed routing; port-register skew 0.281 ns (sign-off limit 0.5) | make reports, signoff clocks, 009 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.766 ns; skew at most 0.173 ns on the rx clocks, 0.547 ns on tx_clk at ss | make reports, 009 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.789 ns and 6.230 ns at ss, all 16 buses | make reports, 009 |
+| global routing overflow | none | 2,615 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 | make grt, 009 |
+| detailed routing | no markers | 71,701 after the first round, 29,257 after the second; 111,151 after the one antenna reroute round (time-boxed) | make route, 009 |
+| static IR drop | at most 3% per rail | 0.252% on VDD, 0.259% on VSS (workload activity, 88.9 mW at tt) | signoff ir and power, 009 |
+| DRC and LVS | clean | 12,049 DRC violations; 1,421 shorts in LVS (time-boxed routing) | signoff drc and lvs, 009 |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,740 | signoff size, 009 |
+| die and core | 1.5:1, 46% starting utilization | die 2,572.32 x 1,732.64 um, core 2,531.84 x 1,689.12 um, 46.0% | make floorplan, 009 |
 
 ## Layout of the repository
 
@@ -102,6 +103,6 @@ database, and holds the placed design to the floorplan and scan targets.
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 3 and 20 by default); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 008 used 0, 0 and none, and ran the parts of `make signoff` side by side |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 3 and 20 by default); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 009 used 1, 0 and none with `NUM_CORES=10 SIGNOFF_JOBS=8` |
 
 Build results go to build/, which may be a link to a cache folder.
