@@ -276,14 +276,18 @@ exactly for the first two rounds and then kept converging:
      - 3
      - 4
      - 5
+     - 6
+     - 7
    * - violations
      - 71,701
      - 29,257
      - 27,040
      - 4,878
      - 1,069
+     - 406
+     - 347
 
-Each round took 22 to 25 minutes on 4 threads. This placement and these resources therefore
+The first rounds took 22 to 25 minutes each on 4 threads. This placement and these resources therefore
 route, given the rounds, and the antenna repair must not undo them: the next run should route to
 the end before antenna repair and give the antenna reroute as many rounds, or repair antennas at
 global routing so that the detailed router runs once.
@@ -366,7 +370,8 @@ invocation (from the finish stage) took 4,772 s.
 Still open, and next
 ====================
 
-- Route to the end: the trial above reached 1,069 violations in five rounds. Antenna repair at
+- Route to the end: the trial above reached 347 violations in seven rounds, and was still running
+  when this record was written. Antenna repair at
   global routing, or a reroute with as many rounds as the route, in place of one round after the
   diodes.
 - Setup: electrical repair on global-route parasitics (in the flow since this run) and, for the

@@ -26,7 +26,8 @@ antenna reroute round, so the layout is not clean. Every check that is not met s
 
 Run 009 placed in the placer's routability mode and gave the global router honest resources on met1
 and met2. The detailed router now converges (71,701 violations after its first round and 29,257
-after the second, against 131,184 after the first in run 008), and the sign-off counts fell to
+after the second, against 131,184 after the first in run 008, and 347 after seven rounds in a trial
+outside the flow), and the sign-off counts fell to
 30,787 routing and 12,049 DRC violations. One antenna reroute round still undoes the route, and
 setup misses by 4.4 ns on the DC unit's system-time add after routes around the congestion. The
 changes that followed the run (electrical repair on global-route parasitics and on the scan
