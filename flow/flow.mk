@@ -15,7 +15,7 @@ FLOW_PLACE_DENSITY ?= 0.45
 # repair, and of the ECO's reroute (none: no ECO stage). The router stops sooner once no marker is
 # left. Fewer rounds give a time-boxed pass whose markers are listed, not a clean layout.
 FLOW_ROUTE_ROUNDS ?= 20
-FLOW_ANTENNA_ROUNDS ?= 3
+FLOW_ANTENNA_ROUNDS ?= 0
 FLOW_ECO_ROUNDS ?= 20
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc

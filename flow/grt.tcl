@@ -51,9 +51,13 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_repair.rpt
 
 # Antennas
-# Antenna repair is left to the detailed-routing stage. Here it stalled in the router's rip-up
-# over the DC unit: in run 006 a second round ran 44 minutes, and in run 007 even a single round
-# spent over 15 minutes in its incremental reroute after placing 3,581 diodes, both stopped.
+# Diodes go in at global routing, so that the detailed router routes them with the rest in its
+# own rounds. After detailed routing, one round of repair took run 009 from 29,257 markers back
+# to 111,151. The margin of 30% covers wires that detailed routing makes longer than the global
+# route planned.
+check_antennas -report_file $flow_build/5_grt_antennas_before.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $flow_build/5_grt_antennas.rpt
 
 check_placement -verbose
 

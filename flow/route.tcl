@@ -12,10 +12,11 @@ if {![grt::have_routes]} { error "route: the database holds no global routes" }
 detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) \
   -output_drc $flow_build/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Antennas get diodes and a local reroute, in one round. The routed database is kept first, since
-# the repair's reroute stalled at global routing over the DC unit (run 007).
+# Antennas got their diodes at global routing. A repair here costs the detailed router's rounds
+# again (run 009: 29,257 markers back to 111,151 after one round), so it runs only when make
+# asks for rounds of it (FLOW_ANTENNA_ROUNDS above 0); the routed database is kept first.
 write_db $flow_build/5_route_unrepaired.odb
-if {[check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
+if {$::env(FLOW_ANTENNA_ROUNDS) > 0 && [check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   detailed_route -droute_end_iter $::env(FLOW_ANTENNA_ROUNDS) \
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
