@@ -42,18 +42,26 @@ foreach port {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
 }
 
 # Clock gates
-# Every gate becomes an sdlclkp_4. On the port clocks a gate with at most 17 registers drives
-# them itself, since a tree below it would add about 0.4 ns to its registers alone.
+# Every gate becomes an sdlclkp_4. On the port clocks a gate with at most 8 registers drives
+# them itself, since a tree below it would add about 0.4 ns to its registers alone; one with 9
+# to 17 is cloned, and each copy drives half of them. In run 009 the receive buffers' gates drove
+# 11 registers each, 0.05 pF with their wire, at 155 to 185 ps of slew at tt (limit 150); with
+# a tree below them the receive clocks' skew at ss went from 0.25 to 0.63 ns (trial on run 010's
+# placement). A gate with more registers gets a tree.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set core_gates {}
 set port_gated_nets {}
+set port_split_gates {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
+  set registers [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
   if {[[[$inst findITerm CLK] getNet] getName] eq "clk_core_root"} {
     lappend core_gates $inst
-  } elseif {[[[$inst findITerm GCLK] getNet] getITermCount] > 18} {
+  } elseif {$registers > 17} {
     lappend port_gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {$registers > 8} {
+    lappend port_split_gates $inst
   }
 }
 
@@ -101,13 +109,16 @@ proc split_to_load {loads budget} {
   return [concat [split_to_load [lindex $halves 0] $budget] [split_to_load [lindex $halves 1] $budget]]
 }
 
+# Pin capacitance in pF, the unit that the kit's Liberty sets and get_property returns. Up to run
+# 010 this divided by 1000 once more, so leaves were split on their wire alone: in run 009 a leaf
+# drove up to 64 registers and 16 clkbuf_16 leaves broke 150 ps of slew at tt (0.13 to 0.23 pF).
 proc pin_cap {iterm} {
   global pin_caps
   set mterm [$iterm getMTerm]
   set key [[$mterm getMaster] getName]/[$mterm getName]
   if {![info exists pin_caps($key)]} {
     set lib_pin [get_lib_pins -quiet */[[$mterm getMaster] getName]/[$mterm getName]]
-    set pin_caps($key) [expr {[llength $lib_pin] ? [get_property [lindex $lib_pin 0] capacitance] / 1000.0 : 0.002}]
+    set pin_caps($key) [expr {[llength $lib_pin] ? [get_property [lindex $lib_pin 0] capacitance] : 0.002}]
   }
   return $pin_caps($key)
 }
@@ -214,6 +225,33 @@ detailed_placement
 set top [build_tree $nodes 0 $splits clock_tree]
 [lindex $top 2] connect [$block findNet clk_core_root]
 puts "cts: clk_core tree over [llength $core_gates] gates and [llength $branches] branch buffers, [dict size $node_leaves] nodes"
+
+# Port clock gates with 9 to 17 registers: a copy of the gate, on the same clock, enable and
+# test enable, takes the registers of one half, and each gate moves to the middle of its half.
+foreach gate $port_split_gates {
+  set branch [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    pin_load $iterm
+  }]
+  lassign [split_loads $sinks 2] own other
+  set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy]
+  set net [odb::dbNet_create $block [$branch getName]_copy]
+  $net setSigType CLOCK
+  foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  [$copy findITerm GCLK] connect $net
+  foreach load $other {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $net
+  }
+  foreach cell [list $gate $copy] half [list $own $other] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 0}]] / double([llength $half])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half])}]
+    place_cell $cell $x $y
+  }
+}
+detailed_placement
+puts "cts: [llength $port_split_gates] port clock gates split in two"
 
 # Port clock trees
 # The port clocks enter on the west edge inside the port strip, whose flops they alone reach.
