@@ -412,12 +412,17 @@ of these sinks is about 3,100 um of wire from the pin. We build this tree oursel
 leave it to the tree builder, which balanced the gated branches against the free registers only
 coarsely (1.48 ns of skew at ss in run 008). A ``clkinv_16`` at the pin drives an H-tree of
 ``clkinv_16`` cells that splits the sinks by location into 32 tips. Every clock gate, upsized to
-``sdlclkp_4``, drives ``clkbuf_16`` leaves of at most 0.08 pF each, which keeps the clock slew at
-tt under 150 ps, through one more ``clkbuf_16`` beside the gate when it has several leaves. The
+``sdlclkp_4``, drives ``clkbuf_16`` leaves of at most 0.08 pF each, pins and estimated wire, which
+keeps the clock slew at tt under 150 ps, through one more ``clkbuf_16`` beside the gate when it has
+several leaves. Up to run 010 the pins were counted a thousand times too small, so leaves were
+sized on their wire alone and drove up to 64 registers. The
 free registers get the same three stages behind a ``clkbuf_2`` that stands where a gate would. A
 node that arrives late is moved up the H-tree, and an early one gets ``clkbuf_2`` cells in front of
-it until the arrivals agree at ss. The port clocks keep the tool's tree, with a gate of at most 18
-registers driving them directly.
+it until the arrivals agree at ss. The port clocks keep the tool's tree. A port clock gate with at
+most 8 registers drives them directly, and one with 9 to 17 is cloned, each copy driving half: the
+receive buffers' gates of 11 registers broke 150 ps of slew at tt in run 009, and a tree below them
+raised the receive clocks' skew at ss from 0.25 to about 0.6 ns (trial on run 010's placement).
+A gate with more registers gets a tree.
 
 The 3.5 ns insertion delay bound is not met at ss. The H-tree alone takes 2.4 to 2.9 ns, about
 0.3 ns a level, and the gate or its stand-in, the branch buffer and the leaf add 0.9 to 1.4 ns
