@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_routing_resources
 
 # Signal nets with a driver and a load that lack guides or wires
 proc open_nets {block} {

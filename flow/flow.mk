@@ -124,12 +124,13 @@ $(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.stamp
 	$(call flow_stage,5_1_cts,flow/cts.tcl)
 	$(call flow_stage,5_2_shift_hold,flow/shift_hold.tcl)
 
-# global routing, repair on its parasitics, antennas
+# global routing and repair on its parasitics, then antenna repair in a process of its own
 $(FLOW_BUILD)/grt.stamp: FORCE | $(FLOW_CTS_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_CTS_ODB) $(FLOW_SDC) flow/common.tcl flow/grt.tcl
+	@python3 flow/stamp.py $@ $(FLOW_CTS_ODB) $(FLOW_SDC) flow/common.tcl flow/grt.tcl flow/antenna.tcl
 
 $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.stamp
-	$(call flow_stage,5_grt,flow/grt.tcl)
+	$(call flow_stage,5_1_grt,flow/grt.tcl)
+	$(call flow_stage,5_2_antenna,flow/antenna.tcl)
 
 # detailed routing
 $(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)

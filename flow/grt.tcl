@@ -1,4 +1,4 @@
-# esc global routing, repair on global-route parasitics, antenna repair
+# esc global routing and repair on global-route parasitics; antennas follow in flow/antenna.tcl
 source flow/common.tcl
 
 read_stage $flow_build/5_cts.odb
@@ -13,14 +13,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Routing resources
-# Pins and rails take much of met1 and met2 inside the rows, so those layers lose more tracks
-# than the stock 0.2. With 0.2 on every layer the router planned 45% of met1 and the detailed
-# router started from 131,184 violations (run 008). On run 009's routability-driven placement
-# these values left 2,772 tracks of overflow after 15 rounds; on run 008's placement, 24,152.
-foreach layer {met1 met2 met3 met4} adjustment {0.45 0.35 0.1 0.1} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+global_routing_resources
 
 # The tree's non-default rules come off: under congestion the router drops them one net at a
 # time and starts its rounds again each time.
@@ -50,15 +43,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_repair.rpt
 
-# Antennas
-# Diodes go in at global routing, so that the detailed router routes them with the rest in its
-# own rounds. After detailed routing, one round of repair took run 009 from 29,257 markers back
-# to 111,151. The margin of 30% covers wires that detailed routing makes longer than the global
-# route planned.
-check_antennas -report_file $flow_build/5_grt_antennas_before.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $flow_build/5_grt_antennas.rpt
-
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -67,5 +51,4 @@ report_checks -path_delay min -format end -group_path_count 1 -scenes ff
 report_tns
 global_connect
 
-write_guides $flow_build/5_grt.guide
-stage_done grt $flow_build/5_grt.odb
+stage_done grt $flow_build/5_1_grt.odb

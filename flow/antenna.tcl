@@ -1,0 +1,31 @@
+# esc antenna repair on the global routes
+source flow/common.tcl
+
+# A process of its own: read back from the database, the repair's reroutes of run 009's global
+# route took 222 s for all five rounds (trial, 4 threads); in the same process as the global
+# route and its repair, run 010's first round was still rerouting in the maze router after
+# 27 minutes.
+read_stage $flow_build/5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints func
+if {![grt::have_routes]} { error "antenna: the database holds no global routes" }
+global_routing_resources
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Diodes go in at global routing, so that the detailed router routes them with the rest in its
+# own rounds. After detailed routing, one round of repair took run 009 from 29,257 markers back
+# to 111,151. The margin of 30% covers wires that detailed routing makes longer than the global
+# route planned.
+check_antennas -report_file $flow_build/5_grt_antennas_before.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $flow_build/5_grt_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -format end -group_path_count 1 -scenes ss
+report_checks -path_delay min -format end -group_path_count 1 -scenes ff
+report_tns
+global_connect
+
+write_guides $flow_build/5_grt.guide
+stage_done grt $flow_build/5_grt.odb
