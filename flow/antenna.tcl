@@ -1,5 +1,6 @@
 # esc antenna repair on the global routes
 source flow/common.tcl
+source flow/routing.tcl
 
 # A process of its own: read back from the database, the repair's reroutes of run 009's global
 # route took 222 s for all five rounds (trial, 4 threads); in the same process as the global

@@ -1,5 +1,6 @@
 # esc timing repair on the routed database
 source flow/common.tcl
+source flow/routing.tcl
 
 read_stage $flow_build/5_route.odb
 set ::clock_tree_built 1

@@ -126,7 +126,7 @@ $(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.stamp
 
 # global routing and repair on its parasitics, then antenna repair in a process of its own
 $(FLOW_BUILD)/grt.stamp: FORCE | $(FLOW_CTS_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_CTS_ODB) $(FLOW_SDC) flow/common.tcl flow/grt.tcl flow/antenna.tcl
+	@python3 flow/stamp.py $@ $(FLOW_CTS_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/grt.tcl flow/antenna.tcl
 
 $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.stamp
 	$(call flow_stage,5_1_grt,flow/grt.tcl)
@@ -142,7 +142,7 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/eco.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/eco.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS)
 
 # FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.

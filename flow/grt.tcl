@@ -1,5 +1,6 @@
 # esc global routing and repair on global-route parasitics; antennas follow in flow/antenna.tcl
 source flow/common.tcl
+source flow/routing.tcl
 
 read_stage $flow_build/5_cts.odb
 set ::clock_tree_built 1
