@@ -104,6 +104,6 @@ database, and holds the placed design to the floorplan and scan targets.
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 3 and 20 by default); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 009 used 1, 0 and none with `NUM_CORES=10 SIGNOFF_JOBS=8` |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 009 used 1, 0 and none with `NUM_CORES=10 SIGNOFF_JOBS=8` |
 
 Build results go to build/, which may be a link to a cache folder.
