@@ -110,3 +110,23 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 12,049 (signoff drc); router count 29,257 after two rounds, 111,151 after the antenna reroute
      - 53.8% (make reports), 46,740 synthesized cells
      - 009-routability.rst
+   * - 010
+     - 39b9fa1
+     - global routing; stopped in the antenna repair's reroute
+     - -2.117 (global route)
+     - -37.6 (global route)
+     - +0.101 (global route)
+     - 2,354 after fifteen rounds
+     - not run
+     - not measured
+     - 010-antennas-at-global-route.rst
+   * - 011
+     - 9247888
+     - make signoff from a clean checkout: GDS and whole sign-off; fifteen detailed-routing rounds, no ECO stage
+     - -3.251 (signoff, extracted)
+     - -119.5 (signoff, extracted)
+     - -0.017 at tx_clk outputs (signoff)
+     - 2,496 after fifteen rounds (met1 0.45, met2 0.35)
+     - 57 (signoff drc); router count 127 after fifteen rounds
+     - 54.5% (make reports), 46,740 synthesized cells
+     - 011-converged-route.rst

@@ -2,16 +2,16 @@ name,figure,value
 esc,bench_forward_mbps,99.997
 esc,bench_latency_max_ns,536.9
 esc,bench_latency_spread_ns,40.5
-esc,cell_area_um2,780220
+esc,cell_area_um2,812477
 esc,core_area_um2,4.27658e+06
 esc,die_area_um2,4.4569e+06
 esc,excepted_endpoints,1252
 esc,exceptions,11
-esc,hold_slack_ns,-0.017041
+esc,hold_slack_ns,-0.017408
 esc,max_delays_ns,8
 esc,period_ns,12
-esc,power_mw,88.9014
-esc,setup_slack_ns,-4.447
+esc,power_mw,92.2334
+esc,setup_slack_ns,-3.25081
 esc,synth_cells,46740
-esc,timed_endpoints,40118
-esc,wire_length_um,6.8601e+06
+esc,timed_endpoints,40182
+esc,wire_length_um,6.87776e+06

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_009.png)
+![routed layout, met1 to met4](runs/esc_routed_011.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -17,23 +17,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes its
-testbench with 99.3% line and 98.4% branch coverage. Run 009 ran `make signoff` from a clean
-checkout to a GDS and a whole sign-off run (`SIGNOFF FAIL`: 21 checks passed; routing, antenna,
-DRC, LVS, slack, clocks and electrical open). Detailed routing was time-boxed to two rounds and one
-antenna reroute round, so the layout is not clean. Every check that is not met stands in
-[signoff/pending](signoff/pending) with its figure, and the run records are in
-[runs/](runs/README.rst).
+testbench with 99.3% line and 98.4% branch coverage. Run 011 ran `make signoff` once from a clean
+checkout of 9247888 to a GDS and a whole sign-off run (`SIGNOFF OPEN`: 22 checks passed; routing, antenna, DRC, LVS, slack, clocks and electrical open, each on its pending row). Every check
+that is not met stands in [signoff/pending](signoff/pending) with its figure, and the run records
+are in [runs/](runs/README.rst).
 
-Run 009 placed in the placer's routability mode and gave the global router honest resources on met1
-and met2. The detailed router now converges (71,701 violations after its first round and 29,257
-after the second, against 131,184 after the first in run 008, and 347 after seven rounds in a trial
-outside the flow), and the sign-off counts fell to
-30,787 routing and 12,049 DRC violations. One antenna reroute round still undoes the route, and
-setup misses by 4.4 ns on the DC unit's system-time add after routes around the congestion. The
-changes that followed the run (electrical repair on global-route parasitics and on the scan
-enable, and the finish stage's renaming) are in the flow but not yet in a sign-off run.
+Run 011 put the antenna diodes in at global routing and routed fifteen rounds with no antenna
+reroute after them: the detailed router converged to 127 violations (27 shorts), against 30,787 in
+run 009's time-boxed routing. The ECO stage was skipped to fit the session, so the electrical and
+timing figures are those of the route as it came: setup misses by 3.25 ns at ss on the DC unit's
+system-time add (209 endpoints), 261 nets break the antenna rule, 3,095 pins break the slew limit
+at ss, and clk_core's insertion delay is 5.78 ns against 3.5 ns.
 
-The picture shows met1 to met4 of the GDS of run 009: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 011: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -45,22 +41,22 @@ gives 46,746 cells with the lookahead mapping (run 008).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 009 |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 009 |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 009 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 009 |
-| coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 009 |
-| setup at ss, both modes | met | -4.447 ns (func, `u_dc.system_time[63]`, 289 endpoints) on the time-boxed routing; -3.86 ns on global-route parasitics after repair | signoff slack, make grt, 009 |
-| hold at ff, both modes | met | -0.017 ns at the MII transmit outputs (3 of 209); registers met | signoff slack, 009 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.620 ns and 0.714 ns at ss, extracted parasitics of the time-boxed routing; port-register skew 0.281 ns (sign-off limit 0.5) | make reports, signoff clocks, 009 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.766 ns; skew at most 0.173 ns on the rx clocks, 0.547 ns on tx_clk at ss | make reports, 009 |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.789 ns and 6.230 ns at ss, all 16 buses | make reports, 009 |
-| global routing overflow | none | 2,615 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 | make grt, 009 |
-| detailed routing | no markers | 71,701 after the first round, 29,257 after the second; 111,151 after the one antenna reroute round (time-boxed) | make route, 009 |
-| static IR drop | at most 3% per rail | 0.252% on VDD, 0.259% on VSS (workload activity, 88.9 mW at tt) | signoff ir and power, 009 |
-| DRC and LVS | clean | 12,049 DRC violations; 1,421 shorts in LVS (time-boxed routing) | signoff drc and lvs, 009 |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,740 | signoff size, 009 |
-| die and core | 1.5:1, 46% starting utilization | die 2,572.32 x 1,732.64 um, core 2,531.84 x 1,689.12 um, 46.0% | make floorplan, 009 |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 011 |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 011 |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 011 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 011 |
+| coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 011 |
+| setup at ss, both modes | met | -3.251 ns (func, `u_dc.system_time[63]`, 209 endpoints, TNS -119.5 ns) on the routing without the ECO stage; -3.102 ns on global-route parasitics after repair | signoff slack, make grt, 011 |
+| hold at ff, both modes | met | -0.017 ns at the MII transmit outputs (3 of 209); registers met (+0.008 ns, clk_core) | signoff slack, make handoff, 011 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.777 ns and 0.627 ns at ss on extracted parasitics; 3.706 to 3.945 ns over the tree's 279 nodes on placement parasitics | make reports, make cts, 011 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.751 ns; skew at most 0.324 ns on the rx clocks, 0.534 ns on tx_clk at ss | make reports, 011 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.789 ns and 6.409 ns at ss, all 16 buses | make reports, 011 |
+| global routing overflow | none | 2,496 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 | make grt, 011 |
+| detailed routing | no markers | 127 after fifteen rounds (27 shorts in sign-off); 261 nets over the antenna rule | make route, signoff routing and antenna, 011 |
+| static IR drop | at most 3% per rail | 0.256% on VDD, 0.263% on VSS (workload activity, 92.2 mW at tt) | signoff ir and power, 011 |
+| DRC and LVS | clean | 57 DRC violations at the routing shorts; in LVS 10 shorts and 463 wires touching a 2 KB SRAM's inner met2 at its edge | signoff drc and lvs, 011 |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,740 | signoff size, 011 |
+| die and core | 1.5:1, 46% starting utilization | die 2,572.32 x 1,732.64 um, core 2,531.84 x 1,689.12 um, 46.0%; 54.5% of the core after routing | make floorplan, make reports, 011 |
 
 ## Layout of the repository
 
@@ -104,6 +100,6 @@ database, and holds the placed design to the floorplan and scan targets.
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 009 used 1, 0 and none with `NUM_CORES=10 SIGNOFF_JOBS=8` |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 011 used 14, 0 and none with `NUM_CORES=12 SIGNOFF_JOBS=8` (5 h 48 min from the start to the end of the sign-off run) |
 
 Build results go to build/, which may be a link to a cache folder.
