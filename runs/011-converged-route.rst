@@ -201,9 +201,8 @@ pushed them was not looked into). The
 Own checks
 ==========
 
-Run by ``make signoff`` after the sign-off command; the same checks were also started by hand in
-a second clone on this run's final database and hand-off SPEF while the sign-off command ran, and
-the figures below are theirs:
+Started by hand in a second clone on this run's final database and hand-off SPEF while the
+sign-off command ran:
 
 - ``make gates``: passes. All 13 chains shift in the final netlist (1,119 shifts) and the cut
   chain 9 is caught; no control output is unknown after reset (655 host accesses, all
@@ -216,9 +215,10 @@ the figures below are theirs:
 - ``make floorplan-check``: fails: 81 flash flops outside the fence box (up to 44.9 um) and 2 of
   5,997 named port-unit cells outside their band (up to 8.2 um); every planted fault is caught.
 
-``make signoff`` was still running these checks after the sign-off command when this record was
-written, so its exit status is not given here; with the clock report and the floorplan check
-failing, it ends with a failure, as it should while items are open.
+``make signoff`` then ran the same checks itself, with the same results: gates, reports-faults
+and power-sources-check (248 feed points) passed, reports and floorplan-check failed, and the
+invocation ended with exit 2 (make's status for a failed target) at about 6 h 7 min, as it
+should while items are open.
 
 Still open, and next
 ====================
