@@ -14,6 +14,7 @@ help:
 	@echo "make place     flow through global and detailed placement"
 	@echo "make final     flow to the routed database and GDS (cts, grt, route, final)"
 	@echo "make handoff   GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode"
+	@echo "make handoff-check  read the hand-off views back (handoff-check-faults: on planted faults)"
 	@echo "make signoff   full rebuild and sign-off"
 
 include flow/flow.mk
@@ -59,7 +60,7 @@ cases-check:
 # the final layout. Every part runs; the target fails at the end if any of them failed. The run's
 # figures go to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_OUT := build/signoff/esc
-SIGNOFF_OWN_CHECKS := gates reports reports-faults floorplan-check power-sources-check
+SIGNOFF_OWN_CHECKS := gates reports reports-faults floorplan-check power-sources-check handoff-check handoff-check-faults
 signoff: $(FLOW_FINAL_GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: hand-off views failed"; status=1; }; \

@@ -107,3 +107,6 @@ $(HANDOFF_WORK)/sdc_%.stamp: $(HANDOFF_WORK)/database.stamp FORCE
 
 $(HANDOFF_DIR)/esc_%.sdc: $(HANDOFF_WORK)/sdc_%.stamp $(HANDOFF_DIR)/esc_ss.spef $(HANDOFF_DIR)/esc_ff.spef
 	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE=$*,$@)
+
+# read-back of the views
+include flow/handoff_check.mk

@@ -104,3 +104,9 @@ max = 600.0
 [[goal]]
 figure = "bench_latency_spread_ns"
 max = 60.0
+
+# Outline at RTL freeze: die 2,572.32 x 1,732.64 um (4,456,905 um2), a 1.5:1 core at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4450000.0
+max = 4460000.0

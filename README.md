@@ -11,8 +11,9 @@ through with one register stage.
 ![routed layout, met1 to met4](runs/esc_routed_011.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the design review is in
+[doc/design_review.rst](doc/design_review.rst), and the notes for the chip that places the block
+are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -97,9 +98,32 @@ database, and holds the placed design to the floorplan and scan targets.
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | Murphi models of the mailbox hand-over (outside CI) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, timing and crossing report per clock, in build/handoff/ |
+| `make handoff-check` | reads the hand-off views back: the LEF with each Liberty in a top that places the block as a macro, each SDC on the hand-off netlist; `make handoff-check-faults` plants a fault in each and expects it to fail |
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
 | `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 011 used 14, 0 and none with `NUM_CORES=12 SIGNOFF_JOBS=8` (5 h 48 min from the start to the end of the sign-off run) |
 
 Build results go to build/, which may be a link to a cache folder.
+
+## Hand-off views
+
+`make handoff` writes the views of the final database (`HANDOFF_ODB`, build/flow/6_final.odb by
+default) to build/handoff/ (`HANDOFF_DIR`), with its logs in build/handoff/work/. The corners are
+ss (`ss_100C_1v60`, max RC), ff (`ff_n40C_1v95`, min RC) and tt (`tt_025C_1v80`, nominal RC), and
+the SRAMs have their typical view in every corner.
+
+| file | view |
+|---|---|
+| esc.gds | layout with the cells and SRAMs merged, the flow's GDS |
+| esc.lef | abstract: signal pins on met2 and met3 at the edges, VDD and VSS straps on met5, obstructions |
+| esc.v, esc_pg.v | netlist, without supplies, fill, taps and decaps, and with supplies |
+| esc_ss.lib, esc_ff.lib, esc_tt.lib | timing model of the functional mode, one per corner |
+| esc_ss.spef, esc_ff.spef, esc_tt.spef | parasitics extracted by OpenRCX, one per corner |
+| esc_func.sdc, esc_shift.sdc | mode constraints as the timer reads them after the clock tree |
+| esc_timing.rpt | timing and crossings per clock, both modes at ss and ff |
+
+`make handoff-check` reads the LEF and Liberty views and the SDC back from `HANDOFF_CHECK_DIR`
+(build/handoff by default) and writes its logs to its check/ folder. It does not build the views,
+so a missing view fails. The chip-side use of the views is described in
+[doc/integration.rst](doc/integration.rst).
