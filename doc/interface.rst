@@ -805,6 +805,14 @@ A forwarded frame leaves with TX_EN rising 478 to 574 ns after RX_DV rose, and t
 at most 52 ns on a given board. It carries the preamble as received, with the byte boundary aligned
 on the SFD (an unpaired preamble nibble is dropped), then the frame bytes as processed.
 
+A processed frame that ends before b_tag + 4 leaves up to four bytes longer than it came (see FCS,
+length and bad frames), and those bytes are taken from the gap behind it. If the next frame from the
+same receive port follows within four byte times, the transmitter sends it after TX_EN has been low
+for one ``tx_clk`` cycle. That frame leaves intact, but late by the missing part of the four bytes
+and that cycle, so it can exceed the 574 ns above and the specification's 600 ns. Behind a frame
+that ends at b_tag, run 012 measured delays of 806.4, 727.5, 648.6 and 569.7 ns for gaps of one to
+four byte times. Ethernet senders keep a gap of 12 byte times, behind which this cannot happen.
+
 Frame layout
 ------------
 
@@ -1102,6 +1110,13 @@ cut or aborted), no transmit reset came in those 50 cycles and the frame's trans
 underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at the commit or the
 drop, or at the frame's end when the last byte was not reached. While settling, the MCU sees the
 state from before.
+
+The frame's last byte leaves TXD before the commit: TX_EN fell 204 to 290 ns before it at the 11
+commits of the mailbox run in run 012. A ``rst_tx_n`` in that window still drops the hand-over,
+although the master has received the frame whole with its working counter incremented. A write
+mailbox message then looks delivered to the master but never reaches the MCU, and a read mailbox
+message is received a second time by the next read. The master recovers through the counter and
+time-outs of its mailbox protocol.
 
 ``rst_core_n`` leaves both mailboxes EMPTY with no owner and nothing pending. ``rst_tx_n`` drops
 all pending hand-overs.

@@ -308,10 +308,16 @@ The RTL and the interface document should follow them.
    fetched by an earlier one.
 10. Same-cycle forwarding covers the bytes that the port 0 write enables. For the other
     bytes of that word we rely on the macro's port 1 reading them correctly during a
-    masked write on port 0. This has to be confirmed for
-    ``sky130_sram_2kbyte_1rw1r_32x512_8``. If it does not hold, the arbiter has to hold
-    back a read of the word being written for one cycle, and the read wait bound has to
-    be checked again.
+    masked write on port 0. The kit's Verilog model of
+    ``sky130_sram_2kbyte_1rw1r_32x512_8`` was run alone for this (run 012, every one of
+    the 16 masks): it returns the stored bytes in the lanes outside the mask and
+    stores the write whole, and it prints a warning for the collision. The written
+    lanes come back new in Icarus and old in Verilator, because the model writes and
+    reads in two processes on the same falling edge, which is why the arbiter forwards
+    them. The model is behavioural, so this says nothing about the silicon macro,
+    which has no characterization for the case. The point stays open. If the silicon
+    does not hold, the arbiter has to hold back a read of the word being written for
+    one cycle, and the read wait bound has to be checked again.
 11. The commit may come no earlier than the end of the eighth cycle after the owner's EOF
     is in stage 3 with four threads (the sixth with two), when the owner's last flush
     has surely been granted. The plan's 50 cycles leave a wide margin.
@@ -461,8 +467,8 @@ says, although the master got the frame with WKC incremented. The model's cover 
 left whole but its hand-over was dropped" is hit. For the write mailbox the master
 believes the message delivered and the MCU never sees it; for the read mailbox the
 master receives the message a second time. Master software can recover from both
-through the counter and the time-outs of the mailbox protocol. Whether this window is
-accepted, or the commit is tied to the end of frame on the transmit side, is open.
+through the counter and the time-outs of the mailbox protocol. The window is accepted:
+the interface states it, and it stays listed as a weakness of the hand-over.
 
 - B4: FPWR of 0x3000, length 0x400, in a good frame; a ``rst_tx_n`` pulse of two
   ``tx_clk`` cycles starts after TX_EN of the transmit port has fallen and before 600 ns
@@ -590,3 +596,73 @@ the seventh cycle after the EOF is in stage 3 makes the mailbox FULL.
   the MCU use port 0, so the design's wait there is shorter than in the model.
 
 Bytes four cycles apart: see F5 and P1.
+
+Where the bench checks them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cases in a case file (tests/cases) take their expected frames and reads from the reference
+model. The others are timed against a frame in flight, which the reference model cannot
+express because it runs whole frames, so the bench checks them against its own rules
+from the interface document: each mailbox datagram taken whole or refused whole, the
+mailbox state after the commit or drop, and the returned bytes from the memory as the
+bench wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - case
+     - run
+     - what the bench does
+   * - B1, B2
+     - mailbox
+     - the MCU's last write or read lands at byte 200 of a datagram over the whole mailbox
+   * - B3
+     - mailbox
+     - port 1 owns the write mailbox about 100 bytes ahead of port 0; its frame turns bad by
+       RX_ER at byte 200, and in a second case is cut by a ``rst_rx1_n`` pulse at byte 200,
+       before its last byte, while port 0 is inside its tail datagram
+   * - B4
+     - mailbox
+     - ``rst_tx_n`` for two ``tx_clk`` cycles starting 5 to 25 ns after the owning frame's
+       TX_EN fell, for the read and the write mailbox; the frame is whole with WKC
+       incremented and the hand-over is dropped
+   * - B5
+     - mailbox
+     - every commit is polled, and TX_EN of the owning frame must have fallen before it
+   * - B6
+     - mailbox
+     - ``rst_core_n`` in the middle of the MCU's read of the write mailbox and of its write
+       of the read mailbox
+   * - B7
+     - mailbox
+     - the first part in the case file; the second with port 1's FPWR at 0x3000 about
+       300 ns after port 0's end of frame
+   * - B8
+     - mailbox
+     - ``rst_tx_n`` inside the data, after the last byte and after the end of the frame on RX
+   * - P1
+     - contention
+     - a second round of the case file with every receive clock at +100 ppm; the spacing is
+       held by the RTL assertions in ``dg_thread`` (logical bytes five cycles apart, no byte
+       into cycle 4 behind a waiting read) and ``mem_arbiter`` (read and write waits)
+   * - P2
+     - contention
+     - the case file, with the MCU polling bank 0
+   * - P3
+     - mailbox
+     - FPRDs over the whole read mailbox on all four ports against the MCU's last write
+   * - P4
+     - contention
+     - 20 frames with the MCU's whole-word write a cycle later each, then 12 with a masked
+       write (``reg_be`` 0101) against a four-byte FPRD of the word
+   * - P5, P6, P7
+     - contention
+     - own-write forwarding from the write buffer and the write request register, the write
+       into the held word, and the held word dropped between two datagrams of one frame
+   * - P8
+     - mailbox
+     - the MCU reads 0x33FC with ``reg_be`` 0x8 at its first poll that sees FULL
+
+The bench cannot see a thread's ``rx_valid``, so the five-cycle spacing of P1 is checked
+only for logical data bytes, by the assertion in ``dg_thread``.

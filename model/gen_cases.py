@@ -23,6 +23,7 @@ OP_EXPECT = 0x11
 OP_WAIT = 0x20
 OP_IRQ = 0x30
 OP_PHASE = 0x40
+OP_FRAME = 0x12
 OP_END = 0xFF
 ANY_BYTE = 0x100
 MAX_WORDS = 65536
@@ -291,6 +292,10 @@ def parse_case(text):
             assert words[position + 1] < sends[source] or (words[2] >> source) & 1
             assert all(byte <= ANY_BYTE for byte in words[position + 2:position + 2 + count])
             expects[(words[position] >> 16) & 3] += 1
+            position += 2 + count
+        elif opcode == OP_FRAME:
+            count = words[position] & 0xFFFF
+            assert all(byte < 0x100 for byte in words[position + 2:position + 2 + count])
             position += 2 + count
         elif opcode in (OP_WAIT, OP_IRQ, OP_PHASE):
             position += 1
@@ -799,8 +804,142 @@ def case_loop(windows):
     return case
 
 
+# Reference frames for the bench's timed cases. Each is a frame as it leaves the node, preamble
+# included, built as the bench builds its frames (source MAC 02:00:00:00:00:port, station 0x1001,
+# every port open and enabled). The bench compares its own expectation with these before it
+# checks the design against it.
+class FrameLibrary(Case):
+    def frame(self, number, wire, note):
+        assert None not in wire and len(wire) <= MAX_FRAME
+        self._emit([OP_FRAME << 24 | len(wire), number] + list(wire), f"frame {number}, {note}")
+
+
+def bench_frame(datagrams, port):
+    return PREAMBLE + ecat_frame(datagrams, source=[0x02, 0, 0, 0, 0, port])
+
+
+def bench_node(windows):
+    model = Esc(windows)
+    model.host_write(0x0F00, 0xF, 0x0F)
+    model.host_write(0x0100, 0xF, 0x0F)
+    model.host_write(0x0010, 0x3, STATION)
+    return model
+
+
+def to_station(cmd, address, data, index=0):
+    return datagram(cmd, physical(STATION, address), data, index=index)
+
+
+def mailbox_datagrams(write, seed):
+    """Two datagrams at a mailbox's first byte and over its last 256 bytes, as the bench's offer_mailbox."""
+    if write:
+        return [to_station(FPWR, 0x3000, [(k * 3 + seed) & 0xFF for k in range(4)], seed),
+                to_station(FPWR, 0x3300, [((0x300 + k) * 3 + seed) & 0xFF for k in range(256)], (seed + 1) & 0xFF)]
+    return [to_station(FPRD, 0x3400, [0] * 4, seed), to_station(FPRD, 0x3700, [0] * 256, (seed + 1) & 0xFF)]
+
+
+def read_mailbox_word(index):
+    return (0x5A000000 ^ (index * 0x01010107)) & 0xFFFFFFFF
+
+
+def processed(model, port, datagrams, truncate=0):
+    wire = bench_frame(datagrams, port)
+    if truncate:
+        wire = wire[:-truncate]
+    return model.receive(port, wire).wire
+
+
+def set_windows(model, table):
+    entries = []
+    for logical, physical_address, kind in table:
+        entries += window_bytes(logical, 1, physical_address, kind & 1, kind & 2)
+    entries += [0] * (16 * 6 - len(entries))
+    model.receive(0, bench_frame([to_station(FPWR, 0x0600, entries)], 0))
+
+
+def set_word(model, address, value):
+    model.host_write(address, 0xF, value)
+
+
+def library_frames(windows):
+    library = FrameLibrary("frames", windows)
+
+    # B3: the owner from port 1, and port 0's frame refused whole behind it
+    for number, seeds in ((100, (0x31, 0x32)), (102, (0x35, 0x36))):
+        model = bench_node(windows)
+        library.frame(number, processed(model, 1, mailbox_datagrams(True, seeds[0])), "B3, owner on port 1")
+        model.write_mbx.owner = 1
+        library.frame(number + 1, processed(model, 0, mailbox_datagrams(True, seeds[1])), "B3, refused on port 0")
+
+    # B4: the frames that leave whole before rst_tx_n drops their hand-over
+    model = bench_node(windows)
+    for index in range(256):
+        model.host_write(0x3400 + 4 * index, 0xF, read_mailbox_word(index))
+    library.frame(200, processed(copy.deepcopy(model), 0, mailbox_datagrams(False, 0x30)), "B4, read mailbox")
+    library.frame(201, processed(copy.deepcopy(model), 0, mailbox_datagrams(True, 0x70)), "B4, write mailbox")
+
+    # B7: port 1's FPWR while port 0's hand-over settles
+    model = bench_node(windows)
+    model.receive(0, bench_frame(mailbox_datagrams(True, 0x41), 0))
+    model.write_mbx.owner = 0
+    model.write_mbx.settling = True
+    model.write_mbx.state = 0
+    library.frame(700, processed(model, 1, mailbox_datagrams(True, 0x42)), "B7, refused while settling")
+
+    # frames that end at b_tag, ahead of a short gap
+    for gap in range(1, 6):
+        model = bench_node(windows)
+        library.frame(300 + gap, processed(model, 2, [datagram(BRD, physical(0, 0x0000), [0, 0], index=gap)], 4),
+                      f"ends at b_tag, gap {gap}")
+
+    # P4: a thread read against the MCU's whole-word and masked writes of 0x1020
+    old_word, new_word = 0x9A5E3C71, 0x65A1C38E
+    for base, address, length, enables, frames in ((400, 0x1022, 1, 0xF, 20), (440, 0x1020, 4, 0x5, 12)):
+        for k in range(frames):
+            for version in range(2):
+                model = bench_node(windows)
+                set_word(model, 0x1020, old_word)
+                if version:
+                    model.host_write(0x1020, enables, new_word)
+                library.frame(base + 2 * k + version, processed(model, 2, [to_station(FPRD, address, [0] * length, k)]),
+                              f"P4, byte enables {enables:04b}, frame {k}, {'new' if version else 'old'}")
+
+    # P5, P6 and the held word: LRW through one-byte windows
+    first = [(0x00010000, 0x1000, 2), (0x00010001, 0x1000, 1), (0x00020000, 0x1001, 1), (0x00020001, 0x1000, 1),
+             (0x00020000, 0x1000, 2)]
+    second = [(0x00010000, 0x1000, 2), (0x00010001, 0x1010, 2), (0x00010002, 0x1000, 1), (0x00040000, 0x1001, 1),
+              (0x00040001, 0x1010, 2), (0x00040002, 0x1000, 1)]
+    runs = ((500, first, 0x00010000, {0x1000: 0x44332211}, lambda p: [0x20 + p, 0x55]),
+            (504, first, 0x00020000, {0x1000: 0x44334411}, lambda p: [0x30 + p, 0x33]),
+            (508, second, 0x00010000, {0x1000: 0x44332211, 0x1010: 0x887766AA}, lambda p: [0x40 + p, 0x55, 0x66]),
+            (512, second, 0x00040000, {0x1000: 0x443322C1, 0x1010: 0x887766AA}, lambda p: [0x01, 0x50 + p, 0x03]))
+    for base, table, logical, words, data in runs:
+        for port in range(4):
+            model = bench_node(windows)
+            set_windows(model, table)
+            for address, value in words.items():
+                set_word(model, address, value)
+            library.frame(base + port, processed(model, port, [datagram(LRW, logical, data(port))]),
+                          f"LRW {logical:08x} from port {port}")
+
+    # P7: the second datagram of the frame reads the MCU's new word, the first the old one
+    old_word, new_word = 0x443322D1, 0x5CA5DD7B
+    items = [to_station(FPRD, 0x1000, [0]), to_station(FPRD, 0x1001, [0], 1)]
+    for port in range(4):
+        before = bench_node(windows)
+        set_word(before, 0x1000, old_word)
+        after = copy.deepcopy(before)
+        set_word(after, 0x1000, new_word)
+        wire = processed(before, port, items)
+        late = processed(after, port, items)
+        second = len(PREAMBLE) + 16 + 13
+        library.frame(600 + port, PREAMBLE + with_fcs(wire[len(PREAMBLE):second] + late[second:-4]),
+                      f"P7 from port {port}")
+    return library
+
+
 CASES = [case_workload, case_contention, case_mailbox, case_line, case_long_frame,
-         case_overlong, case_errors, case_loop]
+         case_overlong, case_errors, case_loop, library_frames]
 
 
 def main():

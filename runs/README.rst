@@ -130,3 +130,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 57 (signoff drc); router count 127 after fifteen rounds
      - 54.5% (make reports), 46,740 synthesized cells
      - 011-converged-route.rst
+   * - 012
+     - 16313c5 with the bench of its record
+     - signoff lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012-bench-debts.rst

@@ -266,9 +266,16 @@ module esc_tb;
   // TX_EN rises per port
   int tx_starts[4] = '{0, 0, 0, 0};
 
+  realtime tx_rises[4][$];
+  realtime tx_falls[4][$];
+
   for (genvar p = 0; p < 4; p++) begin : transmit_starts
-    always @(posedge tx_en[p])
+    always @(posedge tx_en[p]) begin
       tx_starts[p]++;
+      tx_rises[p].push_back($realtime);
+    end
+    always @(negedge tx_en[p])
+      tx_falls[p].push_back($realtime);
   end
 
   // Flash bus stage
@@ -521,6 +528,63 @@ module esc_tb;
       endcase
     end
     fail($sformatf("%s: ran past the last word", file));
+  endtask
+
+  // Frames of the timed cases as the reference model sends them (tests/cases/frames.hex)
+  logic [31:0] reference_words [0:65535];
+  bytes_t reference_frames[int];
+  bit references_loaded = 0;
+
+  task automatic load_references();
+    string file;
+    int words;
+    int pc;
+    file = {case_folder, "/frames.hex"};
+    foreach (reference_words[i])
+      reference_words[i] = 32'd0;
+    $readmemh(file, reference_words);
+    words = reference_words[1];
+    references_loaded = 1;
+    if (reference_words[0] != 32'hE5CA_5E01 || words < 5 || words > 65536 || reference_words[words - 1] != 32'hFF00_0000) begin
+      fail($sformatf("%s: no reference frames, or a bad header", file));
+      return;
+    end
+    pc = 4;
+    while (pc < words - 1) begin
+      bytes_t frame;
+      int count;
+      if (reference_words[pc][31:24] != 8'h12 || pc + 2 + reference_words[pc][15:0] > words - 1) begin
+        fail($sformatf("%s: bad record at word %0d", file, pc));
+        return;
+      end
+      count = reference_words[pc][15:0];
+      for (int i = 0; i < count; i++)
+        frame.push_back(reference_words[pc + 2 + i][7:0]);
+      reference_frames[reference_words[pc + 1]] = frame;
+      pc += 2 + count;
+    end
+  endtask
+
+  // The bench's own expectation must equal the reference model's frame
+  task automatic check_reference(int number, bytes_t frame, string what);
+    bytes_t want;
+    if (!references_loaded)
+      load_references();
+    if (!reference_frames.exists(number)) begin
+      fail($sformatf("%s: reference frame %0d is missing", what, number));
+      return;
+    end
+    want = reference_frames[number];
+    if (want.size() != frame.size())
+      fail($sformatf("%s: bench expects %0d bytes, the reference model %0d (frame %0d)", what, frame.size(), want.size(),
+                     number));
+    else
+      foreach (want[i])
+        if (want[i] != frame[i]) begin
+          fail($sformatf("%s: bench expects %02h at byte %0d, the reference model %02h (frame %0d)", what, frame[i], i,
+                         want[i], number));
+          break;
+        end
   endtask
 
   function automatic bit fits(int pc, int count);
@@ -870,7 +934,7 @@ module esc_tb;
     feeding[q] = 1;
     if (late >= 0)
       feeding[late] = 1;
-    #(20000.0);
+    #(10000.0);
 
     // Where the two frames started
     if (first && (first_entry.item.dv_rise < released || first_entry.item.dv_rise > released + 40.01))
@@ -1100,33 +1164,38 @@ module esc_tb;
       fail($sformatf("read mailbox %s %s", value[11] ? "FULL" : "EMPTY", when));
   endtask
 
-  // rst_tx_n inside the mailbox data, between its last byte and the frame end, and within
-  // 600 ns after the frame: each hand-over is dropped, and the retry gets the same reply
+  // rst_tx_n inside the mailbox data, between its last byte and the frame end, within 600 ns
+  // after the frame, and after the frame has left TXD whole but before the commit: each hand-over
+  // is dropped, and the retry gets the same reply
   task automatic run_mailbox_resets();
     candidate entry;
     realtime start;
     realtime last_byte;
     realtime frame_end;
     realtime committed;
-    string where[3];
-    where = '{"inside the data", "after the last byte", "after the frame"};
+    string where[5];
+    int kinds[9];
+    where = '{"inside the data", "after the last byte", "after the frame", "", "after TX_EN fell"};
+    kinds = '{0, 1, 2, 4, 3, 0, 2, 4, 3};
     strict_order = 0;
     reset_all();
     open_all();
     for (int i = 0; i < 256; i++) begin
-      board.read_box[i] = $urandom();
+      board.read_box[i] = 32'h5A00_0000 ^ (i * 32'h0101_0107);
       mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
     end
     board.read_full = 1;
     check_mailboxes(0, 1, "after the MCU filled the read mailbox");
 
     // Read mailbox, then write mailbox
-    for (int attempt = 0; attempt < 7; attempt++) begin
+    for (int attempt = 0; attempt < 9; attempt++) begin
       bit write;
       int kind;
-      write = attempt >= 4;
-      kind = write ? (attempt == 4 ? 0 : attempt == 5 ? 2 : 3) : attempt;
+      write = attempt >= 5;
+      kind = kinds[attempt];
       offer_mailbox(0, write, 8'(attempt * 16), kind < 3, entry);
+      if (kind == 4)
+        check_reference(write ? 201 : 200, entry.outputs[0], "FPRD or FPWR that leaves whole before rst_tx_n");
       while (entry.item.dv_rise < 0.0)
         #10.0;
       start = entry.item.dv_rise;
@@ -1140,28 +1209,51 @@ module esc_tb;
       endcase
       if (kind == 3)
         watch_commit(entry, write, committed);
+      else if (kind == 4)
+        reset_after_frame(entry);
       else
         wait_sent(entry.item);
       #(2000.0);
       repeat (100)
         @(posedge clk_core);
       if (!write)
-        check_mailboxes(0, kind < 3, kind < 3 ? {"after rst_tx_n ", where[kind]} : "after a good read");
+        check_mailboxes(0, kind != 3, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good read");
       else
-        check_mailboxes(kind == 3, 0, kind < 3 ? {"after rst_tx_n ", where[kind]} : "after a good write");
-      if (kind == 3 && !entry.intact)
-        fail($sformatf("the retry of the %s mailbox did not leave intact", write ? "write" : "read"));
-      if (attempt == 3)
+        check_mailboxes(kind == 3, 0, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good write");
+      if (kind >= 3 && !entry.intact)
+        fail($sformatf("the %s of the %s mailbox did not leave intact", kind == 3 ? "retry" : "FPRD or FPWR before rst_tx_n",
+                       write ? "write" : "read"));
+      if (attempt == 4)
         board.read_full = 0;
     end
-    check_write_box(8'(6 * 16), "the last FPWR");
+    check_write_box(8'(8 * 16), "the last FPWR");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
     core_reset_mailboxes();
     mailbox_races();
     mailbox_owner_cut();
+    mailbox_owner_reset();
     mailbox_settling_other_port();
     read_mailbox_race();
     finish_own();
+  endtask
+
+  // The R5 window: rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell.
+  // The commit comes 50 cycles after the thread's end of frame, which is after RX_DV fell, so an
+  // assertion within 600 ns of that fall is inside the window.
+  task automatic reset_after_frame(candidate entry);
+    int port;
+    realtime fell;
+    port = board.route(entry.source_port, board.open_ports);
+    while (!entry.item.done || tx_fall[port] < entry.item.dv_fall - 80.0 || tx_en[port] !== 1'b0)
+      #1.0;
+    fell = tx_fall[port];
+    pulse_at("rst_tx_n", fell + 5.0 + $urandom_range(0, 1999) / 100.0, 80.0);
+    #(30.0);
+    note($sformatf("rst_tx_n %0.1f ns after TX_EN of tx%0d fell, %0.1f ns after RX_DV fell", board.reset_from[$] - fell,
+                   port, board.reset_from[$] - entry.item.dv_fall));
+    if (board.reset_from[$] < fell || board.reset_from[$] > entry.item.dv_fall + 600.0)
+      fail("bench: rst_tx_n outside the window between TX_EN falling and the earliest commit");
+    wait_sent(entry.item);
   endtask
 
   // Poll the mailbox status from the end of the owning frame on RX until the hand-over
@@ -1297,6 +1389,8 @@ module esc_tb;
     wait_until(ahead.item.dv_rise + 100 * 80.0 - 980.0, "FPWR from rx0");
     offer_mailbox(0, 1, 8'h32, 0, behind);
     behind.outputs[0] = ecat_frame(behind.list, 8'd0);
+    check_reference(100, ahead.outputs[0], "FPWR from rx1 that owns the write mailbox");
+    check_reference(101, behind.outputs[0], "FPWR from rx0 behind the owner");
     wait_sent(behind.item);
     #(2000.0);
     repeat (100)
@@ -1312,6 +1406,54 @@ module esc_tb;
     offer_mailbox(1, 1, 8'h33, 0, later);
     watch_commit(later, 1, committed);
     check_write_box(8'h33, "the FPWR after the bad frame");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // As above, but port 1's frame is cut by a rst_rx1_n pulse at its byte 200, before it reaches
+  // 0x33FF, so ownership ends at once while port 0 is about 100 bytes behind, past 0x3000 and
+  // inside the tail datagram. Port 0's later bytes reach a mailbox without owner and are still
+  // refused, because ownership is taken only at the first byte.
+  task automatic mailbox_owner_reset();
+    candidate ahead;
+    candidate behind;
+    candidate later;
+    realtime committed;
+    realtime cut;
+    while (rx_busy[0] != 0 || rx_busy[1] != 0)
+      #10.0;
+    offer_mailbox(1, 1, 8'h35, 0, ahead);
+    while (ahead.item.dv_rise < 0.0)
+      #10.0;
+    wait_until(ahead.item.dv_rise + 100 * 80.0 - 980.0, "FPWR from rx0");
+    offer_mailbox(0, 1, 8'h36, 0, behind);
+    behind.outputs[0] = ecat_frame(behind.list, 8'd0);
+    check_reference(102, ahead.outputs[0], "FPWR from rx1 that owns the write mailbox");
+    check_reference(103, behind.outputs[0], "FPWR from rx0 behind the owner");
+    while (behind.item.dv_rise < 0.0)
+      #10.0;
+    cut = ahead.item.dv_rise + 200 * 80.0 + $urandom_range(0, 7999) / 100.0;
+    wait_until(cut, "rst_rx1_n");
+    rst_rx_n[1] = 1'b0;
+    #(200.0);
+    rst_rx_n[1] = 1'b1;
+    note($sformatf("rst_rx1_n at byte %0.1f of rx1 send %0d, byte %0.1f of rx0 send %0d", (cut - ahead.item.dv_rise) / 80.0,
+                   ahead.serial, (cut - behind.item.dv_rise) / 80.0, behind.serial));
+    if (cut - behind.item.dv_rise < (mailbox_tail + 1) * 80.0 || cut - behind.item.dv_rise > (mailbox_tail + 200) * 80.0)
+      fail("bench: rx0 is not inside its tail datagram when rst_rx1_n cuts the owner");
+    wait_sent(behind.item);
+    wait_sent(ahead.item);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    board.match_loose();
+    if (!behind.intact)
+      fail("FPWR from rx0 behind rx1's owner, cut by rst_rx1_n, did not leave unchanged");
+    if (!ahead.used || ahead.intact)
+      fail("FPWR from rx1 cut by rst_rx1_n did not leave cut with a bad FCS");
+    check_mailboxes(0, 0, "after the owner's frame was cut by rst_rx1_n");
+    offer_mailbox(0, 1, 8'h37, 0, later);
+    watch_commit(later, 1, committed);
+    check_write_box(8'h37, "the FPWR after the cut frame");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
   endtask
 
@@ -1334,6 +1476,7 @@ module esc_tb;
     wait_until(fall + 180.0 + 300.0 - 2900.0 - 980.0, "FPWR from rx1");
     offer_mailbox(1, 1, 8'h42, 0, second);
     second.outputs[0] = ecat_frame(second.list, 8'd1);
+    check_reference(700, second.outputs[0], "FPWR from rx1 while rx0's hand-over settles");
     watch_commit(owner, 1, committed);
     wait_sent(second.item);
     #(2000.0);
@@ -1690,6 +1833,7 @@ module esc_tb;
     board.check_unexpected("frame cases");
     even_preambles();
     receive_clock_pauses();
+    gaps_after_short_frames();
     transmit_gaps();
   endtask
 
@@ -1954,6 +2098,87 @@ module esc_tb;
     note($sformatf("frames with a 14-nibble preamble left with %0d preamble bytes", preamble));
   endtask
 
+  // A processed frame that ends at its FCS position (b_tag) leaves four bytes longer than it came,
+  // with its own FCS and the last byte inverted, and those bytes come out of the gap behind it.
+  // The next frame follows after 1 to 5 byte times. It must leave intact after TX_EN has been low
+  // for at least one tx_clk cycle, and its delay may exceed the 574 ns bound by that cycle and
+  // by the four bytes less its gap.
+  task automatic gaps_after_short_frames();
+    int source;
+    int target;
+    source = 2;
+    target = board.route(source, board.open_ports);
+    board.check_latency = 0;
+    for (int gap = 1; gap <= 5; gap++) begin
+      candidate short_frame;
+      candidate next;
+      datagram list[$];
+      datagram probe;
+      bytes_t frame;
+      bytes_t outputs[$];
+      int first;
+      realtime latency;
+      realtime allowed;
+      realtime fell;
+      logic [31:0] crc;
+      while (rx_busy[source] != 0 || rx_queue[source].size() != 0 || tx_en[target] !== 1'b0)
+        #10.0;
+      #(500.0);
+      first = tx_rises[target].size();
+
+      probe = new(8'd7, 16'h0000, 16'h0000, 2);
+      probe.index = 8'(gap);
+      list.push_back(probe);
+      outputs.push_back(board.node_frame(list, source));
+      frame = outputs[0][0:outputs[0].size() - 5];
+      crc = crc32(frame, 8, frame.size() - 8);
+      crc[31:24] = ~crc[31:24];
+      for (int i = 0; i < 4; i++)
+        frame.push_back(crc[8*i +: 8]);
+      check_reference(300 + gap, frame, "frame ending at its FCS position");
+      frame = ecat_frame(list, 8'(source));
+      frame = frame[0:frame.size() - 5];
+      offer(source, frame, outputs, 1 << target, 0, short_frame);
+      short_frame.list = list;
+      outputs.delete();
+      outputs.push_back(plain_frame(64, source, sends[source].size()));
+      offer(source, outputs[0], outputs, 1 << target, 0, next, gap);
+      while (short_frame.item.dv_rise < 0.0)
+        #10.0;
+      board.disturbance("frame ending at its FCS position", short_frame.item.dv_rise,
+                        short_frame.item.dv_rise + short_frame.item.data.size() * 80.0);
+      wait_sent(next.item);
+      #(2000.0);
+      board.match_loose();
+
+      if (!short_frame.used || short_frame.intact)
+        fail($sformatf("rx%0d frame ending at its FCS position did not leave with a bad FCS", source));
+      if (!next.intact)
+        fail($sformatf("rx%0d frame %0d byte times behind a frame ending at its FCS position did not leave intact",
+                       source, gap));
+      if (tx_rises[target].size() != first + 2) begin
+        fail($sformatf("tx%0d: %0d frames for the two from rx%0d with a gap of %0d byte times", target,
+                       tx_rises[target].size() - first, source, gap));
+        continue;
+      end
+      latency = tx_rises[target][first + 1] - next.item.dv_rise;
+      fell = -1.0;
+      foreach (tx_falls[target][i])
+        if (tx_falls[target][i] < tx_rises[target][first + 1])
+          fell = tx_falls[target][i];
+      allowed = gap < 5 ? 574.0 + 40.0 + (4 - gap) * 80.0 : 600.0;
+      note($sformatf("gap of %0d byte times after a frame ending at b_tag: RX_DV low %0.1f ns, TX_EN low %0.1f ns, next frame's delay %0.1f ns",
+                     gap, next.item.dv_rise - short_frame.item.dv_fall, tx_rises[target][first + 1] - fell, latency));
+      if (tx_rises[target][first + 1] - fell < 39.0)
+        fail($sformatf("tx%0d: TX_EN low for %0.1f ns between a frame ending at its FCS position and the next",
+                       target, tx_rises[target][first + 1] - fell));
+      if (latency > allowed)
+        fail($sformatf("tx%0d: delay %0.1f ns of a frame %0d byte times behind a frame ending at its FCS position, above %0.1f",
+                       target, latency, gap, allowed));
+    end
+    board.check_latency = 1;
+  endtask
+
   // Port claims across a loop change. With port N-1 closed, thread N-2 routes to port N, which
   // thread N-1 has just used. A frame that asks for port N about 700 ns after its TX_EN fell,
   // inside the 12 byte times of the gap, is dropped whole, and the next one passes.
@@ -2043,7 +2268,8 @@ module esc_tb;
     held_word_kept();
     held_word_dropped();
 
-    read_meets_mcu_write(2);
+    read_meets_mcu_write(2, 4'hF, 0, 20);
+    read_meets_mcu_write(2, 4'b0101, 6, 12);
     finish_own();
   endtask
 
@@ -2076,7 +2302,8 @@ module esc_tb;
   endtask
 
   // LRW with its expected returned bytes and a working counter of 3
-  task automatic offer_lrw(int port, logic [31:0] logical, bytes_t data, bytes_t returned, output candidate entry);
+  task automatic offer_lrw(int port, logic [31:0] logical, bytes_t data, bytes_t returned, int reference,
+                           output candidate entry);
     datagram list[$];
     datagram out[$];
     datagram lrw;
@@ -2090,6 +2317,7 @@ module esc_tb;
     list.push_back(lrw);
     out.push_back(result);
     outputs.push_back(ecat_frame(out, 8'(port)));
+    check_reference(reference, outputs[0], $sformatf("LRW of %08h from rx%0d", logical, port));
     offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entry);
   endtask
 
@@ -2125,7 +2353,7 @@ module esc_tb;
       value = 8'h20 + 8'(p);
       data = '{value, 8'h55};
       returned = '{value, value};
-      offer_lrw(p, 32'h0001_0000, data, returned, entry);
+      offer_lrw(p, 32'h0001_0000, data, returned, 500 + p, entry);
       entries.push_back(entry);
     end
     check_returned(entries, "write buffer forwarding");
@@ -2144,7 +2372,7 @@ module esc_tb;
       value = 8'h30 + 8'(p);
       data = '{value, 8'h33};
       returned = '{8'h44, value};
-      offer_lrw(p, 32'h0002_0000, data, returned, entry);
+      offer_lrw(p, 32'h0002_0000, data, returned, 504 + p, entry);
       entries.push_back(entry);
     end
     check_returned(entries, "write into the held word");
@@ -2165,7 +2393,7 @@ module esc_tb;
     set_word(16'h1010, 32'h8877_66AA);
     data = '{value, 8'h55, 8'h66};
     returned = '{value, 8'h55, value};
-    offer_lrw(port, 32'h0001_0000, data, returned, entry);
+    offer_lrw(port, 32'h0001_0000, data, returned, 508 + port, entry);
     entries.push_back(entry);
     check_returned(entries, "write request forwarding");
     check_register(16'h1000, {24'h44_3322, value}, 32'hFFFF_FFFF);
@@ -2186,7 +2414,7 @@ module esc_tb;
       value = 8'h50 + 8'(p);
       data = '{8'h01, value, 8'h03};
       returned = '{8'h22, value, 8'hC1};
-      offer_lrw(p, 32'h0004_0000, data, returned, entry);
+      offer_lrw(p, 32'h0004_0000, data, returned, 512 + p, entry);
       entries.push_back(entry);
     end
     check_returned(entries, "held word beside another word's write");
@@ -2202,8 +2430,7 @@ module esc_tb;
     logic [31:0] new_word;
     realtime middle;
     old_word = 32'h4433_22D1;
-    new_word = {$urandom()};
-    new_word[15:8] = ~old_word[15:8];
+    new_word = 32'h5CA5_DD7B;
     set_word(16'h1000, old_word);
     for (int p = 0; p < 4; p++) begin
       datagram list[$];
@@ -2224,6 +2451,7 @@ module esc_tb;
       out[1].data[0] = new_word[15:8];
       out[1].counter = 16'd1;
       outputs.push_back(ecat_frame(out, 8'(p)));
+      check_reference(600 + p, outputs[0], $sformatf("FPRDs of 0x1000 and 0x1001 from rx%0d", p));
       offer(p, ecat_frame(list, 8'(p)), outputs, 1 << board.route(p, board.open_ports), 0, entry);
       entries.push_back(entry);
     end
@@ -2241,59 +2469,75 @@ module esc_tb;
   // One-byte FPRD of 0x1022 while the MCU writes the whole word, with reg_req one cycle later in
   // each of 20 frames. Each frame returns the old or the new byte, the new one up to some frame
   // and the old one from there on. The read reaches the macro about 2,900 ns after RX_DV rises.
-  task automatic read_meets_mcu_write(int port);
-    candidate entries[20];
+  // With a byte mask the FPRD reads the whole word, which must come back old or with only the
+  // enabled lanes new: the lanes outside a port-0 write mask are read from the macro in the
+  // cycle of the write.
+  task automatic read_meets_mcu_write(int port, logic [3:0] enables, int first_cycle, int frames);
+    candidate entries[$];
     logic [31:0] old_word;
     logic [31:0] new_word;
+    logic [31:0] written;
+    logic [15:0] address;
+    int length;
     int switched;
     string pattern;
     old_word = 32'h9A5E_3C71;
     new_word = 32'h65A1_C38E;
-    for (int k = 0; k < 20; k++) begin
+    for (int lane = 0; lane < 4; lane++)
+      written[8*lane +: 8] = enables[lane] ? new_word[8*lane +: 8] : old_word[8*lane +: 8];
+    address = enables == 4'hF ? 16'h1022 : 16'h1020;
+    length = enables == 4'hF ? 1 : 4;
+    for (int k = 0; k < frames; k++) begin
       datagram list[$];
       datagram replies[$];
       datagram fetch;
       bytes_t outputs[$];
+      candidate entry;
       realtime start;
       if (k > 0)
         wait_until(entries[k - 1].item.dv_rise + 4000.0, "word restored");
       set_word(16'h1020, old_word);
-      fetch = new(8'd4, board.station, 16'h1022, 1);
+      fetch = new(8'd4, board.station, address, length);
       fetch.index = 8'(k);
       list.push_back(fetch);
       for (int v = 0; v < 2; v++) begin
         replies.delete();
         replies.push_back(fetch.copy());
-        replies[0].data[0] = v == 0 ? old_word[23:16] : new_word[23:16];
+        for (int i = 0; i < length; i++)
+          replies[0].data[i] = v == 0 ? old_word[8 * (address[1:0] + i) +: 8] : written[8 * (address[1:0] + i) +: 8];
         replies[0].counter = 16'd1;
         outputs.push_back(ecat_frame(replies, 8'(port)));
       end
-      offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entries[k]);
-      while (entries[k].item.dv_rise < 0.0)
+      for (int v = 0; v < 2; v++)
+        check_reference((enables == 4'hF ? 400 : 440) + 2 * k + v, outputs[v], "FPRD against an MCU write");
+      offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entry);
+      entries.push_back(entry);
+      while (entry.item.dv_rise < 0.0)
         #10.0;
-      start = entries[k].item.dv_rise + 2720.0 + core_period * k;
+      start = entry.item.dv_rise + 2720.0 + core_period * (first_cycle + k);
       wait_until(start, "MCU write against the read");
-      mcu.write(16'h1020, new_word);
+      mcu.write(16'h1020, new_word, enables);
     end
-    wait_sent(entries[19].item);
+    wait_sent(entries[frames - 1].item);
     #(1500.0);
     board.match_loose();
-    board.memory[8] = new_word;
+    board.memory[8] = written;
 
     switched = -1;
     pattern = "";
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < frames; k++) begin
       if (!entries[k].intact) begin
-        fail($sformatf("rx%0d: FPRD %0d against the MCU write returned neither the old nor the new byte", port, k));
+        fail($sformatf("rx%0d: FPRD %0d against the MCU write with byte enables %04b returned neither the old nor the written word",
+                       port, k, enables));
         return;
       end
       pattern = {pattern, entries[k].chosen == 1 ? "n" : "o"};
       if (entries[k].chosen == 0 && switched < 0)
         switched = k;
       if (entries[k].chosen == 1 && switched >= 0)
-        fail($sformatf("rx%0d: FPRD %0d returned the new byte after an earlier one returned the old", port, k));
+        fail($sformatf("rx%0d: FPRD %0d returned the new bytes after an earlier one returned the old", port, k));
     end
-    note($sformatf("FPRDs against MCU writes a cycle later each: %s", pattern));
+    note($sformatf("FPRDs against MCU writes with byte enables %04b a cycle later each: %s", enables, pattern));
     if (switched <= 0)
       fail($sformatf("bench: the MCU writes did not span the thread read (%s)", pattern));
   endtask
@@ -2728,6 +2972,23 @@ module esc_tb;
     note($sformatf("round %0d: rx_clk %0.0f ppm, tx_clk %0.0f ppm", round, rx_ppm[0], tx_ppm));
   endtask
 
+  // Second contention round with every receive clock at +100 ppm, the shortest byte spacing the
+  // ports allow, and receive phases 3 ns apart across a clk_core cycle. The RTL assertions check
+  // that logical bytes stay five cycles apart and that no byte enters cycle 4 behind a waiting read.
+  real saved_ppm[4];
+
+  task automatic contention_clocks(int round);
+    for (int p = 0; p < 4; p++) begin
+      if (round == 0)
+        saved_ppm[p] = rx_ppm[p];
+      rx_ppm[p] = round == 1 ? 100.0 : saved_ppm[p];
+      if (round == 1)
+        rx_shift[p] = 3.0 * p + $urandom_range(0, 299) / 100.0;
+    end
+    if (round == 1)
+      note("round 1: every rx_clk at +100 ppm");
+  endtask
+
   task automatic finish_own();
     bit ok;
     settle(ok);
@@ -2747,9 +3008,11 @@ module esc_tb;
     if (test == "line")
       board.check_latency = 0;
     if (test != "resets" && test != "dc")
-      for (int round = 0; round < (test == "long_frame" ? 2 : 1); round++) begin
+      for (int round = 0; round < (test == "long_frame" || test == "contention" ? 2 : 1); round++) begin
         if (test == "long_frame")
           long_frame_clocks(round);
+        if (test == "contention")
+          contention_clocks(round);
         if (round > 0)
           reset_all();
         script_go = 1;
@@ -2757,8 +3020,10 @@ module esc_tb;
       end
     if (test == "workload")
       board.print_figures();
-    if (test == "contention")
+    if (test == "contention") begin
       board.check_spread();
+      contention_clocks(0);
+    end
 
     own_done = 0;
     case (test)
