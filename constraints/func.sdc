@@ -98,11 +98,13 @@ set_false_path -hold -from $asynchronous
 # that covers them has passed its synchronizer, and the reset handshakes are single flops. Each
 # source register therefore gets 8 ns from launch to capture in the other clock, without hold.
 # Synthesis may rename a register and keep only the name of the net that it drives (two bits
-# of each write_gray in run 008), so the pointer buses are also found by their nets.
+# of each write_gray in run 008), so the pointer buses are also found by their nets where the
+# netlist has them.
 proc crossing {sources clock {pointers {}}} {
   set cells [get_cells $sources]
-  if {[llength $pointers]} {
-    set outputs [get_pins -of_objects [get_nets $pointers] -filter "direction == output && lib_pin_name =~ Q*"]
+  set nets [get_nets -quiet $pointers]
+  if {[llength $nets]} {
+    set outputs [get_pins -of_objects $nets -filter "direction == output && lib_pin_name =~ Q*"]
     set cells [concat $cells [get_cells -of_objects $outputs]]
   }
   # 8 ns from launch to capture, whatever the clock latencies

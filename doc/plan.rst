@@ -541,8 +541,9 @@ straight from the pins. The exchange drives no asynchronous clear, so it needs n
 Floorplan
 =========
 
-The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros
-together fill 46% of it at 1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
+The die is fixed at the outline of the RTL freeze section, 2,572.32 x 1,732.64 um, which was sized
+from the synthesized netlist so that standard cells and macros together fill 46% of the core at
+1.5:1. The six macros take 1.52 mm2 (four of 683.1 x 416.54 um and two
 of 479.78 x 397.5 um). The flat netlist of the RTL freeze gave a core of 2,515.28 x 1,675.52 um in a
 die of 2,555.76 x 1,719.04 um. Synthesis by unit (run 007) added 2.3% of area, for a core of
 2,543.80 x 1,697.28 um in a die of 2,584.28 x 1,740.80 um. The lookahead mapping of run 008 takes
@@ -636,6 +637,19 @@ Power grid
   rings. The grid is fed at the ends of the met5 straps on the west and east edges, and IR analysis
   uses the same points as sources. Each macro counts as 4 mW. Static IR drop must stay within 3% on
   each rail.
+
+  The met5 straps are 1.6 um wide at a 27.2 um pitch and carry nearly all of the drop. At run 011's
+  92.2 mW (tt, workload activity) each of the 62 VDD straps takes about 0.8 mA spread along its
+  2,572 um, which with 0.018 ohm/um and feeds at both ends drops 4.7 mV at mid-die, the 0.26% that
+  run 011 read. The met4 straps only carry each rail's current up to the nearest met5 strap, so we
+  set their pitch for routing and keep the drop within 1.5%. A row draws about 33 nA per um of
+  rail, and a 0.48 um met1 rail (0.26 ohm/um) between straps P apart, fed from both, drops
+  33 nA x 0.26 ohm x P^2 / 8. The 1.5% budget would allow P of about 4.5 mm. We take 108.56 um,
+  four times the stock pitch, for 12 uV on the rails and a via stack within 54 um of every cell.
+  The stock 27.14 um pitch put a via stack through met2 and met3 on every rail every 13.6 um. At
+  108.56 um, global routing gains 8.7% of met2, 4.8% of met3 and 14% of met4 (42,700, 24,700 and
+  46,500 tracks of gcell capacity), and on run 011's placement and tree its overflow fell from 2,496
+  to 516.
 
 
 Scan and test
@@ -756,4 +770,7 @@ The netlist, not the RTL, changed after the freeze: run 007 maps each unit on it
 routing overflow of run 006, and that netlist needs 2.3% more area; run 008 maps with ABC's speed
 script and lookahead adders, for 30% fewer cells and 0.9% less area than run 007. With the core
 sized at 46% starting utilization the die is now 2,572.32 x 1,732.64 um and the core
-2,531.84 x 1,689.12 um.
+2,531.84 x 1,689.12 um. This outline is now fixed: the floorplan no longer sizes the core from
+the netlist, so a later netlist moves utilization, not the die. The prefix mapping of the adds and
+compares (each kept as its own Kogge-Stone block) gives 0.5% more cell area than the lookahead
+mapping, 46.2% starting utilization.

@@ -17,8 +17,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # own rounds. After detailed routing, one round of repair took run 009 from 29,257 markers back
 # to 111,151. The margin of 30% covers wires that detailed routing makes longer than the global
 # route planned.
+# Every placed cell is locked while the diodes are legalized beside them: in run 011 the repair's
+# legalization moved 81 of the 140 flash flops up to 45 um out of their column.
 check_antennas -report_file $flow_build/5_grt_antennas_before.rpt
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_antennas -report_file $flow_build/5_grt_antennas.rpt
 check_placement -verbose
 

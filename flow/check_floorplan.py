@@ -15,7 +15,7 @@ from openroad import Design, Tech
 
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
-UTILIZATION = 0.46
+DIE = (2572.32, 1732.64)
 ASPECT = 1.5
 MACRO_HALO = 4.0
 MACRO_GAP = 60.0
@@ -86,6 +86,9 @@ def fill_or_decap(master):
 
 # Floorplan
 def check_core(layout, stat_file):
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    if abs(die_width - DIE[0]) > 0.005 or abs(die_height - DIE[1]) > 0.005:
+        fail(f"die is {die_width:.2f} x {die_height:.2f} um, not the freeze outline {DIE[0]} x {DIE[1]} um")
     x0, y0, x1, y1 = layout.core
     width, height = x1 - x0, y1 - y0
     if abs(width / height - ASPECT) > 0.01:
@@ -98,8 +101,6 @@ def check_core(layout, stat_file):
         fail(f"{stat_file} gives no chip area")
         return
     start = float(match.group(1)) / (width * height)
-    if abs(start - UTILIZATION) > 0.01:
-        fail(f"starting utilization is {start:.3f}, not {UTILIZATION}")
     # Fill and decap cells come after routing and are not counted; taps are, as at placement.
     area = 0.0
     for inst in layout.insts:
@@ -602,6 +603,9 @@ def plant(layout, kind):
         flop = flash_flop(layout.block, 0)
         x, y = flop.getLocation()
         flop.setLocation(x, y - int(2 * FENCE_HALF_HEIGHT * 1000))
+    elif kind == "outline":
+        die = layout.block.getDieArea()
+        layout.block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 46000, die.yMax()))
     else:
         sys.exit(f"check_floorplan: unknown fault {kind}")
 

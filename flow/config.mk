@@ -14,6 +14,12 @@ export ADDITIONAL_LIBS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_
                          $(ESC_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Mapping
+# prefix: every add and compare of 10 bits or more is kept as its own Kogge-Stone block, which
+# ABC maps alone and cannot restructure. Under lookahead ABC rewrote the DC unit's 64-bit time
+# add into a chain of 14 maj3 cells (0.7 ns each at ss), and placed setup was -1.77 ns there
+# (run 011); with prefix the netlist has 25 maj3 cells in place of 310 and placed setup is
+# -0.01 ns on another path (trial on the freeze netlist). Synthesis takes 19 minutes in place
+# of 5, since ABC maps each block and unit apart.
 # lookahead: the ORFS defaults (ABC's speed script), except that adders are not extracted into
 # full-adder cells: they keep the carry-lookahead (Kogge-Stone) map, since ripple chains of
 # full-adder cells miss 12 ns at the slow corner in the 64-bit time arithmetic and the 32-bit
@@ -22,12 +28,16 @@ export ADDITIONAL_LIBS = $(ESC_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_
 # about the same area and placed timing (run 008). stock: the ORFS defaults, full adders included.
 ifeq ($(ESC_MAPPING),lookahead)
 export ADDER_MAP_FILE =
+else ifeq ($(ESC_MAPPING),prefix)
+export ADDER_MAP_FILE =
+export SYNTH_WRAPPED_OPERATORS = 1
+export SYNTH_WRAPPED_ADDERS = KOGGE_STONE
 else ifeq ($(ESC_MAPPING),delay)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 else ifneq ($(ESC_MAPPING),stock)
-$(error ESC_MAPPING must be lookahead, delay or stock, not '$(ESC_MAPPING)')
+$(error ESC_MAPPING must be lookahead, prefix, delay or stock, not '$(ESC_MAPPING)')
 endif
 # Each unit is mapped on its own and keeps its instance path in its cells' names; flow.mk
 # flattens the mapped netlist. Flat synthesis shared logic between units (the four threads'

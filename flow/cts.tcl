@@ -226,6 +226,80 @@ set top [build_tree $nodes 0 $splits clock_tree]
 [lindex $top 2] connect [$block findNet clk_core_root]
 puts "cts: clk_core tree over [llength $core_gates] gates and [llength $branches] branch buffers, [dict size $node_leaves] nodes"
 
+# Trunk repeaters
+# Every trunk wire longer than the repeater spacing gets clkbuf_16 repeaters along its L-shaped
+# path, east-west first on met3, then north-south on met4. In run 011 the root and top nets
+# were unrepeated wires of 1.2 and 2 x 0.77 mm that global routing stretched to 3.2 and 5.6 mm
+# round the crowded central band; their inverters drove 0.58 and 1.13 pF, and the top three
+# levels took 2.1 ns of the 5.8 ns insertion at ss on extracted parasitics.
+set repeater_spacing $::env(FLOW_CLOCK_REPEATER_SPACING)
+set repeater_master $buffer_master
+set repeaters 0
+proc repeat_load {net driver_xy iterm count} {
+  global block repeater_master repeaters
+  lassign $driver_xy x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set dx [expr {($x1 - $x0) / 1000.0}]
+  set dy [expr {($y1 - $y0) / 1000.0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set source $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    if {$along <= abs($dx)} {
+      set x [expr {$x0 + ($dx < 0 ? -1 : 1) * $along * 1000}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)) * 1000}]
+    }
+    set cell [odb::dbInst_create $block $repeater_master clock_repeater_$repeaters]
+    set next [odb::dbNet_create $block clock_repeater_${repeaters}_net]
+    $next setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $next
+    place_cell $cell $x $y
+    set source $next
+    incr repeaters
+  }
+  $iterm disconnect
+  $iterm connect $source
+}
+
+# The trunk nets of one level all get the repeater count of its longest wire, so that the
+# tree stays balanced. Wires to the tips are counted one by one, since the delay cells in front
+# of the tips balance those.
+set levels [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name eq "clk_core_root"} {
+    set depth 0
+  } elseif {[regexp {^clock_tree((?:_\d+)+)_net$} $name -> path]} {
+    set depth [llength [regexp -all -inline {\d+} $path]]
+  } else {
+    continue
+  }
+  lassign [[[$net getFirstDriverInst] getFirstOutput] getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x1 y1
+    dict lappend levels $depth [list $net [list $x $y] $iterm [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}]]
+  }
+}
+set tip_level [tcl::mathfunc::max {*}[dict keys $levels]]
+foreach depth [lsort -integer [dict keys $levels]] {
+  set loads [dict get $levels $depth]
+  set longest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]]
+  set count [expr {int(ceil($longest / $repeater_spacing)) - 1}]
+  puts [format "cts: trunk level %d, %d wires up to %.0f um" $depth [llength $loads] $longest]
+  foreach load $loads {
+    lassign $load net xy iterm length
+    if {$depth == $tip_level} { set count [expr {int(ceil($length / $repeater_spacing)) - 1}] }
+    if {$count > 0} { repeat_load $net $xy $iterm $count }
+  }
+}
+detailed_placement
+puts "cts: $repeaters trunk repeaters"
+
 # Port clock gates with 9 to 17 registers: a copy of the gate, on the same clock, enable and
 # test enable, takes the registers of one half, and each gate moves to the middle of its half.
 foreach gate $port_split_gates {
@@ -283,10 +357,11 @@ proc late_arrival {name} {
   return [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]
 }
 
-proc node_arrivals {} {
+proc node_arrivals {{groups ""}} {
   global node_leaves
+  if {$groups eq ""} { set groups $node_leaves }
   set arrivals {}
-  dict for {node leaves} $node_leaves {
+  dict for {node leaves} $groups {
     dict set arrivals $node [tcl::mathfunc::max {*}[lmap leaf $leaves {late_arrival $leaf}]]
   }
   return $arrivals
@@ -313,7 +388,12 @@ dict for {node arrival} $arrivals {
   if {$arrival <= $median + 0.6} continue
   set pin [node_input $node]
   set net [$pin getNet]
-  foreach level {1 2} { set net [[[$net getFirstDriverInst] findITerm A] getNet] }
+  foreach level {1 2} {
+    while {[string match clock_repeater_* [[$net getFirstDriverInst] getName]]} {
+      set net [[[$net getFirstDriverInst] findITerm A] getNet]
+    }
+    set net [[[$net getFirstDriverInst] findITerm A] getNet]
+  }
   $pin disconnect
   $pin connect $net
   incr moved
@@ -323,36 +403,100 @@ set arrivals [node_arrivals]
 show_arrivals "$moved moved up" $arrivals
 
 set delay_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
-set step 0.16
 set added 0
-foreach round {1 2 3} {
-  set added_before $added
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  dict for {node arrival} $arrivals {
-    set count [expr {int(($target - $arrival - 0.075) / $step)}]
-    set pin [node_input $node]
-    lassign [$pin getAvgXY] found x y
-    for {set i 0} {$i < $count} {incr i} {
-      set cell [odb::dbInst_create $block $delay_master clock_delay_$added]
-      set net [odb::dbNet_create $block clock_delay_${added}_net]
+proc balance {groups arrivals label} {
+  global block delay_master added
+  set step 0.16
+  foreach round {1 2 3} {
+    set added_before $added
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {node arrival} $arrivals {
+      set count [expr {int(($target - $arrival - 0.075) / $step)}]
+      set pin [node_input $node]
+      lassign [$pin getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        set cell [odb::dbInst_create $block $delay_master clock_delay_$added]
+        set net [odb::dbNet_create $block clock_delay_${added}_net]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        [$cell findITerm X] connect $net
+        place_cell $cell $x $y
+        incr added
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set before $arrivals
+    set arrivals [node_arrivals $groups]
+    show_arrivals "$label round $round, $added delay cells" $arrivals
+    # The next round uses the delay that this round's cells gave on average.
+    set gain [expr {[tcl::mathop::+ {*}[dict values $arrivals]] - [tcl::mathop::+ {*}[dict values $before]]}]
+    if {$added > $added_before} { set step [expr {max(0.05, $gain / ($added - $added_before))}] }
+  }
+}
+balance $node_leaves $arrivals clk_core
+
+# tx_clk leaves
+# tx_clk reaches the four ports over the whole height of the port strip, and its tree's leaves
+# spread over 0.55 ns at ss (run 011). Each leaf that drives only registers and gates is a node,
+# balanced as above against the latest.
+set tx_leaves [dict create]
+set stubs 0
+set pending [list [$block findNet tx_clk_root]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(clkbuf|clkinv|buf|sdlclkp)_} $master]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set below [$output getNet]
+    lappend pending $below
+    if {[string match *sdlclkp* $master]} continue
+    set buffers {}
+    set registers {}
+    foreach load [$below getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[regexp {__(clkbuf|clkinv|buf)_} [[[$load getInst] getMaster] getName]]} {
+        lappend buffers $load
+      } else {
+        lappend registers $load
+      }
+    }
+    if {![llength $buffers]} {
+      dict set tx_leaves $inst [list [$inst getName]]
+      continue
+    }
+    # The tree builder hangs a few registers on inner buffers beside their leaves, about 0.5 ns
+    # ahead of the rest: each gets a clkbuf_2 of its own, which is then balanced as a leaf.
+    foreach load $registers {
+      set stub [odb::dbInst_create $block $delay_master clock_tx_stub_$stubs]
+      set net [odb::dbNet_create $block clock_tx_stub_${stubs}_net]
       $net setSigType CLOCK
-      [$cell findITerm A] connect [$pin getNet]
-      $pin disconnect
-      $pin connect $net
-      [$cell findITerm X] connect $net
-      place_cell $cell $x $y
-      incr added
+      [$stub findITerm A] connect $below
+      $load disconnect
+      $load connect $net
+      [$stub findITerm X] connect $net
+      lassign [$load getAvgXY] found x y
+      place_cell $stub $x $y
+      dict set tx_leaves $stub [list [$stub getName]]
+      incr stubs
     }
   }
+}
+if {$stubs} {
   detailed_placement
   estimate_parasitics -placement
-  set before $arrivals
-  set arrivals [node_arrivals]
-  show_arrivals "round $round, $added delay cells" $arrivals
-  # The next round uses the delay that this round's cells gave on average.
-  set gain [expr {[tcl::mathop::+ {*}[dict values $arrivals]] - [tcl::mathop::+ {*}[dict values $before]]}]
-  if {$added > $added_before} { set step [expr {max(0.05, $gain / ($added - $added_before))}] }
 }
+puts "cts: $stubs tx_clk registers on inner buffers get a clkbuf_2 of their own"
+set tx_arrivals [node_arrivals $tx_leaves]
+show_arrivals "tx_clk leaves" $tx_arrivals
+balance $tx_leaves $tx_arrivals tx_clk
 
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner

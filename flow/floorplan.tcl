@@ -5,10 +5,17 @@ read_netlist $flow_build/1_synth.v
 read_constraints func
 set block [ord::get_db_block]
 
-# Core size
-# The core holds the synthesized cells and the macros at 46% utilization, 1.5:1 east-west.
+# Outline
+# The die is fixed at the RTL freeze outline (2,572.32 x 1,732.64 um), so that a netlist change
+# moves utilization, not the die. The core keeps 44 sites and 8 rows of margin on each side.
 set site_width 0.46
 set row_height 2.72
+set die_width 2572.32
+set die_height 1732.64
+set margin_x [expr {44 * $site_width}]
+set margin_y [expr {8 * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,13 +27,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.46}]
-set core_width [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set margin_x [expr {44 * $site_width}]
-set margin_y [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -4,8 +4,8 @@
 
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
-# Technology mapping: lookahead, delay or stock (flow/config.mk)
-FLOW_MAPPING ?= lookahead
+# Technology mapping: prefix, lookahead, delay or stock (flow/config.mk)
+FLOW_MAPPING ?= prefix
 NUM_CORES := 8
 # Placement target density. The DC unit's register read multiplexers need more room than the
 # rest: in the trials of run 007 (global placement, then ten rounds of global routing) 0.70 left
@@ -36,7 +36,10 @@ FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS
+# Longest clk_core trunk wire without a repeater, in um
+FLOW_CLOCK_REPEATER_SPACING ?= 800
+export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
+  FLOW_CLOCK_REPEATER_SPACING
 
 .PHONY: synth floorplan gplace place cts grt route eco final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
@@ -118,7 +121,8 @@ $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
 	  && test -s $(FLOW_BUILD)/4_place.png || { tail -5 $(FLOW_LOGS)/4_place_picture.log; rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/cts.stamp: FORCE | $(FLOW_PLACED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_PLACED_ODB) $(FLOW_SDC) flow/common.tcl flow/cts.tcl flow/shift_hold.tcl
+	@python3 flow/stamp.py $@ $(FLOW_PLACED_ODB) $(FLOW_SDC) flow/common.tcl flow/cts.tcl flow/shift_hold.tcl \
+	  text=repeaters=$(FLOW_CLOCK_REPEATER_SPACING)
 
 $(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.stamp
 	$(call flow_stage,5_1_cts,flow/cts.tcl)
@@ -190,7 +194,7 @@ endef
 # floorplan and scan targets on a database, by default the placed one; CI checks the globally
 # placed one. The check must also catch each planted fault.
 FLOW_CHECK_ODB ?= $(FLOW_PLACED_ODB)
-FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply fence
+FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply fence outline
 FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt \
   $(FLOW_CHECK_ARGS)
 .PHONY: floorplan-check-gplace

@@ -10,6 +10,9 @@ read_constraints func
 # high one the DC unit's read multiplexers overflow the routing above them (flow.mk). The
 # routability mode widens cells where its congestion estimate overflows: in run 009 global
 # routing then left 102 tracks of overflow where the same flow without it left 2,862.
+# Timing-driven mode is left off. In run 013 it took 22 minutes in place of 3, and setup after
+# placement, with a 0.3 ns repair margin, was -0.11 ns on the host's read path, against -0.01 ns
+# without it and without the margin (prefix trial).
 global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven
 
 # The port and east bands have done their work once the units sit in them: the legalizer would

@@ -8,16 +8,22 @@ read_constraints func
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The flash fence has placed its flops; repair buffers and antenna diodes may now use its sites.
+# The flash fence has placed its flops; repair buffers and antenna diodes may now use its sites,
+# and the flops themselves stay where they are.
 foreach region [$block getRegions] {
-  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $inst setPlacementStatus FIRM }
+    odb::dbGroup_destroy $group
+  }
   odb::dbRegion_destroy $region
 }
 
 global_routing_resources
 
 # The tree's non-default rules come off: under congestion the router drops them one net at a
-# time and starts its rounds again each time.
+# time and starts its rounds again each time (GRT-0273). With a double-width, double-spacing rule
+# on the clk_core trunk, global routing had not ended after 50 minutes (trial on run 011's
+# placement at the 108.56 um strap pitch, against about 10 without it).
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }

@@ -74,8 +74,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Setup repair at the slow corner, before legalization; hold waits for the clock tree.
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup repair at the slow corner, before legalization; hold waits for the clock tree. The
+# margin of 0.3 ns is held for the tree's skew and the routes' detours.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 report_worst_slack -max
 report_tns
 
