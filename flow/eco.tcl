@@ -1,6 +1,15 @@
-# esc timing repair on the routed database
+# esc electrical and timing repair on the routed database, then antenna repair
 source flow/common.tcl
 source flow/routing.tcl
+
+set stage_start [clock seconds]
+set step_start $stage_start
+proc step_done {name} {
+  global stage_start step_start
+  set now [clock seconds]
+  puts [format "eco: step %s took %d s (%d s into the stage)" $name [expr {$now - $step_start}] [expr {$now - $stage_start}]]
+  set step_start $now
+}
 
 read_stage $flow_build/5_route.odb
 set ::clock_tree_built 1
@@ -29,6 +38,7 @@ proc open_nets {block} {
 lassign [open_nets $block] unguided unwired
 if {$unguided} { error "eco: $unguided nets have no global route" }
 if {$unwired} { error "eco: $unwired nets have no wires, the database is not routed" }
+step_done read
 
 # Extracted parasitics
 # OpenRCX with the kit's rules, max RC at ss and min at ff, as for the hand-off views.
@@ -46,7 +56,29 @@ proc extract_corners {name} {
   }
 }
 
-proc report_corners {} {
+# Slew and capacitance at ss, timing at both corners
+proc report_corners {name} {
+  global flow_build
+  set file $flow_build/${name}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators -scenes ss > $file
+  set slew 0
+  set cap 0
+  set sram 0
+  set section ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "max slew*" $line]} { set section slew }
+    if {[string match "max capacitance*" $line]} { set section cap }
+    if {![string match "*(VIOLATED)" $line]} continue
+    if {$section eq "slew"} {
+      incr slew
+      if {[string match *u_sram/din0* $line]} { incr sram }
+    } elseif {$section eq "cap"} {
+      incr cap
+    }
+  }
+  close $channel
+  puts "eco: $name: $slew pins over the slew limit ($sram SRAM din0), $cap over capacitance at ss ($file)"
   report_checks -path_delay max -format end -group_path_count 1 -scenes ss
   report_checks -path_delay min -format end -group_path_count 1 -scenes ff
   report_worst_slack -max
@@ -56,9 +88,11 @@ proc report_corners {} {
 }
 
 extract_corners 5_eco_before
-report_corners
+step_done extraction
+report_corners 5_eco_before
+step_done report
 
-# Connections before repair
+# Cells and connections before repair
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -66,6 +100,30 @@ proc net_pins {net} {
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
+}
+
+# Every cell that the repair does not add stays where it is.
+proc lock_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+# Antenna repair
+# Diodes only, at the gates of the nets that the routing breaks, and only the new diodes may
+# move: run 009's single repair after detailed routing moved cells freely, and the reroute went
+# from 29,257 markers to 111,151. repair_antennas takes the wires off the nets that it changes.
+proc repair_antenna_round {block round} {
+  set cells [llength [$block getInsts]]
+  set locked [lock_cells $block]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  puts "eco: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"
 }
 
 set cells_before [dict create]
@@ -77,16 +135,63 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair
+# The legalizer must have run once before repair_tie_fanout and repair_antennas place cells;
+# with every cell locked it moves nothing.
+set locked [lock_cells $block]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+global_route -start_incremental
+
+# Each detailed-routing call costs about 12 minutes of pin access and 30 of its first round at 4
+# threads, so the first antenna round runs on the wires of the routing and shares the reroute of
+# the timing repair.
+set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_0.rpt]
+puts "eco: antenna round 0: $antenna_nets nets over the antenna rule"
+set antenna_round 0
+if {$antenna_nets > 0 && $::env(FLOW_ECO_ANTENNA_ROUNDS) > 0} {
+  incr antenna_round
+  repair_antenna_round $block $antenna_round
+}
+step_done antennas
+
+# Constant nets fed through buffers, which repair_design skips
+source flow/constant_nets.tcl
+step_done constant_nets
+
+# Parasitics for repair
+# Placement estimates first, then the extracted SPEF over them: a net that the resizer changes
+# gets a fresh estimate, and every other net keeps its extracted parasitics. With the SPEF alone,
+# the new nets had none at all. The SPEF still holds the nets and pins that the diodes and the
+# constant nets changed, which read_spef reports one by one; those nets keep their estimates.
+estimate_parasitics -placement
+foreach id {1648 1650 1651} { suppress_message STA $id }
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/5_eco_before_$corner.spef
+}
+foreach id {1648 1650 1651} { unsuppress_message STA $id }
+step_done parasitics
+
+# Electrical repair
+# Without the case values, as at global routing, so that the scan enable tree is repaired too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+step_done repair_design
+
 # Setup repair only sizes cells and swaps pins. The buffering moves build their trees from the
 # global routes, which the router reads back from the guides of the routed database; those trees
 # reached only the pins in the driver's own routing cell (RSZ-0074), and buffer removal crashed
 # on them (signal 11 in estimateSlewsAfterBufferRemoval).
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup,swap
-repair_timing -hold -hold_margin 0.05
+step_done repair_setup
 
-# Only new and resized cells may move: the others are locked through legalization.
+# Hold keeps 0.1 ns of margin, as at global routing, for the routing of the new buffers.
+repair_timing -hold -hold_margin 0.1
+step_done repair_hold
+
+# Only new and resized cells may move: the others, the flash flops and port-unit cells among
+# them, are locked through legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -98,6 +203,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+global_connect
+step_done legalize
 
 # Touched nets
 # A net is routed again when its pins changed or one of its cells was added, resized or moved.
@@ -162,18 +269,35 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_bu
 lassign [open_nets $block] unguided unwired
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed;\
   [dict size $touched] nets touched ($extended with extension points), $unwired nets without wires to route"
+step_done global_route
 
 # Routing of the touched nets
 detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
   -output_drc $flow_build/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $flow_build/5_eco_antennas.rpt
+step_done detailed_route
+
+# Further antenna rounds, each with a reroute, until no net is left or FLOW_ECO_ANTENNA_ROUNDS
+# rounds have run
+set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_$antenna_round.rpt]
+puts "eco: antenna round $antenna_round: $antenna_nets nets over the antenna rule after routing"
+step_done check_antennas
+while {$antenna_nets > 0 && $antenna_round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {
+  incr antenna_round
+  repair_antenna_round $block $antenna_round
+  detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
+    -output_drc $flow_build/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_$antenna_round.rpt]
+  puts "eco: antenna round $antenna_round: $antenna_nets nets over the antenna rule after routing"
+  step_done antenna_round_$antenna_round
+}
+file copy -force $flow_build/5_eco_antennas_$antenna_round.rpt $flow_build/5_eco_antennas.rpt
 
 lassign [open_nets $block] unguided unwired
 if {$unwired} { error "eco: $unwired nets have no wires" }
-global_connect
+stage_done eco $flow_build/5_eco.odb
 
 # Timing after repair, extracted again
 extract_corners 5_eco_after
-report_corners
-
-stage_done eco $flow_build/5_eco.odb
+step_done extraction
+report_corners 5_eco_after
+step_done report

@@ -17,6 +17,8 @@ FLOW_PLACE_DENSITY ?= 0.45
 FLOW_ROUTE_ROUNDS ?= 20
 FLOW_ANTENNA_ROUNDS ?= 0
 FLOW_ECO_ROUNDS ?= 20
+# Rounds of antenna repair and reroute in the ECO stage, after its own reroute
+FLOW_ECO_ANTENNA_ROUNDS ?= 5
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -39,7 +41,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Longest clk_core trunk wire without a repeater, in um
 FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
-  FLOW_CLOCK_REPEATER_SPACING
+  FLOW_ECO_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
 .PHONY: synth floorplan gplace place cts grt route eco final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
@@ -109,7 +111,7 @@ $(FLOW_GPLACE_ODB): $(FLOW_BUILD)/gplace.stamp
 
 # repair and detailed placement, then the placed timing of both modes
 $(FLOW_BUILD)/place.stamp: FORCE | $(FLOW_GPLACE_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_GPLACE_ODB) $(FLOW_SDC) flow/common.tcl flow/place.tcl flow/report.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_GPLACE_ODB) $(FLOW_SDC) flow/common.tcl flow/place.tcl flow/constant_nets.tcl flow/report.tcl \
 	  flow/layout_picture.py
 
 $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.stamp
@@ -146,8 +148,8 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/eco.tcl \
-	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS)
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/constant_nets.tcl flow/eco.tcl \
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
 
 # FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp

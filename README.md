@@ -93,7 +93,7 @@ database, and holds the placed design to the floorplan and scan targets.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage (`eco` repairs timing on extracted parasitics and routes what it changed, `final` ends with the GDS); a stage reruns only when the content of its inputs changed |
+| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage (`eco` repairs slew, capacitance and timing on extracted parasitics, puts in antenna diodes and routes what it changed, `final` ends with the GDS); a stage reruns only when the content of its inputs changed |
 | `make bench` | `signoff` design and bench checks |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | Murphi models of the mailbox hand-over (outside CI) |
@@ -102,7 +102,7 @@ database, and holds the placed design to the floorplan and scan targets.
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 011 used 14, 0 and none with `NUM_CORES=12 SIGNOFF_JOBS=8` (5 h 48 min from the start to the end of the sign-off run) |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. Run 011 used 14, 0 and none with `NUM_CORES=12 SIGNOFF_JOBS=8` (5 h 48 min from the start to the end of the sign-off run) |
 
 Build results go to build/, which may be a link to a cache folder.
 
