@@ -84,12 +84,13 @@ sky130_sram_macros). `make model` also needs Debian's `rumur`.
 
 The test command, run by CI on every landing:
 
-    make ci
+    make -j 2 ci
 
 It checks the reference model and that the committed cases are current, runs the flow through
 global placement, checks the grid's feed points in signoff/esc.toml against the floorplan, runs
 `signoff` on the RTL (lock, design, bench, coverage, mutants) and `signoff --early` on the placed
-database, and holds the placed design to the floorplan and scan targets.
+database, and holds the placed design to the floorplan and scan targets. Two jobs let the RTL
+checks run beside synthesis, which takes about 19 minutes with the prefix mapping.
 
 | command | what it does |
 |---|---|
