@@ -128,14 +128,14 @@ def check_macros(layout):
         fail(f"macros are {masters}")
     north, south = macro_rows(layout)
     x0, y0, x1, y1 = layout.core
-    for row, orient, side in ((north, "MX", "north"), (south, "R0", "south")):
+    for row, orient, side in ((north, "R0", "north"), (south, "MX", "south")):
         if len(row) != 3:
             fail(f"the {side} row holds {len(row)} macros, not 3")
         for inst in row:
             name = plain(inst.getName())
             box = layout.box(inst)
             if inst.getOrient() != orient:
-                fail(f"{name} is {inst.getOrient()}, not {orient}, so port 1 misses the central band")
+                fail(f"{name} is {inst.getOrient()}, not {orient}, so port 0 misses the central band")
             if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
                 fail(f"{name} is not fixed ({inst.getPlacementStatus()})")
             if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
@@ -150,11 +150,11 @@ def check_macros(layout):
                 fail(f"{name} leaves a {channel:.1f} um edge channel, less than {EDGE_CHANNEL}")
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
-                if pin.startswith("addr1["):
+                if pin.startswith("din0["):
                     pin_y = um(iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2
                     facing = pin_y < (box[1] + box[3]) / 2 if side == "north" else pin_y > (box[1] + box[3]) / 2
                     if not facing:
-                        fail(f"{name} port 1 does not face the central band")
+                        fail(f"{name} port 0 does not face the central band")
                     break
         for left, right in zip(row, row[1:]):
             gap = layout.box(right)[0] - layout.box(left)[2]
@@ -576,7 +576,7 @@ def plant(layout, kind):
     north, south = macro_rows(layout)
     if kind == "macro_orientation":
         north[0].setPlacementStatus("PLACED")
-        north[0].setOrient("R0")
+        north[0].setOrient("MX")
         north[0].setPlacementStatus("FIRM")
     elif kind == "macro_overlap":
         box = layout.box(north[1])

@@ -65,3 +65,69 @@ proc stage_done {name odb} {
   write_db $odb
   puts "stage $name: wrote $odb"
 }
+
+# Port-unit cells that legalization pushed out of their port band go back inside it and are
+# legalized again, up to three times, each time further in from the band's edge, since the
+# legalizer may push a cell out again when the sites by the edge are full.
+proc hold_port_units {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  for {set port 0} {$port < 4} {incr port} {
+    set property [odb::dbStringProperty_find $block port${port}_band]
+    if {$property eq "NULL"} { error "hold_port_units: the database has no box for port $port's band" }
+    lappend boxes [$property getValue]
+  }
+  set total 0
+  foreach steps {1 4 10} {
+    set margin_x [microns [expr {0.46 * $steps}]]
+    set margin_y [microns [expr {2.72 * $steps}]]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      if {![regexp {^(receive|transmit|rx_reset)\[(\d)\]\.} [string map {\\ {}} [$inst getName]] -> unit port]} continue
+      lassign [lindex $boxes $port] x0 y0 x1 y1
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} continue
+      set x [expr {max($x0 + $margin_x, min([$box xMin], $x1 - $margin_x - [$box getDX]))}]
+      set y [expr {max($y0 + $margin_y, min([$box yMin], $y1 - $margin_y - [$box getDY]))}]
+      $inst setLocation $x $y
+      incr moved
+    }
+    if {!$moved} break
+    detailed_placement
+    incr total $moved
+  }
+
+  # What the legalizer still pushes out is set on a free-or-not legal site inside the band and
+  # held there while the legalizer moves its neighbours.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![regexp {^(receive|transmit|rx_reset)\[(\d)\]\.} [string map {\\ {}} [$inst getName]] -> unit port]} continue
+    lassign [lindex $boxes $port] x0 y0 x1 y1
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} continue
+    set x [expr {max($x0 + [microns 4.6], min([$box xMin], $x1 - [microns 4.6] - [$box getDX]))}]
+    set y [expr {max($y0 + [microns 5.44], min([$box yMin], $y1 - [microns 5.44] - [$box getDY]))}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax]} continue
+      set site [[$row getSite] getWidth]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      break
+    }
+  }
+  if {[llength $held]} {
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+  }
+  puts "hold_port_units: $total moves of port-unit cells back into their bands, [llength $held] held in place"
+}

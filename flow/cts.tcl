@@ -511,6 +511,7 @@ report_tns
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+hold_port_units
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   write_db $flow_build/5_cts_failed.odb

@@ -50,8 +50,12 @@ set core_top [expr {$margin_y + $core_height}]
 set flash_west [expr {$core_left + $port_strip}]
 
 # Macros
-# Thread reads use port 1, so each row is oriented with port 1 toward the central band:
-# the north row mirrored (MX), the south row as drawn. Port 0 faces the edge channel.
+# Each row turns its port-0 face (din0, dout0, wmask0 and two addr0 pins) toward the central band:
+# the north row as drawn, the south row mirrored (MX). Port 1 (dout1, clk1 and two addr1 pins)
+# faces the edge channel. With port 0 toward the edge, the arbiter's port-0 wiring to all six
+# macros ran through the gaps between them, and global routing overflowed 4,236 tracks at their
+# mouths (run 014); turned, 1,905 with the same flow (run 015), for 0.6 ns of placed setup on the
+# read mailbox's port-1 read.
 proc snap {value grid origin direction} {
   set steps [expr {($value - $origin) / $grid}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -100,8 +104,8 @@ proc place_row {names orient edge_y side} {
   }
   return [expr {$x + $macro_gap}]
 }
-set north_west [place_row $north_row MX [expr {$core_top - $edge_channel}] north]
-set south_west [place_row $south_row R0 [expr {$core_bottom + $edge_channel}] south]
+set north_west [place_row $north_row R0 [expr {$core_top - $edge_channel}] north]
+set south_west [place_row $south_row MX [expr {$core_bottom + $edge_channel}] south]
 # The flash channel takes what the macro rows leave east of the port strip, up to 200 um.
 set flash_east [expr {min($flash_west + $flash_channel, min($north_west, $south_west) - 10.0)}]
 if {$flash_east - $flash_west < 150.0} {
@@ -321,10 +325,10 @@ foreach inst [$block getInsts] {
 puts "floorplan: $members cells in the east band"
 
 # Port-0 read registers
-# Each wrapper registers its port-0 read data at the edge after the read. Port 0 faces the edge
-# channel and the data has only the half cycle after the falling edge, so each register is set
-# in the channel beside its data pin, two rows out from the halo, odd bits one row further. They
-# stay put through global placement (small regions made the placer diverge) and are then legalized.
+# Each wrapper registers its port-0 read data at the edge after the read. The data has only the
+# half cycle after the falling edge, so each register is set beside its data pin, two rows out
+# from the halo, odd bits one row further. They stay put through global placement (small regions
+# made the placer diverge) and are then legalized.
 set register_count 0
 foreach macro [concat $north_row $south_row] {
   set inst [$block findInst $macro]
@@ -337,7 +341,7 @@ foreach macro [concat $north_row $south_row] {
     set box [$iterm getBBox]
     set x [snap [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $site_width $core_left down]
     set row [expr {1 + $bit % 2}]
-    if {$macro in $north_row} {
+    if {([$box yMin] + [$box yMax]) / 2 > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
       set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMax]}]] $row_height $core_bottom up] + ($row + 1) * $row_height}]
     } else {
       set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMin]}]] $row_height $core_bottom down] - ($row + 2) * $row_height}]

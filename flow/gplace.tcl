@@ -16,10 +16,16 @@ read_constraints func
 global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven
 
 # The port and east bands have done their work once the units sit in them: the legalizer would
-# keep every later buffer out of an inclusive region, port buffers included.
+# keep every later buffer out of an inclusive region, port buffers included. Each port band's box
+# stays in the database, so that later stages can pull back what legalization pushes out.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   if {[$region getName] eq "flash_fence"} continue
+  if {[regexp {^port(\d)_band$} [$region getName] -> port]} {
+    set box [lindex [$region getBoundaries] 0]
+    odb::dbStringProperty_create $block port${port}_band \
+      "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
   foreach group [$region getGroups] { odb::dbGroup_destroy $group }
   odb::dbRegion_destroy $region
 }

@@ -48,6 +48,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
+hold_port_units
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_grt_congestion_repair.rpt
 
 check_placement -verbose

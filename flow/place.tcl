@@ -86,6 +86,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 source flow/constant_nets.tcl
 detailed_placement
+hold_port_units
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   write_db $flow_build/4_place_failed.odb
