@@ -45,7 +45,7 @@ early: gplace
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_GPLACE_ODB) --out build/signoff/early
 
 # CI: the RTL's function checks, and the flow through global placement with its checks
-ci: model-selftest cases-check mutants gplace power-sources-check early floorplan-check-gplace
+ci: model-selftest cases-check gplace power-sources-check mutants early floorplan-check-gplace
 
 # The grid's feed points in signoff/esc.toml must be those of the current floorplan.
 power-sources-check: $(FLOW_FLOORPLAN_ODB)
