@@ -140,3 +140,23 @@ record says otherwise; hold is at ff n40C 1.95 V.
      -
      -
      - 012-bench-debts.rst
+   * - 013
+     - 9247888's databases, then 82bf9ce
+     - trials at placement and global routing on run 011's databases and a new placement
+     - -0.112 (place, timing-driven); -2.84 (global route of run 011's tree, new grid, no repair)
+     -
+     -
+     - 516 on run 011's placement with the 108.56 um strap pitch (2,496 with the stock pitch); 58,080 with timing-driven placement
+     - not run
+     - 67,388 placed cells (timing-driven)
+     - 013-closure-trials.rst
+   * - 014
+     - 82bf9ce
+     - global routing and repair, stopped before detailed routing
+     - +0.108 (place); -0.24 (global route)
+     - 0 (place); -1.18 (global route)
+     - +0.02 (global route)
+     - 4,236
+     - not run
+     - 46.2% starting utilization, 47,038 synthesized cells
+     - 014-prefix-placement-to-global-route.rst

@@ -1,0 +1,48 @@
+==============================================
+Run 015: macro orientation and the gap mouths
+==============================================
+
+Run 014's global routing overflowed 4,236 tracks, 91% of them between x = 750 and 1,500 um over
+the whole central band, at the mouths of the gaps between the banks. Each macro then turned its
+port-0 face (din0, dout0, wmask0: 68 pins, and two addr0 pins) to the 40 um edge channel, so the
+arbiter's data and mask wiring to all six macros ran along the edge channels and back through the
+gaps. Port 1 (dout1, clk1 and two addr1 pins) faced the band for the threads' reads.
+
+Trials in clones of 173d64f's parent, each from its own floorplan through the tree (make cts,
+6 threads), then global routing alone on the tree database (the flow's layer adjustments, 15
+rounds, no repair; build/probe). Placed setup is at ss on placement parasitics, and global-route
+slack is before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - placed setup (ns)
+     - worst placed path
+     - overflow
+     - met1 / met2 / met3 / met4
+     - global-route setup, TNS (ns)
+   * - port 0 to the edge (run 014)
+     - +0.108
+     - thread register read
+     - 4,236
+     - 1,704 / 613 / 1,723 / 196
+     - -2.32, -36.2
+   * - port 0 to the band, all six macros
+     - -0.500
+     - read mailbox dout1 to u_arbiter.mailbox_word (half cycle)
+     - 1,905
+     - 610 / 282 / 882 / 131
+     - -2.34, -51.3
+
+Turning the rows halves the overflow and cuts the routing demand by 5% (917,539 against 965,968).
+What is left lies in the same columns but mostly in the south half of the band (x = 1,000 to
+1,500 um, y = 250 to 750 um). The read path that pays for it is the read mailbox's port-1 read
+into the arbiter, a half-cycle path from the falling edge: with dout1 facing the south edge
+channel at the east end, its data crosses 1.2 mm on a chain of 19 buf_6 repeaters (5 ns). The
+tree's spread on global-route parasitics stayed as in run 014 (clk_core 4.42 to 5.99 ns before
+repair); tx_clk's sinks spread 0.16 ns (1.686 to 1.850 ns), against 0.53 ns in run 011, from the
+leaf balancing of 82bf9ce.
+
+The flow takes the turned rows (173d64f). Not run on these floorplans: repair at global
+routing, detailed routing and sign-off.
