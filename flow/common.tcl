@@ -100,8 +100,9 @@ proc hold_port_units {} {
     incr total $moved
   }
 
-  # What the legalizer still pushes out is set on a free-or-not legal site inside the band and
-  # held there while the legalizer moves its neighbours.
+  # What the legalizer still pushes out is set on the nearest free legal site inside the band,
+  # searched row by row inward from where it was clamped, and held there while the legalizer
+  # runs again.
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -111,23 +112,61 @@ proc hold_port_units {} {
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} continue
-    set x [expr {max($x0 + [microns 4.6], min([$box xMin], $x1 - [microns 4.6] - [$box getDX]))}]
-    set y [expr {max($y0 + [microns 5.44], min([$box yMin], $y1 - [microns 5.44] - [$box getDY]))}]
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax]} continue
-      set site [[$row getSite] getWidth]
-      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [$row_box yMin]
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      break
-    }
+    set spot [free_spot $block $inst [list $x0 $y0 $x1 $y1] [list $cx $cy]]
+    if {$spot eq ""} { error "hold_port_units: no free site in port $port's band for [$inst getName]" }
+    lassign $spot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
   }
   if {[llength $held]} {
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
   }
   puts "hold_port_units: $total moves of port-unit cells back into their bands, [llength $held] held in place"
+}
+
+# The free legal site nearest a point, inside a band, for an instance: {x y orient} or empty
+proc free_spot {block inst band point} {
+  lassign $band x0 y0 x1 y1
+  lassign $point px py
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} continue
+    if {abs([$row_box yMin] - $py) > [microns 30]} continue
+    set site [[$row getSite] getWidth]
+    set occupied {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box yMax] <= [$row_box yMin] || [$other_box yMin] >= [$row_box yMax]} continue
+      if {[$other_box xMax] <= $px - [microns 40] || [$other_box xMin] >= $px + [microns 40]} continue
+      if {$other eq $inst} continue
+      # conb_1 keeps a free site on each side (npc.2)
+      set pad [expr {[string match *conb_1 [[$other getMaster] getName]] ? $site : 0}]
+      lappend occupied [list [expr {[$other_box xMin] - $pad}] [expr {[$other_box xMax] + $pad}]]
+    }
+    set left [expr {max($x0, [$row_box xMin])}]
+    set right [expr {min($x1, [$row_box xMax])}]
+    set start [expr {[$row_box xMin] + (($px - [microns 40] - [$row_box xMin]) / $site) * $site}]
+    set own_pad [expr {[string match *conb_1 [[$inst getMaster] getName]] ? $site : 0}]
+    for {set x [expr {max($start, [$row_box xMin] + (($left - [$row_box xMin] + $site - 1) / $site) * $site)}]} \
+        {$x + $width <= $right && $x <= $px + [microns 40]} {incr x $site} {
+      set clear 1
+      foreach span $occupied {
+        if {$x - $own_pad < [lindex $span 1] && [lindex $span 0] < $x + $width + $own_pad} { set clear 0; break }
+      }
+      if {!$clear} continue
+      set distance [expr {abs($x + $width / 2 - $px) + abs([$row_box yMin] + $height / 2 - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $x [$row_box yMin] [$row getOrient]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }

@@ -10,7 +10,9 @@ NUM_CORES := 8
 # Placement target density. The DC unit's register read multiplexers need more room than the
 # rest: in the trials of run 007 (global placement, then ten rounds of global routing) 0.70 left
 # 8,784 tracks of overflow over the DC unit, 0.55 left 3,457 and 0.45 left 1,056, for 6% more wire.
-FLOW_PLACE_DENSITY ?= 0.45
+# With the prefix netlist and port 0 turned to the band, 0.45 left 1,905 tracks between the bank
+# gaps' mouths and 0.40 left 545, for -0.56 ns of placed setup against -0.50 (run 015).
+FLOW_PLACE_DENSITY ?= 0.40
 # Last detailed-routing round, counted from 0: of the main route, of the reroute after antenna
 # repair, and of the ECO's reroute (none: no ECO stage). The router stops sooner once no marker is
 # left. Fewer rounds give a time-boxed pass whose markers are listed, not a clean layout.
