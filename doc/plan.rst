@@ -259,7 +259,7 @@ threads ask the bank for 0.6 reads and 0.6 writes per cycle. Two ports carry tha
 others, so at most three cycles. With four threads and the MCU on port 0 a write-back or MCU access
 waits at most four cycles.
 
-Port 0 faces the core edge, so its wires cross the macro row. The arbiter registers each granted
+Port 0 faced the core edge up to run 014, so its wires crossed the macro row. The arbiter registers each granted
 port-0 access (enable, write, mask, address and data) before the macro pins, which gives the wire a
 whole cycle, and the SRAM wrappers ``pm_bank`` and ``mbx_ram`` register port-0 read data at the
 macro, on the edge after the read. From the arbiter's request to done, an MCU memory read therefore
@@ -555,7 +555,7 @@ run is named.
 
      north edge: flash_in[139:0] over the flash channel
     +----------+---------+----------------------------------------------+
-    |          |         |  40 um channel, macro port 0 (writes, MCU)   |
+    |          |         |  40 um channel, macro port 1 (thread reads)  |
     |  port 0  |         +-------------+-------------+---------+  40 um |
     |          |         |  PM bank 0  |  PM bank 1  | MBX wr  |        |
     |----------|  flash  +-------------+-------------+---------+        |
@@ -564,7 +564,7 @@ run is named.
     |  port 2  |  flops  +-------------+-------------+---------+        |
     |          |         |  PM bank 2  |  PM bank 3  | MBX rd  |        |
     |----------|         +-------------+-------------+---------+  40 um |
-    |  port 3  |         |  40 um channel, macro port 0 (writes, MCU)   |
+    |  port 3  |         |  40 um channel, macro port 1 (thread reads)  |
     +----------+---------+----------------------------------------------+
      west edge: MII, rx_clkN, tx_clk,        south edge: flash_out[139:0],
      rst_rxN_n, rst_tx_n                     test pins east of it
@@ -585,12 +585,17 @@ Macro rows
   40 um in from the east edge of the core, because the mailboxes have pins on their east side that
   need a channel. The rows, the port strip and a flash channel of at least 150 um need a core of
   about 2,470 um width whatever the netlist gives, and at the built size the flash channel has its
-  full 200 um. The macros have port 0 pins on their south edge and port 1 pins on their north edge.
-  The north row is therefore flipped (MX) and the south row kept (R0), so that port 1, which carries
-  the latency-critical thread reads, faces the central band. Port 0 faces a 40 um channel along the
-  core edge, and its wires reach it through the gaps between the macros. These gaps keep
-  standard-cell rows only beside the address and mask pins on the macros' sides, for their drivers,
-  since cells placed there would crowd the wires at the mouths of the gaps.
+  full 200 um. The macros have port 0 pins (din0, dout0, wmask0 and two addr0 pins) on their south
+  edge and port 1 pins (dout1, clk1 and two addr1 pins) on their north edge. Up to run 014 the north
+  row was flipped (MX) and the south row kept (R0), so that port 1, which carries the thread reads,
+  faced the central band, and the port-0 wiring of all six macros reached its 40 um edge channel
+  through the gaps between the macros. Global routing then overflowed 4,236 tracks, nearly all at
+  the gaps' mouths (run 014). The rows are now turned the other way, north R0 and south MX, so
+  that the 68 port-0 data and mask wires of each macro face the band and only port 1's 35 wires go
+  round through the gaps: 1,905 tracks of overflow with the same flow (run 015). The read mailbox's
+  port-1 read into the arbiter, a half-cycle path, pays for it with 0.6 ns of placed setup. The
+  gaps keep standard-cell rows only beside the address and mask pins on the macros' sides, for
+  their drivers, since cells placed there would crowd the wires at the mouths of the gaps.
 
 Macro pin drivers
   The macros' Liberty limits slew on address and mask pins to 0.04 ns. A wire of 185 um from the

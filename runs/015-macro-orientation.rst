@@ -9,7 +9,7 @@ arbiter's data and mask wiring to all six macros ran along the edge channels and
 gaps. Port 1 (dout1, clk1 and two addr1 pins) faced the band for the threads' reads.
 
 Trials in clones of 173d64f's parent, each from its own floorplan through the tree (make cts,
-6 threads), then global routing alone on the tree database (the flow's layer adjustments, 15
+6 to 8 threads), then global routing alone on the tree database (the flow's layer adjustments, 15
 rounds, no repair; build/probe). Placed setup is at ss on placement parasitics, and global-route
 slack is before repair.
 
@@ -34,6 +34,12 @@ slack is before repair.
      - 1,905
      - 610 / 282 / 882 / 131
      - -2.34, -51.3
+   * - the same at placement density 0.40
+     - -0.563
+     - the same
+     - 545
+     - 135 / 59 / 315 / 36
+     - -1.82, -51.2
 
 Turning the rows halves the overflow and cuts the routing demand by 5% (917,539 against 965,968).
 What is left lies in the same columns but mostly in the south half of the band (x = 1,000 to
@@ -44,5 +50,11 @@ tree's spread on global-route parasitics stayed as in run 014 (clk_core 4.42 to 
 repair); tx_clk's sinks spread 0.16 ns (1.686 to 1.850 ns), against 0.53 ns in run 011, from the
 leaf balancing of 82bf9ce.
 
-The flow takes the turned rows (173d64f). Not run on these floorplans: repair at global
-routing, detailed routing and sign-off.
+At density 0.40 the placer spreads the band's logic further and the routing demand falls to
+902,954; the overflow left is mostly met3 in the same columns. The tree's insertion on global-route
+parasitics was 4.70 to 6.29 ns before repair (clk_core) and 1.66 to 1.88 ns (tx_clk).
+
+The flow takes the turned rows (173d64f) and the density of 0.40 (b32e518). A third floorplan, the
+banks turned and the mailboxes as before, failed its first placement on a fault of the new
+band hold (two held cells on one site), which b32e518 fixes. Not run on these floorplans: repair
+at global routing, detailed routing and sign-off.

@@ -160,3 +160,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - 46.2% starting utilization, 47,038 synthesized cells
      - 014-prefix-placement-to-global-route.rst
+   * - 015
+     - 173d64f's floorplan on 82bf9ce's flow
+     - tree and global routing alone, no repair
+     - -0.500 (place); -2.34 (global route, before repair); at density 0.40: -0.563, -1.82
+     - -4.39 (place); -51.3 (global route)
+     -
+     - 1,905; 545 at density 0.40
+     - not run
+     - 63,144 placed cells
+     - 015-macro-orientation.rst
