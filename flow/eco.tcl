@@ -40,58 +40,6 @@ if {$unguided} { error "eco: $unguided nets have no global route" }
 if {$unwired} { error "eco: $unwired nets have no wires, the database is not routed" }
 step_done read
 
-# Extracted parasitics
-# OpenRCX with the kit's rules, max RC at ss and min at ff, as for the hand-off views.
-proc extract_corners {name} {
-  global flow_build
-  foreach corner {ss ff} {
-    set rules $::env(ECO_RULES_$corner)
-    if {![file isfile $rules]} { error "eco: no extraction rules for $corner at '$rules'" }
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules
-    write_spef $flow_build/${name}_$corner.spef
-  }
-  foreach corner {ss ff} {
-    read_spef -corner $corner $flow_build/${name}_$corner.spef
-  }
-}
-
-# Slew and capacitance at ss, timing at both corners
-proc report_corners {name} {
-  global flow_build
-  set file $flow_build/${name}_electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators -scenes ss > $file
-  set slew 0
-  set cap 0
-  set sram 0
-  set section ""
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[string match "max slew*" $line]} { set section slew }
-    if {[string match "max capacitance*" $line]} { set section cap }
-    if {![string match "*(VIOLATED)" $line]} continue
-    if {$section eq "slew"} {
-      incr slew
-      if {[string match *u_sram/din0* $line]} { incr sram }
-    } elseif {$section eq "cap"} {
-      incr cap
-    }
-  }
-  close $channel
-  puts "eco: $name: $slew pins over the slew limit ($sram SRAM din0), $cap over capacitance at ss ($file)"
-  report_checks -path_delay max -format end -group_path_count 1 -scenes ss
-  report_checks -path_delay min -format end -group_path_count 1 -scenes ff
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-}
-
-extract_corners 5_eco_before
-step_done extraction
-report_corners 5_eco_before
-step_done report
-
 # Cells and connections before repair
 proc net_pins {net} {
   set pins {}
@@ -143,9 +91,9 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 global_route -start_incremental
 
-# Each detailed-routing call costs about 12 minutes of pin access and 30 of its first round at 4
-# threads, so the first antenna round runs on the wires of the routing and shares the reroute of
-# the timing repair.
+# Each detailed-routing call costs about 10 minutes of pin access and 14 of its first round at 4
+# threads on run 011's database, so the first antenna round runs on the wires of the routing and
+# shares the reroute of the timing repair.
 set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_0.rpt]
 puts "eco: antenna round 0: $antenna_nets nets over the antenna rule"
 set antenna_round 0
@@ -160,10 +108,11 @@ source flow/constant_nets.tcl
 step_done constant_nets
 
 # Parasitics for repair
-# Placement estimates first, then the extracted SPEF over them: a net that the resizer changes
-# gets a fresh estimate, and every other net keeps its extracted parasitics. With the SPEF alone,
-# the new nets had none at all. The SPEF still holds the nets and pins that the diodes and the
-# constant nets changed, which read_spef reports one by one; those nets keep their estimates.
+# Placement estimates first, then the routed database's SPEF (flow/eco_extract.tcl) over them: a net
+# that the resizer changes gets a fresh estimate, and every other net keeps its extracted
+# parasitics. With the SPEF alone, the new nets had none at all. The SPEF still holds the nets and
+# pins that the diodes and the constant nets changed, which read_spef reports one by one; those
+# nets keep their estimates.
 estimate_parasitics -placement
 foreach id {1648 1650 1651} { suppress_message STA $id }
 foreach corner {ss ff} {
@@ -241,9 +190,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The router stops on reading back some of its own wires that carry extension points (DRT-1010, a
-# non-orthogonal wire, on 129 of the 1,949 such nets of the routed database), so those nets are
-# routed again as well.
+# Some of the router's own wires that carry extension points are not read back whole: with them in
+# place, a trial reroute of ten nets stopped at a pin of such a net (DRT-1231, no access point), and
+# after extraction the router had stopped on them with DRT-1010. Those nets are routed again too.
 set extended 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -296,8 +245,3 @@ lassign [open_nets $block] unguided unwired
 if {$unwired} { error "eco: $unwired nets have no wires" }
 stage_done eco $flow_build/5_eco.odb
 
-# Timing after repair, extracted again
-extract_corners 5_eco_after
-step_done extraction
-report_corners 5_eco_after
-step_done report

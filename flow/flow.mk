@@ -151,7 +151,12 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/constant_nets.tcl flow/eco.tcl \
+	  flow/eco_extract.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
+
+# Extraction before and after the repair runs in processes of its own, since OpenRCX rewrites the
+# wires of the database that it extracts.
+ECO_EXTRACT_RULES = ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff)
 
 # FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
@@ -160,7 +165,9 @@ ifeq ($(FLOW_ECO_ROUNDS),none)
 	cp $(FLOW_ROUTED_ODB) $@
 	@echo "5_eco: skipped (FLOW_ECO_ROUNDS=none), the routed database taken as it is" | tee $(FLOW_LOGS)/5_eco.log
 else
-	$(call flow_stage,5_eco,flow/eco.tcl,ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff))
+	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ROUTED_ODB) ECO_EXTRACT_NAME=5_eco_before)
+	$(call flow_stage,5_eco,flow/eco.tcl)
+	$(call flow_stage,5_eco_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_eco_after)
 endif
 
 # fill, final database, DEF, netlist and GDS
