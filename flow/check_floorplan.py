@@ -128,14 +128,18 @@ def check_macros(layout):
         fail(f"macros are {masters}")
     north, south = macro_rows(layout)
     x0, y0, x1, y1 = layout.core
-    for row, orient, side in ((north, "R0", "north"), (south, "MX", "south")):
+    for row, side in ((north, "north"), (south, "south")):
         if len(row) != 3:
             fail(f"the {side} row holds {len(row)} macros, not 3")
         for inst in row:
             name = plain(inst.getName())
             box = layout.box(inst)
+            # banks turn port 0 to the band, mailboxes port 1
+            bank = inst.getMaster().getName() == "sky130_sram_2kbyte_1rw1r_32x512_8"
+            facing_port = 0 if bank else 1
+            orient = ("R0" if side == "north" else "MX") if bank else ("MX" if side == "north" else "R0")
             if inst.getOrient() != orient:
-                fail(f"{name} is {inst.getOrient()}, not {orient}, so port 0 misses the central band")
+                fail(f"{name} is {inst.getOrient()}, not {orient}, so port {facing_port} misses the central band")
             if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
                 fail(f"{name} is not fixed ({inst.getPlacementStatus()})")
             if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
@@ -150,11 +154,11 @@ def check_macros(layout):
                 fail(f"{name} leaves a {channel:.1f} um edge channel, less than {EDGE_CHANNEL}")
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
-                if pin.startswith("din0["):
+                if pin.startswith(f"{'din0' if bank else 'dout1'}["):
                     pin_y = um(iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2
                     facing = pin_y < (box[1] + box[3]) / 2 if side == "north" else pin_y > (box[1] + box[3]) / 2
                     if not facing:
-                        fail(f"{name} port 0 does not face the central band")
+                        fail(f"{name} port {facing_port} does not face the central band")
                     break
         for left, right in zip(row, row[1:]):
             gap = layout.box(right)[0] - layout.box(left)[2]

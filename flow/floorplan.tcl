@@ -50,12 +50,13 @@ set core_top [expr {$margin_y + $core_height}]
 set flash_west [expr {$core_left + $port_strip}]
 
 # Macros
-# Each row turns its port-0 face (din0, dout0, wmask0 and two addr0 pins) toward the central band:
-# the north row as drawn, the south row mirrored (MX). Port 1 (dout1, clk1 and two addr1 pins)
-# faces the edge channel. With port 0 toward the edge, the arbiter's port-0 wiring to all six
+# Each bank turns its port-0 face (din0, dout0, wmask0 and two addr0 pins) toward the central
+# band: the north banks as drawn, the south banks mirrored (MX). Port 1 (dout1, clk1 and two addr1
+# pins) faces the edge channel. With port 0 toward the edge, the arbiter's port-0 wiring to all six
 # macros ran through the gaps between them, and global routing overflowed 4,236 tracks at their
-# mouths (run 014); turned, 1,905 with the same flow (run 015), for 0.6 ns of placed setup on the
-# read mailbox's port-1 read.
+# mouths (run 014); with all six turned, 1,905 (run 015). The mailboxes at the east end keep port 1
+# toward the band, as before, since their port-1 read into the arbiter is a half-cycle path that
+# lost 0.6 ns round the row's end when turned (run 015).
 proc snap {value grid origin direction} {
   set steps [expr {($value - $origin) / $grid}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -83,11 +84,12 @@ set north_row [list [lindex $banks 0] [lindex $banks 1] [lindex $mailboxes 0]]
 set south_row [list [lindex $banks 2] [lindex $banks 3] [lindex $mailboxes 1]]
 
 proc place_row {names orient edge_y side} {
-  global block core_right east_channel macro_gap site_width row_height core_left core_bottom
+  global block core_right east_channel macro_gap site_width row_height core_left core_bottom mailboxes
   set x [expr {$core_right - $east_channel}]
   foreach name [lreverse $names] {
     set inst [$block findInst $name]
     set master [$inst getMaster]
+    set own_orient [expr {$name in $mailboxes ? ($side eq "north" ? "MX" : "R0") : $orient}]
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
     set x [snap [expr {$x - $width}] $site_width $core_left down]
@@ -96,10 +98,10 @@ proc place_row {names orient edge_y side} {
     } else {
       set y [snap $edge_y $row_height $core_bottom up]
     }
-    $inst setOrient $orient
+    $inst setOrient $own_orient
     $inst setLocation [microns $x] [microns $y]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s %s at %.2f %.2f" $name $orient $x $y]
+    puts [format "floorplan: %s %s at %.2f %.2f" $name $own_orient $x $y]
     set x [expr {$x - $macro_gap}]
   }
   return [expr {$x + $macro_gap}]

@@ -51,7 +51,11 @@ repair); tx_clk's sinks spread 0.16 ns (1.686 to 1.850 ns), against 0.53 ns in r
 leaf balancing of 82bf9ce.
 
 At density 0.40 the placer spreads the band's logic further and the routing demand falls to
-902,954; the overflow left is mostly met3 in the same columns. The tree's insertion on global-route
+902,954; the overflow left is mostly met3 in the same columns. The flow's own global-routing
+stage with repair (355ec97's scripts with the turned rows, 6 threads, 1,575 s) mended 339 slew and
+11 capacitance violations (214 buffers, 286 resized) and ended at -1.63 ns of setup (TNS -73.19 ns)
+on thread[0].u_thread.remaining[6] and -0.01 ns of hold, against -0.24 ns and +0.02 ns in run 014:
+the threads' port-1 reads now come round the rows from the edge channels. The tree's insertion on global-route
 parasitics was 4.70 to 6.29 ns before repair (clk_core) and 1.66 to 1.88 ns (tx_clk).
 
 The flow takes the turned rows (173d64f) and the density of 0.40 (b32e518). A third floorplan, the
