@@ -40,6 +40,12 @@ slack is before repair.
      - 545
      - 135 / 59 / 315 / 36
      - -1.82, -51.2
+   * - banks turned, mailboxes as before, density 0.40
+     - -0.036
+     - thread register read, treg_addr to u_regs.treg_rdata
+     - 666
+     - 223 / 103 / 310 / 30
+     - -0.95, -30.5
 
 Turning the rows halves the overflow and cuts the routing demand by 5% (917,539 against 965,968).
 What is left lies in the same columns but mostly in the south half of the band (x = 1,000 to
@@ -52,13 +58,19 @@ leaf balancing of 82bf9ce.
 
 At density 0.40 the placer spreads the band's logic further and the routing demand falls to
 902,954; the overflow left is mostly met3 in the same columns. The flow's own global-routing
-stage with repair (355ec97's scripts with the turned rows, 6 threads, 1,575 s) mended 339 slew and
+stage with repair on it (355ec97's scripts with all six turned, 6 threads, 1,575 s) mended 339 slew and
 11 capacitance violations (214 buffers, 286 resized) and ended at -1.63 ns of setup (TNS -73.19 ns)
 on thread[0].u_thread.remaining[6] and -0.01 ns of hold, against -0.24 ns and +0.02 ns in run 014:
 the threads' port-1 reads now come round the rows from the edge channels. The tree's insertion on global-route
 parasitics was 4.70 to 6.29 ns before repair (clk_core) and 1.66 to 1.88 ns (tx_clk).
 
-The flow takes the turned rows (173d64f) and the density of 0.40 (b32e518). A third floorplan, the
-banks turned and the mailboxes as before, failed its first placement on a fault of the new
-band hold (two held cells on one site), which b32e518 fixes. Not run on these floorplans: repair
-at global routing, detailed routing and sign-off.
+The last trial keeps the mailboxes as before (port 1 toward the band) and turns only the four
+banks. The mailboxes sit at the east end, where routing has room, and their half-cycle reads into
+the arbiter no longer go round the row: placed setup is back to -0.04 ns, setup before repair at
+global routing -0.95 ns, and clk_core's insertion on global-route parasitics 4.16 to 5.34 ns, for
+121 more tracks of overflow than with all six turned. Its first placement failed on a fault of the
+new band hold (two held cells on one site), which b32e518 fixes; the figures are of the rerun.
+
+The flow takes the turned banks with the mailboxes as before (0292357) and the density of 0.40
+(b32e518). Repair at global routing was run only on the all-turned floorplan. Not run on any of
+these floorplans: detailed routing and sign-off.

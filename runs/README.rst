@@ -163,10 +163,10 @@ record says otherwise; hold is at ff n40C 1.95 V.
    * - 015
      - 173d64f's floorplan on 82bf9ce's flow
      - tree and global routing alone, no repair
-     - -0.500 (place); -2.34 (global route, before repair); at density 0.40: -0.563, -1.82
-     - -4.39 (place); -51.3 (global route)
-     -
-     - 1,905; 545 at density 0.40
+     - all turned: -0.500 (place), -2.34 (global route, before repair); at density 0.40: -0.563, -1.82, and -1.63 after repair; banks only at 0.40: -0.036, -0.95
+     - -4.39 (place); -51.3 (global route); banks only at 0.40: -0.04, -30.5
+     - -0.01 (all turned at 0.40, after repair)
+     - 1,905; 545 at density 0.40; 666 with the banks only
      - not run
      - 63,144 placed cells
      - 015-macro-orientation.rst

@@ -36,11 +36,12 @@ outline. The met4 straps stand at 108.56 um instead of 27.14 um, which frees 8.7
 of met4 for routing; on run 011's placement the global-routing overflow fell from 2,496 to 516. The
 adds and compares are kept as Kogge-Stone blocks in synthesis, so setup after placement went from
 -1.77 to +0.11 ns and the DC unit's add no longer binds (run 014). Constant nets get their own tie
-cells, which was the cause of run 011's worst slew pin. The macros now turn port 0 to the central
-band, which halved the overflow of run 014's flow to 1,905 tracks, and a placement density of 0.40
-took it to 545 (run 015), at -0.56 ns of placed setup on the read mailbox's half-cycle read. That
-is still too much to start detailed routing, and the ECO stage's reroute of a routed database
-fails (runs/013 to 015 and signoff/pending give the figures).
+cells, which was the cause of run 011's worst slew pin. The banks now turn port 0 to the central
+band and the placement density is 0.40: global routing overflows 666 tracks against run 014's
+4,236, with -0.04 ns of placed setup and -0.95 ns before repair at global routing (run 015). That
+is still too much to start detailed routing. The ECO stage now extracts in processes of its own,
+and its reroute of run 011's database converges (1,521 violations after four rounds, antenna nets
+261 to 65), where it used to blow up. runs/013 to 015 and signoff/pending give the figures.
 
 The picture shows met1 to met4 of the GDS of run 011: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
@@ -59,12 +60,12 @@ gave 46,746 cells with the lookahead mapping (run 008) and gives 47,038 with the
 | pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 011 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 011 |
 | coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 011 |
-| setup at ss, both modes | met | -3.251 ns (func, `u_dc.system_time[63]`, 209 endpoints, TNS -119.5 ns) on the routing without the ECO stage; -3.102 ns on global-route parasitics after repair; with the prefix mapping +0.108 ns after placement and -0.24 ns after repair at global routing (014); -0.563 ns after placement with port 0 turned to the band at density 0.40 (015) | signoff slack, make grt, 011; make place, make grt, 014 and 015 |
+| setup at ss, both modes | met | -3.251 ns (func, `u_dc.system_time[63]`, 209 endpoints, TNS -119.5 ns) on the routing without the ECO stage; -3.102 ns on global-route parasitics after repair; with the prefix mapping +0.108 ns after placement and -0.24 ns after repair at global routing (014); -0.036 ns after placement and -0.95 ns before repair at global routing with the banks' port 0 turned to the band at density 0.40 (015) | signoff slack, make grt, 011; make place, make grt, 014 and 015 |
 | hold at ff, both modes | met | -0.017 ns at the MII transmit outputs (3 of 209); registers met (+0.008 ns, clk_core) | signoff slack, make handoff, 011 |
 | clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.777 ns and 0.627 ns at ss on extracted parasitics; 3.706 to 3.945 ns over the tree's 279 nodes on placement parasitics | make reports, make cts, 011 |
 | port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.751 ns; skew at most 0.324 ns on the rx clocks, 0.534 ns on tx_clk at ss (011); tx_clk 1.686 to 1.850 ns on global-route parasitics after leaf balancing (015) | make reports, 011; global routing alone, 015 |
 | Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.789 ns and 6.409 ns at ss, all 16 buses | make reports, 011 |
-| global routing overflow | none | 2,496 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 (011); 4,236 with the prefix netlist and the 108.56 um strap pitch (014); 1,905 with port 0 turned to the band and 545 at density 0.40 (015) | make grt, 011 and 014; global routing alone, 015 |
+| global routing overflow | none | 2,496 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 (011); 4,236 with the prefix netlist and the 108.56 um strap pitch (014); 1,905 with port 0 of all six macros turned to the band, 545 at density 0.40, 666 with only the banks turned (015) | make grt, 011 and 014; global routing alone, 015 |
 | detailed routing | no markers | 127 after fifteen rounds (27 shorts in sign-off); 261 nets over the antenna rule | make route, signoff routing and antenna, 011 |
 | static IR drop | at most 3% per rail | 0.256% on VDD, 0.263% on VSS (workload activity, 92.2 mW at tt) | signoff ir and power, 011 |
 | DRC and LVS | clean | 57 DRC violations at the routing shorts; in LVS 10 shorts and 463 wires touching a 2 KB SRAM's inner met2 at its edge | signoff drc and lvs, 011 |
