@@ -555,7 +555,7 @@ run is named.
 
      north edge: flash_in[139:0] over the flash channel
     +----------+---------+----------------------------------------------+
-    |          |         |  40 um channel, macro port 1 (thread reads)  |
+    |          |         |  40 um channel, bank port 1 (thread reads)   |
     |  port 0  |         +-------------+-------------+---------+  40 um |
     |          |         |  PM bank 0  |  PM bank 1  | MBX wr  |        |
     |----------|  flash  +-------------+-------------+---------+        |
@@ -564,7 +564,7 @@ run is named.
     |  port 2  |  flops  +-------------+-------------+---------+        |
     |          |         |  PM bank 2  |  PM bank 3  | MBX rd  |        |
     |----------|         +-------------+-------------+---------+  40 um |
-    |  port 3  |         |  40 um channel, macro port 1 (thread reads)  |
+    |  port 3  |         |  40 um channel, bank port 1 (thread reads)   |
     +----------+---------+----------------------------------------------+
      west edge: MII, rx_clkN, tx_clk,        south edge: flash_out[139:0],
      rst_rxN_n, rst_tx_n                     test pins east of it
@@ -590,12 +590,13 @@ Macro rows
   row was flipped (MX) and the south row kept (R0), so that port 1, which carries the thread reads,
   faced the central band, and the port-0 wiring of all six macros reached its 40 um edge channel
   through the gaps between the macros. Global routing then overflowed 4,236 tracks, nearly all at
-  the gaps' mouths (run 014). The rows are now turned the other way, north R0 and south MX, so
-  that the 68 port-0 data and mask wires of each macro face the band and only port 1's 35 wires go
-  round through the gaps: 1,905 tracks of overflow with the same flow (run 015). The read mailbox's
-  port-1 read into the arbiter, a half-cycle path, pays for it with 0.6 ns of placed setup. The
-  gaps keep standard-cell rows only beside the address and mask pins on the macros' sides, for
-  their drivers, since cells placed there would crowd the wires at the mouths of the gaps.
+  the gaps' mouths (run 014). The banks are now turned the other way, north R0 and south MX, so
+  that the 68 port-0 data and mask wires of each bank face the band and only port 1's 35 wires go
+  round through the gaps. The mailboxes at the east end keep port 1 toward the band, since their
+  half-cycle reads into the arbiter lost 0.6 ns of placed setup when turned. With the placement
+  density at 0.40 the overflow is 666 tracks (run 015). The gaps keep standard-cell rows only
+  beside the address and mask pins on the macros' sides, for their drivers, since cells placed
+  there would crowd the wires at the mouths of the gaps.
 
 Macro pin drivers
   The macros' Liberty limits slew on address and mask pins to 0.04 ns. A wire of 185 um from the
