@@ -74,3 +74,10 @@ new band hold (two held cells on one site), which b32e518 fixes; the figures are
 The flow takes the turned banks with the mailboxes as before (0292357) and the density of 0.40
 (b32e518). Repair at global routing was run only on the all-turned floorplan. Not run on any of
 these floorplans: detailed routing and sign-off.
+
+.. image:: esc_place_015.png
+   :width: 100%
+
+The placement of the banks-only trial at density 0.40 (make place's picture): the port strip on
+the west edge, the flash column beside it, the bank rows with their gaps, the mailboxes at the
+east end of each row, and the central band with the DC unit's block at its east end.
