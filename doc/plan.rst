@@ -427,7 +427,20 @@ A gate with more registers gets a tree.
 The 3.5 ns insertion delay bound is not met at ss. The H-tree alone takes 2.4 to 2.9 ns, about
 0.3 ns a level, and the gate or its stand-in, the branch buffer and the leaf add 0.9 to 1.4 ns
 (4.3 ns at most in run 009, skew 0.34 ns). The figures of each run are in the run records, and
-the miss is listed among the open sign-off items.
+the miss is listed among the open sign-off items. On run 011's extracted parasitics the latest
+sink arrived at 5.78 ns, and the root and top levels alone took 2.1 ns: global routing had drawn
+their 1.2 mm and 2 x 0.77 mm wires round the crowded band to 3.2 and 5.6 mm (run 013). A budget
+of 3.2 ns would leave about 0.25 ns for each of the root, five tree levels and the root wire's
+repeater, and 1.0 ns for the gate, its driver and the leaf. Repeaters every 400 um on every trunk
+wire cost more than the detours they saved, and a double-width rule on the trunk stalled global
+routing, so the tree keeps one repeater on the root wire (``FLOW_CLOCK_REPEATER_SPACING``, 800 um).
+With the new grid and floorplan, clk_core's sinks arrive at 4.2 to 5.3 ns on global-route
+parasitics before repair (run 015).
+
+``tx_clk``'s tree builder hung a few registers straight on its first-level buffers, 0.5 ns ahead
+of the rest, which was most of run 011's 0.53 ns of skew. Those registers now get a ``clkbuf_2``
+of their own, and the leaves are balanced with delay cells as ``clk_core``'s nodes are: 0.17 ns of
+spread on global-route parasitics (run 015).
 
 Only these signals cross between clocks:
 
