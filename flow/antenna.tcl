@@ -27,7 +27,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+# The SRAM pin nets are dont_touch, so that the resizer does not buffer them, and the repair
+# stopped at the first diode that it tried to put on one (ODB-0373 on bank[0]'s addr1[5], run 016).
+# A diode is no buffer: the nets are free while the repair runs and dont_touch again after it.
+set pin_nets [get_nets sram_pin.*]
+unset_dont_touch $pin_nets
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+set_dont_touch $pin_nets
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_antennas -report_file $flow_build/5_grt_antennas.rpt
 check_placement -verbose
