@@ -68,7 +68,11 @@ proc lock_cells {block} {
 proc repair_antenna_round {block round} {
   set cells [llength [$block getInsts]]
   set locked [lock_cells $block]
+  # the SRAM pin nets take diodes too (flow/antenna.tcl)
+  set pin_nets [get_nets sram_pin.*]
+  unset_dont_touch $pin_nets
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
+  set_dont_touch $pin_nets
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect
   puts "eco: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"
