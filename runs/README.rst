@@ -170,3 +170,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - 63,144 placed cells
      - 015-macro-orientation.rst
+   * - 017
+     - de4bd3b's flow, then the commit that records it
+     - tree and global routing alone, no repair (five trees)
+     - -0.83 (global route, adopted tree A; -0.95 with run 016's)
+     - -29.0 (global route, tree A)
+     - -0.01 (global route, tree A)
+     - 666 (as run 015)
+     - not run
+     - clk_core insertion 4.105 to 5.006 ns on global-route parasitics (tree A)
+     - 017-clock-tree-trials.rst
