@@ -434,16 +434,14 @@ of 3.2 ns would leave about 0.25 ns for each of the root, five tree levels and t
 repeater, and 1.0 ns for the gate, its driver and the leaf. Repeaters every 400 um on every trunk
 wire cost more than the detours they saved, and a double-width rule on the trunk stalled global
 routing, so the tree keeps a repeater on each trunk wire over 800 um
-(``FLOW_CLOCK_REPEATER_SPACING``): one on the root wire and one on each level-1 wire. Above the
-tips these repeaters are ``clkinv_16`` cells whenever their count over the levels is even, since
-a ``clkbuf_16`` took 0.45 to 0.50 ns on such a wire and a ``clkinv_16`` about 0.28 ns. A gate
-whose leaves, with their wire, exceed 0.10 pF gets ``clkbuf_16`` branch buffers at the middle of
-its leaf groups between its driver and its leaves. With both, clk_core's sinks arrive at 4.11 to
-5.01 ns on global-route parasitics before repair, against 4.16 to 5.34 ns without (run 017).
+(``FLOW_CLOCK_REPEATER_SPACING``): one on the root wire and one on each level-1 wire. clk_core's
+sinks arrive at 4.16 to 5.34 ns on global-route parasitics before repair (runs 015 and 016).
 Global routing stretches trunk and tip nets to two to four times their placed length round the
 central band, which is most of the 0.6 to 1.0 ns that it adds over the placement estimate.
-Copies of the wide gates, 64 tips, balancing again on global-route parasitics and the other
-global router were tried and are not used (run 017).
+Inverting trunk repeaters with branch buffers under wide gates took the latest sink to 5.01 ns,
+but setup after the global-routing stage's repair went from -0.27 to -0.64 ns; copies of the
+wide gates, 64 tips, balancing again on global-route parasitics and the other global router did
+no better. None of them is in the flow (run 017).
 
 ``tx_clk``'s tree builder hung a few registers straight on its first-level buffers, 0.5 ns ahead
 of the rest, which was most of run 011's 0.53 ns of skew. Those registers now get a ``clkbuf_2``

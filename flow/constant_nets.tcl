@@ -32,20 +32,6 @@ while {$changed} {
 puts "constant nets: $tie_buffers buffers fed by tie cells taken out"
 
 # The resizer places each new tie cell through the legalizer, which must have been run once in
-# the session (a floating-point exception in pointOffMacro otherwise). repair_tie_fanout takes
-# out every tie cell and puts new ones in, so it runs only where a tie net has more than one
-# load: in run 016's ECO stage, with no buffer taken out, it replaced all 1,973 tie cells, and
-# their 5,700 nets went to the ECO's reroute.
-set shared_ties 0
-foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getITermCount] > 2} { incr shared_ties }
-  }
-}
-puts "constant nets: $shared_ties tie outputs with more than one load"
-if {$shared_ties > 0} {
-  repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/LO
-  repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/HI
-}
+# the session (a floating-point exception in pointOffMacro otherwise).
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/HI

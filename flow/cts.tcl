@@ -170,9 +170,7 @@ proc build_tree {loads depth splits name} {
 set inverter_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 # Leaves carry at most 0.08 pF, so that a clkbuf_16 keeps the clock slew at tt under 150 ps.
 # The H-tree halves the nodes twice, quarters them and halves them again, which gives 32 tips
-# under a clkinv_16 root and five inverting levels. A last split of 4 (64 tips) was tried: the
-# level-1 wires, each under the repeater spacing, were routed to 5.5 mm and clk_core's insertion
-# on global-route parasitics went to 5.43 ns (trial on run 015's placement).
+# under a clkinv_16 root and five inverting levels.
 set leaf_budget 0.08
 set branch_budget 0.10
 set splits {2 2 4 2}
@@ -182,13 +180,8 @@ set tip_depth [llength $splits]
 # Each gate drives clkbuf_16 leaves at the middle of its register groups, through one more
 # clkbuf_16 beside the gate when there are several leaves. A thread's gate can have registers
 # 700 um apart, and the sdlclkp_4 alone took up to 1.2 ns on such wires at the slow corner.
-# Leaves that together with their wire exceed the branch budget get clkbuf_16 branch buffers at
-# the middle of their groups in between, as the free registers do: one driver beside a thread's
-# entry gate drove four leaves over 0.615 pF at 0.92 ns of slew, and that gate's registers were
-# the latest of clk_core on global-route parasitics (5.34 ns, trial on run 015's placement).
 set node_leaves [dict create]
 set nodes {}
-set gate_branches 0
 foreach gate $core_gates {
   set branch [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$branch getITerms] {
@@ -199,13 +192,6 @@ foreach gate $core_gates {
   set name clock_gate[llength $nodes]
   set leaves [drive_groups $groups $buffer_master $name]
   dict set node_leaves $gate [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}]
-  if {[llength $leaves] > 1} {
-    set branch_groups [split_to_load $leaves $branch_budget]
-    if {[llength $branch_groups] > 1} {
-      set leaves [drive_groups $branch_groups $buffer_master ${name}_branch]
-      incr gate_branches [llength $leaves]
-    }
-  }
   if {[llength $leaves] > 1} {
     lassign [[$gate findITerm GCLK] getAvgXY] found x y
     set driver [lindex [drive_groups [list $leaves] $buffer_master ${name}_driver] 0]
@@ -238,7 +224,7 @@ detailed_placement
 # clk_core H-tree
 set top [build_tree $nodes 0 $splits clock_tree]
 [lindex $top 2] connect [$block findNet clk_core_root]
-puts "cts: clk_core tree over [llength $core_gates] gates ($gate_branches branch buffers below them) and [llength $branches] free branch buffers, [dict size $node_leaves] nodes"
+puts "cts: clk_core tree over [llength $core_gates] gates and [llength $branches] branch buffers, [dict size $node_leaves] nodes"
 
 # Trunk repeaters
 # Every trunk wire longer than the repeater spacing gets clkbuf_16 repeaters along its L-shaped
@@ -249,8 +235,8 @@ puts "cts: clk_core tree over [llength $core_gates] gates ($gate_branches branch
 set repeater_spacing $::env(FLOW_CLOCK_REPEATER_SPACING)
 set repeater_master $buffer_master
 set repeaters 0
-proc repeat_load {net driver_xy iterm count {inverting 0}} {
-  global block repeater_master inverter_master repeaters
+proc repeat_load {net driver_xy iterm count} {
+  global block repeater_master repeaters
   lassign $driver_xy x0 y0
   lassign [$iterm getAvgXY] found x1 y1
   set dx [expr {($x1 - $x0) / 1000.0}]
@@ -266,12 +252,11 @@ proc repeat_load {net driver_xy iterm count {inverting 0}} {
       set x $x1
       set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)) * 1000}]
     }
-    set master [expr {$i <= $inverting ? $inverter_master : $repeater_master}]
-    set cell [odb::dbInst_create $block $master clock_repeater_$repeaters]
+    set cell [odb::dbInst_create $block $repeater_master clock_repeater_$repeaters]
     set next [odb::dbNet_create $block clock_repeater_${repeaters}_net]
     $next setSigType CLOCK
     [$cell findITerm A] connect $source
-    [$cell findITerm [expr {$master eq $inverter_master ? "Y" : "X"}]] connect $next
+    [$cell findITerm X] connect $next
     place_cell $cell $x $y
     set source $next
     incr repeaters
@@ -300,38 +285,16 @@ foreach net [$block getNets] {
     dict lappend levels $depth [list $net [list $x $y] $iterm [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}]]
   }
 }
-# Above the tips every path crosses one wire of each level, so repeaters there may invert: a
-# clkinv_16 drove a trunk wire of 0.21 pF in 0.28 ns where a clkbuf_16 took 0.45 to 0.50 ns for
-# 0.15 to 0.18 pF (run 015's trial on global-route parasitics). Their count over those levels
-# must be even; if it is odd, the last repeater on each wire of the shallowest repeated level
-# stays a clkbuf_16. The tips' wires, repeated one by one, keep clkbuf_16 repeaters.
 set tip_level [tcl::mathfunc::max {*}[dict keys $levels]]
-set level_counts [dict create]
-foreach depth [lsort -integer [dict keys $levels]] {
-  set longest [tcl::mathfunc::max {*}[lmap load [dict get $levels $depth] {lindex $load 3}]]
-  dict set level_counts $depth [expr {$depth == $tip_level ? 0 : int(ceil($longest / $repeater_spacing)) - 1}]
-}
-set inversions [tcl::mathop::+ {*}[dict values $level_counts]]
-set buffered_level -1
-if {$inversions % 2} {
-  foreach depth [lsort -integer [dict keys $level_counts]] {
-    if {[dict get $level_counts $depth] > 0} { set buffered_level $depth; break }
-  }
-}
 foreach depth [lsort -integer [dict keys $levels]] {
   set loads [dict get $levels $depth]
   set longest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]]
-  set count [dict get $level_counts $depth]
-  puts [format "cts: trunk level %d, %d wires up to %.0f um, %d repeaters each" $depth [llength $loads] $longest $count]
+  set count [expr {int(ceil($longest / $repeater_spacing)) - 1}]
+  puts [format "cts: trunk level %d, %d wires up to %.0f um" $depth [llength $loads] $longest]
   foreach load $loads {
     lassign $load net xy iterm length
-    if {$depth == $tip_level} {
-      set count [expr {int(ceil($length / $repeater_spacing)) - 1}]
-      if {$count > 0} { repeat_load $net $xy $iterm $count }
-    } elseif {$count > 0} {
-      # repeat_load counts from the driver: the first $inverting repeaters invert, the rest buffer
-      repeat_load $net $xy $iterm $count [expr {$depth == $buffered_level ? $count - 1 : $count}]
-    }
+    if {$depth == $tip_level} { set count [expr {int(ceil($length / $repeater_spacing)) - 1}] }
+    if {$count > 0} { repeat_load $net $xy $iterm $count }
   }
 }
 detailed_placement
@@ -425,16 +388,12 @@ dict for {node arrival} $arrivals {
   if {$arrival <= $median + 0.6} continue
   set pin [node_input $node]
   set net [$pin getNet]
-  # A node stays where it is if an inverting repeater on the way up would flip its clock.
-  set inverted 0
   foreach level {1 2} {
     while {[string match clock_repeater_* [[$net getFirstDriverInst] getName]]} {
-      if {[string match *clkinv* [[[$net getFirstDriverInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
       set net [[[$net getFirstDriverInst] findITerm A] getNet]
     }
     set net [[[$net getFirstDriverInst] findITerm A] getNet]
   }
-  if {$inverted} continue
   $pin disconnect
   $pin connect $net
   incr moved

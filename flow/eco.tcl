@@ -107,8 +107,33 @@ if {$antenna_nets > 0 && $::env(FLOW_ECO_ANTENNA_ROUNDS) > 0} {
 }
 step_done antennas
 
-# Constant nets fed through buffers, which repair_design skips
-source flow/constant_nets.tcl
+# Constant nets fed through buffers, which repair_design skips. flow/constant_nets.tcl ends with
+# repair_tie_fanout, which takes out every tie cell and puts new ones in: in run 016, with no
+# buffer to take out, it replaced all 1,973 tie cells, and their 5,700 nets went to the reroute
+# (22,300 violations in its first round). It runs here only where a tie cell feeds a buffer or
+# drives more than one load.
+set constant_work 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isOutputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] > 1} { incr constant_work; continue }
+    # a buffer that flow/constant_nets.tcl would take out (the SRAM pin drivers stay)
+    foreach load $loads {
+      set buffer [$load getInst]
+      if {![regexp {__(clk)?buf_} [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [$output isDoNotTouch] || [$output getBTermCount] > 0} continue
+      incr constant_work
+    }
+  }
+}
+puts "eco: $constant_work tie outputs drive a buffer or more than one load"
+if {$constant_work > 0} { source flow/constant_nets.tcl }
 step_done constant_nets
 
 # Parasitics for repair

@@ -61,8 +61,8 @@ What each trial showed
   count, the last repeater of each wire on the shallowest repeated level would stay a clkbuf_16). A gate whose leaves exceed the branch budget (0.10 pF, pins and
   estimated wire) gets clkbuf_16 branch buffers at the middle of its leaf groups. The tree stage's
   median node went from 3.68 to 3.35 ns before balancing, the latest node after balancing from
-  4.356 to 4.131 ns, and the latest sink on global-route parasitics from 5.337 to 5.006 ns. This
-  is the flow's tree from the commit that records this run.
+  4.356 to 4.131 ns, and the latest sink on global-route parasitics from 5.337 to 5.006 ns. It
+  went on through the flow's global-routing stage (below) and was not adopted.
 - **B.** A copy of the gate at the middle of each cluster took the gate's second and third
   stages off the latest paths on placement estimates, but the tips then drove ten nodes each in
   place of eight: a tip net's guides ran to 4.8 mm, with 0.74 ns of slew at its loads, against
@@ -77,6 +77,39 @@ What each trial showed
   (thread byte counters). Not adopted.
 - **CUGR.** The other global router of the installed OpenROAD ran in 36 s, left 151,297 tracks
   of wire overflow, and the tree's latest sink arrived at 5.09 ns. Not adopted.
+
+Tree A through the flow's global-routing stage
+==============================================
+
+``make route NUM_CORES=6 FLOW_ROUTE_ROUNDS=14`` in a clone of f84628c (tree A), from run 016's placed
+database (its stamps hash the same), so that tree A meets the stage's repair. Against run 016's
+tree on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-routing stage
+     - run 016's tree
+     - tree A
+   * - overflow
+     - 666
+     - 711
+   * - setup before repair, TNS (ns)
+     - -0.95, -30.5
+     - -0.99, -32.1
+   * - setup after repair, TNS (ns)
+     - -0.27, -1.71
+     - -0.64, -4.78
+   * - hold after repair (ns)
+     - +0.025
+     - -0.06 (thread[3] stage5 scan inputs)
+
+Tree A's earlier sinks did not carry over into setup after the stage's repair: its worst paths
+after repair are the host port's and the register file's reads (u_host.reg_rdata,
+u_regs.treg_rdata), as in run 016, and 0.37 ns worse. One sample of each does not tell a real loss
+from the spread of the repair's outcome, but it leaves no case for the change: the flow keeps run
+016's tree, so that run 016's routed database stays the flow's own and later stages can go on
+from it. f84628c brought tree A in and the commit that records this run takes it out again.
 
 What it leaves
 ==============

@@ -171,12 +171,12 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 63,144 placed cells
      - 015-macro-orientation.rst
    * - 017
-     - de4bd3b's flow, then the commit that records it
-     - tree and global routing alone, no repair (five trees)
-     - -0.83 (global route, adopted tree A; -0.95 with run 016's)
-     - -29.0 (global route, tree A)
-     - -0.01 (global route, tree A)
-     - 666 (as run 015)
+     - de4bd3b's flow with five trees; tree A through make grt at f84628c
+     - tree and global routing alone, no repair; tree A through the global-routing stage
+     - tree A: -0.83 (global route alone), -0.99 before and -0.64 after the stage's repair (run 016's tree: -0.95, -0.27)
+     - tree A: -4.78 after repair (run 016's tree: -1.71)
+     - tree A: -0.06 after repair
+     - 711 (tree A, make grt)
      - not run
-     - clk_core insertion 4.105 to 5.006 ns on global-route parasitics (tree A)
+     - clk_core insertion 4.105 to 5.006 ns on global-route parasitics (tree A), 4.157 to 5.337 (run 016's tree); no tree adopted
      - 017-clock-tree-trials.rst
