@@ -71,7 +71,10 @@ proc repair_antenna_round {block round} {
   # the SRAM pin nets take diodes too (flow/antenna.tcl)
   set pin_nets [get_nets sram_pin.*]
   unset_dont_touch $pin_nets
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
+  # Its own reroute of the nets that it changes may end congested, as the global route does;
+  # without -allow_congestion the detailed router then refused the guides of a second round
+  # (DRT-0352, run 016).
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   set_dont_touch $pin_nets
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect
@@ -169,11 +172,14 @@ repair_timing -hold -hold_margin 0.1
 step_done repair_hold
 
 # Only new and resized cells may move: the others, the flash flops and port-unit cells among
-# them, are locked through legalization.
+# them, are locked through legalization. Tie cells stay movable, since the legalizer keeps the
+# padding of movable cells only: with them locked, two tie cells ended up beside a new or resized
+# cell within their padding and check_placement failed (DPL-0033, run 016's routed database).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst

@@ -112,3 +112,32 @@ Detailed routing, violations after each round (``build/flow/logs/5_route.log``),
 
 The route took 88 minutes at 10 threads, against 165 minutes at 12 in run 011. Global routing's
 666 tracks of overflow did not keep the detailed router from converging.
+
+ECO stage, first attempt
+========================
+
+On the routed database, at 10 threads (``build/flow/logs/5_eco.log``):
+
+- Antennas: 174 nets over the rule; one round put in 442 diodes before the reroute.
+- flow/constant_nets.tcl took out no buffer, but its repair_tie_fanout replaced all 1,973 tie
+  cells, which sent 5,702 nets to the reroute (2,058 of them for wires with extension points).
+- On the routed database's extraction: 315 slew and 1 capacitance violations at ss, mended with
+  205 resized cells and 55 buffers; setup -0.876 ns (TNS -19.5 ns, 67 endpoints), and -0.524 ns
+  (TNS -3.2 ns, 16 endpoints) after sizing and pin swaps, worst u_regs.treg_rdata[26]; hold
+  -0.022 ns at mii3_txd[1] before and +0.102 ns after 22 hold buffers.
+- Reroute, violations after each of its nine rounds: 22,300, 4,674, 3,733, 853, 323, 150, 105,
+  85, 47 (31 minutes).
+- 43 nets over the antenna rule after it. The second antenna round put in 166 diodes, and the
+  detailed router then stopped with ``DRT-0352`` (input route guides are congested): the
+  repair's own reroute ended congested, without the -allow_congestion that the flow's global
+  routes have. The make invocation ended there, after 2 h 14 min.
+
+The ECO stage then ran again from run 016's routed database in a second clone at de4bd3b
+(the flow's stage inputs hash the same, so make started at the ECO stage), with one antenna round
+(``FLOW_ECO_ANTENNA_ROUNDS=1``), which the first attempt had passed. A third clone ran the ECO
+stage of the commit that records this run, with two antenna rounds, to try its fixes (below).
+
+Between the two, the ECO of 146ad6c was started once: it leaves tie cells alone when none needs
+work (0 on this database), and its legalization then failed ``check_placement`` (DPL-0033) on the
+padding of two tie cells that were locked beside new or resized cells; with all tie cells new, the
+first attempt had not met it.
