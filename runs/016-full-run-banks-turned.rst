@@ -141,3 +141,92 @@ Between the two, the ECO of 146ad6c was started once: it leaves tie cells alone 
 work (0 on this database), and its legalization then failed ``check_placement`` (DPL-0033) on the
 padding of two tie cells that were locked beside new or resized cells; with all tie cells new, the
 first attempt had not met it.
+
+ECO stage, second attempt, and the final database
+=================================================
+
+In the second clone (10 threads, one antenna round) the stage repeated the first attempt's
+figures up to its reroute, to the violation: 22,300 violations after round 0 and 47 after round 8
+(41 shorts, 6 metal spacing), 43 nets over the antenna rule, in 2,321 s. The stage's own
+extraction after it (``build/flow/5_eco_after_electrical.rpt``) against the routed database's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at ss, OpenRCX
+     - routed database
+     - after the ECO stage
+   * - setup (ns)
+     - -0.84 (u_regs.treg_rdata[26])
+     - -2.36 (u_regs.treg_rdata[0]; TNS -37.4 ns)
+   * - hold at ff (ns)
+     -
+     - +0.04
+   * - pins over the slew limit
+     - 331 (worst 5.01 ns, u_regs._5686_/B)
+     - 250 (worst 5.23 ns, the same pin)
+   * - pins over the capacitance limit
+     - 0
+     - 10 (worst u_dc._11906_/Y, 0.30 pF against 0.14)
+
+The stage made setup 1.5 ns worse. Its worst path after it (the commit that records this run read
+it with OpenSTA from ``5_eco.odb`` and the stage's SPEF) runs from a thread's treg_addr through a
+rebuffer18023, a buf_2 that setup repair at global routing had put in, which now drives 0.266 pF at
+2.01 ns of slew (1.61 ns), and through fanout_buffer_91 (0.92 ns) into the DC unit's read
+multiplexers. That net was among the 5,752 that the stage routed again after its repair, and came
+out longer than the repair had seen it; nothing in the stage measures the nets again after the
+reroute. The tie-cell change of ce04769 takes 1,947 of those nets out of the reroute. The final
+database, GDS and netlist took 17 and 19 s.
+
+Sign-off
+========
+
+The sign-off ran as make signoff's recipe runs it, with the same commands and arguments, but by a
+script in the second clone, so that ``signoff run signoff/esc.toml -j 8 --record`` could run
+beside the hand-off views and the own checks rather than after them (make signoff was stopped
+once the GDS was written). Results (``build/signoff/esc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, equiv, bench, crossings, coverage, grid, placement,
+       parasitics, corners, power, exceptions, constrained, sdc, macros, gatesim, ir, mutants, rtl
+     - pass
+   * - clocks
+     - all 40 clock items pass (clock slew at tt, port skew); the check fails only because
+       signoff/pending still had a row for it, which the commit that records this run removes
+   * - antenna
+     - 43 nets, worst _0093_ on met3 at u_arbiter._07702_/B2 (ratio 575.97, at most 400)
+   * - electrical
+     - at ss 250 slew pins (worst u_regs._5686_/B, 5.235 ns, on the net of _2183_/X) and 10
+       capacitance pins (worst u_dc._11906_/Y, 297.9 fF against 135.5); at tt 40 and 2; at ff 12
+       slew pins
+   * - slack
+     - setup -2.368 ns at ss, thread[0].u_thread.treg_addr[1] to u_regs.treg_rdata[0], 62 of
+       16,277 endpoints, TNS -37.71 ns; hold and output hold met
+   * - routing
+     - 46 violations (27 met1 shorts, 7 met3 and 6 met2 shorts, 4 met2 and 2 met1 spacing), at
+       bank[0]'s south-east corner, in the DC unit near (2,288, 751) um and in the arbiter near
+       (787, 731) um
+   * - lvs
+     - 6 shorts at the routing shorts (VDD with VSS through u_dc._04041_ among them)
+   * - ir
+     - 0.27% on VDD, 0.28% on VSS
+
+Own checks on the final database: scan shift through all 13 chains passes and the cut chain is
+caught; the four-state run passes and its planted fault is caught; the Gray buses pass (at most
+0.936 ns of skew and 6.476 ns launch to capture); the port clocks pass (insertion at most 1.752
+ns, skew at most 0.345 ns); clk_core fails its bounds, 5.529 ns of insertion and 1.266 ns of skew
+at ss, latest at thread[3].u_thread.entry_data[4].
+
+DRC (3,220 s): 6 violations, 4 m1.2 and 2 m2.2 spacing, at the routing shorts. The run ended
+``SIGNOFF FAIL``: 22 checks passed; clocks failed on its pending row alone; routing, antenna,
+drc, lvs, slack and electrical open. Power 90.9 mW at tt, 47,032 synthesized cells
+(runs/signoff.csv, written by the run).
+
+The floorplan check fails on the final database: 37 flash flops outside their fence and bank[0]'s
+addr1[5] pin net with a diode as a second load. The database before the antenna stage passes, so
+both come from that stage, which locks only PLACED cells (the flash flops are FIRM from global
+routing on) and put the diode on the pin net. Neither fix is written yet.

@@ -170,6 +170,16 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - 63,144 placed cells
      - 015-macro-orientation.rst
+   * - 016
+     - 7683fcb, then 99cb5e0 and de4bd3b (antenna fixes)
+     - make signoff's stages and sign-off, ECO with nine reroute rounds and one antenna round
+     - -2.368 (sign-off; -0.84 before the ECO stage, -0.27 after repair at global routing)
+     - -37.71 (sign-off)
+     - met, outputs included
+     - 666
+     - 6 (sign-off)
+     - 55.2% utilization after routing, 73,217 placed cells
+     - 016-full-run-banks-turned.rst
    * - 017
      - de4bd3b's flow with five trees; tree A through make grt at f84628c
      - tree and global routing alone, no repair; tree A through the global-routing stage

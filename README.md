@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_011.png)
+![routed layout, met1 to met4](runs/esc_routed_016.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -18,32 +18,32 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes its
-testbench with 99.3% line and 98.4% branch coverage. Run 011 ran `make signoff` once from a clean
-checkout of 9247888 to a GDS and a whole sign-off run (`SIGNOFF OPEN`: 22 checks passed; routing, antenna, DRC, LVS, slack, clocks and electrical open, each on its pending row). Every check
-that is not met stands in [signoff/pending](signoff/pending) with its figure, and the run records
-are in [runs/](runs/README.rst).
+testbench with 99.3% line and 98.4% branch coverage. Run 016 is the last sign-off run: make
+signoff's stages from the floorplan on (synthesis taken from a build with the same inputs) to a
+GDS, the hand-off views, the whole `signoff run` and the own checks (runs/016). Every check that
+is not met stands in [signoff/pending](signoff/pending) with its figure, and the run records are
+in [runs/](runs/README.rst).
 
-Run 011 put the antenna diodes in at global routing and routed fifteen rounds with no antenna
-reroute after them: the detailed router converged to 127 violations (27 shorts), against 30,787 in
-run 009's time-boxed routing. The ECO stage was skipped to fit the session, so the electrical and
-timing figures are those of the route as it came: setup misses by 3.25 ns at ss on the DC unit's
-system-time add (209 endpoints), 261 nets break the antenna rule, 3,095 pins break the slew limit
-at ss, and clk_core's insertion delay is 5.78 ns against 3.5 ns.
+Run 016 is the first run through detailed routing since run 011, with the prefix mapping, the
+108.56 um straps, the banks' port 0 turned to the central band and placement density 0.40 (runs
+014 and 015). Global routing overflowed 666 tracks and detailed routing still converged to 13
+violations in fifteen rounds and 88 minutes, against 127 in 165 minutes in run 011. The ECO stage
+ran on it for the first time in a full run: nine reroute rounds and one antenna round. Sign-off
+passes the clock slew, hold and output hold that run 011 missed. It still misses setup by 2.37 ns
+at ss on the threads' register read (62 endpoints), and leaves 250 slew pins and 10 capacitance
+pins at ss, 43 antenna nets, 46 routing violations, 6 DRC violations and 6 LVS shorts at them
+(`SIGNOFF FAIL`: 22 checks passed; clocks failed only on its stale pending row, now removed). The ECO stage made setup worse: -0.84 ns on
+the routed database, -2.37 ns after it, because its reroute of 5,752 nets, 1,973 of them for tie
+cells that it replaced for nothing, lengthened a net on the worst path. ce04769 leaves the tie
+cells alone and lets a second antenna round reroute (it stopped at DRT-0352 in run 016); both
+were tried from run 016's routed database, not yet in a sign-off run.
 
-Runs 013 to 015 took the misses to their causes and judged each change at placement or global
-routing, with no detailed routing or sign-off since run 011. The die is now the fixed freeze
-outline. The met4 straps stand at 108.56 um instead of 27.14 um, which frees 8.7% of met2 and 14%
-of met4 for routing; on run 011's placement the global-routing overflow fell from 2,496 to 516. The
-adds and compares are kept as Kogge-Stone blocks in synthesis, so setup after placement went from
--1.77 to +0.11 ns and the DC unit's add no longer binds (run 014). Constant nets get their own tie
-cells, which was the cause of run 011's worst slew pin. The banks now turn port 0 to the central
-band and the placement density is 0.40: global routing overflows 666 tracks against run 014's
-4,236, with -0.04 ns of placed setup and -0.95 ns before repair at global routing (run 015). That
-is still too much to start detailed routing. The ECO stage now extracts in processes of its own,
-and its reroute of run 011's database converges (1,521 violations after four rounds, antenna nets
-261 to 65), where it used to blow up. runs/013 to 015 and signoff/pending give the figures.
+Run 017 tried five clk_core trees against the insertion bound. The latest sink on global-route
+parasitics went from 5.34 to 5.01 ns at best, but setup after the global-routing stage's repair
+went from -0.27 to -0.64 ns with that tree, so the flow keeps run 016's tree, and with it run
+016's routed database stays the flow's own.
 
-The picture shows met1 to met4 of the GDS of run 011: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 016: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -60,16 +60,16 @@ gave 46,746 cells with the lookahead mapping (run 008) and gives 47,038 with the
 | pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 011 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 011 |
 | coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 011 |
-| setup at ss, both modes | met | -3.251 ns (func, `u_dc.system_time[63]`, 209 endpoints, TNS -119.5 ns) on the routing without the ECO stage; -3.102 ns on global-route parasitics after repair; with the prefix mapping +0.108 ns after placement and -0.24 ns after repair at global routing (014); -0.036 ns after placement and -0.95 ns before repair at global routing with the banks' port 0 turned to the band at density 0.40 (015) | signoff slack, make grt, 011; make place, make grt, 014 and 015 |
-| hold at ff, both modes | met | -0.017 ns at the MII transmit outputs (3 of 209); registers met (+0.008 ns, clk_core) | signoff slack, make handoff, 011 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.777 ns and 0.627 ns at ss on extracted parasitics; 3.706 to 3.945 ns over the tree's 279 nodes on placement parasitics | make reports, make cts, 011 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.751 ns; skew at most 0.324 ns on the rx clocks, 0.534 ns on tx_clk at ss (011); tx_clk 1.686 to 1.850 ns on global-route parasitics after leaf balancing (015) | make reports, 011; global routing alone, 015 |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.789 ns and 6.409 ns at ss, all 16 buses | make reports, 011 |
-| global routing overflow | none | 2,496 after fifteen rounds, with met1 and met2 adjusted by 0.45 and 0.35 (011); 4,236 with the prefix netlist and the 108.56 um strap pitch (014); 1,905 with port 0 of all six macros turned to the band, 545 at density 0.40, 666 with only the banks turned (015) | make grt, 011 and 014; global routing alone, 015 |
-| detailed routing | no markers | 127 after fifteen rounds (27 shorts in sign-off); 261 nets over the antenna rule | make route, signoff routing and antenna, 011 |
-| static IR drop | at most 3% per rail | 0.256% on VDD, 0.263% on VSS (workload activity, 92.2 mW at tt) | signoff ir and power, 011 |
-| DRC and LVS | clean | 57 DRC violations at the routing shorts; in LVS 10 shorts and 463 wires touching a 2 KB SRAM's inner met2 at its edge | signoff drc and lvs, 011 |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,740 | signoff size, 011 |
+| setup at ss, both modes | met | -2.368 ns (func, thread[0] treg_addr[1] to `u_regs.treg_rdata[0]`, 62 of 16,277 endpoints, TNS -37.71 ns) after the ECO stage; -0.84 ns on the routed database before it (ECO extraction); -0.27 ns after repair at global routing | signoff slack, make eco, make grt, 016 |
+| hold at ff, both modes | met | met, outputs included (run 011 missed the MII transmit outputs by 0.017 ns) | signoff slack, 016 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.529 ns and 1.266 ns at ss on extracted parasitics (016); 5.006 ns at best on global-route parasitics among five trees (017) | make reports, 016; runs/017 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.752 ns; skew at most 0.345 ns on the rx clocks and 0.170 ns on tx_clk at ss | make reports, 016 |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.936 ns and 6.476 ns at ss, all 16 buses | make reports, 016 |
+| global routing overflow | none | 666 tracks (met1 223, met2 103, met3 310, met4 30) with the banks turned at density 0.40; detailed routing converged despite it | make grt, 016 |
+| detailed routing | no markers | 13 after fifteen rounds, 47 after the ECO stage's reroute; 46 in sign-off (13 shorts); 43 nets over the antenna rule | make route, make eco, signoff routing and antenna, 016 |
+| static IR drop | at most 3% per rail | 0.27% on VDD, 0.28% on VSS | signoff ir, 016 |
+| DRC and LVS | clean | 6 DRC violations (m1.2, m2.2) at the routing shorts; 6 LVS shorts there | signoff drc and lvs, 016 |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 47,032 | signoff size, 016 |
 | die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 46.0% at the start and 54.5% after routing (011); 46.2% at the start with the prefix mapping (014) | make floorplan, make reports, 011 and 014 |
 
 ## Layout of the repository
