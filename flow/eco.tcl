@@ -50,15 +50,24 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Every cell that the repair does not add stays where it is.
+# Every cell that the repair does not add stays where it is. The legalizer moves FIRM cells (the
+# flash flops, the SRAM pin drivers and the port-unit cells), so those are locked as well, and each
+# cell gets its own status back from unlock_cells.
 proc lock_cells {block} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED FIRM}} continue
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [list $inst $status]
   }
   return $locked
+}
+proc unlock_cells {locked} {
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
 }
 
 # Antenna repair
@@ -76,7 +85,7 @@ proc repair_antenna_round {block round} {
   # (DRT-0352, run 016).
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   set_dont_touch $pin_nets
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  unlock_cells $locked
   global_connect
   puts "eco: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"
 }
@@ -94,7 +103,7 @@ foreach net [$block getNets] {
 # with every cell locked it moves nothing.
 set locked [lock_cells $block]
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+unlock_cells $locked
 
 global_route -start_incremental
 
@@ -178,14 +187,15 @@ step_done repair_hold
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  set status [$inst getPlacementStatus]
+  if {$status ni {PLACED FIRM} || ![dict exists $cells_before $name]} continue
   if {[string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  lappend locked [list $inst $status]
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+unlock_cells $locked
 check_placement -verbose
 global_connect
 step_done legalize

@@ -16,10 +16,9 @@ FLOW_PLACE_DENSITY ?= 0.40
 # Last detailed-routing round, counted from 0: of the main route, of the reroute after antenna
 # repair, and of the ECO's reroute (none: no ECO stage). The router stops sooner once no marker is
 # left. Fewer rounds give a time-boxed pass whose markers are listed, not a clean layout.
-# FLOW_ANTENNA_ROUNDS above 0 is not usable yet: flow/route.tcl's repair does not free the SRAM pin
-# nets' dont_touch as flow/antenna.tcl and flow/eco.tcl do, and would stop at ODB-0373 as the
-# antenna stage did in run 016. route.tcl is left as run 016 routed with it, so that run 016's
-# routed database stays current for the later stages.
+# FLOW_ANTENNA_ROUNDS above 0 adds an antenna repair and reroute after detailed routing; its repair
+# frees the SRAM pin nets' dont_touch as flow/antenna.tcl and flow/eco.tcl do (without that, the
+# antenna stage stopped at ODB-0373 in run 016). No run has used it since run 009.
 FLOW_ROUTE_ROUNDS ?= 20
 FLOW_ANTENNA_ROUNDS ?= 0
 FLOW_ECO_ROUNDS ?= 20

@@ -17,7 +17,11 @@ detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) \
 # asks for rounds of it (FLOW_ANTENNA_ROUNDS above 0); the routed database is kept first.
 write_db $flow_build/5_route_unrepaired.odb
 if {$::env(FLOW_ANTENNA_ROUNDS) > 0 && [check_antennas -report_file $flow_build/5_route_antennas.rpt]} {
+  # the SRAM pin nets take diodes too (flow/antenna.tcl)
+  set pin_nets [get_nets sram_pin.*]
+  unset_dont_touch $pin_nets
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  set_dont_touch $pin_nets
   detailed_route -droute_end_iter $::env(FLOW_ANTENNA_ROUNDS) \
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
 }
