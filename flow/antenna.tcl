@@ -20,15 +20,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Every placed cell is locked while the diodes are legalized beside them: in run 011 the repair's
 # legalization moved 81 of the 140 flash flops up to 45 um out of their column. The flash flops are
 # FIRM from global routing on (flow/grt.tcl), and the legalizer moves FIRM cells: with only PLACED
-# cells locked, run 016's repair moved 37 of them out of their fence. Both are locked, and each
-# gets its own status back.
+# cells locked, run 016's repair moved 37 of them out of their fence. Both are locked, each gets
+# its own status back, and cells that the repair moved all the same are put back
+# (restore_locked_cells in flow/routing.tcl).
 check_antennas -report_file $flow_build/5_grt_antennas_before.rpt
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set status [$inst getPlacementStatus]
   if {$status in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status]
+    lappend locked [list $inst $status [$inst getLocation]]
   }
 }
 # The SRAM pin nets are dont_touch, so that the resizer does not buffer them, and the repair
@@ -38,6 +39,7 @@ set pin_nets [get_nets sram_pin.*]
 unset_dont_touch $pin_nets
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 set_dont_touch $pin_nets
+puts "antenna: [restore_locked_cells $locked 1] locked cells that the repair moved put back"
 foreach entry $locked { lassign $entry inst status; $inst setPlacementStatus $status }
 check_antennas -report_file $flow_build/5_grt_antennas.rpt
 check_placement -verbose

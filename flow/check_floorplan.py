@@ -398,7 +398,9 @@ def check_drivers(layout):
                 fail(f"{label} is unconnected")
                 continue
             drivers = [i for i in net.getITerms() if i.isOutputSignal()]
-            loads = [i for i in net.getITerms() if i.isInputSignal()]
+            # an antenna diode on the pin net is no load (flow/antenna.tcl puts them there)
+            loads = [i for i in net.getITerms() if i.isInputSignal()
+                     and not i.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__diode")]
             if len(drivers) != 1 or len(loads) != 1 or drivers[0].getInst().getMaster().getName() != "sky130_fd_sc_hd__buf_8":
                 fail(f"{label} has no driver of its own")
                 continue
@@ -607,6 +609,15 @@ def plant(layout, kind):
         flop = flash_flop(layout.block, 0)
         x, y = flop.getLocation()
         flop.setLocation(x, y - int(2 * FENCE_HALF_HEIGHT * 1000))
+    elif kind == "sram_load":
+        # a buffer's input moved onto the net of an SRAM address pin, as a second load
+        sram = next(iter(layout.macros))
+        net = next(i.getNet() for i in sram.getITerms() if i.getMTerm().getName().startswith("addr0["))
+        cell = next(i for i in layout.insts if i.getMaster().getName() == "sky130_fd_sc_hd__buf_4")
+        net.setDoNotTouch(False)
+        cell.findITerm("A").disconnect()
+        cell.findITerm("A").connect(net)
+        net.setDoNotTouch(True)
     elif kind == "outline":
         die = layout.block.getDieArea()
         layout.block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 46000, die.yMax()))
