@@ -11,7 +11,15 @@ proc step_done {name} {
   set step_start $now
 }
 
-read_stage $flow_build/5_route.odb
+# One pass of the stage: it reads ECO_IN with the parasitics that flow/eco_extract.tcl wrote under
+# the name ECO_PARASITICS, names its reports ECO_NAME and writes ECO_OUT. make runs two passes: the
+# second repairs, on a new extraction, what the first pass's reroute changed (run 016: one pass
+# took setup from -0.84 to -2.37 ns, since its reroute made a net on the worst path 12 times longer).
+foreach name {ECO_IN ECO_PARASITICS ECO_NAME ECO_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco: $name is not set" }
+}
+set eco_name $::env(ECO_NAME)
+read_stage $::env(ECO_IN)
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -59,7 +67,7 @@ proc lock_cells {block} {
     set status [$inst getPlacementStatus]
     if {$status ni {PLACED FIRM}} continue
     $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status]
+    lappend locked [list $inst $status [$inst getLocation]]
   }
   return $locked
 }
@@ -74,7 +82,7 @@ proc unlock_cells {locked} {
 # Diodes only, at the gates of the nets that the routing breaks, and only the new diodes may
 # move: run 009's single repair after detailed routing moved cells freely, and the reroute went
 # from 29,257 markers to 111,151. repair_antennas takes the wires off the nets that it changes.
-proc repair_antenna_round {block round} {
+proc repair_antenna_round {block round reroute} {
   set cells [llength [$block getInsts]]
   set locked [lock_cells $block]
   # the SRAM pin nets take diodes too (flow/antenna.tcl)
@@ -85,6 +93,8 @@ proc repair_antenna_round {block round} {
   # (DRT-0352, run 016).
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   set_dont_touch $pin_nets
+  # cells that the repair moved although locked go back (flow/routing.tcl)
+  puts "eco: antenna round $round: [restore_locked_cells $locked $reroute] locked cells that the repair moved put back"
   unlock_cells $locked
   global_connect
   puts "eco: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"
@@ -105,17 +115,25 @@ set locked [lock_cells $block]
 detailed_placement
 unlock_cells $locked
 
+# The reroute plans on the whole capacity of met1 to met4. With the global-routing stage's
+# adjustments, 106 of the nets that the ECO touched on run 016's routed database got guides more
+# than 50 um beyond their pins, the worst 549 um, and setup read -0.45 ns (TNS -5.36 ns) on the
+# reroute's global-route parasitics; with none, 77 nets and -0.38 ns (TNS -2.63 ns) (runs/018).
+# Every other net is routed already, and the detailed router works on the real tracks.
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 global_route -start_incremental
 
 # Each detailed-routing call costs about 10 minutes of pin access and 14 of its first round at 4
 # threads on run 011's database, so the first antenna round runs on the wires of the routing and
 # shares the reroute of the timing repair.
-set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_0.rpt]
+set antenna_nets [check_antennas -report_file $flow_build/${eco_name}_antennas_0.rpt]
 puts "eco: antenna round 0: $antenna_nets nets over the antenna rule"
 set antenna_round 0
 if {$antenna_nets > 0 && $::env(FLOW_ECO_ANTENNA_ROUNDS) > 0} {
   incr antenna_round
-  repair_antenna_round $block $antenna_round
+  repair_antenna_round $block $antenna_round 0
 }
 step_done antennas
 
@@ -157,10 +175,74 @@ step_done constant_nets
 estimate_parasitics -placement
 foreach id {1648 1650 1651} { suppress_message STA $id }
 foreach corner {ss ff} {
-  read_spef -corner $corner $flow_build/5_eco_before_$corner.spef
+  read_spef -corner $corner $flow_build/$::env(ECO_PARASITICS)_$corner.spef
 }
 foreach id {1648 1650 1651} { unsuppress_message STA $id }
 step_done parasitics
+
+# Useful skew for the threads' register read
+# The threads' register read (treg_addr in each thread, through the DC unit's read multiplexers, to
+# u_regs.treg_rdata) is the worst path at every stage: -0.84 ns on run 016's routed database, and
+# -0.52 ns after the ECO's sizing, while every path that starts at a treg_rdata flop had 7.7 ns or
+# more to spare there (runs/018). The capture clock of the 32 treg_rdata flops is therefore made
+# later: on each clock leaf net that reaches them, a clkdlybuf4s50_1 and a clkbuf_4 go in ahead of
+# those flops' clock pins alone. The hold repair below mends their data and scan inputs. A second
+# pass finds the flops behind the buffers already and adds none.
+proc useful_skew {block} {
+  set flops [get_cells {u_regs.treg_rdata*}]
+  if {[llength $flops] != 32} { error "eco: [llength $flops] treg_rdata flops found, not 32" }
+  set leaves [dict create]
+  foreach flop $flops {
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $flop] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin }
+    }
+    if {$clock_pin eq ""} { error "eco: [get_full_name $flop] has no CLK pin" }
+    set net [get_nets -of_objects $clock_pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {[string match useful_skew_leaf_* [get_full_name $driver]]} continue
+    dict lappend leaves [get_full_name $net] [list $clock_pin [sta::sta_to_db_inst $flop]]
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] useful_skew_leaf_*]]
+  dict for {net entries} $leaves {
+    set pins {}
+    set xs 0.0
+    set ys 0.0
+    foreach entry $entries {
+      lassign $entry pin inst
+      lappend pins $pin
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {$xs / [llength $entries] / $units}] [expr {$ys / [llength $entries] / $units}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $pins \
+      -buffer_name useful_skew_leaf_$index -net_name useful_skew_leaf_$index -location $location
+    # the new buffer's name may carry a suffix: it is found from a flop's clock net
+    set leaf_net [get_nets -of_objects [lindex $pins 0]]
+    set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -net $net \
+      -load_pins [get_pins -of_objects $leaf -filter "direction == input"] \
+      -buffer_name useful_skew_delay_$index -net_name useful_skew_delay_$index -location $location
+    puts "eco: useful skew on $net: [llength $pins] treg_rdata clock pins behind [get_full_name $leaf]"
+    incr index
+  }
+  return [dict size $leaves]
+}
+report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
+if {[useful_skew $block]} {
+  estimate_parasitics -placement
+  foreach id {1648 1650 1651} { suppress_message STA $id }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_build/$::env(ECO_PARASITICS)_$corner.spef
+  }
+  foreach id {1648 1650 1651} { unsuppress_message STA $id }
+  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
+  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins {u_regs.treg_rdata*/CLK}]
+  report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins {u_regs.treg_rdata*/D}]
+}
+step_done useful_skew
 
 # Electrical repair
 # Without the case values, as at global routing, so that the scan enable tree is repaired too.
@@ -176,8 +258,12 @@ step_done repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup,swap
 step_done repair_setup
 
-# Hold keeps 0.1 ns of margin, as at global routing, for the routing of the new buffers.
+# Hold keeps 0.1 ns of margin, as at global routing, for the routing of the new buffers. The scan
+# enable is free here, so that the scan inputs of the flops behind the useful skew are repaired
+# too (scan shift has the same hold uncertainty, 0.05 ns); test_mode stays at 0.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
 step_done repair_hold
 
 # Only new and resized cells may move: the others, the flash flops and port-unit cells among
@@ -238,8 +324,10 @@ foreach net [$block getNets] {
 # Some of the router's own wires that carry extension points are not read back whole: with them in
 # place, a trial reroute of ten nets stopped at a pin of such a net (DRT-1231, no access point), and
 # after extraction the router had stopped on them with DRT-1010. Those nets are routed again too.
+# With nothing changed (a second pass that found no work), no net is routed again.
 set extended 0
-foreach net [$block getNets] {
+set nets [expr {[dict size $touched] ? [$block getNets] : [list]}]
+foreach net $nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
@@ -259,34 +347,88 @@ dict for {name net} $touched {
 
 # The global route of this floorplan ends with overflow, so the reroute may end congested too and
 # the detailed router resolves what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/${eco_name}_congestion.rpt
 lassign [open_nets $block] unguided unwired
+
+# Detours of the reroute: a touched net whose guides reach more than 50 um beyond its pins' box on
+# any side. In run 016 the reroute took the net of a buf_2 on the worst path (rebuffer18023) from
+# 13 guides within its pins' 14 x 97 um box to 176 guides over 221 x 380 um round the congestion
+# over the DC unit, and its load from 22 to 254 fF (2.01 ns of slew at ss).
+proc detour_report {touched file} {
+  set detours {}
+  dict for {name net} $touched {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set px {}
+    set py {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend px [$box xMin] [$box xMax]
+      lappend py [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend px [$box xMin] [$box xMax]
+          lappend py [$box yMin] [$box yMax]
+        }
+      }
+    }
+    if {[llength $px] == 0} continue
+    set gx {}
+    set gy {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend gx [$box xMin] [$box xMax]
+      lappend gy [$box yMin] [$box yMax]
+    }
+    set over [tcl::mathfunc::max \
+      [expr {[tcl::mathfunc::min {*}$px] - [tcl::mathfunc::min {*}$gx]}] \
+      [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::max {*}$px]}] \
+      [expr {[tcl::mathfunc::min {*}$py] - [tcl::mathfunc::min {*}$gy]}] \
+      [expr {[tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::max {*}$py]}]]
+    set over [expr {$over / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$over > 50} { lappend detours [list $name $over] }
+  }
+  set detours [lsort -real -decreasing -index 1 $detours]
+  set channel [open $file w]
+  foreach entry $detours { puts $channel [format "%-40s %8.1f um" {*}$entry] }
+  close $channel
+  set worst [expr {[llength $detours] ? [format "%.1f um (%s)" [lindex $detours 0 1] [lindex $detours 0 0]] : "none"}]
+  puts "eco: [llength $detours] touched nets with guides over 50 um beyond their pins, worst $worst ($file)"
+  return [llength $detours]
+}
+detour_report $touched $flow_build/${eco_name}_detours.rpt
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed;\
   [dict size $touched] nets touched ($extended with extension points), $unwired nets without wires to route"
 step_done global_route
 
 # Routing of the touched nets
-detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
-  -output_drc $flow_build/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {$unwired > 0} {
+  detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
+    -output_drc $flow_build/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
+} else {
+  puts "eco: no net to route"
+}
 step_done detailed_route
 
 # Further antenna rounds, each with a reroute, until no net is left or FLOW_ECO_ANTENNA_ROUNDS
 # rounds have run
-set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_$antenna_round.rpt]
+set antenna_nets [check_antennas -report_file $flow_build/${eco_name}_antennas_$antenna_round.rpt]
 puts "eco: antenna round $antenna_round: $antenna_nets nets over the antenna rule after routing"
 step_done check_antennas
 while {$antenna_nets > 0 && $antenna_round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {
   incr antenna_round
-  repair_antenna_round $block $antenna_round
+  repair_antenna_round $block $antenna_round 1
   detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
-    -output_drc $flow_build/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set antenna_nets [check_antennas -report_file $flow_build/5_eco_antennas_$antenna_round.rpt]
+    -output_drc $flow_build/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antenna_nets [check_antennas -report_file $flow_build/${eco_name}_antennas_$antenna_round.rpt]
   puts "eco: antenna round $antenna_round: $antenna_nets nets over the antenna rule after routing"
   step_done antenna_round_$antenna_round
 }
-file copy -force $flow_build/5_eco_antennas_$antenna_round.rpt $flow_build/5_eco_antennas.rpt
+file copy -force $flow_build/${eco_name}_antennas_$antenna_round.rpt $flow_build/${eco_name}_antennas.rpt
 
 lassign [open_nets $block] unguided unwired
 if {$unwired} { error "eco: $unwired nets have no wires" }
-stage_done eco $flow_build/5_eco.odb
+stage_done $eco_name $::env(ECO_OUT)
 

@@ -157,8 +157,9 @@ $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
 	  flow/eco_extract.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
 
-# Extraction before and after the repair runs in processes of its own, since OpenRCX rewrites the
-# wires of the database that it extracts.
+# Extraction before, between and after the two repair passes runs in processes of its own, since
+# OpenRCX rewrites the wires of the database that it extracts. The second pass repairs on a new
+# extraction what the first pass's reroute changed.
 ECO_EXTRACT_RULES = ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff)
 
 # FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.
@@ -169,7 +170,12 @@ ifeq ($(FLOW_ECO_ROUNDS),none)
 	@echo "5_eco: skipped (FLOW_ECO_ROUNDS=none), the routed database taken as it is" | tee $(FLOW_LOGS)/5_eco.log
 else
 	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ROUTED_ODB) ECO_EXTRACT_NAME=5_eco_before)
-	$(call flow_stage,5_eco,flow/eco.tcl)
+	$(call flow_stage,5_eco_1,flow/eco.tcl,ECO_IN=$(FLOW_ROUTED_ODB) ECO_PARASITICS=5_eco_before ECO_NAME=5_eco_1 \
+	  ECO_OUT=$(FLOW_BUILD)/5_eco_1.odb)
+	$(call flow_stage,5_eco_mid,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_BUILD)/5_eco_1.odb \
+	  ECO_EXTRACT_NAME=5_eco_mid)
+	$(call flow_stage,5_eco_2,flow/eco.tcl,ECO_IN=$(FLOW_BUILD)/5_eco_1.odb ECO_PARASITICS=5_eco_mid ECO_NAME=5_eco_2 \
+	  ECO_OUT=$@)
 	$(call flow_stage,5_eco_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_eco_after)
 endif
 
@@ -208,7 +214,7 @@ endef
 # floorplan and scan targets on a database, by default the placed one; CI checks the globally
 # placed one. The check must also catch each planted fault.
 FLOW_CHECK_ODB ?= $(FLOW_PLACED_ODB)
-FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply fence outline
+FLOW_FAULTS := macro_orientation macro_overlap keepout chain supply fence outline sram_load
 FLOW_CHECK := openroad -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) --stat $(FLOW_BUILD)/1_synth_stat.txt \
   $(FLOW_CHECK_ARGS)
 .PHONY: floorplan-check-gplace
