@@ -190,3 +190,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - clk_core insertion 4.105 to 5.006 ns on global-route parasitics (tree A), 4.157 to 5.337 (run 016's tree); no tree adopted
      - 017-clock-tree-trials.rst
+   * - 018
+     - 9f3e709 (antenna stage, route); 8d2d0de's ECO steps tried on run 016's route
+     - antenna stage and detailed routing from run 016's global route; ECO trials up to the first pass's legalization
+     - ECO trial: +0.02 (after useful skew and sizing, before the reroute; -0.84 before)
+     - ECO trial: 0
+     - ECO trial: +0.10
+     - run 016's (666)
+     - not run (28 routing violations after 20 rounds)
+     - 114 locked cells put back by the antenna stage; floorplan check 0 FAILs after it
+     - 018-antenna-locks-and-eco-trials.rst
