@@ -15,7 +15,8 @@ proc step_done {name} {
 # the name ECO_PARASITICS, names its reports ECO_NAME and writes ECO_OUT. make runs two passes: the
 # second repairs, on a new extraction, what the first pass's reroute changed (run 016: one pass
 # took setup from -0.84 to -2.37 ns, since its reroute made a net on the worst path 12 times longer).
-foreach name {ECO_IN ECO_PARASITICS ECO_NAME ECO_OUT} {
+# ECO_DRC is the violation report of the detailed route that made ECO_IN.
+foreach name {ECO_IN ECO_PARASITICS ECO_NAME ECO_OUT ECO_DRC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco: $name is not set" }
 }
 set eco_name $::env(ECO_NAME)
@@ -340,6 +341,36 @@ foreach net $nets {
     }
   }
 }
+# Nets at the violations that the last detailed route left are routed again from their guides:
+# run 016's route ended with 13 violations, shorts of one net against bank[0]'s obstructions, that
+# the later rounds did not move, and run 018's with 28 after its last three rounds. A source that
+# is no signal net of the block (an obstruction, a pin, a supply net) is counted and left.
+proc violation_nets {block file} {
+  if {![file exists $file]} { error "eco: violation report $file not found" }
+  set nets [dict create]
+  set markers 0
+  set sources 0
+  set other 0
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} { incr markers; continue }
+    if {![regexp {^\s*srcs:(.*)$} $line -> names]} continue
+    foreach source [regexp -all -inline {\S+} $names] {
+      incr sources
+      regsub {^(net|inst|obs|pin|term):} $source {} name
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} { incr other; continue }
+      dict set nets $name $net
+    }
+  }
+  close $channel
+  if {$markers > 0 && $sources == 0} { error "eco: no sources read from $markers violations in $file" }
+  puts "eco: $markers violations in $file, [dict size $nets] signal nets at them, $other other sources"
+  return $nets
+}
+set violation_nets [violation_nets $block $::env(ECO_DRC)]
+dict for {name net} $violation_nets { dict set touched $name $net }
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -408,6 +439,8 @@ if {$unwired > 0} {
   detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
     -output_drc $flow_build/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
 } else {
+  # the next pass reads the violations of the route that made this pass's input
+  file copy -force $::env(ECO_DRC) $flow_build/${eco_name}_drc.rpt
   puts "eco: no net to route"
 }
 step_done detailed_route

@@ -171,10 +171,12 @@ ifeq ($(FLOW_ECO_ROUNDS),none)
 else
 	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ROUTED_ODB) ECO_EXTRACT_NAME=5_eco_before)
 	$(call flow_stage,5_eco_1,flow/eco.tcl,ECO_IN=$(FLOW_ROUTED_ODB) ECO_PARASITICS=5_eco_before ECO_NAME=5_eco_1 \
+	  ECO_DRC=$(FLOW_BUILD)/5_route_drc.rpt \
 	  ECO_OUT=$(FLOW_BUILD)/5_eco_1.odb)
 	$(call flow_stage,5_eco_mid,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_BUILD)/5_eco_1.odb \
 	  ECO_EXTRACT_NAME=5_eco_mid)
 	$(call flow_stage,5_eco_2,flow/eco.tcl,ECO_IN=$(FLOW_BUILD)/5_eco_1.odb ECO_PARASITICS=5_eco_mid ECO_NAME=5_eco_2 \
+	  ECO_DRC=$(FLOW_BUILD)/5_eco_1_drc.rpt \
 	  ECO_OUT=$@)
 	$(call flow_stage,5_eco_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_eco_after)
 endif
