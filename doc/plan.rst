@@ -448,6 +448,19 @@ of the rest, which was most of run 011's 0.53 ns of skew. Those registers now ge
 of their own, and the leaves are balanced with delay cells as ``clk_core``'s nodes are: 0.17 ns of
 spread on global-route parasitics (run 015).
 
+The threads' register read, from each thread's ``treg_addr`` through the DC unit's read
+multiplexers to the register file's 32 ``treg_rdata`` flops, is the worst path at every stage from
+run 014 on, while each path that starts at those flops has 7.7 ns or more to spare. The ECO stage
+therefore delays their capture clock on purpose (useful skew): on each clock leaf net that
+reaches them, a ``clkbuf_4`` and a ``clkdlybuf4s50_1`` go in ahead of those flops' clock pins
+alone, and the stage's hold repair mends the data and scan inputs behind them. On run 016's
+routed database a fixed clkdlybuf4s50_1 took the path from -0.84 to +0.17 ns before repair, and
+the paths from the flops kept 6.65 ns (trial, run 018). The skew bound counts every sink, so the
+delay stays within the spread that the tree has already: the flops' clock may arrive no later than
+clk_core's latest other sink at ss, and the delay cell steps down (clkdlybuf4s50_1 to clkbuf_1)
+until it does. Neither the skew nor the insertion delay of clk_core grows by it, and the gain
+shrinks as the tree's spread does.
+
 Only these signals cross between clocks:
 
 .. list-table::

@@ -186,63 +186,151 @@ step_done parasitics
 # u_regs.treg_rdata) is the worst path at every stage: -0.84 ns on run 016's routed database, and
 # -0.52 ns after the ECO's sizing, while every path that starts at a treg_rdata flop had 7.7 ns or
 # more to spare there (runs/018). The capture clock of the 32 treg_rdata flops is therefore made
-# later: on each clock leaf net that reaches them, a clkdlybuf4s50_1 and a clkbuf_4 go in ahead of
-# those flops' clock pins alone. The hold repair below mends their data and scan inputs. A second
-# pass finds the flops behind the buffers already and adds none.
-proc useful_skew {block} {
+# later: on each clock leaf net that reaches them, a delay cell and a clkbuf_4 go in ahead of those
+# flops' clock pins alone. The hold repair below mends their data and scan inputs.
+# The delay stays within the spread that the tree has already: the flops' clock may arrive no later
+# than clk_core's latest other sink at ss, so that neither the skew nor the insertion delay that the
+# clock report measures over all sinks grows. A leaf net whose flops arrive less than 0.5 ns
+# before that sink gets no cells, since the pair adds 0.3 to 0.45 ns at the least (clkbuf_1 as
+# the delay cell; trial on run 019's clock-tree database); otherwise the delay cell steps down from
+# clkdlybuf4s50_1 until the bound holds, after each reading of the parasitics in both passes. A
+# second pass finds the flops behind the buffers already and adds none.
+set useful_skew_delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1}
+set useful_skew_least 0.5
+
+proc treg_clock_pins {} {
   set flops [get_cells {u_regs.treg_rdata*}]
   if {[llength $flops] != 32} { error "eco: [llength $flops] treg_rdata flops found, not 32" }
-  set leaves [dict create]
+  set pins {}
   foreach flop $flops {
     set clock_pin ""
     foreach pin [get_pins -of_objects $flop] {
       if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin }
     }
     if {$clock_pin eq ""} { error "eco: [get_full_name $flop] has no CLK pin" }
+    lappend pins $clock_pin
+  }
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} { error "eco: no clock arrival at [get_full_name $pin]" }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+# clk_core's latest register or macro clock pin besides the treg_rdata flops, at ss
+proc latest_other_sink {} {
+  set excluded [dict create]
+  foreach pin [treg_clock_pins] { dict set excluded [get_full_name $pin] 1 }
+  set latest ""
+  set latest_pin ""
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set name [get_full_name $pin]
+    if {[dict exists $excluded $name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin $name
+    }
+  }
+  if {$latest eq ""} { error "eco: no clk_core sink has an arrival" }
+  return [list $latest $latest_pin]
+}
+
+proc useful_skew {block latest} {
+  global useful_skew_delays useful_skew_least
+  set leaves [dict create]
+  foreach clock_pin [treg_clock_pins] {
     set net [get_nets -of_objects $clock_pin]
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     if {[string match useful_skew_leaf_* [get_full_name $driver]]} continue
-    dict lappend leaves [get_full_name $net] [list $clock_pin [sta::sta_to_db_inst $flop]]
+    dict lappend leaves [get_full_name $net] $clock_pin
   }
   set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] useful_skew_leaf_*]]
-  dict for {net entries} $leaves {
-    set pins {}
+  set added 0
+  dict for {net pins} $leaves {
+    set arrival [latest_arrival $pins]
+    if {$latest - $arrival < $useful_skew_least} {
+      puts [format "eco: useful skew on %s: %d treg_rdata clock pins at %.3f ns, %.3f ns before the latest sink, no cells" \
+        $net [llength $pins] $arrival [expr {$latest - $arrival}]]
+      continue
+    }
     set xs 0.0
     set ys 0.0
-    foreach entry $entries {
-      lassign $entry pin inst
-      lappend pins $pin
-      lassign [$inst getLocation] x y
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
       set xs [expr {$xs + $x}]
       set ys [expr {$ys + $y}]
     }
     set units [$block getDbUnitsPerMicron]
-    set location [list [expr {$xs / [llength $entries] / $units}] [expr {$ys / [llength $entries] / $units}]]
+    set location [list [expr {$xs / [llength $pins] / $units}] [expr {$ys / [llength $pins] / $units}]]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $pins \
       -buffer_name useful_skew_leaf_$index -net_name useful_skew_leaf_$index -location $location
     # the new buffer's name may carry a suffix: it is found from a flop's clock net
     set leaf_net [get_nets -of_objects [lindex $pins 0]]
     set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -net $net \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $useful_skew_delays 0] -net $net \
       -load_pins [get_pins -of_objects $leaf -filter "direction == input"] \
       -buffer_name useful_skew_delay_$index -net_name useful_skew_delay_$index -location $location
-    puts "eco: useful skew on $net: [llength $pins] treg_rdata clock pins behind [get_full_name $leaf]"
+    puts [format "eco: useful skew on %s: %d treg_rdata clock pins at %.3f ns behind %s" \
+      $net [llength $pins] $arrival [get_full_name $leaf]]
     incr index
+    incr added
   }
-  return [dict size $leaves]
+  return $added
 }
+
+# Steps each delay cell down until its flops' clock arrives no later than the latest other sink.
+proc bound_useful_skew {latest latest_pin} {
+  global useful_skew_delays
+  set over 0
+  foreach delay [get_cells -quiet useful_skew_delay_*] {
+    set output [get_pins -of_objects $delay -filter "direction == output"]
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    if {[llength $leaf] != 1} { error "eco: [get_full_name $delay] drives [llength $leaf] cells, not one leaf" }
+    set leaf_output [get_pins -of_objects $leaf -filter "direction == output"]
+    set pins [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"]
+    while {1} {
+      set arrival [latest_arrival $pins]
+      set master [get_property $delay ref_name]
+      regsub {^sky130_fd_sc_hd__} $master {} master
+      if {$arrival <= $latest} break
+      set next [lindex $useful_skew_delays [expr {[lsearch -exact $useful_skew_delays $master] + 1}]]
+      if {[lsearch -exact $useful_skew_delays $master] < 0 || $next eq ""} {
+        puts [format "eco: useful skew: %s (%s) leaves its flops %.3f ns after %s" \
+          [get_full_name $delay] $master [expr {$arrival - $latest}] $latest_pin]
+        incr over
+        break
+      }
+      replace_cell $delay [lindex [get_lib_cells */sky130_fd_sc_hd__$next] 0]
+    }
+    puts [format "eco: useful skew: %s is %s, its flops' clock at %.3f ns (latest other sink %.3f ns)" \
+      [get_full_name $delay] $master $arrival $latest]
+  }
+  return $over
+}
+
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
-if {[useful_skew $block]} {
+lassign [latest_other_sink] latest latest_pin
+puts [format "eco: latest clk_core sink besides the treg_rdata flops: %.3f ns at %s" $latest $latest_pin]
+if {[useful_skew $block $latest]} {
   estimate_parasitics -placement
   foreach id {1648 1650 1651} { suppress_message STA $id }
   foreach corner {ss ff} {
     read_spef -corner $corner $flow_build/$::env(ECO_PARASITICS)_$corner.spef
   }
   foreach id {1648 1650 1651} { unsuppress_message STA $id }
-  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
-  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins {u_regs.treg_rdata*/CLK}]
-  report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins {u_regs.treg_rdata*/D}]
 }
+bound_useful_skew $latest $latest_pin
+report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
+report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins {u_regs.treg_rdata*/CLK}]
+report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins {u_regs.treg_rdata*/D}]
 step_done useful_skew
 
 # Electrical repair
