@@ -319,7 +319,10 @@ proc bound_useful_skew {latest latest_pin} {
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
 lassign [latest_other_sink] latest latest_pin
 puts [format "eco: latest clk_core sink besides the treg_rdata flops: %.3f ns at %s" $latest $latest_pin]
-if {[useful_skew $block $latest]} {
+# The parasitics are read again after the cells go in and after the delay cells are swapped:
+# repair_design stopped with EST-0104 (inconsistent parasitics state) after replace_cell.
+proc read_parasitics {} {
+  global flow_build
   estimate_parasitics -placement
   foreach id {1648 1650 1651} { suppress_message STA $id }
   foreach corner {ss ff} {
@@ -327,7 +330,11 @@ if {[useful_skew $block $latest]} {
   }
   foreach id {1648 1650 1651} { unsuppress_message STA $id }
 }
-bound_useful_skew $latest $latest_pin
+if {[useful_skew $block $latest]} { read_parasitics }
+if {[get_cells -quiet useful_skew_delay_*] ne ""} {
+  bound_useful_skew $latest $latest_pin
+  read_parasitics
+}
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins {u_regs.treg_rdata*/CLK}]
 report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins {u_regs.treg_rdata*/D}]
