@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set status [$inst getPlacementStatus]
   if {$status in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status [$inst getLocation]]
+    lappend locked [list $inst $status [$inst getLocation] [$inst getOrient]]
   }
 }
 # The SRAM pin nets are dont_touch, so that the resizer does not buffer them, and the repair

@@ -68,7 +68,7 @@ proc lock_cells {block} {
     set status [$inst getPlacementStatus]
     if {$status ni {PLACED FIRM}} continue
     $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status [$inst getLocation]]
+    lappend locked [list $inst $status [$inst getLocation] [$inst getOrient]]
   }
   return $locked
 }

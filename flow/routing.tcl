@@ -22,8 +22,10 @@ proc global_routing_resources {} {
 proc restore_locked_cells {locked reroute} {
   set moved {}
   foreach entry $locked {
-    lassign $entry inst status location
-    if {[$inst getLocation] ne $location} { lappend moved [list $inst $location] }
+    lassign $entry inst status location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend moved [list $inst $location $orient]
+    }
   }
   if {[llength $moved] == 0} { return 0 }
   if {$reroute} { global_route -start_incremental }
@@ -31,8 +33,11 @@ proc restore_locked_cells {locked reroute} {
   set before [dict create]
   foreach inst [$block getInsts] { dict set before $inst [$inst getLocation] }
   foreach entry $moved {
-    lassign $entry inst location
+    lassign $entry inst location orient
     $inst setPlacementStatus PLACED
+    # a cell moved to another row took that row's orientation: back in its own row it would put
+    # VPWR on the VGND rail (run 019: 79 VPWR pins cut off, VDD shorted to VSS)
+    $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus LOCKED
   }
