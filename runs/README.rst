@@ -200,3 +200,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run (28 routing violations after 20 rounds)
      - 114 locked cells put back by the antenna stage; floorplan check 0 FAILs after it
      - 018-antenna-locks-and-eco-trials.rst
+   * - 019
+     - ec93d13 (clean checkout, empty build)
+     - make signoff: every stage, two-pass ECO, sign-off
+     - -0.865 (sign-off; -0.90 on the routed database, +0.02 and -0.13 after each ECO pass's sizing)
+     - -5.24 (sign-off)
+     - +0.067 (sign-off)
+     - 666
+     - nwell, implant and hvtp rules at 47 wrongly oriented cells; m4.2 (2)
+     - 38 routing violations, 8 antenna nets; clk_core skew 1.248 ns with the useful skew (run 016: 1.266)
+     - 019-clean-make-signoff.rst

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_016.png)
+![routed layout, met1 to met4](runs/esc_routed_019.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -18,32 +18,27 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Not signed off. The RTL is frozen (commit fd415b7, see the plan's RTL freeze section) and passes its
-testbench with 99.3% line and 98.4% branch coverage. Run 016 is the last sign-off run: make
-signoff's stages from the floorplan on (synthesis taken from a build with the same inputs) to a
-GDS, the hand-off views, the whole `signoff run` and the own checks (runs/016). Every check that
+testbench with 99.3% line and 98.4% branch coverage. Run 019 is the last sign-off run, the first
+`make signoff` from a clean checkout with an empty build since run 011 (runs/019). Every check that
 is not met stands in [signoff/pending](signoff/pending) with its figure, and the run records are
 in [runs/](runs/README.rst).
 
-Run 016 is the first run through detailed routing since run 011, with the prefix mapping, the
-108.56 um straps, the banks' port 0 turned to the central band and placement density 0.40 (runs
-014 and 015). Global routing overflowed 666 tracks and detailed routing still converged to 13
-violations in fifteen rounds and 88 minutes, against 127 in 165 minutes in run 011. The ECO stage
-ran on it for the first time in a full run: nine reroute rounds and one antenna round. Sign-off
-passes the clock slew, hold and output hold that run 011 missed. It still misses setup by 2.37 ns
-at ss on the threads' register read (62 endpoints), and leaves 250 slew pins and 10 capacitance
-pins at ss, 43 antenna nets, 46 routing violations, 6 DRC violations and 6 LVS shorts at them
-(`SIGNOFF FAIL`: 22 checks passed; clocks failed only on its stale pending row, now removed). The ECO stage made setup worse: -0.84 ns on
-the routed database, -2.37 ns after it, because its reroute of 5,752 nets, 1,973 of them for tie
-cells that it replaced for nothing, lengthened a net on the worst path. ce04769 leaves the tie
-cells alone and lets a second antenna round reroute (it stopped at DRT-0352 in run 016); both
-were tried from run 016's routed database, not yet in a sign-off run.
+Run 019 ended `SIGNOFF FAIL`: 20 checks passed; grid, ir and clocks failed; routing, antenna, drc,
+lvs, slack and electrical open. Against run 016, setup at ss went from -2.368 to -0.865 ns (28
+endpoints, TNS -5.24 ns), antenna nets from 43 to 8 and slew pins at ss from 250 to 129. The ECO
+stage now runs in two passes, each on its own extraction, delays the clock of the register file's
+read flops within the tree's existing spread, and routes again the nets at the last route's
+violations. The grid, ir and LVS failures and most DRC rules come from 47 cells that the antenna
+stage's restore put back in their rows with another row's orientation; 6ad820e fixes that and has
+not run yet. 38 routing violations remain, all but one from two nets at bank[0]'s south-east
+corner.
 
 Run 017 tried five clk_core trees against the insertion bound. The latest sink on global-route
 parasitics went from 5.34 to 5.01 ns at best, but setup after the global-routing stage's repair
 went from -0.27 to -0.64 ns with that tree, so the flow keeps run 016's tree, and with it run
 016's routed database stays the flow's own.
 
-The picture shows met1 to met4 of the GDS of run 016: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 019: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -60,15 +55,15 @@ gave 46,746 cells with the lookahead mapping (run 008) and gives 47,038 with the
 | pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 011 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 011 |
 | coverage, lines and branches | at least 90% each | 99.3%, 98.4% | signoff coverage, 011 |
-| setup at ss, both modes | met | -2.368 ns (func, thread[0] treg_addr[1] to `u_regs.treg_rdata[0]`, 62 of 16,277 endpoints, TNS -37.71 ns) after the ECO stage; -0.84 ns on the routed database before it (ECO extraction); -0.27 ns after repair at global routing | signoff slack, make eco, make grt, 016 |
-| hold at ff, both modes | met | met, outputs included (run 011 missed the MII transmit outputs by 0.017 ns) | signoff slack, 016 |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.529 ns and 1.266 ns at ss on extracted parasitics (016); 5.006 ns at best on global-route parasitics among five trees (017) | make reports, 016; runs/017 |
+| setup at ss, both modes | met | -0.865 ns (func, thread[3] treg_addr[1] to `u_regs.treg_rdata[27]`, 28 of 16,277 endpoints, TNS -5.24 ns) after the ECO stage; -0.90 ns on the routed database before it; -0.27 ns after repair at global routing | signoff slack, make eco, make grt, 019 |
+| hold at ff, both modes | met | met, +0.067 ns, outputs included | signoff slack, 019 |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | 5.526 ns and 1.248 ns at ss on extracted parasitics (019); 5.006 ns at best on global-route parasitics among five trees (017) | make reports, 019; runs/017 |
 | port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.752 ns; skew at most 0.345 ns on the rx clocks and 0.170 ns on tx_clk at ss | make reports, 016 |
 | Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.936 ns and 6.476 ns at ss, all 16 buses | make reports, 016 |
 | global routing overflow | none | 666 tracks (met1 223, met2 103, met3 310, met4 30) with the banks turned at density 0.40; detailed routing converged despite it | make grt, 016 |
-| detailed routing | no markers | 13 after fifteen rounds, 47 after the ECO stage's reroute; 46 in sign-off (13 shorts); 43 nets over the antenna rule | make route, make eco, signoff routing and antenna, 016 |
-| static IR drop | at most 3% per rail | 0.27% on VDD, 0.28% on VSS | signoff ir, 016 |
-| DRC and LVS | clean | 6 DRC violations (m1.2, m2.2) at the routing shorts; 6 LVS shorts there | signoff drc and lvs, 016 |
+| detailed routing | no markers | 28 after twenty rounds, 38 after the ECO stage's two reroutes and in sign-off; 8 nets over the antenna rule | make route, make eco, signoff routing and antenna, 019 |
+| static IR drop | at most 3% per rail | not run in 019 (grid in pieces at 47 wrongly oriented cells); 0.27% on VDD, 0.28% on VSS in 016 | signoff ir, 019 and 016 |
+| DRC and LVS | clean | m4.2 (2) at the routing shorts, nwell, implant and hvtp rules at the 47 wrongly oriented cells; 1 LVS short | signoff drc and lvs, 019 |
 | synthesized cells | at most 117,000 (1.5 x 78,000) | 47,032 | signoff size, 016 |
 | die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 46.0% at the start and 54.5% after routing (011); 46.2% at the start with the prefix mapping (014) | make floorplan, make reports, 011 and 014 |
 
