@@ -608,6 +608,8 @@ def plant(layout, kind):
         # the flop of flash bit 0 a fence height south of its place
         flop = flash_flop(layout.block, 0)
         x, y = flop.getLocation()
+        # the flash flops are FIRM from global routing on, and a FIRM cell cannot be moved
+        flop.setPlacementStatus("PLACED")
         flop.setLocation(x, y - int(2 * FENCE_HALF_HEIGHT * 1000))
     elif kind == "sram_load":
         # a buffer's input moved onto the net of an SRAM address pin, as a second load

@@ -119,4 +119,16 @@ What it leaves
   short the grid and the macro's obstruction. Their driver and load sit on either side of the
   corner; the fix lies in the floorplan or a routing blockage, not in more rounds.
 - Each ECO reroute undoes its setup repair on the register read.
-- The own checks of make signoff were still running when this record was written.
+
+Own checks
+==========
+
+The own checks of make signoff finished after the first version of this record. Scan shift passed
+through all 13 chains, and the four-state run passed. Both caught their planted faults. The hand-off
+read-back passed and caught its three faults. The grid's feed points agree. The clock report failed on
+clk_core: insertion 5.526 ns and skew 1.248 ns at ss. The floorplan check passed on the final
+database (140 flash flops in the fence, every port-unit cell in its band, 13 chains), but its
+planted fence fault stopped with ODB-0359. It could not move a flash flop, because those flops are
+FIRM on a routed database. The commit that adds this section frees the flop before moving it. The
+fault is then caught on run 019's final and globally placed databases. make signoff ended in
+error on those two own checks.
