@@ -452,8 +452,10 @@ The threads' register read, from each thread's ``treg_addr`` through the DC unit
 multiplexers to the register file's 32 ``treg_rdata`` flops, is the worst path at every stage from
 run 014 on, while each path that starts at those flops has 7.7 ns or more to spare. The ECO stage
 therefore delays their capture clock on purpose (useful skew): on each clock leaf net that
-reaches them, a ``clkbuf_4`` and a ``clkdlybuf4s50_1`` go in ahead of those flops' clock pins
-alone, and the stage's hold repair mends the data and scan inputs behind them. On run 016's
+reaches them, a ``clkbuf_8`` and a ``clkdlybuf4s50_1`` go in ahead of those flops' clock pins
+alone, and the stage's hold repair mends the data and scan inputs behind them. The leaf was a
+``clkbuf_4`` in run 019, where seven flops behind one leaf saw a 171.6 ps clock transition at
+tt, over the 150 ps of the clock limits. On run 016's
 routed database a fixed clkdlybuf4s50_1 took the path from -0.84 to +0.17 ns before repair, and
 the paths from the flops kept 6.65 ns (trial, run 018). The skew bound counts every sink, so the
 delay stays within the spread that the tree has already: the flops' clock may arrive no later than

@@ -186,8 +186,11 @@ step_done parasitics
 # u_regs.treg_rdata) is the worst path at every stage: -0.84 ns on run 016's routed database, and
 # -0.52 ns after the ECO's sizing, while every path that starts at a treg_rdata flop had 7.7 ns or
 # more to spare there (runs/018). The capture clock of the 32 treg_rdata flops is therefore made
-# later: on each clock leaf net that reaches them, a delay cell and a clkbuf_4 go in ahead of those
-# flops' clock pins alone. The hold repair below mends their data and scan inputs.
+# later: on each clock leaf net that reaches them, a delay cell and a clkbuf_8 go in ahead of those
+# flops' clock pins alone. The hold repair below mends their data and scan inputs. A clkbuf_4 leaf
+# that drove seven flops gave them a 171.6 ps clock transition at tt, over the 150 ps limit of
+# the sign-off's clocks item (runs/019); the clkbuf_8 has twice its drive for 1.8 fF more load
+# on the delay cell.
 # The delay stays within the spread that the tree has already: the flops' clock may arrive no later
 # than clk_core's latest other sink at ss, so that neither the skew nor the insertion delay that the
 # clock report measures over all sinks grows. A leaf net whose flops arrive less than 0.5 ns
@@ -270,7 +273,7 @@ proc useful_skew {block latest} {
     }
     set units [$block getDbUnitsPerMicron]
     set location [list [expr {$xs / [llength $pins] / $units}] [expr {$ys / [llength $pins] / $units}]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $pins \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $pins \
       -buffer_name useful_skew_leaf_$index -net_name useful_skew_leaf_$index -location $location
     # the new buffer's name may carry a suffix: it is found from a flop's clock net
     set leaf_net [get_nets -of_objects [lindex $pins 0]]
