@@ -165,6 +165,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $constant_work tie outputs drive a buffer or more than one load"
 if {$constant_work > 0} { source flow/constant_nets.tcl }
+# Gates whose output the tie cells make constant (flow/constant_gates.tcl)
+source flow/constant_gates.tcl
 step_done constant_nets
 
 # Parasitics for repair
