@@ -39,17 +39,19 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # places it, as it does every new cell of the stage.
 set constant_ties 0
 set constant_index 0
-while {[$block findInst constant_tie_$constant_index] ne "NULL"} { incr constant_index }
+while {[$block findInst constant_tie_$constant_index] ne "NULL" || [$block findNet constant_net_$constant_index] ne "NULL"} {
+  incr constant_index
+}
 dict for {inst outputs} $constant_gates {
   foreach output $outputs {
     lassign $output iterm value
     set net [$iterm getNet]
     foreach load [$net getITerms] {
       if {$load eq $iterm || [dict exists $constant_gates [$load getInst]]} continue
-      set name constant_tie_$constant_index
+      # a net named as its tie cell made the extracted SPEF ambiguous (STA-1652 on its nodes)
+      set tie [odb::dbInst_create $block $constant_tie_master constant_tie_$constant_index]
+      set tie_net [odb::dbNet_create $block constant_net_$constant_index]
       incr constant_index
-      set tie [odb::dbInst_create $block $constant_tie_master $name]
-      set tie_net [odb::dbNet_create $block $name]
       lassign [[$load getInst] getLocation] x y
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
