@@ -38,6 +38,7 @@ FLOW_CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
 FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
+FLOW_TOUCHUP_ODB := $(FLOW_BUILD)/5_touchup.odb
 FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -48,7 +49,7 @@ FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
   FLOW_ECO_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
-.PHONY: synth floorplan gplace place cts grt route eco final floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route eco touchup final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
@@ -57,6 +58,7 @@ cts: $(FLOW_CTS_ODB)
 grt: $(FLOW_GRT_ODB)
 route: $(FLOW_ROUTED_ODB)
 eco: $(FLOW_ECO_ODB)
+touchup: $(FLOW_TOUCHUP_ODB)
 final: $(FLOW_FINAL_GDS)
 
 # run-time SRAM views
@@ -181,12 +183,21 @@ else
 	$(call flow_stage,5_eco_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_eco_after)
 endif
 
+# last routing violations: a cell at each moves along its row and its nets are routed again
+TOUCHUP_DRC := $(FLOW_BUILD)/$(if $(filter none,$(FLOW_ECO_ROUNDS)),5_route_drc.rpt,5_eco_2_drc.rpt)
+$(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) flow/common.tcl flow/routing.tcl flow/touchup.tcl \
+	  text=rounds=$(FLOW_ROUTE_ROUNDS)
+
+$(FLOW_TOUCHUP_ODB): $(FLOW_BUILD)/touchup.stamp
+	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC))
+
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 FLOW_SRAM_GDS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
-$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_ECO_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) flow/common.tcl flow/finish.tcl
+$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_TOUCHUP_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_TOUCHUP_ODB) flow/common.tcl flow/finish.tcl
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.stamp
 	$(call flow_stage,6_final,flow/finish.tcl)
