@@ -210,3 +210,26 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - nwell, implant and hvtp rules at 47 wrongly oriented cells; m4.2 (2)
      - 38 routing violations, 8 antenna nets; clk_core skew 1.248 ns with the useful skew (run 016: 1.266)
      - 019-clean-make-signoff.rst
+   * - 020
+     - fdea373 (clean checkout, empty build)
+     - make signoff: every stage, two-pass ECO with constant gates and three antenna rounds,
+       sign-off
+     - -1.272 (sign-off; +0.020 and -0.286 after each ECO pass's sizing)
+     - -6.51 (sign-off)
+     - +0.061 (sign-off)
+     - 666
+     - clean
+     - 1 routing short and LVS short (``u_dc._02515_`` with VDD); no antenna net; 90 slew pins;
+       grid, ir and clocks pass
+     - 020-clean-make-signoff.rst
+   * - 021
+     - 91c766e (run 020's build, touch-up stage)
+     - make signoff: touch-up, finish, views, sign-off, own checks; SIGNOFF OPEN
+     - -1.270 (sign-off)
+     - -6.51 (sign-off)
+     - +0.061 (sign-off)
+     - 666
+     - clean
+     - 27 checks pass; slack and electrical open; 73,298 cells, 56.3% of the core; clk_core
+       insertion 5.525 ns, skew 1.205 ns
+     - 021-touchup-signoff.rst
