@@ -85,7 +85,7 @@ gave 46,746 cells with the lookahead mapping (run 008) and gives 47,038 with the
 | constraints/ | SDC for the functional (`func`) and scan shift (`shift`) modes |
 | flow/ | synthesis settings and our own OpenROAD stages, floorplan check |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
-| doc/ | specification, interface, design review, protocol models |
+| doc/ | specification, interface, design review, protocol models, integration notes, release notes |
 | runs/ | run table, run records, layout picture |
 
 ## Tools
