@@ -8,20 +8,21 @@ east, and the MCU's flash bus crosses it from north to south through one registe
 supplies six clocks and six resets, ties the test pins in mission mode and feeds VDD and VSS at
 the ends of the block's met5 straps on its west and east edges.
 
-The die outline is fixed. The floorplan inside it, the pitch of the power straps and the clock
-tree are still being changed in timing closure, so every position, delay and drop below is quoted
-from the run that measured it, run 011 (the latest ``make signoff``) unless another source is
-named. The chip should take them from the views of the run it integrates, which are listed at the
-end of these notes. Limits called the specification's are those of the esc frame-processing block
-specification and the esc interface document, which also give the function behind every pin.
+The die outline is fixed. The floorplan inside it, the clock tree and the ECO stage that repairs
+the routed layout are still being changed in timing closure, so every position, delay and drop
+below is quoted from the run that measured it, run 021, unless another source is named. Run 021 is
+run 020's build completed with the touch-up stage, which moved one cell and routed its four nets
+again. The chip should take the figures from the views of the run it integrates, which are listed
+at the end of these notes. Limits called the specification's are those of the esc frame-processing
+block specification and the esc interface document, which also give the function behind every pin.
 
 
 Pins
 ====
 
-All 454 signal pins sit on the die edge. We counted them by edge from the abstract of run 011
+All 454 signal pins sit on the die edge. We counted them by edge from the abstract of run 021
 (``esc.lef``). The sides are fixed by the specification, while the positions within a side are
-those of run 011 and can move.
+those of run 021 and can move.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ those of run 011 and can move.
      - pins
      - content, in order
      - layer
-     - span in run 011
+     - span in run 021
    * - west
      - 54
      - MII ports 0 to 3 from north to south, each with its ``rx_clkN`` and ``rst_rxN_n``, and
@@ -47,7 +48,8 @@ those of run 011 and can move.
      - y = 486.54 to 1,247.46 um
    * - north
      - 140
-     - ``flash_in[0]`` to ``flash_in[139]`` from west to east, 1.284 um apart
+     - ``flash_in[0]`` to ``flash_in[139]`` from west to east, 0.92 or 1.38 um apart (1.284 um
+       on average)
      - met2
      - x = 330.97 to 509.45 um
    * - south
@@ -58,7 +60,7 @@ those of run 011 and can move.
      - x = 330.97 to 677.81 um
 
 Each MII port keeps its eleven data pins, its receive clock and its reset within one band of the
-west edge, so a PHY can be routed to one band. In run 011 the bands were port 0 from y = 1,323.62
+west edge, so a PHY can be routed to one band. In run 021 the bands were port 0 from y = 1,323.62
 to 1,675.86 um, port 1 from 901.34 to 1,253.58 um, port 2 from 479.06 to 831.30 um and port 3
 from 56.78 to 409.02 um.
 
@@ -131,14 +133,14 @@ period) outside the block.
      -
 
 The register port, SYNC, interrupt and flash budgets count from the mean arrival of ``clk_core``
-at the block's port registers, which was 5.285 ns after the pin at ss, 3.024 ns at tt and
-2.006 ns at ff in run 011 (sign-off, clocks). The chip must therefore clock its own flops on these
+at the block's port registers, which was 4.370 ns after the pin at ss, 2.480 ns at tt and
+1.654 ns at ff in run 021 (sign-off, clocks). The chip must therefore clock its own flops on these
 interfaces about that much later than the block's ``clk_core`` pin. The Liberty models carry the
-insertion as the clock tree path of ``clk_core`` (4.66 to 5.39 ns at ss in run 011), so the chip's
+insertion as the clock tree path of ``clk_core`` (3.88 to 5.07 ns at ss in run 021), so the chip's
 clock tree tool can balance against it. The MII budgets count from the clock pins, as the PHYs
 see them, and need no balancing.
 
-We timed the models of run 011 in the one-instance top of ``make handoff-check`` with the budgets
+We timed the models of run 021 in the one-instance top of ``make handoff-check`` with the budgets
 above and no chip wiring. The MII interfaces were timed with every clock arriving at the block's
 pins at 0 ns and the ``clk_core`` interfaces with ideal clocks, which stand for a balanced chip
 clock. The table gives the worst slack of each interface in ns.
@@ -151,34 +153,37 @@ clock. The table gives the worst slack of each interface in ns.
      - setup, ss model
      - hold, ff model
    * - MII receive
-     - 6.043 (``mii0_rxd``)
-     - 5.648 (``mii2_rxd``)
+     - 6.030 (``mii0_rxd``, ``mii0_rx_er``)
+     - 5.647 (``mii2_rxd``)
    * - MII transmit
-     - 11.590 (``mii3_txd``)
-     - 0.063 (``mii3_txd``)
+     - 11.156 (``mii0_txd``)
+     - 0.201 (``mii1_txd``)
    * - register port inputs
-     - 4.440 (``reg_req``)
-     - 0.441 (``reg_wdata``)
+     - 4.060 (``reg_addr``)
+     - 0.708 (``reg_addr``)
    * - register port outputs, SYNC, interrupt
-     - 4.621 (``reg_rdata``)
-     - 0.351 (``irq``)
+     - 5.346 (``reg_ack``)
+     - 0.326 (``reg_rdata``)
    * - ``flash_in``
-     - 3.279
-     - 0.297
+     - 3.358
+     - 0.509
    * - ``flash_out``
-     - 3.762
-     - 0.529
+     - 4.708
+     - 0.523
 
-The block's own sign-off of run 011, on the netlist with extracted parasitics and 5% OCV, finds
-the MII transmit outputs 0.017 ns short of the 2 ns minimum clock to output at ff (3 of 209
-output endpoints, worst ``mii3_txd[3]``), so the model is 0.08 ns more optimistic there, and the
-sign-off figure is the one to use. The same session shows why the ``clk_core`` interfaces need the
-balancing. With ``clk_core`` at the block's pin and at the chip's flops at the same time, the
-register port inputs miss hold by up to 3.85 ns at ss and ``flash_out`` misses setup by 1.50 ns.
+The block's own sign-off of run 021, on the netlist with extracted parasitics and 5% OCV, finds
+that the MII transmit outputs meet the 2 ns minimum clock to output at ff by only 0.113 ns (worst
+``mii1_txd[0]``), so the model is 0.09 ns more optimistic there, and the sign-off figure is the
+one to use. The read-back session also shows why the ``clk_core`` interfaces need the balancing.
+With ``clk_core`` at the block's pin and at the chip's flops at the same time, the register port
+inputs miss hold by up to 2.81 ns at ss and ``flash_out`` misses setup by 0.32 ns.
 
-Inside the block, run 011 does not meet timing. Setup misses by 3.251 ns at ss in the DC unit's
-system-time add (209 endpoints), while tt and ff meet setup, and the scan shift mode meets setup
-and hold at every corner (sign-off, slack). The open items are listed in signoff/pending.
+Inside the block, run 021 does not meet timing. Setup misses by 1.270 ns at ss on the threads'
+register read (``thread[2]`` ``treg_addr`` to ``u_regs.treg_rdata[21]``, 28 of 16,277
+endpoints), while tt and ff meet setup, hold is met at every corner, and the scan shift mode meets
+setup and hold at every corner (sign-off, slack). The sign-off also leaves the electrical limits
+open, with 90 pins over the slew limit and 5 over the capacitance limit at ss (worst on the net
+``u_dc._05824_``). Both open items are listed in signoff/pending.
 
 
 Clocks
@@ -197,36 +202,41 @@ either end over a 1,518-byte frame, so a port clock may differ from ``tx_clk`` b
      - source
      - period
      - setup uncertainty
-     - insertion at ss, run 011 (skew)
-     - insertion at ff, run 011 (skew)
+     - insertion at ss, run 021 (skew)
+     - insertion at ff, run 021 (skew)
    * - ``clk_core``
      - chip PLL, 83.33 MHz
      - 12.0 ns
      - 0.4 ns
-     - 5.150 to 5.777 ns (0.627 ns)
-     - 1.932 to 2.156 ns (0.224 ns)
+     - 4.321 to 5.525 ns (1.205 ns)
+     - 1.632 to 2.043 ns (0.412 ns)
    * - ``rx_clk0`` to ``rx_clk3``
      - recovered by the PHY of each port, 25 MHz
      - 40 ns
      - 1.0 ns
-     - 1.205 to 1.541 ns (at most 0.324 ns)
-     - 0.464 to 0.559 ns (at most 0.093 ns)
+     - 1.174 to 1.563 ns (at most 0.343 ns)
+     - 0.453 to 0.570 ns (at most 0.099 ns)
    * - ``tx_clk``
      - board reference shared with the PHYs, 25 MHz
      - 40 ns
      - 1.0 ns
-     - 1.217 to 1.751 ns (0.534 ns)
-     - 0.484 to 0.677 ns (0.194 ns)
+     - 1.592 to 1.761 ns (0.169 ns)
+     - 0.602 to 0.684 ns (0.082 ns)
 
 Hold uncertainty is 50 ps on every clock. The insertion delays are the late arrivals at every
-register and macro clock pin on the extracted parasitics of run 011 (``make reports``). The
+register and macro clock pin on the extracted parasitics of run 021 (``make reports``). The
 specification allows 3.5 ns of insertion and 0.6 ns of skew on ``clk_core`` and 3.0 ns and 0.5 ns
-on the port clocks. In run 011 ``clk_core`` exceeded both at ss and ``tx_clk`` exceeded the skew,
-and the clock tree is being reworked, so the chip must take the insertion from the delivered
-models rather than from this table.
+on the port clocks. In run 021 ``clk_core`` exceeded both at ss and met both at ff, while every
+port clock met both at both corners. The ``clk_core`` tree is still an open item, so the chip must
+take the insertion from the delivered models rather than from this table.
+
+In run 021 the ECO stage also delays the clock of the register file's 32 read-data flops
+(``u_regs.treg_rdata``) through nine ``clkdlybuf4s25_1`` cells, as useful skew for the threads'
+register read. The delay is bounded by the latest other ``clk_core`` sink, so neither the
+insertion nor the skew grows by it.
 
 Each clock pin drives one buffer at the core edge (an inverter for ``clk_core``, 0.044 pF in the
-ss model of run 011). A clock should keep running whenever its domain is to leave reset,
+ss model of run 021). A clock should keep running whenever its domain is to leave reset,
 since the release is synchronized to that clock.
 
 
@@ -283,10 +293,10 @@ cycle later, through 140 flops that have no reset. The chip drives ``flash_in`` 
 and takes ``flash_out`` with 0 to 6.0 ns, both against the balanced ``clk_core`` described above.
 
 The minimum input delay of 0 ns matters. The smallest register hold slack of the block at ff in
-run 011 was on this bus (``flash_in[80]``, 0.004 ns, sign-off), so the chip must not let ``flash_in``
+run 021 was on this bus (``flash_in[55]``, 0.061 ns, sign-off), so the chip must not let ``flash_in``
 change before the mean ``clk_core`` arrival inside the block.
 
-The flash flops are scan flops like every other flop, and run 011 stitched all 140 into chain 4.
+The flash flops are scan flops like every other flop, and in run 021 all 140 are in chain 4.
 ``flash_out`` therefore carries scan data during shift, and the MCU must not use the flash bus in
 test mode.
 
@@ -306,11 +316,11 @@ no lockup latch is needed and the clocks may be pulsed together.
    * - chains
      - clock
      - ports
-     - flops per chain, run 011
+     - flops per chain, run 021
    * - 0 to 7
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
-     - 862, 862, 863, 862, 862, 863, 862, 863
+     - 862, 863, 862, 863, 862, 863, 862, 863
    * - 8 to 11
      - ``rx_clk0`` to ``rx_clk3``
      - ``scan_in[8]`` to ``scan_in[11]``, ``scan_out[8]`` to ``scan_out[11]``
@@ -320,32 +330,36 @@ no lockup latch is needed and the clocks may be pulsed together.
      - ``scan_in[12]``, ``scan_out[12]``
      - 354
 
-No document gave the lengths, so we took them from the stitching of flow/scan.tcl in run 011
-(one line a chain in its global placement log, 7,873 flops in all, the block's whole register
-count in sign-off). The scan shift simulation of ``make gates`` on run 011's final netlist shifted
-every chain at these lengths (1,119 shifts). The chains are stitched by location, so a new
-placement gives new lengths and orders, and the tester must load them from the chain list of the
-run it integrates (build/flow/scan_chains.txt). A load takes at least 863 shifts, the length of
-the longest chain.
+No document gave the lengths, so we took them from the stitching of flow/scan.tcl (one line a chain
+in the global placement log, 7,874 flops in all, the block's whole register count in sign-off). The
+stitching ran in run 020's part of the build, and run 021's floorplan check counted the same
+lengths on the final database. The scan shift simulation of ``make gates`` on run 021's final
+netlist shifted every chain at these lengths (1,119 shifts). The chains are stitched by location,
+so a new placement gives new lengths and orders, and the tester must load them from the chain list
+of the run it integrates (build/flow/scan_chains.txt). A load takes at least 863 shifts, the length
+of the longest chain.
 
-In run 011 the shift mode met setup by 13.787 ns at ss, an estimate since that path leaves an
-SRAM, and hold by 0.004 ns at ff (sign-off, slack). ``scan_out[k]`` is driven by the last flop of
+In run 021 the shift mode met setup by 13.852 ns at ss, an estimate since that path leaves an
+SRAM, and hold by 0.061 ns at ff (sign-off, slack). ``scan_out[k]`` is driven by the last flop of
 chain k, so in mission mode it toggles with that flop and must be ignored.
 
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, on met5 only. Met5 straps cross the block from west
-to east, 1.6 um wide, and the chip feeds them at both ends, on the west and the east edge. In run
-011 there were 62 straps of each net at a pitch of 27.2 um, VDD from y = 48.96 to 1,708.16 um and
-VSS from y = 35.36 to 1,694.56 um, which makes 124 feed points per net. The points are listed in
+The block has one supply pair, VDD and VSS, on met5 only. Met5 straps cross the block from west to
+east, 1.6 um wide, and the chip feeds them at both ends, on the west and the east edge. In run 021
+there were 62 straps of each net at a pitch of 27.2 um, VDD from y = 48.96 to 1,708.16 um and VSS
+from y = 35.36 to 1,694.56 um, which makes 124 feed points per net. The points are listed in
 signoff/esc.toml under ``[power]``, copied from the floorplan's own list, which
-``make power-sources-check`` compares with it, and they are the met5 pin shapes of the abstract. The strap pitch is being
-changed in closure, so the chip's met5 must follow the abstract of the run it integrates.
+``make power-sources-check`` compares with it (all 248 points agreed in run 021), and they are the
+met5 pin shapes of the abstract. The met5 pitch is that of run 011, while the met4 straps under it have
+moved to a pitch of 108.56 um, four times the flow's default of 27.14 um, to free routing tracks.
+The grid may still change in closure, so the chip's met5 must follow the abstract of the run it
+integrates.
 
 The block's own static drop was computed with all 124 points of a net held at one ideal voltage,
-at tt with the activity of the sustained workload, 92.2 mW in all (run 011, sign-off power and
+at tt with the activity of the sustained workload, 91.0 mW in all (run 021, sign-off power and
 IR):
 
 .. list-table::
@@ -357,21 +371,21 @@ IR):
      - worst point
      - left to the levels above
    * - VDD
-     - 0.256% (4.60 mV)
+     - 0.270% (4.86 mV)
      - ``bank[3]`` SRAM, (1,630.47, 270.83) um
-     - 2.744% (49.4 mV)
+     - 2.730% (49.1 mV)
    * - VSS
-     - 0.263% (4.73 mV)
-     - ``bank[1]`` SRAM, (1,630.47, 1,462.19) um
-     - 2.737% (49.3 mV)
+     - 0.278% (5.01 mV)
+     - ``bank[3]`` SRAM, (1,630.47, 270.83) um
+     - 2.722% (49.0 mV)
 
 The specification allows 3% per rail for the chip as a whole, and the drops of the levels add,
 since the block's figure starts from the voltage at its feed points. The last column is therefore
 3% less the block's drop, at 1.80 V, computed here. The chip's grid and package may drop that much
 between the supply and the worst feed point, and a spread between the feed points counts against
-it as well, because the block's analysis held them equal. The block draws about 51.2 mA at tt
-(92.2 mW at 1.80 V, computed here). Both worst points lie at SRAMs, whose power comes from their
-typical view, so the block's drop is an estimate in that respect.
+it as well, because the block's analysis held them equal. The block draws about 50.6 mA at tt
+(91.0 mW at 1.80 V, computed here). Both worst points lie at the same SRAM, whose power comes
+from its typical view, so the block's drop is an estimate in that respect.
 
 
 Hand-off views
@@ -406,16 +420,17 @@ The SDC files carry the block's own boundary assumptions (the ``buf_4`` drivers,
 reference pins inside the block for the mean clock arrival). They are meant for timing the block on
 ``esc.v`` and its SPEF, not for merging into the chip's constraints.
 
-``make handoff-check`` reads the views back, and we ran it on copies of run 011's views. The LEF
-was read with each of the three models in a top that holds ``esc`` as one instance, placed as a
-firm macro in a die 50 um larger on every side. All 454 signal pins and both supply pins agreed
-between the abstract, each model and the netlist, and every data pin except ``test_mode`` and
-``scan_en`` had a timing path across the macro. Each SDC was read on ``esc.v`` with the kit's
-views and left no warning, so no object went unmatched. On this machine a model session took 2 to
-6 s and an SDC session 4 to 6 s, 19 to 30 s for all five, and the planted faults about 10 s.
-``make handoff-check-faults`` removes ``reg_ack`` from a
-copy of the abstract and of the ss model and adds a delay on a port that the block lacks to a copy
-of the functional SDC, and each read-back failed on its copy.
+``make handoff-check`` reads the views back, and it was run on run 021's views. The LEF was read
+with each of the three models in a top that holds ``esc`` as one instance, placed as a firm macro
+in a die 50 um larger on every side. All 454 signal pins and both supply pins agreed between the
+abstract, each model and the netlist, and every data pin except ``test_mode`` and ``scan_en`` had a
+timing path across the macro. Each SDC was read on ``esc.v`` with the kit's views and left no
+warning, so no object went unmatched. On this machine a model session took 1.2 to 1.5 s and an SDC
+session 2.6 to 2.8 s, about 10 s for all five. ``make handoff-check-faults`` removes ``reg_ack``
+from a copy of the abstract and of the ss model and adds a delay on a port that the block lacks to
+a copy of the functional SDC. On run 021's views each planted fault was caught, since the pin
+comparison failed on both copies without ``reg_ack`` and the SDC copy drew a warning for the
+missing port. The three took about 4 s.
 
 
 What was not checked
@@ -423,9 +438,9 @@ What was not checked
 
 - The SRAMs have a typical view only, derated by 10% each way in every corner. Every slack through
   a macro is an estimate: the thread reads on port 1 in half a cycle, the port-0 read data, and
-  setup and hold at the macro pins. The worst setup paths of run 011 at tt and ff
-  (``u_read_mailbox_ram.u_sram/dout1``, 2.291 ns and 3.291 ns) and in the shift mode at ss
-  (13.787 ns) run through a macro and are estimates. No pin figure in these notes passes through a
+  setup and hold at the macro pins. The worst setup paths of run 021 at tt and ff
+  (``bank[1].u_bank.u_sram/dout1``, 2.154 ns and 3.199 ns) and in the shift mode at ss
+  (13.852 ns) run through a macro and are estimates. No pin figure in these notes passes through a
   macro, since the register port registers its data on both sides.
 - The IR drop is static only, at tt and with the workload's activity. Dynamic drop was not
   analysed, electromigration was not held to a rule, and the SRAM share of the power rests on their
@@ -439,9 +454,9 @@ What was not checked
   count the gates behind them.
 - The model lists VDD and VSS as plain inputs without arcs. A chip netlist that leaves them
   unconnected may be flagged by the chip's tools.
-- The GDS and SPEF were not read back by ``make handoff-check``. The GDS of run 011 has 57 DRC
-  violations and 10 LVS shorts, density was not checked, and 261 nets break the antenna rule
-  inside the block (signoff/pending).
+- The GDS and SPEF were not read back by ``make handoff-check``. In the GDS of run 021 the
+  sign-off found no DRC violation, no short or open in the routing or in LVS (the SRAMs unchecked
+  inside) and no net over the antenna rule. Density was not checked.
 - The read-back timed the models without chip wiring, without OCV and with the clocks either at the
   pins or ideal. It checks that the views read and time together, and the block's sign-off remains
   the timing reference.
