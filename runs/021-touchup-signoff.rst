@@ -89,5 +89,10 @@ What it leaves
 - Setup at ss misses by 1.27 ns on the threads' register read. The ECO passes size it to within
   0.3 ns and their reroutes take it back, by detours of a few nets in the congested DC unit.
 - 90 slew and 5 capacitance pins at ss, on those same detoured nets.
+  ``u_dc._05824_`` (144 um between its pins) has 84 guides over 345 x 310 um. A trial on run
+  021's touch-up database took its wires off, disconnected and reconnected a pin inside an
+  incremental global route, and found the guides unchanged; whether the router took the same
+  detour or did not route the net again was not told apart. ``global_route`` also offers
+  ``-critical_nets_percentage`` and ``-resistance_aware``, which the ECO's reroute has not tried.
 - ``clk_core`` insertion delay 5.525 ns and skew 1.205 ns at ss, against 3.5 ns and 0.6 ns.
 - A tie cell with an antenna diode makes the ECO stage replace every tie cell (runs/020).
