@@ -92,7 +92,11 @@ What it leaves
   ``u_dc._05824_`` (144 um between its pins) has 84 guides over 345 x 310 um. A trial on run
   021's touch-up database took its wires off, disconnected and reconnected a pin inside an
   incremental global route, and found the guides unchanged; whether the router took the same
-  detour or did not route the net again was not told apart. ``global_route`` also offers
-  ``-critical_nets_percentage`` and ``-resistance_aware``, which the ECO's reroute has not tried.
+  detour or did not route the net again was not told apart. Two trials ran the first ECO pass on
+  run 020's routed database up to its reroute with ``global_route -end_incremental`` given
+  ``-critical_nets_percentage 10`` or ``-resistance_aware``. They left 70 and 71 touched nets with
+  guides over 50 um beyond their pins, worst 549.2 um, as run 020 had without them (70, 549.2 um),
+  so neither option changes the incremental reroute here. The detours point to the DC unit's
+  congestion itself, which the placement has to relieve.
 - ``clk_core`` insertion delay 5.525 ns and skew 1.205 ns at ss, against 3.5 ns and 0.6 ns.
 - A tie cell with an antenna diode makes the ECO stage replace every tie cell (runs/020).
