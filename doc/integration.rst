@@ -12,7 +12,12 @@ The die outline is fixed. The floorplan inside it, the clock tree and the ECO st
 the routed layout are still being changed in timing closure, so every position, delay and drop
 below is quoted from the run that measured it, run 021, unless another source is named. Run 021 is
 run 020's build completed with the touch-up stage, which moved one cell and routed its four nets
-again. The chip should take the figures from the views of the run it integrates, which are listed
+again. Release 1.0 comes from run 022, a clean ``make signoff`` of the same stage inputs. It made
+the same placed and routed database as run 020, so the pins, bands, scan chains and feed points
+below hold for it unchanged; its ECO stage came out otherwise, so its timing, slew and clock
+figures differ a little from run 021's. They have not been quoted here one by one: the run 022
+record gives its sign-off and clock report figures (setup -0.993 ns at ss, hold +0.058 ns at ff,
+clk_core insertion 5.526 ns and skew 1.204 ns at ss). The chip should take the figures from the views of the run it integrates, which are listed
 at the end of these notes. Limits called the specification's are those of the esc frame-processing
 block specification and the esc interface document, which also give the function behind every pin.
 

@@ -233,3 +233,15 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 27 checks pass; slack and electrical open; 73,298 cells, 56.3% of the core; clk_core
        insertion 5.525 ns, skew 1.205 ns
      - 021-touchup-signoff.rst
+   * - 022
+     - 65ef719 (clean checkout, empty build; the stage inputs of 72b4d5a)
+     - make signoff in one piece; SIGNOFF OPEN
+     - -0.993 (sign-off; -1.01 and -1.00 after each ECO pass)
+     - -6.09 (sign-off)
+     - +0.058 (sign-off)
+     - 666
+     - clean
+     - 27 checks pass; slack and electrical open (99 slew, 5 capacitance pins at ss); the same
+       routed database as run 020, then another ECO result; clk_core insertion 5.526 ns, skew
+       1.204 ns
+     - 022-clean-make-signoff.rst

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_021.png)
+![routed layout, met1 to met4](runs/esc_routed_022.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -18,31 +18,29 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Not signed off. Release 1.0 (tag `v1.0`, notes in [doc/release-1.0.rst](doc/release-1.0.rst))
-goes out from the best routed database, that of runs 020 and 021, after four `make signoff`
-attempts from a clean checkout (runs 011, 016, 019 and 020). The RTL is frozen (commit fd415b7,
-see the plan's RTL freeze section) and passes its testbench with 99.3% line and 98.6% branch
-coverage.
+goes out from run 022, one `make signoff` from a clean checkout with an empty build, after five
+such attempts (runs 011, 016, 019, 020 and 022). The RTL is frozen (commit fd415b7, see the plan's
+RTL freeze section) and passes its testbench with 99.3% line and 98.6% branch coverage.
 
-Run 021 ended `SIGNOFF OPEN`: 27 checks pass, among them routing, antenna, DRC, LVS, the power
+Run 022 ended `SIGNOFF OPEN`: 27 checks pass, among them routing, antenna, DRC, LVS, the power
 grid, static IR drop, clock slew and hold in both modes; slack and electrical are open. Setup at ss
-misses by 1.270 ns on the threads' register read (28 of 16,277 endpoints, TNS -6.51 ns), and 90
+misses by 0.993 ns on the threads' register read (23 of 16,277 endpoints, TNS -6.09 ns), and 99
 pins at ss are over the slew limit and 5 over capacitance, on a few nets that the ECO stage's
 reroutes detoured in the congested DC unit. Our clock report fails on `clk_core`: insertion
-5.525 ns and skew 1.205 ns at ss, against 3.5 ns and 0.6 ns. Every open item stands in
+5.526 ns and skew 1.204 ns at ss, against 3.5 ns and 0.6 ns. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and the run records are in
 [runs/](runs/README.rst).
 
-Run 020 was the first `make signoff` on this machine, and its stages, views, sign-off run and own
-checks add up to about 2 h 50 min at 14 threads. Run 021 continued its build with the new touch-up
-stage, which cleared the one short that the route and both ECO passes had left. Every stage input of
-the tag is that of runs 020 and 021, so a clean `make signoff` of the tag at 14 threads should give
-their database; it has not been run in one piece.
+Run 022's stages, views, sign-off run and own checks took 188 minutes at 14 threads, with trials
+running beside it; run 020 took about 2 h 50 min alone. Up to the routed database run 022 made the
+same files as run 020. The ECO stage's incremental global route did not repeat, so the ECO stage
+and everything after it differ from runs 020 and 021 (runs/022).
 
 Run 017 tried five clk_core trees against the insertion bound. The latest sink on global-route
 parasitics went from 5.34 to 5.01 ns at best, but setup after the global-routing stage's repair
 went from -0.27 to -0.64 ns with that tree, so the flow keeps run 016's tree.
 
-The picture shows met1 to met4 of the GDS of run 021: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 022: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -54,25 +52,25 @@ gave 46,746 cells with the lookahead mapping (run 008) and gives 47,038 with the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 021 (91c766e) |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 021 (91c766e) |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 021 (91c766e) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 021 (91c766e) |
-| coverage, lines and branches | at least 90% each | 99.3%, 98.6% | signoff coverage, 021 (91c766e) |
-| setup at ss, both modes | met | **missed**: -1.270 ns (func, thread[2] treg_addr[2] to `u_regs.treg_rdata[21]`, 28 of 16,277 endpoints, TNS -6.51 ns); -0.286 ns after the second ECO pass's sizing, before its reroute | signoff slack, 021 (91c766e); make eco, 020 (fdea373) |
-| hold at ff, both modes | met | met, +0.061 ns (`flash_in[55]`), outputs included | signoff slack, 021 (91c766e) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 90 slew pins and 5 capacitance pins at ss, worst 2.557 ns on `u_dc._05824_` | signoff electrical, 021 (91c766e) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed**: 5.525 ns and 1.205 ns at ss on extracted parasitics; 2.043 ns and 0.412 ns at ff; 5.006 ns at best on global-route parasitics among five trees (017) | make reports, 021 (91c766e); runs/017 |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.761 ns; skew at most 0.343 ns on the rx clocks and 0.169 ns on tx_clk at ss | make reports, 021 (91c766e) |
-| clock slew at tt | at most 150 ps | 126.6 ps at worst | signoff clocks, 021 (91c766e) |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.937 ns and 6.467 ns at ss, all 16 buses | make reports, 021 (91c766e) |
-| global routing overflow | none | **missed**: 666 tracks (met1 223, met2 103, met3 310, met4 30); detailed routing converged despite it | make grt, 020 (fdea373) |
-| detailed routing and antennas | no markers | none after the touch-up stage; 21 after the route's twenty rounds, 3 after the ECO stage; no antenna net | signoff routing and antenna, 021 (91c766e); make route, make eco, 020 (fdea373) |
-| static IR drop | at most 3% per rail | 0.278% (5.0 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 021 (91c766e) |
-| power at tt | none | 91.0 mW, 48.9 mW of it in the SRAMs (estimate) | signoff power, 021 (91c766e) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 021 (91c766e) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 47,032 | signoff size, 021 (91c766e) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 55.2% of it in cells and macros after routing (73,298 cells) | make reports, 021 (91c766e) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 022 (65ef719) |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 022 (65ef719) |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 022 (65ef719) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 022 (65ef719) |
+| coverage, lines and branches | at least 90% each | 99.3%, 98.6% | signoff coverage, 022 (65ef719) |
+| setup at ss, both modes | met | **missed**: -0.993 ns (func, thread[2] treg_addr[0] to `u_regs.treg_rdata[21]`, 23 of 16,277 endpoints, TNS -6.09 ns) | signoff slack, 022 (65ef719) |
+| hold at ff, both modes | met | met, +0.058 ns, outputs included | signoff slack, 022 (65ef719) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 99 slew pins and 5 capacitance pins at ss, worst 2.274 ns on `u_dc._04063_`; 22 slew pins at tt, 10 at ff | signoff electrical, 022 (65ef719) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed**: 5.526 ns and 1.204 ns at ss on extracted parasitics; 2.044 ns and 0.411 ns at ff; 5.006 ns at best on global-route parasitics among five trees (017) | make reports, 022 (65ef719); runs/017 |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.762 ns; skew at most 0.343 ns on the rx clocks and 0.170 ns on tx_clk at ss | make reports, 022 (65ef719) |
+| clock slew at tt | at most 150 ps | 127.2 ps at worst | signoff clocks, 022 (65ef719) |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 0.937 ns and 6.467 ns at ss, all 16 buses | make reports, 022 (65ef719) |
+| global routing overflow | none | **missed**: 666 tracks (met1 223, met2 103, met3 310, met4 30); detailed routing converged despite it | make grt, 022 (65ef719), as in 020 |
+| detailed routing and antennas | no markers | none after the touch-up stage; 21 after the route's twenty rounds, 4 after the ECO stage; no antenna net | signoff routing and antenna, make route, make eco, 022 (65ef719) |
+| static IR drop | at most 3% per rail | 0.278% (5.0 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 022 (65ef719) |
+| power at tt | none | 91.0 mW, 48.9 mW of it in the SRAMs (estimate) | signoff power, 022 (65ef719) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 022 (65ef719) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 47,032 | signoff size, 022 (65ef719) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 55.2% of it in cells and macros after routing (73,314 cells) | make reports, 022 (65ef719) |
 
 ## Layout of the repository
 
@@ -120,7 +118,7 @@ missing file was ABC's own output in its temporary folder), which it never did a
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 and 021 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8` |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 to 022 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8` |
 
 Build results go to build/, which may be a link to a cache folder.
 
