@@ -10,8 +10,9 @@
 # -0.286 to -1.27 ns over the second (runs/021). A net that existed before the ECO was routed
 # within its old guides by the detailed router, so those guides are taken back where the reroute
 # gave it a detour and they still reach all its pins. The detailed router then joins a pin that
-# moved by a few microns to the nearest guide itself. A detoured net that has no such guides gets
-# guides over its pins' box (eco_guides_box below).
+# moved by a few microns to the nearest guide itself. A detoured net that has no such guides keeps
+# its new ones: guides over its pins' box instead left 42 routing violations in the congested DC unit
+# after both passes (runs/023).
 
 # A detour: guides that reach more than this far beyond the box of the net's cells (um)
 set eco_guides_detour 20.0
@@ -19,13 +20,6 @@ set eco_guides_detour 20.0
 set eco_guides_gain 10.0
 # Every pin must lie within this distance of an old guide (um): about one routing cell
 set eco_guides_reach 10.0
-# A detoured net without compact old guides that reach its pins (a net that the repair made, one
-# whose loads it split, or one that the first global route had sent round already) gets one guide
-# a layer over the routing cells of its pins' box, li1 to met4, when that box is no wider or taller
-# than this (um). The detailed router then finds its way inside the box on the real tracks, where
-# the global router's overflow counts made it go round.
-set eco_guides_box 150.0
-
 # Guides of signal nets: a dict from net name to a list of {layer via_layer xl yl xh yh congested
 # connected_to_term jumper}. With an empty list, all signal nets.
 proc eco_guides_snapshot {block {nets {}}} {
@@ -97,18 +91,11 @@ proc eco_guides_distance {box boxes} {
 # detour that the old ones do not, and that the old ones still reach. Writes one line a net to
 # $file and returns the number of nets.
 proc eco_guides_restore {block snapshot nets file} {
-  global eco_guides_detour eco_guides_gain eco_guides_reach eco_guides_box
+  global eco_guides_detour eco_guides_gain eco_guides_reach
   set units [$block getDbUnitsPerMicron]
   set restored {}
-  set boxed {}
   set far 0
-  set tech [[$block getDb] getTech]
-  set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
   dict for {name net} $nets {
-    unset -nocomplain old_boxes
     if {[$net getSigType] eq "CLOCK"} continue
     set guides [$net getGuides]
     if {[llength $guides] == 0} continue
@@ -137,30 +124,7 @@ proc eco_guides_restore {block snapshot nets file} {
         set old shorter
       }
     }
-    # the pins' box on the routing-cell grid
-    set xs {}; set ys {}
-    foreach pin $pins { lassign $pin a b c d; lappend xs $a $c; lappend ys $b $d }
-    set xl [tcl::mathfunc::min {*}$xs]; set xh [tcl::mathfunc::max {*}$xs]
-    set yl [tcl::mathfunc::min {*}$ys]; set yh [tcl::mathfunc::max {*}$ys]
-    set small [expr {($xh - $xl) <= $eco_guides_box * $units && ($yh - $yl) <= $eco_guides_box * $units}]
-    if {$old ne "compact" && !$small && $old eq ""} { incr far; continue }
-    if {$old ne "compact" && $small} {
-      set gxl [lindex $grid_x 0]; foreach x $grid_x { if {$x <= $xl} { set gxl $x } }
-      set gyl [lindex $grid_y 0]; foreach y $grid_y { if {$y <= $yl} { set gyl $y } }
-      set gxh ""; foreach x $grid_x { if {$x > $xh} { set gxh $x; break } }
-      set gyh ""; foreach y $grid_y { if {$y > $yh} { set gyh $y; break } }
-      if {$gxh eq ""} { set gxh [[$block getDieArea] xMax] }
-      if {$gyh eq ""} { set gyh [[$block getDieArea] yMax] }
-      foreach guide $guides { odb::dbGuide_destroy $guide }
-      foreach layer $layers via_layer [lrange $layers 1 end] {
-        if {$via_layer eq ""} { set via_layer $layer }
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gxl $gyl $gxh $gyh] 0]
-        $guide setIsConnectedToTerm [expr {[$layer getName] eq "li1"}]
-      }
-      lappend boxed [list $name $new_over [expr {($gxh - $gxl) / double($units)}] [expr {($gyh - $gyl) / double($units)}] \
-        [llength $new_boxes] [expr {[info exists old_boxes] ? [format %.1f $reach] : "none"}]]
-      continue
-    }
+    if {$old eq ""} { incr far; continue }
     foreach guide $guides { odb::dbGuide_destroy $guide }
     foreach entry [dict get $snapshot $name] {
       lassign $entry layer via_layer xl yl xh yh congested term jumper
@@ -174,13 +138,9 @@ proc eco_guides_restore {block snapshot nets file} {
   set channel [open $file w]
   puts $channel [format "%-40s %10s %10s %7s %7s %9s" net "new (um)" "old (um)" guides "old" "pin (um)"]
   foreach entry $restored { puts $channel [format "%-40s %10.1f %10.1f %7d %7d %9.1f" {*}$entry] }
-  puts $channel ""
-  puts $channel [format "%-40s %10s %10s %10s %7s %9s" "net (guides over its pins' box)" "new (um)" "width" "height" guides "pin (um)"]
-  set boxed [lsort -real -decreasing -index 1 $boxed]
-  foreach entry $boxed { puts $channel [format "%-40s %10.1f %10.1f %10.1f %7d %9s" {*}$entry] }
   close $channel
   puts "eco: of the rerouted nets whose new guides reached over $eco_guides_detour um beyond their cells,\
-    [llength $restored] took their old guides back, [llength $boxed] got guides over their pins' box and\
-    $far kept the new ones (clock nets left as they are; $file)"
-  return [expr {[llength $restored] + [llength $boxed]}]
+    [llength $restored] took their old guides back and $far kept the new ones (clock nets left as\
+    they are; $file)"
+  return [llength $restored]
 }

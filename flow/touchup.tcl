@@ -73,7 +73,14 @@ foreach inst $moved {
       break
     }
   }
-  if {!$placed} { error "touchup: no other site found for [$inst getName]" }
+  if {!$placed} {
+    # a cell with no free site nearby stays where it is, and its nets are routed again all the same
+    # (run 023: u_arbiter._07632_)
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    puts "touchup: no other site found for [$inst getName], it stays where it is"
+    continue
+  }
   $inst setPlacementStatus LOCKED
   puts [format "touchup: %s (%s) moved from %.2f %.2f to %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($units)}] [expr {$y / double($units)}] [expr {$new_x / double($units)}] [expr {$new_y / double($units)}]]
@@ -100,7 +107,7 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -allow_congestion
-puts "touchup: [llength $moved] cells moved, [dict size $nets] nets routed again"
+puts "touchup: [llength $moved] cells at the violations taken up, [dict size $nets] nets routed again"
 
 detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_touchup_drc.rpt -verbose 1
 set antenna_nets [check_antennas -report_file $flow_build/5_touchup_antennas.rpt]
