@@ -245,3 +245,15 @@ record says otherwise; hold is at ff n40C 1.95 V.
        routed database as run 020, then another ECO result; clk_core insertion 5.526 ns, skew
        1.204 ns
      - 022-clean-make-signoff.rst
+   * - 023
+     - 1bfb762 (run 020's build up to the routed database)
+     - ECO stage with the routed database's guides for detoured nets and box guides; two trials
+       before it
+     - -0.15 (extraction after the ECO; -0.26 after pass 1)
+     - -0.96 (extraction after the ECO)
+     - +0.10 (extraction after the ECO)
+     - 666
+     - not run
+     - 42 routing violations after the ECO; touch-up stopped on a cell without a free site; no
+       sign-off; 64 slew pins, no capacitance pin at ss
+     - 023-eco-guides.rst
