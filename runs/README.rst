@@ -257,3 +257,15 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 42 routing violations after the ECO; touch-up stopped on a cell without a free site; no
        sign-off; 64 slew pins, no capacitance pin at ss
      - 023-eco-guides.rst
+   * - 024
+     - 356928c (run 020's build up to the routed database)
+     - ECO stage with the routed database's guides for detoured nets, no boxes; touch-up;
+       SIGNOFF OPEN (27 pass; slack -0.935 ns, TNS -3.71 ns, 73 slew and 3 capacitance pins)
+     - -0.94 (extraction after the ECO; -0.88 after pass 1)
+     - -3.62 (extraction after the ECO)
+     - +0.10 (extraction after the ECO)
+     - 666
+     - clean
+     - 50 routing violations after the ECO, none after the touch-up stage; 75 slew and 3
+       capacitance pins at ss after the ECO; the change was taken out again (f2bee48)
+     - 024-eco-old-guides.rst

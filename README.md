@@ -36,6 +36,14 @@ running beside it; run 020 took about 2 h 50 min alone. Up to the routed databas
 same files as run 020. The ECO stage's incremental global route did not repeat, so the ECO stage
 and everything after it differ from runs 020 and 021 (runs/022).
 
+Runs 023 and 024 continued the same routed database with an ECO stage that gives a detoured net
+its guides of the routed database back (and, in run 023, guides over its pins' box). Setup at ss
+after the ECO stage came out at -0.15 ns and -0.94 ns, against -1.00 ns in run 022, with 42 and 50
+routing violations left to the touch-up stage. Run 023's touch-up stage stopped; run 024's
+cleared its violations, and its sign-off ended `SIGNOFF OPEN` with setup -0.935 ns at ss and 73
+slew and 3 capacitance pins. The flow keeps v1.0's reroute until repeated runs tell the change
+from the spread of the incremental global route (runs/023, runs/024).
+
 Run 017 tried five clk_core trees against the insertion bound. The latest sink on global-route
 parasitics went from 5.34 to 5.01 ns at best, but setup after the global-routing stage's repair
 went from -0.27 to -0.64 ns with that tree, so the flow keeps run 016's tree.
