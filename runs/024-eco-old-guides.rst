@@ -109,6 +109,6 @@ Sign-off
      - pass
      - pass (IR 0.278%, clock slew 127.2 ps, 91.0 mW)
 
-The own checks of run 024 had not ended when this record was written, and are not reported here.
-Run 024's build is at a commit whose ECO stage is no longer the flow's, so runs/signoff.csv and the
+Every own check ran and passed, with its planted faults caught, except the clock report:
+``clk_core`` insertion 5.526 ns and skew 1.206 ns at ss, as in run 022. Run 024's build is at a commit whose ECO stage is no longer the flow's, so runs/signoff.csv and the
 README keep run 022's figures.
