@@ -1,6 +1,7 @@
 # esc electrical and timing repair on the routed database, then antenna repair
 source flow/common.tcl
 source flow/routing.tcl
+source flow/eco_guides.tcl
 
 set stage_start [clock seconds]
 set step_start $stage_start
@@ -48,6 +49,12 @@ lassign [open_nets $block] unguided unwired
 if {$unguided} { error "eco: $unguided nets have no global route" }
 if {$unwired} { error "eco: $unwired nets have no wires, the database is not routed" }
 step_done read
+
+# Guides of the routed database, which a rerouted net takes back where its new ones make a detour
+# (flow/eco_guides.tcl)
+set guides_before [eco_guides_snapshot $block]
+puts "eco: guides of [dict size $guides_before] signal nets kept"
+step_done guides
 
 # Cells and connections before repair
 proc net_pins {net} {
@@ -484,12 +491,9 @@ dict for {name net} $touched {
 # The global route of this floorplan ends with overflow, so the reroute may end congested too and
 # the detailed router resolves what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/${eco_name}_congestion.rpt
+eco_guides_restore $block $guides_before $touched $flow_build/${eco_name}_guides.rpt
 lassign [open_nets $block] unguided unwired
 
-# Taking the routed database's guides back for nets that this reroute detours was tried and is not
-# in the flow: it ended the ECO stage with 42 and 50 routing violations where runs 020 and 022 had
-# 3 and 4, and its setup gain did not repeat (-0.15 ns in run 023, -0.94 ns in run 024, against
-# -1.00 ns in run 022; runs/023, runs/024).
 # Detours of the reroute: a touched net whose guides reach more than 50 um beyond its pins' box on
 # any side. In run 016 the reroute took the net of a buf_2 on the worst path (rebuffer18023) from
 # 13 guides within its pins' 14 x 97 um box to 176 guides over 221 x 380 um round the congestion
@@ -561,7 +565,17 @@ puts "eco: antenna round $antenna_round: $antenna_nets nets over the antenna rul
 step_done check_antennas
 while {$antenna_nets > 0 && $antenna_round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {
   incr antenna_round
+  set guides_before [eco_guides_snapshot $block]
   repair_antenna_round $block $antenna_round 1
+  # the nets that the repair changed have lost their wires, and its own reroute gave them guides
+  set antenna_rerouted [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      dict set antenna_rerouted [$net getName] $net
+    }
+  }
+  eco_guides_restore $block $guides_before $antenna_rerouted \
+    $flow_build/${eco_name}_guides_antenna_$antenna_round.rpt
   detailed_route -droute_end_iter $::env(FLOW_ECO_ROUNDS) \
     -output_drc $flow_build/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
   set antenna_nets [check_antennas -report_file $flow_build/${eco_name}_antennas_$antenna_round.rpt]

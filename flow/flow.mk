@@ -155,7 +155,7 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco_guides.tcl flow/eco.tcl \
 	  flow/eco_extract.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
 
