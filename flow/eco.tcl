@@ -192,12 +192,13 @@ step_done parasitics
 # The threads' register read (treg_addr in each thread, through the DC unit's read multiplexers, to
 # u_regs.treg_rdata) is the worst path at every stage: -0.84 ns on run 016's routed database, and
 # -0.52 ns after the ECO's sizing, while every path that starts at a treg_rdata flop had 7.7 ns or
-# more to spare there (runs/018). The capture clock of the 32 treg_rdata flops is therefore made
-# later: on each clock leaf net that reaches them, a delay cell and a clkbuf_8 go in ahead of those
-# flops' clock pins alone. The hold repair below mends their data and scan inputs. A clkbuf_4 leaf
-# that drove seven flops gave them a 171.6 ps clock transition at tt, over the 150 ps limit of
-# the sign-off's clocks item (runs/019); the clkbuf_8 has twice its drive for 1.8 fF more load
-# on the delay cell.
+# more to spare there (runs/018). The capture clock of the read registers is therefore made later
+# (since the register file registers the DC unit's byte apart from the other units', these are the
+# 64 treg_rdata_dc_q and treg_rdata_units_q flops): on each clock leaf net that reaches them, a
+# delay cell and a clkbuf_8 go in ahead of those flops' clock pins alone. The hold repair below
+# mends their data and scan inputs. A clkbuf_4 leaf that drove seven flops gave them a 171.6 ps
+# clock transition at tt, over the 150 ps limit of the sign-off's clocks item (runs/019); the
+# clkbuf_8 has twice its drive for 1.8 fF more load on the delay cell.
 # The delay stays within the spread that the tree has already: the flops' clock may arrive no later
 # than clk_core's latest other sink at ss, so that neither the skew nor the insertion delay that the
 # clock report measures over all sinks grows. A leaf net whose flops arrive less than 0.5 ns
@@ -209,8 +210,9 @@ set useful_skew_delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybu
 set useful_skew_least 0.5
 
 proc treg_clock_pins {} {
+  # the register file's read registers: treg_rdata_dc_q and treg_rdata_units_q, 32 each
   set flops [get_cells {u_regs.treg_rdata*}]
-  if {[llength $flops] != 32} { error "eco: [llength $flops] treg_rdata flops found, not 32" }
+  if {[llength $flops] != 64} { error "eco: [llength $flops] treg_rdata flops found, not 64" }
   set pins {}
   foreach flop $flops {
     set clock_pin ""

@@ -1,7 +1,7 @@
 // Core register file on the register bus. It holds identity, station address, DL and AL control
 // and status, event masks and requests, error counters and PHY link, and answers the four thread
 // byte ports and the host word port. Read data of the other register-bus units is ORed in here,
-// and each thread gets its byte registered one cycle after its request.
+// and each thread gets its byte one cycle after its request, from registers.
 module esc_regs #(
   parameter int WINDOWS = 8
 ) (
@@ -287,19 +287,33 @@ module esc_regs #(
     assign window_host_data[w+1] = window_host_data[w] | window_hreg_rdata[w];
   end
 
-  // Thread read data, ORed over the units and registered
+  // Thread read data, registered in two parts and ORed after the registers
+  // The DC unit's byte comes from its read multiplexers at the east end of the band and was the
+  // one path class that missed setup at sign-off (thread treg_addr through the DC unit to the
+  // register file, -0.993 ns at ss in run 022). It is registered as it arrives, and the other
+  // units' bytes are ORed and registered beside it; the OR of the two registers lies on the path
+  // to the thread's stage 6, which had 6.9 ns to spare at ss (run 024). Each thread still gets
+  // the OR of all units one cycle after its request.
+  logic [3:0][7:0] treg_rdata_dc_q;
+  logic [3:0][7:0] treg_rdata_units_q;
+
   for (genvar t = 0; t < 4; t++) begin : thread_port
     logic [7:0] collected;
 
     assign collected = read_byte(treg_addr[t], byte_q, error_count_q, underrun_count,
                                  al_event_request, flags)
-                     | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t] | dc_treg_rdata[t];
+                     | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t];
 
     always_ff @(posedge clk_core or negedge rst_n)
-      if (!rst_n)
-        treg_rdata[t] <= '0;
-      else
-        treg_rdata[t] <= collected;
+      if (!rst_n) begin
+        treg_rdata_units_q[t] <= '0;
+        treg_rdata_dc_q[t] <= '0;
+      end else begin
+        treg_rdata_units_q[t] <= collected;
+        treg_rdata_dc_q[t] <= dc_treg_rdata[t];
+      end
+
+    assign treg_rdata[t] = treg_rdata_units_q[t] | treg_rdata_dc_q[t];
   end
 
   // Host read data, ORed over the units; host_port registers it
