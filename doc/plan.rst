@@ -438,6 +438,18 @@ routing, so the tree keeps a repeater on each trunk wire over 800 um
 sinks arrive at 4.16 to 5.34 ns on global-route parasitics before repair (runs 015 and 016).
 Global routing stretches trunk and tip nets to two to four times their placed length round the
 central band, which is most of the 0.6 to 1.0 ns that it adds over the placement estimate.
+
+A gate's leaves can lie far apart: the latest sink of run 024, 5.526 ns on extraction, was one
+of thread[3]'s entry registers, whose gate drove four leaves up to 800 um apart through the
+``clkbuf_16`` beside it, on 3.2 mm of wire at 1.07 ns of slew, 1.73 ns behind the gate, and
+balancing holds every node back to the latest. Copies of such gates, one at the middle of each
+far group of leaves as a node of its own, took the balanced nodes 0.38 ns earlier and the
+register clock pins' spread on global-route parasitics from 1.02 to 0.70 ns (run 025). On the
+routed extraction of run 025 the tree still spread over about 1 ns, the threads' clocks now late
+against the DC unit's and the host port's, and the level-1 trunk wires, at 755 um under the
+repeater spacing, lost their repeaters and broke the slew limit; setup at ss came out at
+-0.64 ns after the ECO stage. The copies are therefore not in the flow (branch
+``clock-copies``).
 Inverting trunk repeaters with branch buffers under wide gates took the latest sink to 5.01 ns,
 but setup after the global-routing stage's repair went from -0.27 to -0.64 ns; copies of the
 wide gates, 64 tips, balancing again on global-route parasitics and the other global router did
@@ -449,8 +461,10 @@ of their own, and the leaves are balanced with delay cells as ``clk_core``'s nod
 spread on global-route parasitics (run 015).
 
 The threads' register read, from each thread's ``treg_addr`` through the DC unit's read
-multiplexers to the register file's 32 ``treg_rdata`` flops, is the worst path at every stage from
-run 014 on, while each path that starts at those flops has 7.7 ns or more to spare. The ECO stage
+multiplexers to the register file's 32 ``treg_rdata`` flops, was the worst path at every stage from
+run 014 to run 024, while each path that starts at those flops had 7.7 ns or more to spare. Since
+037d917 the register file registers the DC unit's byte and the other units' ORed bytes in two
+sets of 32 flops and ORs them after the registers (RTL freeze section). The ECO stage
 therefore delays their capture clock on purpose (useful skew): on each clock leaf net that
 reaches them, a ``clkbuf_8`` and a ``clkdlybuf4s50_1`` go in ahead of those flops' clock pins
 alone, and the stage's hold repair mends the data and scan inputs behind them. The leaf was a
@@ -814,3 +828,13 @@ sized at 46% starting utilization the die is now 2,572.32 x 1,732.64 um and the 
 the netlist, so a later netlist moves utilization, not the die. The prefix mapping of the adds and
 compares (each kept as its own Kogge-Stone block) gives 0.5% more cell area than the lookahead
 mapping, 46.2% starting utilization.
+
+Changes to rtl/ after the freeze:
+
+- 037d917, ``esc_regs``: the threads' read data is registered in two parts, the DC unit's byte
+  (``treg_rdata_dc_q``) and the OR of the other units' bytes (``treg_rdata_units_q``), and each
+  thread's ``treg_rdata`` is the OR of the two registers. Reason: sign-off's slack report of
+  run 022, where every endpoint that missed setup at ss (23 of 16,277, worst -0.993 ns) was a
+  ``treg_rdata`` flop behind the DC unit's read multiplexers, while the paths from those flops
+  had 6.9 ns to spare (run 024). A thread still gets the OR of all units one cycle after its
+  request; the bench, coverage and mutants were run again on it and passed (runs/025).
