@@ -182,6 +182,8 @@ set tip_depth [llength $splits]
 # 700 um apart, and the sdlclkp_4 alone took up to 1.2 ns on such wires at the slow corner.
 set node_leaves [dict create]
 set nodes {}
+set copied_gates 0
+set gate_copies 0
 foreach gate $core_gates {
   set branch [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$branch getITerms] {
@@ -190,17 +192,61 @@ foreach gate $core_gates {
   }]
   set groups [split_to_load $sinks $leaf_budget]
   set name clock_gate[llength $nodes]
-  set leaves [drive_groups $groups $buffer_master $name]
-  dict set node_leaves $gate [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}]
-  if {[llength $leaves] > 1} {
-    lassign [[$gate findITerm GCLK] getAvgXY] found x y
-    set driver [lindex [drive_groups [list $leaves] $buffer_master ${name}_driver] 0]
-    place_cell [[lindex $driver 2] getInst] $x $y
-    set leaves [list $driver]
+  set all_leaves [drive_groups $groups $buffer_master $name]
+  # Gate copies
+  # The leaves of one gate can lie far apart: thread[3]'s entry gate drove four leaves over
+  # 825 um, through one clkbuf_16 beside the gate on 3.2 mm of wire, with 1.07 ns of slew and
+  # 5.526 ns of insertion at its registers at ss on extracted parasitics, the latest of clk_core
+  # (run 024). Balancing then holds every other node back to the latest one. Leaves over the
+  # branch budget are therefore split into groups as the free registers' are: the group nearest
+  # the gate stays on it, and every other group gets a copy of the gate (same clock, enable and
+  # test enable) at its middle, which joins the tree as a node of its own. On run 024's placed
+  # database, 23 gates got 41 copies; the balanced nodes went from 4.116 - 4.356 ns to 3.737 -
+  # 3.978 ns on placement estimates with 536 delay cells in place of 742, and the register clock
+  # pins from 4.128 - 5.143 ns to 3.876 - 4.576 ns on global-route parasitics (runs/025).
+  set branch_groups [split_to_load $all_leaves $branch_budget]
+  set nearest 0
+  if {[llength $branch_groups] > 1} {
+    lassign [[$gate findITerm GCLK] getAvgXY] found gx gy
+    set best ""
+    foreach group $branch_groups k [lsearch -all $branch_groups *] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      set d [expr {abs($cx - $gx) + abs($cy - $gy)}]
+      if {$best eq "" || $d < $best} { set best $d; set nearest $k }
+    }
+    incr copied_gates
+  } else {
+    set branch_groups [list $all_leaves]
   }
-  foreach leaf $leaves { [lindex $leaf 2] connect $branch }
-  lappend nodes [concat [pin_load [$gate findITerm CLK]] $tip_depth]
+  foreach group $branch_groups k [lsearch -all $branch_groups *] {
+    if {$k == $nearest} {
+      set owner $gate
+      set owner_net $branch
+    } else {
+      set owner [odb::dbInst_create $block $gate_master [$gate getName]_copy$k]
+      set owner_net [odb::dbNet_create $block [$branch getName]_copy$k]
+      $owner_net setSigType CLOCK
+      foreach pin {CLK GATE SCE} { [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      [$owner findITerm GCLK] connect $owner_net
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      place_cell $owner $cx $cy
+      incr gate_copies
+    }
+    set leaves $group
+    dict set node_leaves $owner [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}]
+    if {[llength $leaves] > 1} {
+      lassign [[$owner findITerm GCLK] getAvgXY] found x y
+      set driver [lindex [drive_groups [list $leaves] $buffer_master ${name}_${k}_driver] 0]
+      place_cell [[lindex $driver 2] getInst] $x $y
+      set leaves [list $driver]
+    }
+    foreach leaf $leaves { [lindex $leaf 2] connect $owner_net }
+    lappend nodes [concat [pin_load [$owner findITerm CLK]] $tip_depth]
+  }
 }
+puts "cts: $copied_gates clk_core gates with leaves over the branch budget, $gate_copies gate copies"
 
 # Free registers of clk_core
 # They get the same three stages as a gated branch: a clkbuf_2 where the gate would be, a
