@@ -21,6 +21,12 @@ clk_core insertion 5.526 ns and skew 1.204 ns at ss). The chip should take the f
 at the end of these notes. Limits called the specification's are those of the esc frame-processing
 block specification and the esc interface document, which also give the function behind every pin.
 
+These notes describe release 1.0. Main has changed since (run 025, runs/025): the register file
+now holds the threads' read data in 64 flops, ``u_regs.treg_rdata_dc_q`` and
+``u_regs.treg_rdata_units_q``, in place of the 32 ``u_regs.treg_rdata`` flops named below, and
+clk_core's tree has copies of wide clock gates (``*_copy*`` cells). Pins, bands, feed points and
+the outline are unchanged; the timing and clock figures below are not those of main.
+
 
 Pins
 ====

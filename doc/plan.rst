@@ -442,14 +442,16 @@ central band, which is most of the 0.6 to 1.0 ns that it adds over the placement
 A gate's leaves can lie far apart: the latest sink of run 024, 5.526 ns on extraction, was one
 of thread[3]'s entry registers, whose gate drove four leaves up to 800 um apart through the
 ``clkbuf_16`` beside it, on 3.2 mm of wire at 1.07 ns of slew, 1.73 ns behind the gate, and
-balancing holds every node back to the latest. Copies of such gates, one at the middle of each
-far group of leaves as a node of its own, took the balanced nodes 0.38 ns earlier and the
-register clock pins' spread on global-route parasitics from 1.02 to 0.70 ns (run 025). On the
-routed extraction of run 025 the tree still spread over about 1 ns, the threads' clocks now late
-against the DC unit's and the host port's, and the level-1 trunk wires, at 755 um under the
-repeater spacing, lost their repeaters and broke the slew limit; setup at ss came out at
--0.64 ns after the ECO stage. The copies are therefore not in the flow (branch
-``clock-copies``).
+balancing holds every node back to the latest. A gate whose leaves exceed the branch budget
+(0.10 pF, as for the free registers' branch buffers) therefore has them split into groups: the
+group nearest the gate stays on it, and each other group gets a copy of the gate, on the same
+clock, enable and test enable, at its middle, as a node of its own. A copy's enable has a longer
+way from its logic, which the repair after global routing takes in. In run 025, 21 gates got 37
+copies, and on the sign-off extraction clk_core's registers spread over 0.553 ns (4.850 to
+5.403 ns), within the 0.6 ns skew bound for the first time, against 1.206 ns in run 026 with the
+earlier tree. Insertion stays over its bound. The level-1 trunk wires, at 755 um now under the
+800 um repeater spacing, lost their repeaters and broke the slew limit at ss (1.18 ns at
+``clock_tree_0_0/A``); the spacing rule is open.
 Inverting trunk repeaters with branch buffers under wide gates took the latest sink to 5.01 ns,
 but setup after the global-routing stage's repair went from -0.27 to -0.64 ns; copies of the
 wide gates, 64 tips, balancing again on global-route parasitics and the other global router did

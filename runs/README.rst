@@ -269,3 +269,29 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 50 routing violations after the ECO, none after the touch-up stage; 75 slew and 3
        capacitance pins at ss after the ECO; the change was taken out again (f2bee48)
      - 024-eco-old-guides.rst
+   * - 026
+     - 4284c9f (run 024's build up to the routed database)
+     - ECO stage with old guides and box guides, as run 023, with the mended touch-up stage,
+       7 threads; SIGNOFF OPEN (27 pass; slack -0.155 ns, TNS -1.47 ns, 64 slew pins, none over
+       capacitance)
+     - -0.155 (sign-off)
+     - -1.47 (sign-off)
+     - +0.058 (sign-off)
+     - 666
+     - clean
+     - 4 routing violations after the ECO, none after the touch-up; clock report 5.528 ns and
+       1.206 ns; the box guides went back into the flow (d6774cd)
+     - 026-eco-boxes-again.rst
+   * - 025
+     - 5eb3f6d (empty build)
+     - make signoff with clk_core gate copies, the read data registered in parts and the box-guide
+       ECO stage, 8 threads, 173 min; SIGNOFF FAIL (26 pass; antenna failed on 2 nets; slack
+       -0.658 ns, 64 slew pins)
+     - -0.658 (sign-off); -0.27 after repair at global routing
+     - -6.48 (sign-off)
+     - +0.073 (sign-off)
+     - 181
+     - clean
+     - 0 routing violations after the route's 20 rounds; clock report: insertion 5.403 ns,
+       skew 0.553 ns (within its bound); main's stage inputs since 9137b6f
+     - 025-gate-copies-and-read-registers.rst
