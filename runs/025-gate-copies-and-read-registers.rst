@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 Run 025: copies of wide clock gates, and the read data registered in parts
-=====================================================================
+==========================================================================
 
 Two changes, each judged at the stage where it acts, then one ``make signoff`` from an empty
 build with both and with run 023's ECO guides (runs/026).
