@@ -322,8 +322,45 @@ What it decided
   query of run 026's final database on its sign-off extraction) and 11.32 ns in run 025: the
   placement of the new netlist drew it longer, while its clocks moved from 0.76 ns against it to
   0.57 ns. The host read (``u_host.address_q`` through the DC unit to ``u_host.reg_rdata``) had its
-  launching clock 0.66 ns after its capture. Run 027 (main without the gate copies, on run 025's
-  placement) is the comparison for the tree's share.
+  launching clock 0.66 ns after its capture. Run 027 (below), run 020's tree on run 025's placement, puts
+  the loss mostly in the placement.
 - **Antenna.** The ECO stage's third antenna round left two nets, and neither the ECO stage nor
   the touch-up stage stops on them; sign-off failed on them. The touch-up stage needs an antenna
   repair of its own, or the ECO stage more rounds, and a failure when nets remain.
+
+Run 027: main without the gate copies
+=====================================
+
+``make eco`` at 7 threads in a clone of c813713 (main with the box guides and the read
+registers, run 020's tree), from run 025's placed database (same stage inputs up to placement),
+beside run 025's sign-off. It was stopped by the end of the session in its second ECO pass, so it
+has no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 025 (gate copies)
+     - run 027 (run 020's tree)
+   * - tree stage
+     - 296 nodes, balanced 3.893 - 4.137 ns, 763 delay cells
+     - 259 nodes, balanced 4.221 - 4.464 ns, 925 delay cells, 3 trunk repeaters
+   * - global routing: overflow; setup at ss after repair
+     - 181; -0.27 ns, TNS -0.27 ns
+     - 194; -0.09 ns (``thread[1].u_thread.byte_count[11]``), TNS -0.12 ns
+   * - detailed routing after 20 rounds
+     - 0 violations, 2,410 s (8 threads)
+     - 2 violations, 2,740 s (7 threads)
+   * - setup at ss on the routed extraction
+     - -0.51 ns, TNS -14.91 ns
+     - -0.87 ns (``thread[0].u_thread.ethertype_high``), TNS -34.05 ns
+   * - after ECO pass 1: setup at ss; slew pins
+     - -0.62 ns, TNS -9.24 ns; 239
+     - -0.58 ns (``u_arbiter.bank_read[1].word[11]``), TNS -5.74 ns; 265
+   * - useful skew in pass 1
+     - none
+     - eight delay cells, bounded by the latest other sink at 5.215 ns
+
+On the same placement the earlier tree was worse on the routed extraction and about even after
+the first ECO pass, so run 025's loss against run 026 lies mostly in the new placement, not in
+the gate copies.

@@ -295,3 +295,14 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - 0 routing violations after the route's 20 rounds; clock report: insertion 5.403 ns,
        skew 0.553 ns (within its bound); main's stage inputs since 9137b6f
      - 025-gate-copies-and-read-registers.rst
+   * - 027
+     - c813713 (run 025's build up to placement)
+     - make eco with run 020's tree, the box guides and the read registers, 7 threads; stopped in
+       the second ECO pass at the end of the session
+     - -0.58 (extraction after ECO pass 1); -0.09 after repair at global routing
+     - -5.74 (after ECO pass 1)
+     - not measured
+     - 194
+     - not run
+     - 2 routing violations after 20 rounds; -0.87 ns on the routed extraction (run 025: -0.51)
+     - 025-gate-copies-and-read-registers.rst

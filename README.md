@@ -49,8 +49,9 @@ Run 025 has three changes against the release:
 Run 025's setup is 0.50 ns worse than run 026's: its new placement drew the threads' writes into
 the DC unit's time register 1.26 ns longer, and the host read has its launching clock 0.66 ns
 after its capture. Nine of its slew pins lie on clk_core's level-1 trunk wires, which fell under
-the repeater spacing with the gate copies and lost their repeaters. Run 027, main without the gate
-copies on run 025's placement, ran beside it and had reached detailed routing when this landed
+the repeater spacing with the gate copies and lost their repeaters. Run 027, run 020's tree on run 025's placement, was
+0.36 ns worse on the routed extraction and about even after the first ECO pass (-0.58 against
+-0.62 ns), so the loss lies mostly in the placement; it was stopped in its second ECO pass
 (runs/025).
 
 The picture shows met1 to met4 of the GDS of run 025: the port strip on the west edge, the flash
