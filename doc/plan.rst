@@ -451,7 +451,13 @@ copies, and on the sign-off extraction clk_core's registers spread over 0.553 ns
 5.403 ns), within the 0.6 ns skew bound for the first time, against 1.206 ns in run 026 with the
 earlier tree. Insertion stays over its bound. The level-1 trunk wires, at 755 um now under the
 800 um repeater spacing, lost their repeaters and broke the slew limit at ss (1.18 ns at
-``clock_tree_0_0/A``); the spacing rule is open.
+``clock_tree_0_0/A``), and a level-3 net of four wires reached 0.81 ns. A driver sees the wires
+to all its loads, so each level's repeater count now comes from the longest sum of one net's load
+wires in the level rather than from its longest single wire: on run 025's placement the level-1
+wires (1,537 um behind one driver) and the level-3 wires (1,510 um) get one repeater each, 19
+repeaters in all. On that placement's global route the sinks arrived at 4.340 to 4.937 ns against
+4.255 to 4.922 ns with the single-wire rule, with no global-routing repair in either (trial trT,
+an own script that routes the tree-stage database globally and reads the sink arrivals).
 Inverting trunk repeaters with branch buffers under wide gates took the latest sink to 5.01 ns,
 but setup after the global-routing stage's repair went from -0.27 to -0.64 ns; copies of the
 wide gates, 64 tips, balancing again on global-route parasitics and the other global router did
@@ -477,7 +483,13 @@ the paths from the flops kept 6.65 ns (trial, run 018). The skew bound counts ev
 delay stays within the spread that the tree has already: the flops' clock may arrive no later than
 clk_core's latest other sink at ss, and the delay cell steps down (clkdlybuf4s50_1 to clkbuf_1)
 until it does. Neither the skew nor the insertion delay of clk_core grows by it, and the gain
-shrinks as the tree's spread does.
+shrinks as the tree's spread does. Since 473000c ``host_port``'s 32 read data flops
+(``u_host.reg_rdata``) are treated the same way: the host's register read through the DC unit
+missed by 0.610 ns at sign-off in run 025, while the paths that start at those flops had 3.4 ns
+or more to spare, and the register port's acknowledge in cycle 2 (interface specification,
+Register port) leaves no room for a register stage. On run 025's routed database the ECO stage
+found their clock 0.21 to 0.32 ns before the latest sink, under the 0.5 ns at which the cells go
+in, so it added none there (trial ecoV).
 
 Only these signals cross between clocks:
 
