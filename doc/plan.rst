@@ -456,8 +456,8 @@ to all its loads, so each level's repeater count now comes from the longest sum 
 wires in the level rather than from its longest single wire: on run 025's placement the level-1
 wires (1,537 um behind one driver) and the level-3 wires (1,510 um) get one repeater each, 19
 repeaters in all. On that placement's global route the sinks arrived at 4.340 to 4.937 ns against
-4.255 to 4.922 ns with the single-wire rule, with no global-routing repair in either (trial trT,
-an own script that routes the tree-stage database globally and reads the sink arrivals).
+4.255 to 4.922 ns with the single-wire rule (trial trT: each global-routing stage's database,
+routed globally again by an own script that then reads the sink arrivals at ss).
 Inverting trunk repeaters with branch buffers under wide gates took the latest sink to 5.01 ns,
 but setup after the global-routing stage's repair went from -0.27 to -0.64 ns; copies of the
 wide gates, 64 tips, balancing again on global-route parasitics and the other global router did
