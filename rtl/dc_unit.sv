@@ -305,6 +305,8 @@ module dc_unit (
   // the processing unit, and arms the other ports for their next start of frame.
   logic            latch_write;
   logic [1:0]      latch_thread;
+  logic            unit_latch_q;
+  logic [1:0]      unit_latch_thread_q;
   logic [3:0]      armed_q;
   logic [3:0][31:0] port_time_q;
   logic [63:0]     unit_time_q;
@@ -344,9 +346,24 @@ module dc_unit (
     assign port_time_q[p] = value;
   end
 
+  // The processing unit's time is taken one cycle after the write, from registered select bits.
+  // The thread address decode into the 64 multiplexer selects missed setup at sign-off by 0.658 ns
+  // at ss (run 025). The thread's rx_time holds its frame's start time until the next frame's
+  // start, which comes at least an interframe gap and a preamble (over 100 cycles) after the end
+  // of the frame whose datagram wrote, so the value taken is the same.
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n) begin
+      unit_latch_q <= 1'b0;
+      unit_latch_thread_q <= 2'd0;
+    end else begin
+      unit_latch_q <= latch_write;
+      if (latch_write)
+        unit_latch_thread_q <= latch_thread;
+    end
+
   clock_gate unit_time_gate (
     .clk       (clk_core),
-    .enable    (latch_write),
+    .enable    (unit_latch_q),
     .test_mode (test_mode),
     .gated_clk (unit_time_clock)
   );
@@ -355,7 +372,7 @@ module dc_unit (
     if (!rst_n)
       unit_time_q <= '0;
     else
-      unit_time_q <= rx_time[latch_thread];
+      unit_time_q <= rx_time[unit_latch_thread_q];
 
   // Latch inputs
   logic [1:0]       latch_level;
