@@ -762,7 +762,8 @@ Drift compare
 Receive times
   A datagram write of byte 0x0900 stores the frame's SOF time in 0x0918 and its low 32 bits in the
   receive time of the frame's own port. Each of the other three ports then stores the low 32 bits
-  of the SOF time of the next frame it receives.
+  of the SOF time of the next frame it receives. The port's receive time holds the new value from
+  the cycle after the write, and 0x0918 from the second cycle after it.
 
 Latch inputs
   Each edge of ``latch_in[k]`` stores the system time of the edge, to within one cycle, in its stamp
