@@ -311,10 +311,15 @@ proc repeat_load {net driver_xy iterm count} {
   $iterm connect $source
 }
 
-# The trunk nets of one level all get the repeater count of its longest wire, so that the
-# tree stays balanced. Wires to the tips are counted one by one, since the delay cells in front
-# of the tips balance those.
+# The trunk nets of one level all get the same repeater count, so that the tree stays balanced.
+# A driver sees the wires to all of its loads, so the count comes from the longest sum of a
+# net's load wires in the level, not from its longest single wire: with the single wire, run
+# 025's level-1 nets (two wires of 755 um behind one clkinv_16) fell under the spacing, kept no
+# repeater and broke the slew limit at ss (1.18 ns at clock_tree_0_0/A on extraction), and a
+# level-3 net of four wires reached 0.81 ns. Wires to the tips are counted one by one, since the
+# delay cells in front of the tips balance those.
 set levels [dict create]
+set level_sums [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {$name eq "clk_core_root"} {
@@ -325,18 +330,24 @@ foreach net [$block getNets] {
     continue
   }
   lassign [[[$net getFirstDriverInst] getFirstOutput] getAvgXY] found x y
+  set sum 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x1 y1
-    dict lappend levels $depth [list $net [list $x $y] $iterm [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}]]
+    set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}]
+    dict lappend levels $depth [list $net [list $x $y] $iterm $length]
+    set sum [expr {$sum + $length}]
   }
+  dict lappend level_sums $depth $sum
 }
 set tip_level [tcl::mathfunc::max {*}[dict keys $levels]]
 foreach depth [lsort -integer [dict keys $levels]] {
   set loads [dict get $levels $depth]
   set longest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]]
-  set count [expr {int(ceil($longest / $repeater_spacing)) - 1}]
-  puts [format "cts: trunk level %d, %d wires up to %.0f um" $depth [llength $loads] $longest]
+  set widest [tcl::mathfunc::max {*}[dict get $level_sums $depth]]
+  set count [expr {int(ceil($widest / $repeater_spacing)) - 1}]
+  puts [format "cts: trunk level %d, %d wires up to %.0f um, up to %.0f um behind one driver, %d repeaters a wire" \
+    $depth [llength $loads] $longest $widest [expr {$depth == $tip_level ? -1 : max($count, 0)}]]
   foreach load $loads {
     lassign $load net xy iterm length
     if {$depth == $tip_level} { set count [expr {int(ceil($length / $repeater_spacing)) - 1}] }
