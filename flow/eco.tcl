@@ -1,6 +1,7 @@
 # esc electrical and timing repair on the routed database, then antenna repair
 source flow/common.tcl
 source flow/routing.tcl
+source flow/antenna_rounds.tcl
 source flow/eco_guides.tcl
 
 set stage_start [clock seconds]
@@ -64,48 +65,6 @@ proc net_pins {net} {
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
-}
-
-# Every cell that the repair does not add stays where it is. The legalizer moves FIRM cells (the
-# flash flops, the SRAM pin drivers and the port-unit cells), so those are locked as well, and each
-# cell gets its own status back from unlock_cells.
-proc lock_cells {block} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {$status ni {PLACED FIRM}} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status [$inst getLocation] [$inst getOrient]]
-  }
-  return $locked
-}
-proc unlock_cells {locked} {
-  foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-}
-
-# Antenna repair
-# Diodes only, at the gates of the nets that the routing breaks, and only the new diodes may
-# move: run 009's single repair after detailed routing moved cells freely, and the reroute went
-# from 29,257 markers to 111,151. repair_antennas takes the wires off the nets that it changes.
-proc repair_antenna_round {block round reroute} {
-  set cells [llength [$block getInsts]]
-  set locked [lock_cells $block]
-  # the SRAM pin nets take diodes too (flow/antenna.tcl)
-  set pin_nets [get_nets sram_pin.*]
-  unset_dont_touch $pin_nets
-  # Its own reroute of the nets that it changes may end congested, as the global route does;
-  # without -allow_congestion the detailed router then refused the guides of a second round
-  # (DRT-0352, run 016).
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
-  set_dont_touch $pin_nets
-  # cells that the repair moved although locked go back (flow/routing.tcl)
-  puts "eco: antenna round $round: [restore_locked_cells $locked $reroute] locked cells that the repair moved put back"
-  unlock_cells $locked
-  global_connect
-  puts "eco: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"
 }
 
 set cells_before [dict create]
@@ -216,10 +175,16 @@ step_done parasitics
 set useful_skew_delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1}
 set useful_skew_least 0.5
 
+# host_port's 32 read data flops (u_host.reg_rdata) take the same treatment. The host's register
+# read, from u_host.address_q through the DC unit's read multiplexers and the register file, missed
+# by 0.610 ns at sign-off (run 025), while every path that starts at those flops had 3.4 ns or more
+# to spare (reg_rdata and scan_out outputs at ss, same run) and their clock arrived 0.77 ns before
+# the latest sink. The register port's cycle-2 acknowledge leaves no room for a register stage.
 proc treg_clock_pins {} {
-  # the register file's read registers: treg_rdata_dc_q and treg_rdata_units_q, 32 each
-  set flops [get_cells {u_regs.treg_rdata*}]
-  if {[llength $flops] != 64} { error "eco: [llength $flops] treg_rdata flops found, not 64" }
+  # the register file's read registers: treg_rdata_dc_q and treg_rdata_units_q, 32 each, and
+  # host_port's read data register
+  set flops [concat [get_cells {u_regs.treg_rdata*}] [get_cells {u_host.reg_rdata*}]]
+  if {[llength $flops] != 96} { error "eco: [llength $flops] treg_rdata and reg_rdata flops found, not 96" }
   set pins {}
   foreach flop $flops {
     set clock_pin ""
@@ -242,7 +207,7 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# clk_core's latest register or macro clock pin besides the treg_rdata flops, at ss
+# clk_core's latest register or macro clock pin besides the read flops, at ss
 proc latest_other_sink {} {
   set excluded [dict create]
   foreach pin [treg_clock_pins] { dict set excluded [get_full_name $pin] 1 }
@@ -276,7 +241,7 @@ proc useful_skew {block latest} {
   dict for {net pins} $leaves {
     set arrival [latest_arrival $pins]
     if {$latest - $arrival < $useful_skew_least} {
-      puts [format "eco: useful skew on %s: %d treg_rdata clock pins at %.3f ns, %.3f ns before the latest sink, no cells" \
+      puts [format "eco: useful skew on %s: %d read flop clock pins at %.3f ns, %.3f ns before the latest sink, no cells" \
         $net [llength $pins] $arrival [expr {$latest - $arrival}]]
       continue
     }
@@ -297,7 +262,7 @@ proc useful_skew {block latest} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $useful_skew_delays 0] -net $net \
       -load_pins [get_pins -of_objects $leaf -filter "direction == input"] \
       -buffer_name useful_skew_delay_$index -net_name useful_skew_delay_$index -location $location
-    puts [format "eco: useful skew on %s: %d treg_rdata clock pins at %.3f ns behind %s" \
+    puts [format "eco: useful skew on %s: %d read flop clock pins at %.3f ns behind %s" \
       $net [llength $pins] $arrival [get_full_name $leaf]]
     incr index
     incr added
@@ -336,8 +301,9 @@ proc bound_useful_skew {latest latest_pin} {
 }
 
 report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
+report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_host.reg_rdata*/D}]
 lassign [latest_other_sink] latest latest_pin
-puts [format "eco: latest clk_core sink besides the treg_rdata flops: %.3f ns at %s" $latest $latest_pin]
+puts [format "eco: latest clk_core sink besides the read flops: %.3f ns at %s" $latest $latest_pin]
 # The parasitics are read again after the cells go in and after the delay cells are swapped:
 # repair_design stopped with EST-0104 (inconsistent parasitics state) after replace_cell.
 proc read_parasitics {} {
@@ -354,9 +320,11 @@ if {[get_cells -quiet useful_skew_delay_*] ne ""} {
   bound_useful_skew $latest $latest_pin
   read_parasitics
 }
-report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins {u_regs.treg_rdata*/D}]
-report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins {u_regs.treg_rdata*/CLK}]
-report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins {u_regs.treg_rdata*/D}]
+foreach flops {u_regs.treg_rdata* u_host.reg_rdata*} {
+  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -to [get_pins $flops/D]
+  report_checks -path_delay max -format end -group_path_count 1 -scenes ss -from [get_pins $flops/CLK]
+  report_checks -path_delay min -format end -group_path_count 1 -scenes ff -to [get_pins $flops/D]
+}
 step_done useful_skew
 
 # Electrical repair

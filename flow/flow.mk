@@ -22,8 +22,10 @@ FLOW_PLACE_DENSITY ?= 0.40
 FLOW_ROUTE_ROUNDS ?= 20
 FLOW_ANTENNA_ROUNDS ?= 0
 FLOW_ECO_ROUNDS ?= 20
-# Rounds of antenna repair and reroute in the ECO stage, after its own reroute
+# Rounds of antenna repair and reroute in the ECO stage, after its own reroute, and in the
+# touch-up stage for the nets that the ECO stage left
 FLOW_ECO_ANTENNA_ROUNDS ?= 5
+FLOW_TOUCHUP_ANTENNA_ROUNDS ?= 3
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -47,7 +49,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Longest clk_core trunk wire without a repeater, in um
 FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
-  FLOW_ECO_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
+  FLOW_ECO_ANTENNA_ROUNDS FLOW_TOUCHUP_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
 .PHONY: synth floorplan gplace place cts grt route eco touchup final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
@@ -155,7 +157,7 @@ $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 
 # timing repair on extracted parasitics, and routing of what it changed
 $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco_guides.tcl flow/eco.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco_guides.tcl flow/eco.tcl \
 	  flow/eco_extract.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
 
@@ -186,8 +188,8 @@ endif
 # last routing violations: a cell at each moves along its row and its nets are routed again
 TOUCHUP_DRC := $(FLOW_BUILD)/$(if $(filter none,$(FLOW_ECO_ROUNDS)),5_route_drc.rpt,5_eco_2_drc.rpt)
 $(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) flow/common.tcl flow/routing.tcl flow/touchup.tcl \
-	  text=rounds=$(FLOW_ROUTE_ROUNDS)
+	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/touchup.tcl \
+	  text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
 
 $(FLOW_TOUCHUP_ODB): $(FLOW_BUILD)/touchup.stamp
 	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC))
