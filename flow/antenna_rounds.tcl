@@ -25,12 +25,12 @@ proc unlock_cells {locked} {
 # Diodes only, at the gates of the nets that the routing breaks, and only the new diodes may
 # move: run 009's single repair after detailed routing moved cells freely, and the reroute went
 # from 29,257 markers to 111,151. repair_antennas takes the wires off the nets that it changes.
-# The ratio margin grows with the round, 10% in the first, 30% in the second and 50% from the
-# third: the rounds of run 025's second ECO pass went from 3 nets to 5, 5 and 2 at 10% each, and
-# the two nets left on met4 into flash_out flops already had a diode and stood 15% and 56% over
-# the rule (ratio 7,413 against 6,438 and 7,883 against 5,047), so more diodes have to go on the
-# nets that come back.
-proc repair_antenna_round {block round reroute {label eco} {margin ""}} {
+# The ratio margin is 10% in every round. A margin that grew with the round (30% in the second,
+# 50% in the third) acts on every net, not only on those that came back: on run 025's routed
+# database the second round then put in 566 diodes and left 16 nets (156 and 5 at 10%), and the
+# third put in 3,212 (trial ecoV). Nets that the ECO stage's rounds leave get further rounds in
+# the touch-up stage instead.
+proc repair_antenna_round {block round reroute {label eco}} {
   set cells [llength [$block getInsts]]
   set locked [lock_cells $block]
   # the SRAM pin nets take diodes too (flow/antenna.tcl)
@@ -39,11 +39,10 @@ proc repair_antenna_round {block round reroute {label eco} {margin ""}} {
   # Its own reroute of the nets that it changes may end congested, as the global route does;
   # without -allow_congestion the detailed router then refused the guides of a second round
   # (DRT-0352, run 016).
-  if {$margin eq ""} { set margin [expr {min(10 + 20 * ($round - 1), 50)}] }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $margin -diode_only -allow_congestion
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   set_dont_touch $pin_nets
   # cells that the repair moved although locked go back (flow/routing.tcl)
-  puts "$label: antenna round $round (margin $margin%): [restore_locked_cells $locked $reroute] locked cells that the repair moved put back"
+  puts "$label: antenna round $round: [restore_locked_cells $locked $reroute] locked cells that the repair moved put back"
   unlock_cells $locked
   global_connect
   puts "$label: antenna round $round: [expr {[llength [$block getInsts]] - $cells}] diodes added"

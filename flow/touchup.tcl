@@ -112,15 +112,15 @@ if {[llength $moved] == 0} {
 
 # Antenna nets that the ECO stage's rounds left (run 025: two nets on met4 into flash_out flops
 # after its third round, and the stage went on without a repair) get further rounds here, each
-# with diodes at a 50% ratio margin and a reroute of the nets that it changed, until none is left
-# or FLOW_TOUCHUP_ANTENNA_ROUNDS rounds have run. Whatever is left is printed and judged by the
-# sign-off's antenna check.
+# as in the ECO stage (diodes at a 10% ratio margin and a reroute of the nets that it changed),
+# until none is left or FLOW_TOUCHUP_ANTENNA_ROUNDS rounds have run. Whatever is left is printed
+# and judged by the sign-off's antenna check.
 set antenna_nets [check_antennas -report_file $flow_build/5_touchup_antennas_0.rpt]
 puts "touchup: antenna round 0: $antenna_nets nets over the antenna rule"
 set antenna_round 0
 while {$antenna_nets > 0 && $antenna_round < $::env(FLOW_TOUCHUP_ANTENNA_ROUNDS)} {
   incr antenna_round
-  repair_antenna_round $block $antenna_round 1 touchup 50
+  repair_antenna_round $block $antenna_round 1 touchup
   detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_touchup_drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $flow_build/5_touchup_antennas_$antenna_round.rpt]
   puts "touchup: antenna round $antenna_round: $antenna_nets nets over the antenna rule after routing"
