@@ -110,6 +110,116 @@ if {[llength $moved] == 0} {
   detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_touchup_drc.rpt -verbose 1
 }
 
+# Two-pin nets at a short against a macro, with no cell at the marker
+# In run 028 the ECO stage's reroutes left 41 violations, 39 of them shorts of net14693 on met3
+# with bank[0]'s SRAM and its supply rings, inside the macro's box at its south-east corner
+# (about 1194 to 1228 um, 1254 to 1256 um): the net joins a repeater in the gap between bank[0]
+# and bank[1] to one in the band, its global route ran over the macro's corner, and the detailed
+# router kept the short through every round. No cell of the net lies at the marker, so the
+# moves above do nothing for it. Such a net is routed again within guides along the one of its
+# two L-shaped paths, one routing cell wide on li1 to met4, that crosses no macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_nets [dict create]
+foreach marker $markers {
+  set sources [lindex $marker 0]
+  set at_macro 0
+  foreach source $sources {
+    if {[regsub {^inst:} $source {} name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { set at_macro 1 }
+    }
+  }
+  if {!$at_macro} continue
+  foreach source $sources {
+    if {![regsub {^net:} $source {} name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getITermCount] != 2 || [$net getBTermCount] != 0} continue
+    set skip 0
+    foreach iterm [$net getITerms] { if {[lsearch -exact $moved [$iterm getInst]] >= 0} { set skip 1 } }
+    if {!$skip} { dict set macro_nets $name $net }
+  }
+}
+proc touchup_cell_span {grid value} {
+  # the routing cell of the grid (a sorted list of cell origins) that holds value
+  set low [lindex $grid 0]
+  foreach origin $grid { if {$origin <= $value} { set low $origin } }
+  set index [lsearch -exact $grid $low]
+  set high [lindex $grid [expr {$index + 1}]]
+  if {$high eq ""} { set high [expr {$low + ([lindex $grid 1] - [lindex $grid 0])}] }
+  return [list $low $high]
+}
+proc touchup_crosses {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach macro $boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} { return 1 }
+  }
+  return 0
+}
+if {[dict size $macro_nets] > 0} {
+  global_route -start_incremental
+  dict for {name net} $macro_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  set grid [$block getGCellGrid]
+  set grid_x [lsort -integer [$grid getGridX]]
+  set grid_y [lsort -integer [$grid getGridY]]
+  set tech [[$block getDb] getTech]
+  set layers [lmap layer_name {li1 met1 met2 met3 met4} {$tech findLayer $layer_name}]
+  dict for {name net} $macro_nets {
+    lassign [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}] a b
+    lassign $a ax ay
+    lassign $b bx by
+    lassign [touchup_cell_span $grid_x $ax] ax0 ax1
+    lassign [touchup_cell_span $grid_y $ay] ay0 ay1
+    lassign [touchup_cell_span $grid_x $bx] bx0 bx1
+    lassign [touchup_cell_span $grid_y $by] by0 by1
+    # first north-south from a, then east-west to b; or first east-west from a, then north-south
+    set paths [list \
+      [list [list $ax0 [expr {min($ay0, $by0)}] $ax1 [expr {max($ay1, $by1)}]] \
+            [list [expr {min($ax0, $bx0)}] $by0 [expr {max($ax1, $bx1)}] $by1]] \
+      [list [list [expr {min($ax0, $bx0)}] $ay0 [expr {max($ax1, $bx1)}] $ay1] \
+            [list $bx0 [expr {min($ay0, $by0)}] $bx1 [expr {max($ay1, $by1)}]]]]
+    set chosen ""
+    foreach path $paths {
+      if {![touchup_crosses [lindex $path 0] $macro_boxes] && ![touchup_crosses [lindex $path 1] $macro_boxes]} {
+        set chosen $path
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "touchup: $name: both L-shaped paths cross a macro, it keeps the global router's guides"
+      continue
+    }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach box $chosen {
+      lassign $box x0 y0 x1 y1
+      foreach layer $layers via_layer [lrange $layers 1 end] {
+        if {$via_layer eq ""} { set via_layer $layer }
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm [expr {[$layer getName] eq "li1"}]
+      }
+    }
+    set sizes {}
+    foreach box $chosen {
+      lassign $box x0 y0 x1 y1
+      lappend sizes [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]
+    }
+    puts [format "touchup: %s routed again within an L of guides, %.1f x %.1f um and %.1f x %.1f um" $name {*}$sizes]
+  }
+  puts "touchup: [dict size $macro_nets] two-pin nets at shorts against a macro routed again"
+  detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_touchup_drc.rpt -verbose 1
+}
+
 # Antenna nets that the ECO stage's rounds left (run 025: two nets on met4 into flash_out flops
 # after its third round, and the stage went on without a repair) get further rounds here, each
 # as in the ECO stage (diodes at a 10% ratio margin and a reroute of the nets that it changed),
