@@ -25,7 +25,7 @@ FLOW_ECO_ROUNDS ?= 20
 # Rounds of antenna repair and reroute in the ECO stage, after its own reroute, and in the
 # touch-up stage for the nets that the ECO stage left
 FLOW_ECO_ANTENNA_ROUNDS ?= 5
-FLOW_TOUCHUP_ANTENNA_ROUNDS ?= 3
+FLOW_TOUCHUP_ANTENNA_ROUNDS ?= 6
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -186,13 +186,16 @@ else
 endif
 
 # last routing violations: a cell at each moves along its row and its nets are routed again
+# and the slew misses on the ECO stage's last extraction (none without an ECO stage)
 TOUCHUP_DRC := $(FLOW_BUILD)/$(if $(filter none,$(FLOW_ECO_ROUNDS)),5_route_drc.rpt,5_eco_2_drc.rpt)
+TOUCHUP_ELECTRICAL := $(if $(filter none,$(FLOW_ECO_ROUNDS)),none,$(FLOW_BUILD)/5_eco_after_electrical.rpt)
 $(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/touchup.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) $(filter-out none,$(TOUCHUP_ELECTRICAL)) \
+	  flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/touchup.tcl \
 	  text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
 
 $(FLOW_TOUCHUP_ODB): $(FLOW_BUILD)/touchup.stamp
-	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC))
+	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC) TOUCHUP_ELECTRICAL=$(TOUCHUP_ELECTRICAL))
 
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd

@@ -146,6 +146,40 @@ foreach marker $markers {
     if {!$skip} { dict set macro_nets $name $net }
   }
 }
+# Two-pin nets into a pin over the slew limit on the ECO stage's last extraction take the same
+# reroute. In run 028, 29 pins at ss were over the limit, most of them the inputs of repeaters
+# whose nets the routes had drawn far round (wire14818/A 1.92 ns, on the bank[1] read path that
+# missed setup by 0.920 ns; wire14362/A 2.21 ns). The report's lines are pin, limit, slew and
+# slack; the SRAM pins, whose limit of 0.04 ns is left to the sign-off's macro-pin list, are not
+# counted.
+set slew_nets 0
+if {$::env(TOUCHUP_ELECTRICAL) ne "none"} {
+  if {![file exists $::env(TOUCHUP_ELECTRICAL)]} { error "touchup: electrical report $::env(TOUCHUP_ELECTRICAL) not found" }
+  set channel [open $::env(TOUCHUP_ELECTRICAL) r]
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (\S+)} $line -> section]} continue
+    if {$section ne "slew" || ![regexp {^(\S+)/(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> inst_name pin limit slew slack]} continue
+    if {$limit < 0.1} continue
+    # the database keeps the brackets of generate blocks escaped
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "touchup: $inst_name of the electrical report not found" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "touchup: $inst_name/$pin of the electrical report not found" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[$net getITermCount] != 2 || [$net getBTermCount] != 0} continue
+    if {[dict exists $macro_nets [$net getName]]} continue
+    set skip 0
+    foreach other [$net getITerms] { if {[lsearch -exact $moved [$other getInst]] >= 0} { set skip 1 } }
+    if {$skip} continue
+    dict set macro_nets [$net getName] $net
+    incr slew_nets
+  }
+  close $channel
+  puts "touchup: $slew_nets two-pin nets into pins over the slew limit on $::env(TOUCHUP_ELECTRICAL)"
+}
 proc touchup_cell_span {grid value} {
   # the routing cell of the grid (a sorted list of cell origins) that holds value
   set low [lindex $grid 0]
@@ -216,14 +250,14 @@ if {[dict size $macro_nets] > 0} {
     }
     puts [format "touchup: %s routed again within an L of guides, %.1f x %.1f um and %.1f x %.1f um" $name {*}$sizes]
   }
-  puts "touchup: [dict size $macro_nets] two-pin nets at shorts against a macro routed again"
+  puts "touchup: [dict size $macro_nets] two-pin nets at shorts against a macro or over the slew limit routed again"
   detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_touchup_drc.rpt -verbose 1
 }
 
 # Antenna nets that the ECO stage's rounds left (run 025: two nets on met4 into flash_out flops
 # after its third round, and the stage went on without a repair) get further rounds here, each
 # as in the ECO stage (diodes at a 10% ratio margin and a reroute of the nets that it changed),
-# until none is left or FLOW_TOUCHUP_ANTENNA_ROUNDS rounds have run. Whatever is left is printed
+# until none is left or FLOW_TOUCHUP_ANTENNA_ROUNDS (6) rounds have run. Whatever is left is printed
 # and judged by the sign-off's antenna check.
 set antenna_nets [check_antennas -report_file $flow_build/5_touchup_antennas_0.rpt]
 puts "touchup: antenna round 0: $antenna_nets nets over the antenna rule"
