@@ -844,7 +844,7 @@ Changes to rtl/ after the freeze:
   ``unit_latch_thread_q``), and the processing unit's receive time (``unit_time_q``) is taken
   from those registers one cycle later. Reason: sign-off's slack report of run 025, where 26 of
   the 30 endpoints that missed setup at ss (worst -0.658 ns) were ``unit_time_q`` flops behind
-  the thread address decode and a chain of eight buffers that fans the multiplexer select out
+  the thread address decode and a chain of eleven buffers that fans the multiplexer select out
   to 64 bits. ``rx_time`` holds the frame's start time until the next frame's start, so the value
   taken is the same; the ports' receive times keep their one-cycle timing. The bench (18 of 18),
   coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run
