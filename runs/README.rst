@@ -306,3 +306,40 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - not run
      - 2 routing violations after 20 rounds; -0.87 ns on the routed extraction (run 025: -0.51)
      - 025-gate-copies-and-read-registers.rst
+   * - 028
+     - 15d639d, then c175a25 from the ECO stage on (empty build)
+     - make signoff with the unit-time latch (bc9cb20), trunk repeaters by driver, useful skew on
+       the host read flops and antenna rounds in the touch-up stage, 8 threads, 162 min;
+       SIGNOFF FAIL (24 pass; routing and LVS failed on net14693's shorts with bank[0]; slack
+       -0.920 ns, 29 slew pins)
+     - -0.920 (sign-off); +0.114 at placement; -0.28 after repair at global routing
+     - -1.777 (sign-off)
+     - +0.088 (sign-off)
+     - 369
+     - clean
+     - 41 routing violations after the ECO stage, 43 after the touch-up; no antenna net; clock
+       report: insertion 4.687 ns, skew 0.399 ns
+     - 028-unit-time-latch-trunk-sums-touch-up-guides.rst
+   * - 029
+     - 6177ba4 (run 028's build up to the ECO stage)
+     - touch-up with L-shaped guides for two-pin nets at shorts against a macro, then make
+       signoff; SIGNOFF OPEN (26 pass; antenna 1 net, slack -0.923 ns, 29 slew pins)
+     - -0.923 (sign-off)
+     - -1.854 (sign-off)
+     - +0.088 (sign-off)
+     - 369
+     - clean
+     - routing, DRC and LVS clean
+     - 028-unit-time-latch-trunk-sums-touch-up-guides.rst
+   * - 029d
+     - c19e5eb (run 028's build up to the ECO stage)
+     - touch-up with L-shaped guides also for two-pin nets into slew pins, six antenna rounds,
+       then make signoff, 7 threads; SIGNOFF FAIL (26 pass; antenna failed only on its pending row,
+       no net over the rule; slack -0.227 ns, 14 slew pins)
+     - -0.227 (sign-off)
+     - -0.914 (sign-off)
+     - +0.088 (sign-off)
+     - 369
+     - clean
+     - 14 slew pins at ss; no antenna net
+     - 028-unit-time-latch-trunk-sums-touch-up-guides.rst
