@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_025.png)
+![routed layout, met1 to met4](runs/esc_routed_029.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -24,69 +24,61 @@ The RTL was frozen at fd415b7; one change since, listed in the plan's RTL freeze
 reason, registers the DC unit's read byte apart from the other units' (037d917). The bench passes
 with 99.3% line and 98.6% branch coverage.
 
-Main's stage inputs are those of run 025 (5eb3f6d, merged as 9137b6f), one `make signoff` from an
-empty build at 8 threads, 173 minutes with other runs beside it for its first 70. It ended
-`SIGNOFF FAIL`: 26 checks pass, among them routing, DRC, LVS, the power grid, static IR drop,
-clock slew and hold in both modes; antenna failed on two nets into the flash register that the
-ECO stage's antenna rounds left, and slack and electrical are open. Setup at ss misses by
-0.658 ns on a thread's write into the DC unit's time register (30 of 16,378 endpoints, TNS
--6.48 ns), and 64 pins at ss are over the slew limit, none over capacitance. Our clock report
-fails on `clk_core` insertion, 5.403 ns against 3.5 ns; its skew, 0.553 ns, is within the 0.6 ns
-bound for the first time. Every open item stands in [signoff/pending](signoff/pending) with its
-figure, and the run records are in [runs/](runs/README.rst).
+Main's stage inputs are those of run 029d (c19e5eb): run 028, one `make signoff` from an empty
+build at 8 threads (162 minutes), up to the ECO stage, then the touch-up stage of c19e5eb and
+`make signoff` at 7 threads. It ended `SIGNOFF FAIL`: 26 checks pass, among them routing, DRC,
+LVS, the power grid, static IR drop, clock slew and hold in both modes. Antenna failed only
+because its pending row had nothing left under it (no net over the rule); the row is removed.
+Slack and electrical are open: setup at ss misses by 0.227 ns on the bank[1] read over the
+SRAM's port 1 (10 of 16,393 endpoints, TNS -0.914 ns), and 14 pins at ss are over the slew
+limit, none over capacitance. Our clock report fails on `clk_core` insertion, 4.684 ns against
+3.5 ns; skew is 0.397 ns. Every open item stands in [signoff/pending](signoff/pending) with its
+figure, and the run records are in [runs/](runs/README.rst) (runs/028 for this session's runs).
 
-Run 025 has three changes against the release:
-- The ECO stage gives a net that its reroute detours its guides of the routed database back, or
-  guides over its pins' box when that box is at most 150 um a side (flow/eco_guides.tcl). On the
-  release's routed database two runs of it (023 and 026) ended the ECO stage at -0.15 and
-  -0.16 ns, against -1.00 and -0.94 ns without the boxes (runs 022 and 024); run 026's sign-off
-  gave -0.155 ns, 64 slew pins and none over capacitance (runs/026).
-- The register file registers the DC unit's thread byte and the other units' bytes apart and ORs
-  the two registers: no read register of the DC byte is among run 025's misses.
-- A clock gate whose leaves lie far apart gets a copy of itself at each far group of them, which
-  took clk_core's skew on extraction from 1.206 to 0.553 ns (runs/025).
+Since run 025:
+- The DC unit takes the processing unit's receive time one cycle after the 0x0900 write
+  (bc9cb20, listed in the plan's RTL freeze section): none of run 025's 26 unit-time misses is
+  left.
+- A clock trunk level's repeaters are counted from the wire behind one driver: no trunk pin is
+  over the slew limit, and insertion fell from 5.403 to 4.684 ns.
+- The touch-up stage routes two-pin nets at shorts against a macro, and two-pin nets into pins
+  over the slew limit, again within L-shaped guides that cross no macro, and runs up to six
+  antenna rounds on what the ECO stage leaves. From run 028's ECO database it took the routing
+  violations from 41 to 0, slack from -0.920 to -0.227 ns and the slew pins from 29 to 14.
 
-Run 025's setup is 0.50 ns worse than run 026's: its new placement drew the threads' writes into
-the DC unit's time register 1.26 ns longer, and the host read has its launching clock 0.66 ns
-after its capture. Nine of its slew pins lie on clk_core's level-1 trunk wires, which fell under
-the repeater spacing with the gate copies and lost their repeaters. Run 027, run 020's tree on run 025's placement, was
-0.36 ns worse on the routed extraction and about even after the first ECO pass (-0.58 against
--0.62 ns), so the loss lies mostly in the placement; it was stopped in its second ECO pass
-(runs/025).
-
-The picture shows met1 to met4 of the GDS of run 025: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 029d: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
 planned, so six, the count in the allowed range nearest the plan, was chosen. Synthesis by unit
-gave 46,746 cells with the lookahead mapping (run 008) and gives 47,079 with the prefix mapping
-and the read registers (run 025).
+gave 46,746 cells with the lookahead mapping (run 008) and gives 46,935 with the prefix mapping
+and the read registers (run 028).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 025 (5eb3f6d) |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 025 (5eb3f6d) |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 025 (5eb3f6d) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 025 (5eb3f6d) |
-| coverage, lines and branches | at least 90% each | 99.3%, 98.6% | signoff coverage, 025 (5eb3f6d) |
-| setup at ss, both modes | met | **missed**: -0.658 ns (func, thread[1] `treg_addr[0]` to `u_dc.unit_time_q[61]`, 30 of 16,378 endpoints, TNS -6.48 ns); -0.155 ns in run 026 on the release's routed database with the box-guide ECO stage | signoff slack, 025 (5eb3f6d); 026 (4284c9f) |
-| hold at ff, both modes | met | met, +0.073 ns, outputs included | signoff slack, 025 (5eb3f6d) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 64 slew pins at ss, worst 1.268 ns at `wire14718/A`, nine of them on clk_core's trunk; none over capacitance; 3 slew pins at tt, none at ff | signoff electrical, 025 (5eb3f6d) |
-| antennas | no net over the rule | **missed**: 2 nets on met4 into `u_flash.flash_out[119]` and `[121]` | signoff antenna, 025 (5eb3f6d) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 5.403 ns at ss on extracted parasitics; skew met, 0.553 ns; 2.024 ns and 0.217 ns at ff | make reports, 025 (5eb3f6d) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 029d (c19e5eb) |
+| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 029d (c19e5eb) |
+| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 029d (c19e5eb) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 029d (c19e5eb) |
+| coverage, lines and branches | at least 90% each | 99.3%, 98.6% | signoff coverage, 029d (c19e5eb) |
+| setup at ss, both modes | met | **missed**: -0.227 ns (func, `bank[1]` SRAM `dout1[1]` to `u_arbiter.bank_read[1].word[1]`, 10 of 16,393 endpoints, TNS -0.914 ns) | signoff slack, 029d (c19e5eb) |
+| hold at ff, both modes | met | met, +0.088 ns, outputs included | signoff slack, 029d (c19e5eb) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 14 slew pins at ss, worst 2.234 ns at `wire14362/A`; none over capacitance; 1 slew pin at tt, 1 at ff | signoff electrical, 029d (c19e5eb) |
+| antennas | no net over the rule | met: no net over the rule (the check failed only on its stale pending row) | signoff antenna, 029d (c19e5eb) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.684 ns at ss on extracted parasitics; skew met, 0.397 ns | make reports, 029d (c19e5eb) |
 | port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.777 ns; skew at most 0.337 ns on the rx clocks and 0.164 ns on tx_clk at ss | make reports, 025 (5eb3f6d) |
-| clock slew at tt | at most 150 ps | 126.3 ps at worst | signoff clocks, 025 (5eb3f6d) |
+| clock slew at tt | at most 150 ps | 122.4 ps at worst | signoff clocks, 029d (c19e5eb) |
 | Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.037 ns and 7.132 ns at ss, all 16 buses | make reports, 025 (5eb3f6d) |
-| global routing overflow | none | **missed**: 181 tracks (met1 22, met2 42, met3 95, met4 22); detailed routing converged despite it | make grt, 025 (5eb3f6d) |
-| detailed routing | no markers | none after the route's twenty rounds and none after the ECO stage | signoff routing, make route, make eco, 025 (5eb3f6d) |
-| static IR drop | at most 3% per rail | 0.278% (5.0 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 025 (5eb3f6d) |
-| power at tt | none | 91.8 mW, 48.9 mW of it in the SRAMs (estimate) | signoff power, 025 (5eb3f6d) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 025 (5eb3f6d) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 47,079 | signoff size, 025 (5eb3f6d) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 55.2% of it in cells and macros after routing (73,591 cells) | make reports, 025 (5eb3f6d) |
+| global routing overflow | none | **missed**: 369 tracks (met1 84, met2 72, met3 189, met4 24); detailed routing converged despite it | make grt, 028 (15d639d) |
+| detailed routing | no markers | none after the touch-up stage (41 after the ECO stage) | signoff routing, make touchup, 029d (c19e5eb) |
+| static IR drop | at most 3% per rail | 0.278% (5.0 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 029d (c19e5eb) |
+| power at tt | none | 91.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 029d (c19e5eb) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 029d (c19e5eb) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,935 | signoff size, 029d (c19e5eb) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 55.0% of it in cells and macros after routing (73,384 cells) | make reports, 029d (c19e5eb) |
 
 ## Layout of the repository
 
