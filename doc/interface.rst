@@ -215,10 +215,11 @@ A read returns all four lanes, but read side effects (clearing a status bit, emp
 mailbox) act only on lanes whose ``reg_be`` bit is set.
 
 Counting the cycle in which ``reg_req`` first goes high as cycle 0, a register access, or an access
-that is refused without reaching a macro, is acknowledged in cycle 2. A process memory or mailbox
-access goes through the arbiter to port 0 of its macro. Granted at once, a read is acknowledged in
-cycle 8 and a write in cycle 6. The arbiter can hold it for up to four cycles behind thread
-write-backs, so a read is acknowledged by cycle 12 and a write by cycle 10 at the latest.
+that is refused without reaching a macro (every mailbox access that the mailbox's state in cycle 1
+refuses), is acknowledged in cycle 2. A process memory or mailbox access goes through the arbiter to
+port 0 of its macro. Granted at once, a read is acknowledged in cycle 8 and a write in cycle 6. The
+arbiter can hold it for up to four cycles behind thread write-backs, so a read is acknowledged by
+cycle 12 and a write by cycle 10 at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +440,14 @@ Events and interrupt
      - RW
      - R
      - 0
-     - selects the ECAT event bits that go into datagram IRQ fields
+     - selects the ECAT event bits that go into datagram IRQ fields, all bits stored
    * - 0x0204
      - 4
      - AL event mask
      - R
      - RW
      - 0
-     - selects the AL event bits that drive ``irq``
+     - selects the AL event bits that drive ``irq``, all bits stored
    * - 0x0210
      - 2
      - ECAT event request
@@ -654,7 +655,7 @@ Distributed clocks
      - RW
      - RW
      - 0x1000
-     - cycles between 1 ns corrections
+     - cycles between 1 ns corrections, 0 acts as 1
    * - 0x0981
      - 1
      - activation
@@ -762,8 +763,9 @@ Drift compare
 Receive times
   A datagram write of byte 0x0900 stores the frame's SOF time in 0x0918 and its low 32 bits in the
   receive time of the frame's own port. Each of the other three ports then stores the low 32 bits
-  of the SOF time of the next frame it receives. The port's receive time holds the new value from
-  the cycle after the write, and 0x0918 from the second cycle after it.
+  of the SOF time of the next frame it receives, whether the port is open or not. The port's receive
+  time holds the new value from the cycle after the write, and 0x0918 from the second cycle after
+  it.
 
 Latch inputs
   Each edge of ``latch_in[k]`` stores the system time of the edge, to within one cycle, in its stamp
@@ -777,7 +779,10 @@ SYNC outputs
   cycle time after each SYNC0. ``sync_out[k]`` pulses only when its activation bit is set, for the
   pulse length, and the pulse sets the status bit. A write of the start time or the activation
   register starts the schedule again. A start time that has already passed gives a SYNC0 in every
-  cycle until the schedule catches up, so the master writes a start time ahead of system time.
+  cycle until the schedule catches up, so the master writes a start time ahead of system time. The
+  pulse length must be shorter than the SYNC0 cycle time, and the start time is written while bit 0
+  of the activation register is clear, because a datagram writes its eight bytes one byte time apart
+  and each byte restarts the schedule.
 
 
 Frame processing
@@ -804,7 +809,8 @@ within a ``tx_clk`` cycle. On one transmit port, frames from different receive p
 
 A forwarded frame leaves with TX_EN rising 478 to 574 ns after RX_DV rose, and the delay varies by
 at most 52 ns on a given board. It carries the preamble as received, with the byte boundary aligned
-on the SFD (an unpaired preamble nibble is dropped), then the frame bytes as processed.
+on the SFD (an unpaired preamble nibble is completed with a 0x5 nibble), then the frame bytes as
+processed.
 
 A processed frame that ends before b_tag + 4 leaves up to four bytes longer than it came (see FCS,
 length and bad frames), and those bytes are taken from the gap behind it. If the next frame from the
@@ -988,8 +994,10 @@ write of AL control sets AL event bit 0, a write of 0x0900 latches receive times
 starts a drift compare, and a read of a latch stamp clears its status bit. A read of 0x0910 to
 0x0917 returns the SOF time of the frame being processed.
 
-Writes take effect as the frame passes. A frame that later turns out bad does not undo them, and
-only mailbox hand-overs wait for a good frame.
+Writes take effect as the frame passes. A write reaches its target by the end of its datagram. A
+thread writes a process-memory word back when it writes another word or when the datagram ends. A
+frame that later turns out bad does not undo the writes, and only mailbox hand-overs wait for a good
+frame.
 
 Logical addressing
 ------------------
@@ -1018,7 +1026,8 @@ IRQ field
 ---------
 
 The thread ORs (ECAT event request AND ECAT event mask) into the IRQ field of each datagram it
-processes, using the values of the cycle in which the field passes.
+processes, NOP and commands 15 to 255 included, using the values of the cycle in which the field
+passes.
 
 Process enable
 --------------
@@ -1026,7 +1035,8 @@ Process enable
 DL control bit N is the process enable of thread N. At reset only port 0 is enabled, so that in a
 line each node executes a frame once, on the way out. A thread whose enable is clear forwards
 with the same timing and changes nothing: no ADP increment, no IRQ field, no working counter and no
-access. The circulating bit below still applies to it.
+access. The thread takes the enable with the route, at the frame's SOF entry. The circulating bit
+below still applies to it.
 
 Circulating bit
 ---------------
@@ -1036,10 +1046,10 @@ The circulating bit applies to a frame whose route skips port 0 while port 0 is 
 down. In each datagram header of such a frame, a C bit that arrives clear is set. A C bit that
 arrives set cuts the frame. Its bytes up to the datagram's length low byte are sent, followed by
 four FCS bytes with the last one inverted, and the rest is dropped. Datagrams before the cut are
-processed normally. Of the cut datagram only the ADP increment has taken place, since ADP has
-already passed, and nothing after it is executed. This applies whether or not the thread's process
-enable is set, because the return path of a line, where such frames turn, runs through disabled
-threads.
+processed normally. Of the cut datagram only the ADP increment has taken place, in a thread whose
+process enable is set, since ADP has already passed, and nothing after it is executed. This applies
+whether or not the thread's process enable is set, because the return path of a line, where such
+frames turn, runs through disabled threads.
 
 FCS, length and bad frames
 --------------------------
@@ -1054,7 +1064,8 @@ A bad frame leaves with the last of its four FCS bytes inverted, so that later n
 A frame that ends before b_tag + 4 leaves with its bytes up to its end or up to b_tag, whichever is
 first, followed by the four FCS bytes. A frame with bytes after b_tag + 3 leaves with the FCS in its
 place and without the extra bytes. Receive stops at 1,530 bytes after the SFD, so a longer frame is
-cut there whatever its type.
+cut there whatever its type and has an over-long error. A transmit underrun ends the frame where the
+buffer ran empty, with four FCS bytes, the last one inverted, and the rest of the frame is dropped.
 
 Aborts and timeout
 ------------------
