@@ -1835,6 +1835,8 @@ module esc_tb;
     receive_clock_pauses();
     gaps_after_short_frames();
     transmit_gaps();
+    delay_window();
+    length_limit();
   endtask
 
   task automatic expect_output(int source, int serial, bytes_t data);
@@ -2238,6 +2240,179 @@ module esc_tb;
     finish_own();
   endtask
 
+
+  // Delay window over clock phases. Before each frame the receive clock of port 0 slips by
+  // 1.7 ns against clk_core and tx_clk, so over 24 frames the SOF entry meets every clk_core
+  // phase and the TX buffer write every tx_clk phase. At the pins RX_DV comes 8 to 34 ns before
+  // its sampling edge and TX_EN leaves 2 to 20 ns after tx_clk, so the interface's 478 to 574 ns
+  // hold when TX_EN rises here 468 to 520 ns after the edge that samples RX_DV. The seven core
+  // cycles from RX buffer read to TX buffer write are part of the 520 ns. We allow 0.1 ns for
+  // the port clocks' offsets of up to 100 ppm.
+  task automatic delay_window();
+    int target;
+    realtime shortest;
+    realtime longest;
+    target = board.route(0, board.open_ports);
+    shortest = 1.0e6;
+    longest = 0.0;
+    for (int k = 0; k < 24; k++) begin
+      candidate entry;
+      bytes_t frame;
+      bytes_t outputs[$];
+      int first;
+      realtime sampled;
+      realtime delay;
+      while (rx_busy[0] != 0 || rx_queue[0].size() != 0)
+        #10.0;
+      rx_shift[0] = 1.7;
+      while (rx_shift[0] != 0.0)
+        #10.0;
+
+      first = tx_rises[target].size();
+      frame = plain_frame(64, 0, sends[0].size());
+      outputs.push_back(frame);
+      offer(0, frame, outputs, 1 << target, 0, entry);
+      wait (rx_dv[0] === 1'b1);
+      @(posedge rx_clk[0]);
+      sampled = $realtime;
+      while (tx_rises[target].size() == first && $realtime < sampled + 1000.0)
+        #10.0;
+      if (tx_rises[target].size() == first) begin
+        fail($sformatf("tx%0d: no TX_EN within 1000 ns of rx0 sampling RX_DV of send %0d", target, entry.serial));
+        continue;
+      end
+
+      delay = tx_rises[target][first] - sampled;
+      if (delay < shortest)
+        shortest = delay;
+      if (delay > longest)
+        longest = delay;
+      if (delay < 467.9 || delay > 520.1)
+        fail($sformatf("tx%0d: TX_EN rose %0.1f ns after rx0 sampled RX_DV of send %0d, outside 468 to 520 ns (478 to 574 ns at the pins)",
+                       target, delay, entry.serial));
+    end
+    note($sformatf("delay window: TX_EN %0.1f to %0.1f ns after the sampling edge of RX_DV", shortest, longest));
+    finish_own();
+  endtask
+
+  // Frames whose EtherCAT length ends processing inside a datagram. Every byte from b16 + length
+  // on leaves as it came, including working counters, ADP increments and IRQ fields, and a
+  // counter or ADP that the limit splits keeps its high byte. The datagrams fill b16 to b59, so
+  // the frames end at their FCS position and leave with a good FCS.
+  function automatic bytes_t with_length(bytes_t frame, int length);
+    bytes_t result;
+    result = frame[0:frame.size() - 5];
+    result[8 + 14] = length[7:0];
+    result[8 + 15] = {4'h1, 1'b0, length[10:8]};
+    append_fcs(result);
+    return result;
+  endfunction
+
+  function automatic datagram position_read(datagram d, logic [15:0] irq);
+    datagram result;
+    result = d.copy();
+    result.position = d.position + 16'd1;
+    result.interrupt = d.interrupt | irq;
+    if (d.position == 16'h0000 && d.data.size() > 0) begin
+      for (int i = 0; i < d.data.size(); i++) begin
+        int address;
+        address = d.offset - 16'h1000 + i;
+        result.data[i] = board.memory[address / 4][8 * (address % 4) +: 8];
+      end
+      result.counter = d.counter + 16'd1;
+    end
+    return result;
+  endfunction
+
+  task automatic pass_frame(bytes_t frame, bytes_t expected, string what);
+    bytes_t outputs[$];
+    candidate entry;
+    int target;
+    target = board.route(0, board.open_ports);
+    outputs.push_back(expected);
+    offer(0, frame, outputs, 1 << target, 0, entry);
+    wait_sent(entry.item);
+    #(2000.0);
+    board.match_loose();
+    if (!entry.intact)
+      fail($sformatf("tx%0d: frame from rx0 send %0d (%s) did not leave as expected", target, entry.serial, what));
+  endtask
+
+  task automatic limited_frame(int length, logic [15:0] first_position, logic [15:0] first_counter,
+                               logic [15:0] irq, string what);
+    datagram list[$];
+    datagram processed[$];
+    bytes_t frame;
+    bytes_t full;
+    bytes_t expected;
+    datagram reads[3];
+    reads[0] = new(8'd1, first_position, 16'h1000, 4);
+    reads[1] = new(8'd1, 16'h0000, 16'h1010, 4);
+    reads[2] = new(8'd1, 16'h0000, 16'h1020, 0);
+    reads[0].counter = first_counter;
+    foreach (reads[i])
+      list.push_back(reads[i]);
+    foreach (list[i])
+      processed.push_back(position_read(list[i], irq));
+
+    frame = with_length(ecat_frame(list, 8'd0), length);
+    full = ecat_frame(processed, 8'd0);
+    expected = frame[0:frame.size() - 5];
+    for (int b = 16; b < 16 + length && b < 60; b++)
+      expected[8 + b] = full[8 + b];
+    append_fcs(expected);
+    pass_frame(frame, expected, $sformatf("EtherCAT length %0d, processed up to b%0d, %s", length, 16 + length, what));
+  endtask
+
+  task automatic length_limit();
+    datagram list[$];
+    datagram result[$];
+    datagram access;
+    logic [31:0] mask_word;
+    logic [31:0] event_word;
+    logic [31:0] status_word;
+    logic [15:0] irq;
+    bit ok;
+    limited_frame(30, 16'h0000, 16'h0000, 16'h0000, "second counter and third datagram");
+    limited_frame(9, 16'h0000, 16'h0000, 16'h0000, "inside the first header");
+    limited_frame(3, 16'hFFFF, 16'h0000, 16'h0000, "ADP carry");
+    limited_frame(15, 16'h0000, 16'h00FF, 16'h0000, "counter carry");
+
+    // IRQ field of the second datagram, with AL status changed selected by the ECAT event mask
+    mcu.read(16'h0200, mask_word);
+    mcu.read(16'h0210, event_word);
+    mcu.read(16'h0130, status_word);
+    irq = mask_word[15:0] & event_word[15:0];
+    access = new(8'd5, board.station, 16'h0200, 2);
+    access.data[0] = 8'h08;
+    list.push_back(access);
+    result.push_back(list[0].copy());
+    result[0].interrupt = irq;
+    result[0].counter = 16'd1;
+    pass_frame(ecat_frame(list, 8'd0), ecat_frame(result, 8'd0), "ECAT event mask written");
+    mcu.write(16'h0130, status_word, 4'b0011);
+    limited_frame(24, 16'h0000, 16'h0000, 16'h0008, "IRQ field");
+
+    // Mask and event as they were
+    list[0].data[0] = mask_word[7:0];
+    list[0].data[1] = mask_word[15:8];
+    result[0] = list[0].copy();
+    result[0].interrupt = 16'h0008;
+    result[0].counter = 16'd1;
+    pass_frame(ecat_frame(list, 8'd0), ecat_frame(result, 8'd0), "ECAT event mask restored");
+    access = new(8'd4, board.station, 16'h0130, 2);
+    list[0] = access;
+    result[0] = access.copy();
+    result[0].data[0] = status_word[7:0];
+    result[0].data[1] = status_word[15:8];
+    result[0].interrupt = mask_word[15:0] & 16'h0008;
+    result[0].counter = 16'd1;
+    pass_frame(ecat_frame(list, 8'd0), ecat_frame(result, 8'd0), "AL status read");
+    settle(ok);
+    check_register(16'h0200, mask_word & 32'h0000_FFFF, 32'h0000_FFFF);
+    check_register(16'h0210, 32'h0000_0000, 32'h0000_0008);
+    finish_own();
+  endtask
 
   // Memory forwarding cases of the pipeline model, with all ports open: own writes read back
   // from the write buffer and the write request register, writes into the held word, a held
