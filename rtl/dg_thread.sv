@@ -81,7 +81,6 @@ module dg_thread #(
   localparam logic [1:0] PHASE_DONE = 2'd3;
 
   // Clock gates
-  logic entry_clock;
   logic header_clock;
   logic stage3_clock;
   logic stage4_clock;
@@ -90,13 +89,7 @@ module dg_thread #(
   logic stage7_clock;
   logic held_clock;
 
-  // Cycle 2: RX entry and frame state
-  logic       entry_valid;
-  logic       entry_sof;
-  logic       entry_eof;
-  logic       entry_err;
-  logic [7:0] entry_data;
-
+  // Cycle 2: frame state
   logic [1:0] frame_state;
   logic       claimed;
   logic [1:0] tx_port;
@@ -132,7 +125,9 @@ module dg_thread #(
   logic [3:0][7:0] underruns;
 
   logic can_start;
+  logic start_entry;
   logic start_now;
+  logic refused;
   logic abort;
   logic take;
   logic pipeline_busy;
@@ -321,39 +316,21 @@ module dg_thread #(
   // Frame start and abort
   assign pipeline_busy = stage3_valid | stage4_valid | stage5_valid | stage6_valid | claimed | route_req;
   assign can_start = (frame_state != FRAME_ACTIVE) & ~pipeline_busy & ~rx_resetting & ~(|tx_resetting);
+  assign start_entry = rx_valid & rx_sof & can_start;
   assign start_now = route_req & route_ok;
-  assign abort = (frame_state == FRAME_ACTIVE) & (rx_resetting | tx_resetting[tx_port] | idle_cycles[5] | (entry_valid & entry_sof));
-  assign take = start_now | (entry_valid & (frame_state == FRAME_ACTIVE) & ~abort);
+  assign refused = route_req & ~route_ok;
+  assign abort = (frame_state == FRAME_ACTIVE) & (rx_resetting | tx_resetting[tx_port] | idle_cycles[5] | (rx_valid & rx_sof));
+  assign take = start_entry | (rx_valid & (frame_state == FRAME_ACTIVE) & ~abort);
 
+  // We pass the SOF entry on to cycle 3 before its route is known, and the answer to the
+  // registered request keeps or drops it there. This keeps port routing off the path from the
+  // RX buffer. The next entry comes at least three cycles behind the SOF entry.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       route_req <= 1'b0;
     end else begin
-      route_req <= rx_valid & rx_sof & can_start;
+      route_req <= start_entry;
     end
-  end
-
-  // RX entry register
-  clock_gate u_entry_gate (
-    .clk(clk_core),
-    .enable(rx_valid),
-    .test_mode(test_mode),
-    .gated_clk(entry_clock)
-  );
-
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= rx_valid;
-    end
-  end
-
-  always_ff @(posedge entry_clock) begin
-    entry_sof <= rx_sof;
-    entry_eof <= rx_eof;
-    entry_err <= rx_err;
-    entry_data <= rx_data;
   end
 
   // Frame state
@@ -374,9 +351,9 @@ module dg_thread #(
         frame_state <= FRAME_ACTIVE;
       end else if (route_req) begin
         frame_state <= FRAME_DISCARD;
-      end else if (take & (entry_eof | decode_cut)) begin
-        frame_state <= entry_eof ? FRAME_IDLE : FRAME_DISCARD;
-      end else if (entry_valid & entry_eof & (frame_state == FRAME_DISCARD)) begin
+      end else if (take & (rx_eof | decode_cut)) begin
+        frame_state <= rx_eof ? FRAME_IDLE : FRAME_DISCARD;
+      end else if (rx_valid & rx_eof & (frame_state == FRAME_DISCARD)) begin
         frame_state <= FRAME_IDLE;
       end
 
@@ -422,14 +399,14 @@ module dg_thread #(
   assign datagram_read = frame_execute & ((node_addressed & (command_read | command_read_write)) | (command_armw & adp_zero) | (command_frmw & adp_station));
   assign datagram_write = frame_execute & ((node_addressed & (command_write | command_read_write)) | (command_armw & ~adp_zero) | (command_frmw & ~adp_station));
   assign datagram_adp_increment = frame_execute & (command_ap | command_broadcast | command_armw);
-  assign adp_arrival = {entry_data, datagram_address[7:0]};
+  assign adp_arrival = {rx_data, datagram_address[7:0]};
 
-  assign frame_length = 12'd16 + {1'b0, entry_data[2:0], length_low};
+  assign frame_length = 12'd16 + {1'b0, rx_data[2:0], length_low};
   assign tag_position_next = (frame_length < 12'd60) ? 12'd60 : frame_length;
 
   // Cycle 2: byte position and field decode
   always_comb begin
-    decode_sof = entry_sof & start_now;
+    decode_sof = start_entry;
     decode_eof = 1'b0;
     decode_bad = 1'b0;
     decode_as_received = as_received;
@@ -460,11 +437,11 @@ module dg_thread #(
     header_index_next = header_index;
     remaining_next = remaining;
 
-    if (entry_eof) begin
+    if (rx_eof) begin
       decode_eof = 1'b1;
-      decode_bad = entry_err | (~as_received & (~frame_tagged | (fcs_count != 3'd4)));
+      decode_bad = rx_err | (~as_received & (~frame_tagged | (fcs_count != 3'd4)));
     end else if (~sfd_seen) begin
-      sfd_seen_next = entry_data == 8'hD5;
+      sfd_seen_next = rx_data == 8'hD5;
     end else begin
       byte_count_next = byte_count + 12'd1;
 
@@ -472,16 +449,16 @@ module dg_thread #(
       type_byte = byte_count == 12'd15;
 
       if (byte_count == 12'd12) begin
-        ethertype_high_next = entry_data == 8'h88;
+        ethertype_high_next = rx_data == 8'h88;
       end
       if (byte_count == 12'd13) begin
-        ethercat_next = ethertype_high & (entry_data == 8'hA4);
-        as_received_next = ~(ethertype_high & (entry_data == 8'hA4));
+        ethercat_next = ethertype_high & (rx_data == 8'hA4);
+        as_received_next = ~(ethertype_high & (rx_data == 8'hA4));
       end
       if ((byte_count == 12'd15) & ethercat) begin
-        frame_tagged_next = entry_data[7:4] == 4'd1;
-        as_received_next = entry_data[7:4] != 4'd1;
-        parse_next = entry_data[7:4] == 4'd1;
+        frame_tagged_next = rx_data[7:4] == 4'd1;
+        as_received_next = rx_data[7:4] != 4'd1;
+        parse_next = rx_data[7:4] == 4'd1;
         phase_next = PHASE_HEADER;
         header_index_next = 4'd0;
       end
@@ -505,12 +482,12 @@ module dg_thread #(
             decode_irq_low = (header_index == 4'd8) & frame_execute;
             decode_irq_high = (header_index == 4'd9) & frame_execute;
             if (header_index == 4'd6) begin
-              remaining_next[7:0] = entry_data;
+              remaining_next[7:0] = rx_data;
             end
             if (header_index == 4'd7) begin
-              remaining_next[10:8] = entry_data[2:0];
+              remaining_next[10:8] = rx_data[2:0];
               decode_length_high = 1'b1;
-              decode_cut = pass_port0 & entry_data[6];
+              decode_cut = pass_port0 & rx_data[6];
             end
             if (header_index == 4'd9) begin
               phase_next = (remaining == 11'd0) ? PHASE_WKC : PHASE_DATA;
@@ -564,7 +541,7 @@ module dg_thread #(
       header_index <= 4'd0;
       remaining <= 11'd0;
     end else if (frame_state != FRAME_ACTIVE) begin
-      sfd_seen <= start_now & (entry_data == 8'hD5);
+      sfd_seen <= start_now & (stage3_data == 8'hD5);
       byte_count <= 12'd0;
       ethertype_high <= 1'b0;
       ethercat <= 1'b0;
@@ -600,19 +577,19 @@ module dg_thread #(
 
   always_ff @(posedge header_clock) begin
     if (length_byte) begin
-      length_low <= entry_data;
+      length_low <= rx_data;
     end
     if (type_byte) begin
       tag_position <= tag_position_next;
     end
     if (header_byte) begin
       case (header_index)
-        4'd0: command <= (entry_data > 8'd14) ? 4'd0 : entry_data[3:0];
-        4'd2: datagram_address[7:0] <= entry_data;
-        4'd3: datagram_address[15:8] <= entry_data;
-        4'd4: datagram_address[23:16] <= entry_data;
-        4'd5: datagram_address[31:24] <= entry_data;
-        4'd7: more <= entry_data[7];
+        4'd0: command <= (rx_data > 8'd14) ? 4'd0 : rx_data[3:0];
+        4'd2: datagram_address[7:0] <= rx_data;
+        4'd3: datagram_address[15:8] <= rx_data;
+        4'd4: datagram_address[23:16] <= rx_data;
+        4'd5: datagram_address[31:24] <= rx_data;
+        4'd7: more <= rx_data[7];
         default: ;
       endcase
       if (header_index == 4'd3) begin
@@ -651,7 +628,7 @@ module dg_thread #(
     stage3_bad <= decode_bad;
     stage3_as_received <= decode_as_received;
     stage3_tag <= decode_tag;
-    stage3_data <= entry_data;
+    stage3_data <= rx_data;
     stage3_command <= decode_command;
     stage3_adp_low <= decode_adp_low;
     stage3_adp_high <= decode_adp_high;
@@ -803,8 +780,8 @@ module dg_thread #(
       mailbox_write_first <= 1'b0;
       mailbox_write_last <= 1'b0;
     end else begin
-      stage4_valid <= ~abort & (stage3_valid | (stage4_valid & ~fire));
-      stage4_first <= ~abort & stage3_valid;
+      stage4_valid <= ~abort & ((stage3_valid & ~refused) | (stage4_valid & ~fire));
+      stage4_first <= ~abort & stage3_valid & ~refused;
       mem_read <= ~abort & (fresh_read | (mem_read & ~mem_grant & ~read_denied));
       mem_write <= ~abort & memory_write;
       mem_flush <= abort | (stage3_valid & (stage3_wkc_low | stage3_eof));

@@ -191,9 +191,11 @@ package esc_tb_check;
       real rate;
       real rate_min;
       realtime worst;
+      realtime best;
       realtime spread;
       rate_min = 1.0e9;
       worst = 0.0;
+      best = 1.0e6;
       spread = 0.0;
       for (int p = 0; p < 4; p++) begin
         if (intact[p] < 2) begin
@@ -207,6 +209,8 @@ package esc_tb_check;
           rate_min = rate;
         if (intact[p] > 0 && latency_max[p] > worst)
           worst = latency_max[p];
+        if (intact[p] > 0 && latency_min[p] < best)
+          best = latency_min[p];
         if (intact[p] > 0 && latency_max[p] - latency_min[p] > spread)
           spread = latency_max[p] - latency_min[p];
       end
@@ -217,6 +221,10 @@ package esc_tb_check;
         fail($sformatf("forwarding rate %0.3f Mb/s is below 99.9", rate_min));
       if (worst > 600.0)
         fail($sformatf("latency %0.1f ns is above 600", worst));
+      // The simulation has no clock-to-out, so the interface's 478 to 574 ns at the pins, with
+      // 2 to 20 ns of it, leave 476 to 554 ns here whatever the input delay
+      if (worst > 554.1 || best < 475.9)
+        fail($sformatf("latency %0.1f to %0.1f ns is outside 476 to 554 ns (478 to 574 ns at the pins)", best, worst));
       if (spread > 60.0)
         fail($sformatf("latency spread %0.1f ns is above 60", spread));
     endfunction
