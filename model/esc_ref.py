@@ -414,22 +414,27 @@ class Esc:
             return True
         return False
 
-    # one datagram, executed in byte order
+    # one datagram, executed in byte order up to the limit; bytes from the limit on stay as they came
     def _execute_datagram(self, thread, frame, out, offset, limit):
+        def field(position):
+            return sum(frame[position + k] << (8 * k) for k in range(2) if position + k < limit)
+
+        def store(position, value):
+            for k in range(2):
+                if position + k < limit:
+                    out[position + k] = (value >> (8 * k)) & 0xFF
+
         cmd = frame[offset]
-        adp = frame[offset + 2] | (frame[offset + 3] << 8)
-        ado = frame[offset + 4] | (frame[offset + 5] << 8)
+        adp = field(offset + 2)
+        ado = field(offset + 4)
         logical = adp | (ado << 16)
-        length = (frame[offset + 6] | (frame[offset + 7] << 8)) & 0x7FF
+        length = field(offset + 6) & 0x7FF
 
         if cmd in ADP_INCREMENT_COMMANDS:
-            incremented = (adp + 1) & 0xFFFF
-            out[offset + 2] = incremented & 0xFF
-            out[offset + 3] = incremented >> 8
+            store(offset + 2, (adp + 1) & 0xFFFF)
 
         irq = self.ecat_event_request() & self._value(0x0200, 2)
-        out[offset + 8] |= irq & 0xFF
-        out[offset + 9] |= irq >> 8
+        store(offset + 8, field(offset + 8) | irq)
 
         if cmd in POSITION_COMMANDS:
             addressed = adp == 0
@@ -472,10 +477,7 @@ class Esc:
         if write_hit:
             increment += 2 if cmd in RMW_COMMANDS else 1
         wkc_at = offset + 10 + length
-        if wkc_at + 1 < len(frame):
-            wkc = ((frame[wkc_at] | (frame[wkc_at + 1] << 8)) + increment) & 0xFFFF
-            out[wkc_at] = wkc & 0xFF
-            out[wkc_at + 1] = wkc >> 8
+        store(wkc_at, (field(wkc_at) + increment) & 0xFFFF)
 
     # a whole frame on one receive port
     def receive(self, port, wire, rx_er=False, extra_nibble=False, unknown_fcs_bad=False):
@@ -539,9 +541,9 @@ class Esc:
         if enabled or result.pass_port0:
             limit = min(len(frame), 16 + ecat_length)
             offset = 16
-            while offset + 10 <= limit:
-                lenfield = frame[offset + 6] | (frame[offset + 7] << 8)
-                if result.pass_port0:
+            while offset < limit:
+                lenfield = frame[offset + 6] | (frame[offset + 7] << 8) if offset + 7 < limit else 0
+                if result.pass_port0 and offset + 7 < limit:
                     if lenfield & 0x4000:
                         # ADP has already left by the time C arrives
                         if enabled and frame[offset] in ADP_INCREMENT_COMMANDS:
@@ -702,6 +704,21 @@ def _known_answers(fault):
     out = _payload(model.receive(0, PREAMBLE + short))
     check("short frame length", len(out), 54)
     check("short frame FCS inverted", out[50:54], fcs_bytes(short)[:3] + [fcs_bytes(short)[3] ^ 0xFF])
+
+    # processing stops at b16 + length: b46 on leaves as it came, and a split counter keeps its high byte
+    model = Esc()
+    _open_all(model)
+    model.host_write(0x1010, 0xF, 0x44332211)
+    reads = [datagram(APRD, physical(0x0000, 0x1000), [0] * 4),
+             datagram(APRD, physical(0x0000, 0x1010), [0] * 4, wkc=0x00FF),
+             datagram(APRD, physical(0x0000, 0x1020), [])]
+    chained = ecat_frame(reads)[:-4]
+    chained[14] = 30
+    out = _payload(model.receive(0, PREAMBLE + with_fcs(chained)))
+    check("limit at b46", (out[34], out[42:46], out[46:48], out[50]), (1, [0x11, 0x22, 0x33, 0x44], [0xFF, 0], 0))
+    chained[14] = 31
+    out = _payload(model.receive(0, PREAMBLE + with_fcs(chained)))
+    check("limit at b47", (out[46:48], out[50]), ([0, 0], 0))
 
     # other EtherTypes pass unchanged
     model = Esc()

@@ -113,6 +113,7 @@ module dg_thread #(
 
   logic [7:0]  length_low;
   logic [11:0] tag_position;
+  logic [11:0] end_position;
   logic [3:0]  command;
   logic [31:0] datagram_address;
   logic        more;
@@ -471,6 +472,8 @@ module dg_thread #(
         decode_tag = 1'b1;
         fcs_count_next = 3'd1;
         parse_next = 1'b0;
+      end else if (parse & (byte_count == end_position)) begin
+        parse_next = 1'b0;
       end else if (parse) begin
         case (phase)
           PHASE_HEADER: begin
@@ -581,6 +584,7 @@ module dg_thread #(
     end
     if (type_byte) begin
       tag_position <= tag_position_next;
+      end_position <= frame_length;
     end
     if (header_byte) begin
       case (header_index)
