@@ -793,6 +793,10 @@ def case_loop(windows):
     case.wait()
     case.send(3, case.sent_frame(3), note="second pass, cut")
     case.wait()
+    limited = probe[:-4]
+    limited[14] = 21
+    case.send(3, with_fcs(limited), note="turned round past port 0, length ends before the second C")
+    case.wait()
     case.write(0x0100, dl_control(0xF, [0, 2, 2, 2]), be=0x3, note="port 0 auto, others open")
 
     case.send(1, frame_of([to_station(FPWR, 0x0100, [0x0F, 0xAA])], 1), note="opens port 0 by datagram")
