@@ -830,7 +830,9 @@ Datagrams start at b16. Each has a command (1 byte), an index (1), an address (4
 bytes 2 to 3 and ADO in bytes 4 to 5, or a 32-bit logical address in bytes 2 to 5. The length field
 holds len in [10:0], the circulating bit C in bit 14 and the more bit M in bit 15. A further
 datagram follows when M is set. Processing stops at the first datagram without M, or at b16 +
-length, whichever comes first.
+length, whichever comes first. The limit may fall inside a datagram. Its bytes before the limit
+are processed, and every byte from b16 + length on leaves as it came, so an ADP or working counter
+that the limit splits keeps its high byte.
 
 Commands and addressing
 -----------------------

@@ -205,6 +205,12 @@ EtherType and type are known counts as a runt EtherCAT frame: its EOF entry has 
    * - 7
      - write TX buffer
 
+Cycle 2 decodes the RX buffer's registered outputs directly. For a frame's SOF entry it also
+registers the route request, and port routing answers in cycle 3 from the loop state of that
+cycle. The SOF entry goes on into cycle 3 meanwhile and is dropped there when the route is
+refused, so port routing stays off the path from the RX buffer. The next entry of the port comes
+at least three cycles later.
+
 A thread reads a memory word once, at the first byte it needs from it, and holds it for the word's
 other bytes. Writes to one word collect in a one-word write buffer per thread and go to the macro
 once, with a byte mask, when the thread leaves the word or the datagram ends. A thread's read of a
@@ -347,9 +353,11 @@ clock phases, 12 ns at the entry into ``clk_core`` and 40 ns at the entry into `
 phases. The third synchronizer stage (see Resets) added 12 ns and 40 ns to the two crossings but
 nothing to the spread.
 
-In the signoff bench run the workload run measured a maximum of 536.9 ns and a spread of 40.5 ns
+In the signoff bench run the workload run measured a maximum of 535.1 ns and a spread of 39.1 ns
 (``latency_max_ns``, ``latency_spread_ns``, limits 600 and 60 ns) and forwarded 99.997 Mb/s on each
-port (``forward_mbps``, limit 99.9).
+port (``forward_mbps``, limit 99.9). Without input delay and clock-to-out the budget puts TX_EN 468
+to 520 ns after the ``rx_clk`` edge that samples RX_DV. The errors run slips one receive clock
+through every phase against ``clk_core`` and ``tx_clk`` and measured 474.5 to 518.2 ns.
 
 The start reserve covers a late byte. Against the first byte of its frame, a later byte can be late
 by 12 ns of ``clk_core`` phase, 36 ns of read wait, 24 ns of drift (0.61 nibble at 200 ppm over
@@ -861,3 +869,13 @@ Changes to rtl/ after the freeze:
   taken is the same; the ports' receive times keep their one-cycle timing. The bench (18 of 18),
   coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run
   again on it and passed (``make mutants`` on bc9cb20).
+- aa6c0d2, ``dg_thread``: the RX entry register is gone, so the cycle-2 decode reads the RX
+  buffer's registered outputs and the TX buffer write falls in cycle 7 (Thread pipeline). A
+  frame's SOF entry goes on into cycle 3 while its route request waits in a register, and the
+  answer keeps or drops it there. Reason: a failing bench case, TX_EN up to 528.6 ns after the
+  edge that samples RX_DV against the 520 ns of the latency budget (issue 25, item 3).
+- 96107d7, ``dg_thread``: parsing also stops at b16 + length (``end_position``). Reason: failing
+  bench cases in which frames whose EtherCAT length ends below b60 had later working counters,
+  ADP and IRQ fields, C bits and whole datagrams processed (issue 25, item 4). With both changes
+  the bench (18 of 18), coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30,
+  control 19 of 20) passed (``make mutants``).
