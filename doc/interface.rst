@@ -793,8 +793,10 @@ Forwarding and loop control
 
 A frame received on a closed port is dropped. A frame received on open port N is sent on the first
 open port in the order N+1, N+2, N+3, N (modulo 4), so with no other port open it returns on port N.
-The thread takes the route when it reads the frame's SOF entry, from the loop state of that cycle,
-and keeps it to the frame's end.
+The thread reads a frame's SOF entry in the ``clk_core`` cycle that begins 116 to 128 ns after the
+``rx_clk`` edge that samples RX_DV high. It takes the route from the loop state of the next cycle,
+and the process enable and port claims of that cycle decide the frame as well. The route is kept
+to the frame's end.
 
 The chosen port is claimed by the thread from then until the frame has ended and the port is idle,
 that is, its transmit buffer is empty and 12 byte times (the inter-frame gap) have passed since its
