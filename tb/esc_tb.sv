@@ -1835,6 +1835,7 @@ module esc_tb;
     receive_clock_pauses();
     gaps_after_short_frames();
     transmit_gaps();
+    transmit_buffer_cases();
   endtask
 
   task automatic expect_output(int source, int serial, bytes_t data);
@@ -2236,6 +2237,164 @@ module esc_tb;
       #(1000.0);
     end
     finish_own();
+  endtask
+
+  // Transmit buffer cases: frames of one port one byte time apart, then a chain of frames that
+  // end at b_tag, which makes each later frame start later
+  task automatic transmit_buffer_cases();
+    int pair[$];
+    int chain[$];
+    pair = '{20, 20};
+    chain = '{24, 43, 30, 54, 27, 38, 49, 33};
+    one_byte_gaps(0, pair);
+    one_byte_gaps(0, chain);
+    late_chain(2);
+    finish_own();
+  endtask
+
+  // Frames from one port with RX_DV low for two nibbles between them, alternately FPRD frames of
+  // the given data lengths and plain frames of as many bytes plus 34. Each must leave intact
+  // with TX_EN low for those 80 ns, and with the delay of the frame before it, both to within a
+  // tx_clk cycle and the drift between the two frames' starts.
+  task automatic one_byte_gaps(int source, int lengths[$]);
+    candidate frames[$];
+    int target;
+    int first;
+    int first_fall;
+    target = board.route(source, board.open_ports);
+    while (rx_busy[source] != 0 || rx_queue[source].size() != 0 || tx_en[target] !== 1'b0)
+      #10.0;
+    #(500.0);
+    first = tx_rises[target].size();
+    first_fall = tx_falls[target].size();
+
+    foreach (lengths[k]) begin
+      candidate entry;
+      bytes_t outputs[$];
+      if (k % 2 == 0) begin
+        datagram list[$];
+        datagram read;
+        read = new(8'd4, board.station, 16'h1000 + 16'(4 * k), lengths[k]);
+        read.index = 8'(k);
+        list.push_back(read);
+        outputs.push_back(board.node_frame(list, source));
+        offer(source, ecat_frame(list, 8'(source)), outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
+        entry.list = list;
+      end else begin
+        outputs.push_back(plain_frame(lengths[k] + 34, source, sends[source].size()));
+        offer(source, outputs[0], outputs, 1 << target, 0, entry, 1);
+      end
+      frames.push_back(entry);
+    end
+    wait_sent(frames[frames.size() - 1].item);
+    #(2000.0);
+    board.match_loose();
+
+    foreach (frames[k])
+      if (!frames[k].intact)
+        fail($sformatf("tx%0d: frame %0d of %0d from rx%0d one byte time apart did not leave intact", target, k,
+                       frames.size(), source));
+    if (tx_rises[target].size() != first + frames.size() || tx_falls[target].size() != first_fall + frames.size()) begin
+      fail($sformatf("tx%0d: %0d frames for the %0d from rx%0d one byte time apart", target,
+                     tx_rises[target].size() - first, frames.size(), source));
+      return;
+    end
+    for (int k = 1; k < frames.size(); k++) begin
+      realtime dv_low;
+      realtime en_low;
+      realtime delay;
+      realtime earlier;
+      realtime allowed;
+      dv_low = frames[k].item.dv_rise - frames[k - 1].item.dv_fall;
+      en_low = tx_rises[target][first + k] - tx_falls[target][first_fall + k - 1];
+      delay = tx_rises[target][first + k] - frames[k].item.dv_rise;
+      earlier = tx_rises[target][first + k - 1] - frames[k - 1].item.dv_rise;
+      allowed = 40.1 + (frames[k].item.dv_rise - frames[k - 1].item.dv_rise) * 1.0e-6 * (rx_ppm[source] < tx_ppm ?
+                tx_ppm - rx_ppm[source] : rx_ppm[source] - tx_ppm);
+      note($sformatf("tx%0d: frame %0d from rx%0d, RX_DV low %0.1f ns, TX_EN low %0.1f ns, delay %0.1f ns after %0.1f ns",
+                     target, k, source, dv_low, en_low, delay, earlier));
+      if (en_low < dv_low - allowed || en_low > dv_low + allowed)
+        fail($sformatf("tx%0d: TX_EN low for %0.1f ns before frame %0d from rx%0d, which came %0.1f ns after the one before",
+                       target, en_low, k, source, dv_low));
+      if (delay < earlier - allowed || delay > earlier + allowed)
+        fail($sformatf("tx%0d: frame %0d from rx%0d one byte time behind the one before left %0.1f ns after RX_DV rose, that one %0.1f ns",
+                       target, k, source, delay, earlier));
+    end
+  endtask
+
+  // Four frames that end at b_tag and a plain frame, one byte time apart. Each of the first three
+  // starts 280 ns later than the one before, inside what the transmit buffer holds, so they leave
+  // whole. The next would start 840 ns late and the plain frame 1,120 ns, beyond it, so one of these
+  // two is cut with its last FCS byte inverted or dropped whole, counted as an underrun, and the
+  // other leaves whole.
+  task automatic late_chain(int source);
+    candidate frames[$];
+    bytes_t inputs[$];
+    int target;
+    int first;
+    int first_fall;
+    realtime lengths[4];
+    realtime sent[4];
+    bit whole[4];
+    strict_order = 0;
+    target = board.route(source, board.open_ports);
+    board.check_latency = 0;
+    while (rx_busy[source] != 0 || rx_queue[source].size() != 0 || tx_en[target] !== 1'b0)
+      #10.0;
+    #(500.0);
+    first = tx_rises[target].size();
+    first_fall = tx_falls[target].size();
+
+    for (int k = 0; k < 5; k++) begin
+      candidate entry;
+      bytes_t frame;
+      bytes_t outputs[$];
+      if (k < 4) begin
+        datagram list[$];
+        datagram probe;
+        probe = new(8'd7, 16'h0000, 16'h0000, 2);
+        probe.index = 8'(16 + k);
+        list.push_back(probe);
+        outputs.push_back(board.node_frame(list, source));
+        frame = ecat_frame(list, 8'(source));
+        frame = frame[0:frame.size() - 5];
+        offer(source, frame, outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
+        entry.list = list;
+        lengths[k] = 80.0 * (frame.size() + 4);
+      end else begin
+        frame = plain_frame(90, source, sends[source].size());
+        outputs.push_back(frame);
+        offer(source, frame, outputs, 1 << target, 0, entry, 1);
+      end
+      frames.push_back(entry);
+    end
+    while (frames[0].item.dv_rise < 0.0)
+      #10.0;
+    board.disturbance("frames ending at b_tag one byte time apart", frames[0].item.dv_rise,
+                      frames[0].item.dv_rise + 5 * 100 * 80.0);
+    wait_sent(frames[4].item);
+    #(3000.0);
+    board.match_loose();
+
+    for (int k = 0; k < 4 && first + k < tx_rises[target].size() && first_fall + k < tx_falls[target].size(); k++)
+      sent[k] = tx_falls[target][first_fall + k] - tx_rises[target][first + k];
+    for (int k = 0; k < 4; k++) begin
+      whole[k] = sent[k] > lengths[k] - 20.0 && sent[k] < lengths[k] + 20.0;
+      note($sformatf("tx%0d: frame %0d of a late chain from rx%0d, TX_EN high %0.1f ns, whole %0.1f ns", target, k,
+                     source, sent[k], lengths[k]));
+      if (k < 3 && !whole[k])
+        fail($sformatf("tx%0d: frame %0d of a chain from rx%0d that end at b_tag, %0d ns late, did not leave whole",
+                       target, k, source, 280 * k));
+    end
+    if (tx_rises[target].size() - first > 5)
+      fail($sformatf("tx%0d: %0d frames for the 5 of a late chain from rx%0d", target, tx_rises[target].size() - first,
+                     source));
+    if (whole[3] == frames[4].intact)
+      fail($sformatf("tx%0d: of the last two frames of a late chain from rx%0d, %0s", target, source,
+                     whole[3] ? "both left whole" : "neither left whole"));
+    underrun_expected[8 * target +: 8] += 8'd1;
+    check_underruns();
+    board.check_latency = 1;
   endtask
 
 
