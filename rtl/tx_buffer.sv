@@ -1,7 +1,9 @@
 // Transmit elastic buffer of one port, from clk_core into tx_clk.
-// A thread writes entries into eight clock-gated registers and advances a Gray write pointer,
+// A thread writes entries into sixteen clock-gated registers and advances a Gray write pointer,
 // which tx_clk samples through three flops. The tx_clk side offers the head entry and a look at
-// the one behind it, and signals start four cycles after a frame's SOF entry has become visible.
+// the one behind it, and signals start once a frame's SOF entry has been visible for four cycles.
+// The writer stores an entry only while the read pointer, back in clk_core, shows room for it;
+// a frame that does not fit is closed with a bad EOF entry or dropped whole, and counted.
 // After a core reset the writer waits until the tx side has cleared its read pointer, after a tx
 // reset the tx side skips what is stored. The read pointer, the MAC's busy flag and its underrun
 // count cross back into clk_core, where tx_busy tells port routing that the port is in use.
@@ -28,15 +30,15 @@ module tx_buffer (
   input  logic        mac_busy
 );
 
-  localparam logic [2:0] START_CYCLES = 3'd4;
+  localparam int          START_CYCLES = 4;
+  localparam logic [3:0]  DATA_LIMIT   = 4'd14;
+  localparam logic [10:0] CLOSE_ENTRY  = {1'b0, 1'b1, 1'b1, 8'h00};
 
-  // Three-bit pointers are enough: a frame starts with a few entries inside the buffer, and the
-  // two ends run at one byte per 80 ns within 200 ppm of each other.
-  function automatic logic [2:0] gray_to_index(input logic [2:0] gray);
-    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  function automatic logic [3:0] gray_to_index(input logic [3:0] gray);
+    return {gray[3], gray[3] ^ gray[2], gray[3] ^ gray[2] ^ gray[1], gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};
   endfunction
 
-  function automatic logic [2:0] index_to_gray(input logic [2:0] index);
+  function automatic logic [3:0] index_to_gray(input logic [3:0] index);
     return index ^ (index >> 1);
   endfunction
 
@@ -86,49 +88,79 @@ module tx_buffer (
 
   assign tx_in_reset = write_request || write_settle || adopt_seen || idle_wait;
 
-  // write pointer, opened at the first SOF entry after a reset of either side
-  logic [2:0] write_gray;
-  logic [2:0] write_index;
-  logic       write_open;
+  // Room check. We count as held every entry whose read has not come back through the
+  // synchronizer, so the count is never below the truth. One of the sixteen entries always stays
+  // free, so that equal pointers mean empty, and one more is kept for the EOF entry: a frame's
+  // data and SOF entries stop at fourteen held, and its EOF entry, or the bad EOF entry that closes
+  // a frame cut there, takes the fifteenth.
+  logic [3:0] write_gray;
+  logic [3:0] write_index;
+  logic [3:0] read_gray_core;
+  logic [3:0] held;
+  logic       room_data;
+  logic       room_eof;
+  logic       write_take;
+  logic       write_fits;
   logic       write_accept;
+  logic       write_close;
+  logic       write_enable;
+  logic       write_open;
+  logic [7:0] lost_count;
 
-  assign write_index  = gray_to_index(write_gray);
-  assign write_accept = tx_wr && !tx_in_reset && (write_open || tx_entry[10]);
+  assign write_index = gray_to_index(write_gray);
+  assign held        = write_index - gray_to_index(read_gray_core);
+  assign room_data   = held < DATA_LIMIT;
+  assign room_eof    = held < DATA_LIMIT + 4'd1;
+
+  // A frame is taken from its SOF entry. When an entry does not fit we store nothing more of the
+  // frame: a cut in mid-frame writes the bad EOF entry in place of the refused one, and a refused
+  // SOF drops the frame whole. Either way the frame counts as an underrun of the port.
+  assign write_take   = tx_wr && !tx_in_reset && (write_open || tx_entry[10]);
+  assign write_fits   = tx_entry[9] ? room_eof : room_data;
+  assign write_accept = write_take && write_fits;
+  assign write_close  = write_take && !write_fits && !tx_entry[10] && room_eof;
+  assign write_enable = write_accept || write_close;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      write_gray <= 3'b000;
+      write_gray <= 4'b0000;
       write_open <= 1'b0;
+      lost_count <= 8'h00;
     end else begin
-      if (write_accept) begin
-        write_gray <= index_to_gray(write_index + 3'd1);
+      if (write_enable) begin
+        write_gray <= index_to_gray(write_index + 4'd1);
       end
       if (tx_in_reset) begin
         write_open <= 1'b0;
-      end else if (write_accept) begin
-        write_open <= 1'b1;
+      end else if (write_take) begin
+        write_open <= write_fits;
+      end
+      if (tx_in_reset) begin
+        lost_count <= 8'h00;
+      end else if (write_take && !write_fits) begin
+        lost_count <= lost_count + 8'd1;
       end
     end
   end
 
   // entry registers
-  wire [7:0][10:0] entries;
-  wire [7:0][1:0]  entry_kinds;
-  genvar           slot;
+  wire [15:0][10:0] entries;
+  wire [15:0][1:0]  entry_kinds;
+  genvar            slot;
 
-  for (slot = 0; slot < 8; slot++) begin : g_entry
+  for (slot = 0; slot < 16; slot++) begin : g_entry
     logic        gated_clk;
     logic [10:0] value;
 
     clock_gate u_gate (
       .clk       (clk_core),
-      .enable    (write_accept && write_index == slot),
+      .enable    (write_enable && write_index == slot),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= tx_entry;
+      value <= write_close ? CLOSE_ENTRY : tx_entry;
     end
 
     assign entries[slot]     = value;
@@ -148,13 +180,13 @@ module tx_buffer (
     .q     (underrun_core)
   );
 
-  assign underrun_count = tx_in_reset ? 8'h00 : count_from_gray(underrun_core);
+  assign underrun_count = tx_in_reset ? 8'h00 : count_from_gray(underrun_core) + lost_count;
 
   // The request and pointer chains have no reset, so that they still follow the core side while
   // the tx side is in reset. The pointer chain is a stage longer than the request chain, so that a
   // pointer cleared by a core reset never arrives before the request.
   logic       request_seen;
-  logic [2:0] write_gray_tx;
+  logic [3:0] write_gray_tx;
 
   sync_2ff u_request_sync (
     .clk   (tx_clk),
@@ -164,7 +196,7 @@ module tx_buffer (
   );
 
   sync_2ff #(
-    .WIDTH  (3),
+    .WIDTH  (4),
     .STAGES (3)
   ) u_pointer_sync (
     .clk   (tx_clk),
@@ -188,14 +220,14 @@ module tx_buffer (
   assign tx_clear = adopt[2] || request_seen;
 
   // read side
-  logic [2:0]  read_gray;
-  logic [2:0]  read_index;
-  logic [2:0]  next_gray;
-  logic [2:0]  next_index;
+  logic [3:0]  read_gray;
+  logic [3:0]  read_index;
+  logic [3:0]  next_gray;
+  logic [3:0]  next_index;
   logic [1:0]  next_kind;
 
   assign read_index = gray_to_index(read_gray);
-  assign next_index = read_index + 3'd1;
+  assign next_index = read_index + 4'd1;
   assign next_gray  = index_to_gray(next_index);
   assign head_valid = !tx_clear && write_gray_tx != read_gray;
   assign head_entry = entries[read_index];
@@ -206,9 +238,9 @@ module tx_buffer (
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      read_gray <= 3'b000;
+      read_gray <= 4'b0000;
     end else if (request_seen) begin
-      read_gray <= 3'b000;
+      read_gray <= 4'b0000;
     end else if (adopt[2]) begin
       read_gray <= write_gray_tx;
     end else if (head_read && head_valid) begin
@@ -216,29 +248,39 @@ module tx_buffer (
     end
   end
 
-  // start threshold
-  logic [2:0] start_count;
+  // Start threshold. The write pointer as it stood four cycles ago marks the entries that have
+  // been visible that long. We compare distances back from the current write pointer, because the
+  // reader may already be ahead of the old pointer in mid-frame. An SOF entry that waited behind
+  // the previous frame has aged meanwhile and starts as soon as it reaches the head.
+  logic [3:0]                   visible_index;
+  logic [START_CYCLES-1:0][3:0] aged_index;
+  logic [3:0]                   visible_count;
+  logic [3:0]                   young_count;
 
-  assign start = start_count == START_CYCLES;
+  assign visible_index = gray_to_index(write_gray_tx);
+  assign visible_count = visible_index - read_index;
+  assign young_count   = visible_index - aged_index[START_CYCLES-1];
+  assign start         = head_valid && head_entry[10] && visible_count > young_count;
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      start_count <= 3'd0;
-    end else if (tx_clear || !head_valid || !head_entry[10] || head_read) begin
-      start_count <= 3'd0;
-    end else if (!start) begin
-      start_count <= start_count + 3'd1;
+      aged_index <= '0;
+    end else if (request_seen) begin
+      aged_index <= '0;
+    end else if (adopt[2]) begin
+      aged_index <= {START_CYCLES{visible_index}};
+    end else begin
+      aged_index <= {aged_index[START_CYCLES-2:0], visible_index};
     end
   end
 
   // Transmitter activity in clk_core. The read pointer takes three flops like the write pointer,
   // so a pointer disturbed by a tx reset comes after the adopt indication.
-  logic [2:0] read_gray_core;
   logic       mac_busy_core;
   logic       pending;
 
   sync_2ff #(
-    .WIDTH  (3),
+    .WIDTH  (4),
     .STAGES (3)
   ) u_read_sync (
     .clk   (clk_core),
@@ -258,15 +300,15 @@ module tx_buffer (
 
   // tx_busy has no gap inside a frame. The SOF write raises it and the stored entries hold it.
   // The MAC raises busy while that SOF waits at the head, at least four tx_clk cycles (160 ns)
-  // before reading it, so busy arrives here through two flops long before the read pointer passes
-  // the SOF through three. Busy then lasts until 24 cycles after TX_EN falls, and any entry of the
+  // before reading it, unless it is still busy with the frame before. Either way busy arrives here
+  // through two flops long before the read pointer passes the SOF through three. Busy then lasts until 24 cycles after TX_EN falls, and any entry of the
   // frame still stored after that keeps pending high. The write itself counts, so that a release
   // in the cycle of the frame's last write already sees that entry.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       tx_busy <= 1'b0;
     end else begin
-      tx_busy <= write_accept || pending || mac_busy_core;
+      tx_busy <= write_enable || pending || mac_busy_core;
     end
   end
 
