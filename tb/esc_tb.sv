@@ -2322,14 +2322,13 @@ module esc_tb;
     end
   endtask
 
-  // Four frames that end at b_tag and a plain frame, one byte time apart. Each of the first three
-  // starts 280 ns later than the one before, inside what the transmit buffer holds, so they leave
-  // whole. The next would start 840 ns late and the plain frame 1,120 ns, beyond it, so one of these
-  // two is cut with its last FCS byte inverted or dropped whole, counted as an underrun, and the
-  // other leaves whole.
+  // Four frames that end at b_tag, one byte time apart, and a plain frame after a gap of 12 byte
+  // times. Each of the first three starts 280 ns later than the one before, inside the 560 ns that
+  // the transmit buffer holds, so they leave whole. The fourth starts about 840 ns late and may not
+  // fit: it leaves whole, or cut with the last FCS byte inverted and counted as an underrun, never
+  // cut with a good FCS. The plain frame starts at most 240 ns late and leaves intact.
   task automatic late_chain(int source);
     candidate frames[$];
-    bytes_t inputs[$];
     int target;
     int first;
     int first_fall;
@@ -2364,14 +2363,14 @@ module esc_tb;
       end else begin
         frame = plain_frame(90, source, sends[source].size());
         outputs.push_back(frame);
-        offer(source, frame, outputs, 1 << target, 0, entry, 1);
+        offer(source, frame, outputs, 1 << target, 0, entry, 12);
       end
       frames.push_back(entry);
     end
     while (frames[0].item.dv_rise < 0.0)
       #10.0;
     board.disturbance("frames ending at b_tag one byte time apart", frames[0].item.dv_rise,
-                      frames[0].item.dv_rise + 5 * 100 * 80.0);
+                      frames[0].item.dv_rise + 4 * 70 * 80.0);
     wait_sent(frames[4].item);
     #(3000.0);
     board.match_loose();
@@ -2386,13 +2385,14 @@ module esc_tb;
         fail($sformatf("tx%0d: frame %0d of a chain from rx%0d that end at b_tag, %0d ns late, did not leave whole",
                        target, k, source, 280 * k));
     end
-    if (tx_rises[target].size() - first > 5)
+    if (tx_rises[target].size() - first != 5)
       fail($sformatf("tx%0d: %0d frames for the 5 of a late chain from rx%0d", target, tx_rises[target].size() - first,
                      source));
-    if (whole[3] == frames[4].intact)
-      fail($sformatf("tx%0d: of the last two frames of a late chain from rx%0d, %0s", target, source,
-                     whole[3] ? "both left whole" : "neither left whole"));
-    underrun_expected[8 * target +: 8] += 8'd1;
+    if (!frames[4].intact)
+      fail($sformatf("tx%0d: plain frame 12 byte times behind a late chain from rx%0d did not leave intact", target,
+                     source));
+    if (!whole[3])
+      underrun_expected[8 * target +: 8] += 8'd1;
     check_underruns();
     board.check_latency = 1;
   endtask
