@@ -2,8 +2,8 @@
 // A thread writes entries into sixteen clock-gated registers and advances a Gray write pointer,
 // which tx_clk samples through three flops. The tx_clk side offers the head entry and a look at
 // the one behind it, and signals start once a frame's SOF entry has been visible for four cycles.
-// The writer stores an entry only while the read pointer, back in clk_core, shows room for it;
-// a frame that does not fit is closed with a bad EOF entry or dropped whole, and counted.
+// The writer stores an entry only while the read pointer, back in clk_core, shows room for it.
+// A frame that does not fit is closed with a bad EOF entry or dropped whole, and counted.
 // After a core reset the writer waits until the tx side has cleared its read pointer, after a tx
 // reset the tx side skips what is stored. The read pointer, the MAC's busy flag and its underrun
 // count cross back into clk_core, where tx_busy tells port routing that the port is in use.
@@ -88,11 +88,11 @@ module tx_buffer (
 
   assign tx_in_reset = write_request || write_settle || adopt_seen || idle_wait;
 
-  // Room check. We count as held every entry whose read has not come back through the
+  // Room check. We count as held every entry whose read has not yet come back through the
   // synchronizer, so the count is never below the truth. One of the sixteen entries always stays
-  // free, so that equal pointers mean empty, and one more is kept for the EOF entry: a frame's
-  // data and SOF entries stop at fourteen held, and its EOF entry, or the bad EOF entry that closes
-  // a frame cut there, takes the fifteenth.
+  // free, so that equal pointers mean empty. SOF and data entries stop at fourteen held, which
+  // leaves the fifteenth for the frame's EOF entry, or for the bad EOF entry that closes a frame
+  // cut there.
   logic [3:0] write_gray;
   logic [3:0] write_index;
   logic [3:0] read_gray_core;
@@ -113,7 +113,7 @@ module tx_buffer (
   assign room_eof    = held < DATA_LIMIT + 4'd1;
 
   // A frame is taken from its SOF entry. When an entry does not fit we store nothing more of the
-  // frame: a cut in mid-frame writes the bad EOF entry in place of the refused one, and a refused
+  // frame. A cut in mid-frame writes the bad EOF entry in place of the refused one, and a refused
   // SOF drops the frame whole. Either way the frame counts as an underrun of the port.
   assign write_take   = tx_wr && !tx_in_reset && (write_open || tx_entry[10]);
   assign write_fits   = tx_entry[9] ? room_eof : room_data;

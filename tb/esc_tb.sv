@@ -2239,160 +2239,190 @@ module esc_tb;
     finish_own();
   endtask
 
-  // Transmit buffer cases: frames of one port one byte time apart, then a chain of frames that
-  // end at b_tag, which makes each later frame start later
+  // Transmit buffer cases on all four ports at once: frames of one port one byte time apart, then a
+  // chain of frames that end at b_tag, which makes each later frame start later
   task automatic transmit_buffer_cases();
     int pair[$];
     int chain[$];
     pair = '{20, 20};
     chain = '{24, 43, 30, 54, 27, 38, 49, 33};
-    one_byte_gaps(0, pair);
-    one_byte_gaps(0, chain);
-    late_chain(2);
+    one_byte_gaps(pair);
+    one_byte_gaps(chain);
+    late_chains();
     finish_own();
   endtask
 
-  // Frames from one port with RX_DV low for two nibbles between them, alternately FPRD frames of
+  task automatic wait_ports_idle();
+    for (int p = 0; p < 4; p++)
+      while (rx_busy[p] != 0 || rx_queue[p].size() != 0 || tx_en[p] !== 1'b0)
+        #10.0;
+    #(500.0);
+  endtask
+
+  // Frames from each port with RX_DV low for two nibbles between them, alternately FPRD frames of
   // the given data lengths and plain frames of as many bytes plus 34. Each must leave intact
   // with TX_EN low for those 80 ns, and with the delay of the frame before it, both to within a
   // tx_clk cycle and the drift between the two frames' starts.
-  task automatic one_byte_gaps(int source, int lengths[$]);
-    candidate frames[$];
-    int target;
-    int first;
-    int first_fall;
-    target = board.route(source, board.open_ports);
-    while (rx_busy[source] != 0 || rx_queue[source].size() != 0 || tx_en[target] !== 1'b0)
-      #10.0;
-    #(500.0);
-    first = tx_rises[target].size();
-    first_fall = tx_falls[target].size();
-
-    foreach (lengths[k]) begin
-      candidate entry;
-      bytes_t outputs[$];
-      if (k % 2 == 0) begin
-        datagram list[$];
-        datagram read;
-        read = new(8'd4, board.station, 16'h1000 + 16'(4 * k), lengths[k]);
-        read.index = 8'(k);
-        list.push_back(read);
-        outputs.push_back(board.node_frame(list, source));
-        offer(source, ecat_frame(list, 8'(source)), outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
-        entry.list = list;
-      end else begin
-        outputs.push_back(plain_frame(lengths[k] + 34, source, sends[source].size()));
-        offer(source, outputs[0], outputs, 1 << target, 0, entry, 1);
-      end
-      frames.push_back(entry);
+  task automatic one_byte_gaps(int lengths[$]);
+    candidate frames[4][$];
+    int first[4];
+    int first_fall[4];
+    wait_ports_idle();
+    for (int p = 0; p < 4; p++) begin
+      first[p] = tx_rises[p].size();
+      first_fall[p] = tx_falls[p].size();
     end
-    wait_sent(frames[frames.size() - 1].item);
+
+    for (int source = 0; source < 4; source++) begin
+      int target;
+      target = board.route(source, board.open_ports);
+      foreach (lengths[k]) begin
+        candidate entry;
+        bytes_t outputs[$];
+        if (k % 2 == 0) begin
+          datagram list[$];
+          datagram read;
+          read = new(8'd4, board.station, 16'h1000 + 16'(4 * k), lengths[k]);
+          read.index = 8'(k);
+          list.push_back(read);
+          outputs.push_back(board.node_frame(list, source));
+          offer(source, ecat_frame(list, 8'(source)), outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
+          entry.list = list;
+        end else begin
+          outputs.push_back(plain_frame(lengths[k] + 34, source, sends[source].size()));
+          offer(source, outputs[0], outputs, 1 << target, 0, entry, 1);
+        end
+        frames[source].push_back(entry);
+      end
+    end
+    for (int source = 0; source < 4; source++)
+      wait_sent(frames[source][lengths.size() - 1].item);
     #(2000.0);
     board.match_loose();
 
-    foreach (frames[k])
-      if (!frames[k].intact)
-        fail($sformatf("tx%0d: frame %0d of %0d from rx%0d one byte time apart did not leave intact", target, k,
-                       frames.size(), source));
-    if (tx_rises[target].size() != first + frames.size() || tx_falls[target].size() != first_fall + frames.size()) begin
-      fail($sformatf("tx%0d: %0d frames for the %0d from rx%0d one byte time apart", target,
-                     tx_rises[target].size() - first, frames.size(), source));
-      return;
-    end
-    for (int k = 1; k < frames.size(); k++) begin
-      realtime dv_low;
-      realtime en_low;
-      realtime delay;
-      realtime earlier;
-      realtime allowed;
-      dv_low = frames[k].item.dv_rise - frames[k - 1].item.dv_fall;
-      en_low = tx_rises[target][first + k] - tx_falls[target][first_fall + k - 1];
-      delay = tx_rises[target][first + k] - frames[k].item.dv_rise;
-      earlier = tx_rises[target][first + k - 1] - frames[k - 1].item.dv_rise;
-      allowed = 40.1 + (frames[k].item.dv_rise - frames[k - 1].item.dv_rise) * 1.0e-6 * (rx_ppm[source] < tx_ppm ?
-                tx_ppm - rx_ppm[source] : rx_ppm[source] - tx_ppm);
-      note($sformatf("tx%0d: frame %0d from rx%0d, RX_DV low %0.1f ns, TX_EN low %0.1f ns, delay %0.1f ns after %0.1f ns",
-                     target, k, source, dv_low, en_low, delay, earlier));
-      if (en_low < dv_low - allowed || en_low > dv_low + allowed)
-        fail($sformatf("tx%0d: TX_EN low for %0.1f ns before frame %0d from rx%0d, which came %0.1f ns after the one before",
-                       target, en_low, k, source, dv_low));
-      if (delay < earlier - allowed || delay > earlier + allowed)
-        fail($sformatf("tx%0d: frame %0d from rx%0d one byte time behind the one before left %0.1f ns after RX_DV rose, that one %0.1f ns",
-                       target, k, source, delay, earlier));
+    for (int source = 0; source < 4; source++) begin
+      int target;
+      target = board.route(source, board.open_ports);
+      foreach (frames[source][k])
+        if (!frames[source][k].intact)
+          fail($sformatf("tx%0d: frame %0d of %0d from rx%0d one byte time apart did not leave intact", target, k,
+                         lengths.size(), source));
+      if (tx_rises[target].size() != first[target] + lengths.size()
+          || tx_falls[target].size() != first_fall[target] + lengths.size()) begin
+        fail($sformatf("tx%0d: %0d frames for the %0d from rx%0d one byte time apart", target,
+                       tx_rises[target].size() - first[target], lengths.size(), source));
+        continue;
+      end
+      for (int k = 1; k < lengths.size(); k++) begin
+        rx_item item;
+        rx_item previous;
+        realtime dv_low;
+        realtime en_low;
+        realtime delay;
+        realtime earlier;
+        realtime allowed;
+        item = frames[source][k].item;
+        previous = frames[source][k - 1].item;
+        dv_low = item.dv_rise - previous.dv_fall;
+        en_low = tx_rises[target][first[target] + k] - tx_falls[target][first_fall[target] + k - 1];
+        delay = tx_rises[target][first[target] + k] - item.dv_rise;
+        earlier = tx_rises[target][first[target] + k - 1] - previous.dv_rise;
+        allowed = 40.1 + (item.dv_rise - previous.dv_rise) * 1.0e-6 * (rx_ppm[source] < tx_ppm ?
+                  tx_ppm - rx_ppm[source] : rx_ppm[source] - tx_ppm);
+        note($sformatf("tx%0d: frame %0d from rx%0d, RX_DV low %0.1f ns, TX_EN low %0.1f ns, delay %0.1f ns after %0.1f ns",
+                       target, k, source, dv_low, en_low, delay, earlier));
+        if (en_low < dv_low - allowed || en_low > dv_low + allowed)
+          fail($sformatf("tx%0d: TX_EN low for %0.1f ns before frame %0d from rx%0d, which came %0.1f ns after the one before",
+                         target, en_low, k, source, dv_low));
+        if (delay < earlier - allowed || delay > earlier + allowed)
+          fail($sformatf("tx%0d: frame %0d from rx%0d one byte time behind the one before left %0.1f ns after RX_DV rose, that one %0.1f ns",
+                         target, k, source, delay, earlier));
+      end
     end
   endtask
 
-  // Four frames that end at b_tag, one byte time apart, and a plain frame after a gap of 12 byte
-  // times. Each of the first three starts 280 ns later than the one before, inside the 560 ns that
-  // the transmit buffer holds, so they leave whole. The fourth starts about 840 ns late and may not
-  // fit: it leaves whole, or cut with the last FCS byte inverted and counted as an underrun, never
-  // cut with a good FCS. The plain frame starts at most 240 ns late and leaves intact.
-  task automatic late_chain(int source);
-    candidate frames[$];
-    int target;
-    int first;
-    int first_fall;
+  // From each port, four frames that end at b_tag, one byte time apart, and a plain frame after a
+  // gap of 12 byte times. Each of the first three starts 280 ns later than the one before, inside
+  // the 560 ns that the transmit buffer holds, so they leave whole. The fourth starts about 840 ns
+  // late and may not fit: it leaves whole, or cut with the last FCS byte inverted and counted as an
+  // underrun, never cut with a good FCS. The plain frame starts at most 240 ns late and leaves
+  // intact.
+  task automatic late_chains();
+    candidate frames[4][$];
+    int first[4];
+    int first_fall[4];
     realtime lengths[4];
-    realtime sent[4];
-    bit whole[4];
     strict_order = 0;
-    target = board.route(source, board.open_ports);
     board.check_latency = 0;
-    while (rx_busy[source] != 0 || rx_queue[source].size() != 0 || tx_en[target] !== 1'b0)
-      #10.0;
-    #(500.0);
-    first = tx_rises[target].size();
-    first_fall = tx_falls[target].size();
-
-    for (int k = 0; k < 5; k++) begin
-      candidate entry;
-      bytes_t frame;
-      bytes_t outputs[$];
-      if (k < 4) begin
-        datagram list[$];
-        datagram probe;
-        probe = new(8'd7, 16'h0000, 16'h0000, 2);
-        probe.index = 8'(16 + k);
-        list.push_back(probe);
-        outputs.push_back(board.node_frame(list, source));
-        frame = ecat_frame(list, 8'(source));
-        frame = frame[0:frame.size() - 5];
-        offer(source, frame, outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
-        entry.list = list;
-        lengths[k] = 80.0 * (frame.size() + 4);
-      end else begin
-        frame = plain_frame(90, source, sends[source].size());
-        outputs.push_back(frame);
-        offer(source, frame, outputs, 1 << target, 0, entry, 12);
-      end
-      frames.push_back(entry);
+    wait_ports_idle();
+    for (int p = 0; p < 4; p++) begin
+      first[p] = tx_rises[p].size();
+      first_fall[p] = tx_falls[p].size();
     end
-    while (frames[0].item.dv_rise < 0.0)
-      #10.0;
-    board.disturbance("frames ending at b_tag one byte time apart", frames[0].item.dv_rise,
-                      frames[0].item.dv_rise + 4 * 70 * 80.0);
-    wait_sent(frames[4].item);
+
+    for (int source = 0; source < 4; source++) begin
+      int target;
+      target = board.route(source, board.open_ports);
+      for (int k = 0; k < 5; k++) begin
+        candidate entry;
+        bytes_t frame;
+        bytes_t outputs[$];
+        if (k < 4) begin
+          datagram list[$];
+          datagram probe;
+          probe = new(8'd7, 16'h0000, 16'h0000, 2);
+          probe.index = 8'(16 + k);
+          list.push_back(probe);
+          outputs.push_back(board.node_frame(list, source));
+          frame = ecat_frame(list, 8'(source));
+          frame = frame[0:frame.size() - 5];
+          offer(source, frame, outputs, 1 << target, 0, entry, k == 0 ? 12 : 1);
+          entry.list = list;
+          lengths[k] = 80.0 * (frame.size() + 4);
+        end else begin
+          frame = plain_frame(90, source, sends[source].size());
+          outputs.push_back(frame);
+          offer(source, frame, outputs, 1 << target, 0, entry, 12);
+        end
+        frames[source].push_back(entry);
+      end
+    end
+    for (int source = 0; source < 4; source++) begin
+      while (frames[source][0].item.dv_rise < 0.0)
+        #10.0;
+      board.disturbance("frames ending at b_tag one byte time apart", frames[source][0].item.dv_rise,
+                        frames[source][0].item.dv_rise + 4 * 70 * 80.0);
+    end
+    for (int source = 0; source < 4; source++)
+      wait_sent(frames[source][4].item);
     #(3000.0);
     board.match_loose();
 
-    for (int k = 0; k < 4 && first + k < tx_rises[target].size() && first_fall + k < tx_falls[target].size(); k++)
-      sent[k] = tx_falls[target][first_fall + k] - tx_rises[target][first + k];
-    for (int k = 0; k < 4; k++) begin
-      whole[k] = sent[k] > lengths[k] - 20.0 && sent[k] < lengths[k] + 20.0;
-      note($sformatf("tx%0d: frame %0d of a late chain from rx%0d, TX_EN high %0.1f ns, whole %0.1f ns", target, k,
-                     source, sent[k], lengths[k]));
-      if (k < 3 && !whole[k])
-        fail($sformatf("tx%0d: frame %0d of a chain from rx%0d that end at b_tag, %0d ns late, did not leave whole",
-                       target, k, source, 280 * k));
+    for (int source = 0; source < 4; source++) begin
+      realtime sent[4];
+      bit whole[4];
+      int target;
+      target = board.route(source, board.open_ports);
+      for (int k = 0; k < 4 && first[target] + k < tx_rises[target].size()
+           && first_fall[target] + k < tx_falls[target].size(); k++)
+        sent[k] = tx_falls[target][first_fall[target] + k] - tx_rises[target][first[target] + k];
+      for (int k = 0; k < 4; k++) begin
+        whole[k] = sent[k] > lengths[k] - 20.0 && sent[k] < lengths[k] + 20.0;
+        note($sformatf("tx%0d: frame %0d of a late chain from rx%0d, TX_EN high %0.1f ns, whole %0.1f ns", target, k,
+                       source, sent[k], lengths[k]));
+        if (k < 3 && !whole[k])
+          fail($sformatf("tx%0d: frame %0d of a chain from rx%0d that end at b_tag, %0d ns late, did not leave whole",
+                         target, k, source, 280 * k));
+      end
+      if (tx_rises[target].size() - first[target] != 5)
+        fail($sformatf("tx%0d: %0d frames for the 5 of a late chain from rx%0d", target,
+                       tx_rises[target].size() - first[target], source));
+      if (!frames[source][4].intact)
+        fail($sformatf("tx%0d: plain frame 12 byte times behind a late chain from rx%0d did not leave intact", target,
+                       source));
+      if (!whole[3])
+        underrun_expected[8 * target +: 8] += 8'd1;
     end
-    if (tx_rises[target].size() - first != 5)
-      fail($sformatf("tx%0d: %0d frames for the 5 of a late chain from rx%0d", target, tx_rises[target].size() - first,
-                     source));
-    if (!frames[4].intact)
-      fail($sformatf("tx%0d: plain frame 12 byte times behind a late chain from rx%0d did not leave intact", target,
-                     source));
-    if (!whole[3])
-      underrun_expected[8 * target +: 8] += 8'd1;
     check_underruns();
     board.check_latency = 1;
   endtask
