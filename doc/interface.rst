@@ -814,6 +814,14 @@ and that cycle, so it can exceed the 574 ns above and the specification's 600 ns
 that ends at b_tag, run 012 measured delays of 806.4, 727.5, 648.6 and 569.7 ns for gaps of one to
 four byte times. Ethernet senders keep a gap of 12 byte times, behind which this cannot happen.
 
+In a chain of such frames each frame adds its own lateness to what it inherited, so the delay grows
+from frame to frame, by at least one ``tx_clk`` cycle each time. The transmit buffer holds every
+frame that starts up to 560 ns late, which covers two frames that end at b_tag with gaps of one
+byte time, or fourteen with gaps of four byte times, and the frame after them. A frame that starts
+later may not fit. Such a frame is cut short and leaves with four FCS bytes, the last one inverted,
+or is dropped whole when not even its first byte fits. Either way it counts in the TX underrun
+counter of its port, and so commits no mailbox hand-over. No frame leaves cut with a good FCS.
+
 Frame layout
 ------------
 

@@ -60,8 +60,8 @@ figures are relative sizes.
    * - ``tx_buffer``
      - 4
      - ``clk_core``, ``tx_clk``
-     - 8-entry elastic buffer, start threshold, reset exchange, underrun count and transmitter busy
-       into ``clk_core``
+     - 16-entry elastic buffer with a room check on the write side, start threshold, reset
+       exchange, underrun count and transmitter busy into ``clk_core``
      - 620
      - 425
    * - ``mii_tx``
@@ -354,13 +354,36 @@ port (``forward_mbps``, limit 99.9).
 The start reserve covers a late byte. Against the first byte of its frame, a later byte can be late
 by 12 ns of ``clk_core`` phase, 36 ns of read wait, 24 ns of drift (0.61 nibble at 200 ppm over
 1,518 bytes) and 40 ns of ``tx_clk`` phase, 112 ns in all. The reserve of 160 ns leaves 48 ns.
+The reserve runs from the moment the SOF entry becomes visible in ``tx_clk``, not from its arrival
+at the head. A frame whose entries came in while the frame before it was still being sent has
+therefore served its reserve already, and starts as soon as the transmitter is free, so frames of
+one port keep their gaps.
 
 The buffer depths follow from the same figures. An RX buffer entry is read 36 to 48 ns after it is
-written, or up to 36 ns later after a read wait, so at most two of its eight entries are in use. A
-TX buffer starts sending 240 to 280 ns after its first entry is written, when up to four entries are
-in. Drift over a 1,530-byte frame adds 0.3 entry and phase adds less than one, so at most five of
-eight entries are in use. The pointers therefore need only three bits of Gray code, since no buffer
-ever holds eight entries.
+written, or up to 36 ns later after a read wait, so at most two of its eight entries are in use, and
+its pointers need three bits of Gray code.
+
+A TX buffer has sixteen entries and 4-bit Gray pointers. Its writer counts an entry as held until
+the entry's read has come back into ``clk_core`` through the three-flop synchronizer, up to 48 ns
+after the read. The first entry of a frame is read 240 to 280 ns after it is written, and a later
+entry can stay up to 72 ns longer (36 ns of read wait, 24 ns of drift and 12 ns of ``clk_core``
+phase). An entry is therefore held for at most 400 ns, so at most five entries are held when the
+next one is written. A frame that starts late, behind frames that the transmitter has lengthened
+(esc interface, Forwarding), holds one more entry for each 80 ns of lateness. That lateness adds up
+along a chain of such frames and has no bound of its own, so the writer enforces the depth.
+
+The writer stores an SOF or data entry only while fewer than 14 entries are held, and an EOF entry
+while fewer than 15 are held. One entry thus always stays free, equal pointers always mean an
+empty buffer, and no entry is written again before its read has been seen. An entry that does not
+fit ends its frame. In mid-frame the writer stores an EOF entry marked bad in its place, which still
+fits, so ``mii_tx`` closes the frame with the last FCS byte inverted. A refused SOF entry drops the
+frame whole. The writer then takes nothing more of the frame, and adds one to the port's underrun
+count in ``clk_core``, where the thread's underrun compare sees it before the frame's end. At 560 ns
+of lateness an entry is held for at most 960 ns, so at most twelve entries are held when the next
+one is written, one fewer than the thirteen at which a data entry still fits. This is the lateness
+the interface promises. In the errors run of the signoff bench a chain of frames that end at b_tag,
+one byte time apart, left whole on each port the frames 280 and 560 ns late, and cut the fourth,
+840 ns late, after 14 entries.
 
 
 Clocks and crossings
@@ -503,8 +526,11 @@ Only these signals cross between clocks:
    * - RX buffer write pointer (3-bit Gray)
      - ``rx_clkN`` to ``clk_core``
      - three flops
-   * - TX buffer write pointer (3-bit Gray)
+   * - TX buffer write pointer (4-bit Gray)
      - ``clk_core`` to ``tx_clk``
+     - three flops
+   * - TX buffer read pointer (4-bit Gray)
+     - ``tx_clk`` to ``clk_core``
      - three flops
    * - buffer entries
      - either
@@ -861,3 +887,13 @@ Changes to rtl/ after the freeze:
   taken is the same; the ports' receive times keep their one-cycle timing. The bench (18 of 18),
   coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run
   again on it and passed (``make mutants`` on bc9cb20).
+- d2ef4ce, ``tx_buffer``: sixteen entries with 4-bit Gray pointers, a room check on the write
+  side against the read pointer synchronized into ``clk_core``, which closes a frame that does not
+  fit with an EOF entry marked bad, or drops it whole, and counts it as an underrun of its port,
+  and a start threshold that counts four ``tx_clk`` cycles from the moment an SOF entry becomes
+  visible rather than from its arrival at the head. Reason: issue 25, items 1 and 2, where frames
+  that started late wrote over entries not yet read and left short with a good FCS or not at all,
+  and a gap of one byte time between frames of one port left as 240 ns of TX_EN low. The errors
+  run's transmit buffer cases fail on fc324cc and pass on it. The bench (18 of 18), coverage
+  (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run again and
+  passed (``make mutants`` on aa901dd, which changes only comments of ``tx_buffer``).

@@ -67,7 +67,7 @@ reason = "Reset handshakes between the two sides of each elastic buffer, and the
 [[crossing]]
 scheme = "qualified"
 from = ["receive[*].u_buffer.g_entry[*].value", "transmit[*].u_buffer.g_entry[*].value"]
-reason = "An entry is read only after the Gray write pointer that covers it has passed its synchronizer, and is not written again before the read pointer has come back round."
+reason = "An entry is read only after the Gray write pointer that covers it has passed its synchronizer. It is not written again before it has been read: a receive buffer holds at most two of its eight entries, and a transmit buffer's writer stores an entry only when the read pointer, back through its three flops, shows that entry read with one more of the sixteen still empty, and otherwise cuts or drops the frame."
 
 # Power grid feed points: both ends of every met5 strap, on the west and east die edges. The
 # lines below are written by flow/floorplan.tcl (build/flow/power_sources.toml) and pasted
