@@ -2590,6 +2590,76 @@ module esc_tb;
       fail($sformatf("%s stamp %0d outside %0.0f to %0.0f for the edge at %0.2f ns", name, stamp, low, high, edge_time));
   endtask
 
+  // SYNC1 cycle time against a SYNC0 cycle of 622 ns, with pulses of one cycle and the start
+  // 3 us ahead. Each SYNC1 is due its cycle time after the nominal time of its reference SYNC0,
+  // and the next reference is the first SYNC0 at or after that SYNC1. The observed SYNC0 rise
+  // stands for the nominal time, since both pulses come in the first cycle at or past their time.
+  task automatic sync1_schedule(int cycle1);
+    localparam int cycle0 = 622;
+    localparam int last = 7;
+    longint now;
+    longint start;
+    realtime asked;
+    realtime answered;
+    realtime limit;
+    realtime cutoff;
+    int references[$];
+    int reference;
+    int seen;
+    read_time(16'h0910, now, asked, answered);
+    start = now + 3000;
+    mcu.write(16'h09A0, cycle0);
+    mcu.write(16'h09A4, cycle1);
+    mcu.write(16'h0990, start[31:0]);
+    mcu.write(16'h0994, start[63:32]);
+    sync_rise[0].delete();
+    sync_rise[1].delete();
+    sync_fall[1].delete();
+    mcu.write(16'h0980, 32'h0000_0700, 4'b1110);
+    limit = $realtime + 3000.0 + (last + 4) * cycle0;
+    while (sync_rise[0].size() <= last && $realtime < limit)
+      #10.0;
+    #(150.0);
+    mcu.write(16'h0980, 32'h0000_0000, 4'b0010);
+    if (sync_rise[0].size() <= last) begin
+      fail($sformatf("SYNC1 cycle %0d ns: %0d SYNC0 pulses, expected %0d", cycle1, sync_rise[0].size(), last + 1));
+      return;
+    end
+
+    // Reference SYNC0 of each SYNC1 due before the cutoff
+    cutoff = sync_rise[0][last] + 150.0;
+    reference = 0;
+    while (reference * cycle0 + cycle1 <= last * cycle0 + 100) begin
+      references.push_back(reference);
+      reference = (reference * cycle0 + cycle1 + cycle0 - 1) / cycle0;
+    end
+    seen = 0;
+    foreach (sync_rise[1][i])
+      if (sync_rise[1][i] < cutoff)
+        seen++;
+    if (seen != references.size())
+      fail($sformatf("SYNC1 cycle %0d ns: %0d SYNC1 pulses over %0d SYNC0 cycles, expected %0d", cycle1, seen, last,
+                     references.size()));
+    for (int i = 0; i < seen && i < references.size(); i++) begin
+      real apart;
+      apart = sync_rise[1][i] - sync_rise[0][references[i]] - cycle1 / time_rate;
+      if (apart > 12.0 || apart < -12.0)
+        fail($sformatf("SYNC1 cycle %0d ns: SYNC1 pulse %0d is %0.1f ns after SYNC0 pulse %0d, expected %0d", cycle1, i,
+                       sync_rise[1][i] - sync_rise[0][references[i]], references[i], cycle1));
+      if (sync_fall[1].size() > i && sync_fall[1][i] - sync_rise[1][i] != core_period)
+        fail($sformatf("SYNC1 cycle %0d ns: SYNC1 pulse %0d lasts %0.1f ns with pulse length 0", cycle1, i,
+                       sync_fall[1][i] - sync_rise[1][i]));
+    end
+    note($sformatf("SYNC1 cycle %0d ns: %0d SYNC1 pulses over %0d SYNC0 cycles of %0d ns", cycle1, seen, last, cycle0));
+  endtask
+
+  task automatic sync1_cycles();
+    int cycles[5];
+    cycles = '{684, 933, 1244, 1555, 622};
+    foreach (cycles[i])
+      sync1_schedule(cycles[i]);
+  endtask
+
   task automatic run_dc();
     realtime edges[4];
     longint stamps[4];
@@ -2603,6 +2673,7 @@ module esc_tb;
     int pulse;
     strict_order = 0;
     calibrate();
+    sync1_cycles();
 
     // Latch edges at random phases
     for (int round = 0; round < 3; round++) begin
