@@ -703,7 +703,7 @@ Distributed clocks
      - RW
      - RW
      - 0
-     - in ns, delay of SYNC1 after each SYNC0
+     - in ns, delay of SYNC1 after its reference SYNC0 (SYNC outputs below)
    * - 0x09AE
      - 1
      - latch0 status
@@ -773,10 +773,18 @@ Latch inputs
 SYNC outputs
   The schedule runs while bit 0 of the activation register and either SYNC bit are set. SYNC0 comes
   in the first cycle whose system time is at or past the start time, and the start time then
-  advances by the SYNC0 cycle time, so it reads back the time of the next SYNC0. SYNC1 comes SYNC1
-  cycle time after each SYNC0. ``sync_out[k]`` pulses only when its activation bit is set, for the
+  advances by the SYNC0 cycle time, so it reads back the time of the next SYNC0. With a SYNC1 cycle
+  time of 0, SYNC1 comes with each SYNC0. Otherwise SYNC1 comes in the first cycle whose system time
+  is at or past the nominal time of its reference SYNC0 (the start time it fired for, not the cycle
+  of its pulse) plus the SYNC1 cycle time. The first SYNC0 of the schedule is a reference, and after
+  each SYNC1 the next reference is the first SYNC0 in or after the cycle of that SYNC1. With a SYNC1
+  cycle time at or below the SYNC0 cycle time, each SYNC0 therefore gets a SYNC1, at the latest in
+  the cycle of the next SYNC0. With a longer one, SYNC1 comes that time after a SYNC0 and the next
+  one that time after the first SYNC0 that follows it, so a SYNC1 cycle time of n SYNC0 cycles gives
+  SYNC1 with every n-th SYNC0. ``sync_out[k]`` pulses only when its activation bit is set, for the
   pulse length, and the pulse sets the status bit. A write of the start time or the activation
-  register starts the schedule again. A start time that has already passed gives a SYNC0 in every
+  register starts the schedule again, SYNC1 included, so that a SYNC1 not yet due is dropped and the
+  next SYNC0 is a reference. A start time that has already passed gives a SYNC0 in every
   cycle until the schedule catches up, so the master writes a start time ahead of system time.
 
 

@@ -521,28 +521,31 @@ module dc_unit (
     else
       single_done_q <= (sync0_fire & ~|sync0_cycle) | (single_done_q & ~restart);
 
-  // SYNC1 follows each SYNC0 by the SYNC1 cycle time, counted down in the steps of local time.
-  // The count already holds the step of the coming cycle, so the fire test is a sign and zero
-  // test of a register.
+  // SYNC1 is due the SYNC1 cycle time after the nominal time of a reference SYNC0, the start time
+  // register's value as that SYNC0 fires. The first SYNC0 is a reference, and after each SYNC1
+  // the first SYNC0 in or after its cycle is the next. Counting from the nominal time rather
+  // than the pulse keeps a SYNC1 of equal cycle time in the cycle of the next SYNC0.
   logic        sync1_pending_q;
-  logic [32:0] sync1_remaining_q;
+  logic [63:0] sync1_time_q;
+  logic        sync1_due;
   logic        sync1_fire;
+  logic        sync1_reference;
 
-  assign sync1_fire = (sync0_fire & ~|sync1_cycle)
-                    | (sync1_pending_q & (sync1_remaining_q[32] | ~|sync1_remaining_q));
+  assign sync1_due = sync1_pending_q && system_time_q >= sync1_time_q;
+  assign sync1_fire = (sync0_fire & ~|sync1_cycle) | sync1_due;
+  assign sync1_reference = sync0_fire & |sync1_cycle & (~sync1_pending_q | sync1_due);
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       sync1_pending_q <= 1'b0;
-      sync1_remaining_q <= '0;
-    end else if (!time_base_on) begin
+      sync1_time_q <= '0;
+    end else if (!time_base_on || restart) begin
       sync1_pending_q <= 1'b0;
-    end else if (sync0_fire) begin
-      sync1_pending_q <= |sync1_cycle;
-      sync1_remaining_q <= {1'b0, sync1_cycle} - 33'(step_q);
-    end else if (sync1_pending_q) begin
-      sync1_pending_q <= !sync1_fire;
-      sync1_remaining_q <= sync1_remaining_q - 33'(step_q);
+    end else if (sync1_reference) begin
+      sync1_pending_q <= 1'b1;
+      sync1_time_q <= start_time_q + {32'h0, sync1_cycle};
+    end else if (sync1_due) begin
+      sync1_pending_q <= 1'b0;
     end
 
   // SYNC pulses and their status bits. A length of zero gives one cycle; the MCU's read of a
