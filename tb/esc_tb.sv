@@ -1164,19 +1164,19 @@ module esc_tb;
       fail($sformatf("read mailbox %s %s", value[11] ? "FULL" : "EMPTY", when));
   endtask
 
-  // rst_tx_n inside the mailbox data, between its last byte and the frame end, within 600 ns
-  // after the frame, and after the frame has left TXD whole but before the commit: each hand-over
-  // is dropped, and the retry gets the same reply
+  // rst_tx_n inside the mailbox data, between its last byte and the frame end, and within 450 ns
+  // after the frame, before it has left TXD whole: each hand-over is dropped, and the retry gets
+  // the same reply
   task automatic run_mailbox_resets();
     candidate entry;
     realtime start;
     realtime last_byte;
     realtime frame_end;
     realtime committed;
-    string where[5];
-    int kinds[9];
-    where = '{"inside the data", "after the last byte", "after the frame", "", "after TX_EN fell"};
-    kinds = '{0, 1, 2, 4, 3, 0, 2, 4, 3};
+    string where[3];
+    int kinds[7];
+    where = '{"inside the data", "after the last byte", "after the frame"};
+    kinds = '{0, 1, 2, 3, 0, 2, 3};
     strict_order = 0;
     reset_all();
     open_all();
@@ -1188,14 +1188,12 @@ module esc_tb;
     check_mailboxes(0, 1, "after the MCU filled the read mailbox");
 
     // Read mailbox, then write mailbox
-    for (int attempt = 0; attempt < 9; attempt++) begin
+    for (int attempt = 0; attempt < 7; attempt++) begin
       bit write;
       int kind;
-      write = attempt >= 5;
+      write = attempt >= 4;
       kind = kinds[attempt];
       offer_mailbox(0, write, 8'(attempt * 16), kind < 3, entry);
-      if (kind == 4)
-        check_reference(write ? 201 : 200, entry.outputs[0], "FPRD or FPWR that leaves whole before rst_tx_n");
       while (entry.item.dv_rise < 0.0)
         #10.0;
       start = entry.item.dv_rise;
@@ -1209,8 +1207,6 @@ module esc_tb;
       endcase
       if (kind == 3)
         watch_commit(entry, write, committed);
-      else if (kind == 4)
-        reset_after_frame(entry);
       else
         wait_sent(entry.item);
       #(2000.0);
@@ -1220,13 +1216,12 @@ module esc_tb;
         check_mailboxes(0, kind != 3, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good read");
       else
         check_mailboxes(kind == 3, 0, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good write");
-      if (kind >= 3 && !entry.intact)
-        fail($sformatf("the %s of the %s mailbox did not leave intact", kind == 3 ? "retry" : "FPRD or FPWR before rst_tx_n",
-                       write ? "write" : "read"));
-      if (attempt == 4)
+      if (kind == 3 && !entry.intact)
+        fail($sformatf("the retry of the %s mailbox did not leave intact", write ? "write" : "read"));
+      if (attempt == 3)
         board.read_full = 0;
     end
-    check_write_box(8'(8 * 16), "the last FPWR");
+    check_write_box(8'(6 * 16), "the last FPWR");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
     core_reset_mailboxes();
     mailbox_races();
@@ -1234,7 +1229,77 @@ module esc_tb;
     mailbox_owner_reset();
     mailbox_settling_other_port();
     read_mailbox_race();
+    mailbox_commit_after_reset();
     finish_own();
+  endtask
+
+  // rst_tx_n after a mailbox frame has left TXD whole, within 600 ns after its RX_DV fell:
+  // the hand-over commits all the same. First a whole-box FPWR from rx0 out on tx1 with
+  // rst_tx_n for 100 ns from 60 ns after TX_EN fell, then an FPRD from rx0 that returns on tx0
+  // through closed loops and an FPWR from rx3 out on tx0, each with rst_tx_n just after the fall.
+  task automatic mailbox_commit_after_reset();
+    candidate entry;
+    logic [31:0] value;
+    int port;
+    realtime fell;
+    check_mailboxes(0, 0, "before the resets after whole frames");
+
+    // Whole write mailbox
+    offer_whole_box(1, entry);
+    port = board.route(0, board.open_ports);
+    while (!entry.item.done || tx_fall[port] < entry.item.dv_fall - 80.0 || tx_en[port] !== 1'b0)
+      #1.0;
+    fell = tx_fall[port];
+    pulse_at("rst_tx_n", fell + 60.0, 100.0);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    note($sformatf("rst_tx_n 60.0 ns after TX_EN of tx%0d fell, %0.1f ns after RX_DV fell", port,
+                   fell + 60.0 - entry.item.dv_fall));
+    if (!entry.intact)
+      fail("whole-box FPWR before rst_tx_n did not leave intact");
+    check_mailboxes(1, 0, "after rst_tx_n behind a whole-box FPWR that left whole");
+    board.write_empty = 0;
+    mcu.read(16'h3000, value);
+    if (value != 32'h160F_0801)
+      fail($sformatf("write mailbox word 0x3000 is %08h after the whole-box FPWR, expected 160f0801", value));
+    mcu.read(16'h33FC, value);
+    if (value != 32'hFAF3_ECE5)
+      fail($sformatf("write mailbox word 0x33FC is %08h after the whole-box FPWR, expected faf3ece5", value));
+    board.write_empty = 1;
+
+    // Read mailbox, returning on tx0 with ports 1 to 3 closed
+    mcu.write(16'h0100, {16'h0000, 8'hFE, 4'h0, board.enables}, 4'b0011);
+    board.open_ports = 4'b0001;
+    for (int i = 0; i < 256; i++)
+      if (i == 0 || i >= 192) begin
+        board.read_box[i] = $urandom();
+        mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+      end
+    board.read_full = 1;
+    offer_mailbox(0, 0, 8'hB0, 0, entry);
+    reset_after_frame(entry);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPRD returning on tx0 before rst_tx_n did not leave intact");
+    check_mailboxes(0, 0, "after rst_tx_n behind an FPRD that returned whole on tx0");
+    board.read_full = 0;
+    mcu.write(16'h0100, 32'h0000_000F, 4'b0011);
+    board.open_ports = 4'hF;
+
+    // Write mailbox from rx3 out on tx0
+    offer_mailbox(3, 1, 8'hC0, 0, entry);
+    reset_after_frame(entry);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPWR from rx3 before rst_tx_n did not leave intact");
+    check_mailboxes(1, 0, "after rst_tx_n behind an FPWR that left whole on tx0");
+    check_write_box(8'hC0, "the FPWR from rx3");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
   endtask
 
   // The R5 window: rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell.
