@@ -132,6 +132,8 @@ module esc #(
   logic [3:0]       tx_in_reset;
   logic [3:0]       tx_busy;
   logic [3:0][7:0]  underrun_count;
+  logic [3:0]       tx_sent;
+  logic [3:0]       tx_sent_whole;
 
   // Receive path
   for (genvar p = 0; p < 4; p++) begin : receive
@@ -179,6 +181,11 @@ module esc #(
     logic        tx_clear;
     logic [7:0]  underrun_gray;
     logic        mac_busy;
+    logic        core_request;
+    logic        sent_toggle;
+    logic        sent_whole;
+    logic        sent_toggle_core;
+    logic        sent_seen;
 
     tx_buffer u_buffer (
       .clk_core       (clk_core),
@@ -199,6 +206,7 @@ module esc #(
       .start          (start),
       .head_read      (head_read),
       .tx_clear       (tx_clear),
+      .core_request   (core_request),
       .underrun_gray  (underrun_gray),
       .mac_busy       (mac_busy)
     );
@@ -207,6 +215,7 @@ module esc #(
       .tx_clk        (tx_clk),
       .rst_n         (tx_reset_n),
       .clear         (tx_clear),
+      .core_request  (core_request),
       .head_valid    (head_valid),
       .head_entry    (head_entry),
       .next_valid    (next_valid),
@@ -217,8 +226,30 @@ module esc #(
       .txd           (txd[p]),
       .tx_en         (tx_en[p]),
       .underrun_gray (underrun_gray),
-      .busy          (mac_busy)
+      .busy          (mac_busy),
+      .sent_toggle   (sent_toggle),
+      .sent_whole    (sent_whole)
     );
+
+    // Frame sent, one cycle for each toggle
+    sync_2ff #(
+      .WIDTH (2)
+    ) u_sent_sync (
+      .clk   (clk_core),
+      .rst_n (core_reset_n),
+      .d     ({sent_whole, sent_toggle}),
+      .q     ({tx_sent_whole[p], sent_toggle_core})
+    );
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        sent_seen <= 1'b0;
+      end else begin
+        sent_seen <= sent_toggle_core;
+      end
+    end
+
+    assign tx_sent[p] = sent_toggle_core ^ sent_seen;
   end
 
   // Configuration from the register file
@@ -372,11 +403,25 @@ module esc #(
   end
 
   // Mailboxes
-  logic [1:0] mailbox_full;
-  logic [1:0] host_last;
-  logic       any_tx_reset;
+  logic [1:0]      mailbox_full;
+  logic [1:0]      host_last;
+  logic            any_tx_reset;
+  logic [3:0][1:0] frame_port;
 
   assign any_tx_reset = |tx_in_reset;
+
+  // Transmit port of each thread's frame, as the thread takes it at the frame's start
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_port <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (route_ok[t]) begin
+          frame_port[t] <= route_port[t];
+        end
+      end
+    end
+  end
 
   mailbox #(
     .READ_MAILBOX (1'b0)
@@ -389,6 +434,9 @@ module esc #(
     .thread_deny   (mailbox_write_deny),
     .frame_end     (frame_end),
     .frame_good    (frame_good),
+    .frame_port    (frame_port),
+    .tx_sent       (tx_sent),
+    .tx_sent_whole (tx_sent_whole),
     .tx_reset      (any_tx_reset),
     .host_last     (host_last[0]),
     .full          (mailbox_full[0]),
@@ -409,6 +457,9 @@ module esc #(
     .thread_deny   (mailbox_read_deny),
     .frame_end     (frame_end),
     .frame_good    (frame_good),
+    .frame_port    (frame_port),
+    .tx_sent       (tx_sent),
+    .tx_sent_whole (tx_sent_whole),
     .tx_reset      (any_tx_reset),
     .host_last     (host_last[1]),
     .full          (mailbox_full[1]),

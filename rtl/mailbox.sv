@@ -2,9 +2,10 @@
 // the buffer only with an access to its first byte while nobody owns it and the state
 // allows it; every access of a thread that does not own it is ignored, so a datagram
 // that starts inside the buffer takes nothing. The owner's access to the last byte
-// freezes the buffer (settling) until its frame is judged: a good frame commits 50
-// cycles after its end unless a transmit reset comes first or its TX port underruns
-// (the thread's frame_good falls), and the MCU side changes the state at once.
+// freezes the buffer (settling) until its frame is judged. A frame that ends good waits
+// for its transmit port to report the frame sent, and commits if the port sent it whole
+// with a good FCS. A transmit reset before that drops it. The MCU side changes the state
+// at once.
 
 module mailbox #(
   parameter bit READ_MAILBOX = 1'b0
@@ -18,6 +19,9 @@ module mailbox #(
   output logic [3:0]       thread_deny,
   input  logic [3:0]       frame_end,
   input  logic [3:0]       frame_good,
+  input  logic [3:0][1:0]  frame_port,
+  input  logic [3:0]       tx_sent,
+  input  logic [3:0]       tx_sent_whole,
   input  logic             tx_reset,
 
   input  logic             host_last,
@@ -32,13 +36,14 @@ module mailbox #(
   localparam logic [11:0] BASE = READ_MAILBOX ? 12'h808 : 12'h800;
   localparam logic [7:0] START_HIGH = READ_MAILBOX ? 8'h34 : 8'h30;
   localparam logic [7:0] CONTROL = READ_MAILBOX ? 8'h22 : 8'h26;
-  localparam logic [5:0] COMMIT_DELAY = 6'd49;
 
   logic       owned;
   logic [1:0] owner;
   logic       settling;
   logic       committing;
-  logic [5:0] countdown;
+  logic [1:0] commit_port;
+  logic       port_sent;
+  logic [1:0] reset_age;
   logic       state_allows;
   logic [3:0] allowed;
   logic [3:0] first_access;
@@ -65,6 +70,7 @@ module mailbox #(
 
   assign owner_end = owned & ~committing & frame_end[owner];
   assign owner_good = frame_good[owner];
+  assign port_sent = tx_sent[commit_port];
 
   // Ownership and hand-over
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -74,7 +80,8 @@ module mailbox #(
       owner <= 2'd0;
       settling <= 1'b0;
       committing <= 1'b0;
-      countdown <= 6'd0;
+      commit_port <= 2'd0;
+      reset_age <= 2'd0;
     end else begin
       if (|allowed) begin
         owned <= 1'b1;
@@ -94,20 +101,20 @@ module mailbox #(
       end
       if (owner_end & settling & owner_good) begin
         committing <= 1'b1;
-        countdown <= COMMIT_DELAY;
+        commit_port <= frame_port[owner];
       end
 
-      if (committing) begin
-        countdown <= countdown - 6'd1;
-        if (tx_reset | (countdown == 6'd0)) begin
-          committing <= 1'b0;
-          owned <= 1'b0;
-          settling <= 1'b0;
-        end
-        if (~tx_reset & owner_good & (countdown == 6'd0)) begin
-          full <= ~READ_MAILBOX;
-        end
+      // A frame sent just before a transmit reset can reach us up to a cycle after the
+      // reset, through a synchronizer of its own, so the drop waits three cycles of reset.
+      if (committing & (port_sent | (reset_age == 2'd3))) begin
+        committing <= 1'b0;
+        owned <= 1'b0;
+        settling <= 1'b0;
       end
+      if (committing & port_sent & tx_sent_whole[commit_port]) begin
+        full <= ~READ_MAILBOX;
+      end
+      reset_age <= (committing & tx_reset) ? reset_age + 2'(reset_age != 2'd3) : 2'd0;
 
       if (host_last) begin
         full <= READ_MAILBOX;

@@ -3,11 +3,13 @@
 // CRC-32 over the bytes after the first 0xD5. The tagged entry and the three behind it go out as
 // our own FCS; an untagged frame ends as received when its EOF entry has data bit 0 set, and gets
 // the FCS appended otherwise. The last FCS byte is inverted when the EOF entry says bad or the
-// buffer runs empty in mid-frame, which we count in Gray code.
+// buffer runs empty in mid-frame, which we count in Gray code. Each frame that ends with our FCS
+// toggles sent_toggle as its last nibble is taken, and sent_whole tells whether that FCS was good.
 module mii_tx (
   input  logic        tx_clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        core_request,
   input  logic        head_valid,
   input  logic [10:0] head_entry,
   input  logic        next_valid,
@@ -18,7 +20,9 @@ module mii_tx (
   output logic [3:0]  txd,
   output logic        tx_en,
   output logic [7:0]  underrun_gray,
-  output logic        busy
+  output logic        busy,
+  output logic        sent_toggle,
+  output logic        sent_whole
 );
 
   localparam logic [4:0] GAP_CYCLES = 5'd24;
@@ -286,6 +290,24 @@ module mii_tx (
 
       if (underrun) begin
         underrun_gray <= gray_increment(underrun_gray);
+      end
+    end
+  end
+
+  // Frame sent. The edge that ends FINISH is the one at which the last nibble is taken from
+  // TXD, and sent_whole is set two cycles before it. Neither flop has a tx reset, so that a
+  // frame that has left still counts when rst_tx_n comes before clk_core has seen the toggle.
+  // The core side's reset request clears them.
+  always_ff @(posedge tx_clk) begin
+    if (core_request) begin
+      sent_toggle <= 1'b0;
+      sent_whole  <= 1'b0;
+    end else if (!clear && !phase_high) begin
+      if (mode == FCS && last_fcs) begin
+        sent_whole <= !last_bad;
+      end
+      if (mode == FINISH) begin
+        sent_toggle <= !sent_toggle;
       end
     end
   end

@@ -24,6 +24,7 @@ module tx_buffer (
   output logic        start,
   input  logic        head_read,
   output logic        tx_clear,
+  output logic        core_request,
   input  logic [7:0]  underrun_gray,
   input  logic        mac_busy
 );
@@ -186,6 +187,7 @@ module tx_buffer (
   end
 
   assign tx_clear = adopt[2] || request_seen;
+  assign core_request = request_seen;
 
   // read side
   logic [2:0]  read_gray;

@@ -61,8 +61,9 @@ reason = "Gray pointers and the Gray underrun count change one bit per step. The
 [[crossing]]
 scheme = "synchroniser"
 from = ["receive[*].u_buffer.write_reset", "transmit[*].u_buffer.write_request", "transmit[*].u_buffer.read_acknowledge",
-        "transmit[*].u_buffer.adopt", "transmit[*].u_mac.busy"]
-reason = "Reset handshakes between the two sides of each elastic buffer, and the transmit MAC's busy flag; each level holds for many cycles of the receiving clock."
+        "transmit[*].u_buffer.adopt", "transmit[*].u_mac.busy", "transmit[*].u_mac.sent_toggle",
+        "transmit[*].u_mac.sent_whole"]
+reason = "Reset handshakes between the two sides of each elastic buffer, the transmit MAC's busy flag, and its frame-sent toggle with the good-FCS flag set two tx_clk cycles before each toggle; each level holds for many cycles of the receiving clock."
 
 [[crossing]]
 scheme = "qualified"

@@ -1322,8 +1322,8 @@ module esc_tb;
   endtask
 
   // Poll the mailbox status from the end of the owning frame on RX until the hand-over
-  // commits. The frame's TX_EN must have fallen before the last poll that still saw the
-  // old state was asked, so that the master has the whole frame before the commit.
+  // commits. The commit comes 24 to 48 ns after the frame's TX_EN fell, so no poll answered
+  // before the fall may see the new state, and none asked more than 48 ns after it the old.
   task automatic watch_commit(candidate entry, bit write, output realtime committed);
     int port;
     logic [15:0] address;
@@ -1347,10 +1347,13 @@ module esc_tb;
     committed = $realtime;
     if (value[11] != write)
       fail($sformatf("%s mailbox not handed over within 3 us after the frame", write ? "write" : "read"));
-    else if (tx_en[port] !== 1'b0 || tx_fall[port] < entry.item.dv_rise || last_old < 0.0 || tx_fall[port] > last_old)
+    else if (tx_en[port] !== 1'b0 || tx_fall[port] < entry.item.dv_rise || tx_fall[port] >= committed)
       fail($sformatf("%s mailbox committed before %0.1f ns, TX_EN of tx%0d %s", write ? "write" : "read",
                      committed, port, tx_fall[port] < entry.item.dv_rise ? "still high"
-                     : $sformatf("fell at %0.1f ns, after the last poll that saw no commit", tx_fall[port])));
+                     : $sformatf("fell at %0.1f ns", tx_fall[port])));
+    else if (last_old > tx_fall[port] + 48.0)
+      fail($sformatf("%s mailbox not committed at %0.1f ns, TX_EN of tx%0d fell at %0.1f ns", write ? "write" : "read",
+                     last_old, port, tx_fall[port]));
     else
       note($sformatf("%s mailbox committed %0.1f to %0.1f ns after TX_EN of tx%0d fell", write ? "write" : "read",
                      last_old - tx_fall[port], committed - tx_fall[port], port));
