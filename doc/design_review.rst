@@ -59,12 +59,12 @@ finding asked for has no run yet, the last column says so.
      - high
      - ``rst_tx_n`` pulses during an FPRD of the full read mailbox. The frame never leaves, but the
        thread sees a good receive FCS and empties the mailbox, so the retry finds nothing.
-     - A transmit reset aborts all frames in flight. A hand-over commits 50 cycles after the
-       frame's end and is dropped on a transmit reset.
-     - mailbox (``rst_tx_n`` inside the data, after the last byte, after the frame's end on RX, and
-       after TX_EN fell but before the commit, for both mailboxes, each with a retry) and resets;
-       run 012. The last window drops the hand-over of a frame that left whole, which the interface
-       states and which stays a known weakness
+     - A transmit reset aborts all frames in flight. A hand-over commits when the frame's transmit
+       port reports the frame sent whole, and a transmit reset before that report drops it.
+     - mailbox (``rst_tx_n`` inside the data, after the last byte and after the frame's end on RX,
+       for both mailboxes, each with a retry, and just after TX_EN fell, where the hand-over
+       commits, for both mailboxes, a frame returning on its own port included) and resets; run
+       012. The commits after TX_EN fell have no run yet
    * - R6
      - high
      - A reset of one side alone leaves an elastic buffer's pointers apart (the reader sees 12
@@ -104,8 +104,8 @@ The architecture changes that followed were reviewed in the same way, with these
      - test or run
    * - S1
      - high
-     - Ownership of a mailbox ended at the owner's frame end, but the hand-over commits 50 cycles
-       later. In between a datagram of another thread, or a later datagram of the same frame,
+     - Ownership of a mailbox ended at the owner's frame end, but the hand-over commits only after
+       the frame has been sent. In between a datagram of another thread, or a later datagram of the same frame,
        overwrites the message and the MCU reads a mixture of two. The read mailbox fails in the same
        way.
      - Reaching the last byte starts a settling state. Ownership is kept until the commit or drop,

@@ -1113,22 +1113,20 @@ A thread becomes the owner with an accepted datagram access to the mailbox's fir
 0x3400). A refused access takes no ownership, and an access to any other byte by a thread that does
 not own the mailbox is refused. A master writes and reads a mailbox from its first byte, so a
 mailbox datagram is either taken whole or refused whole. While settling, all datagram accesses to
-the mailbox are refused, the owner's included. The hand-over is committed 50 ``clk_core`` cycles
-(600 ns) after the owner's frame ends, if the frame was good (no receive error, right length, not
-cut or aborted), no transmit reset came in those 50 cycles and the frame's transmit port had no
-underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at the commit or the
-drop, or at the frame's end when the last byte was not reached. While settling, the MCU sees the
-state from before.
+the mailbox are refused, the owner's included. The hand-over waits until the owner's frame has
+left its transmit port, whichever port that is. It is committed 24 to 48 ns after the ``tx_clk``
+edge at which TX_EN falls at the end of that frame, if the frame was good (no receive error, right
+length, not cut or aborted) and left whole, that is, with its four FCS bytes and the last one not
+inverted by an underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at
+the commit or the drop, or at the frame's end when the last byte was not reached. While settling,
+the MCU sees the state from before.
 
-The frame's last byte leaves TXD before the commit: TX_EN fell 204 to 290 ns before it at the 11
-commits of the mailbox run in run 012. A ``rst_tx_n`` in that window still drops the hand-over,
-although the master has received the frame whole with its working counter incremented. A write
-mailbox message then looks delivered to the master but never reaches the MCU, and a read mailbox
-message is received a second time by the next read. The master recovers through the counter and
-time-outs of its mailbox protocol.
+A ``rst_tx_n`` that comes before that ``tx_clk`` edge cuts the frame on TXD and drops the
+hand-over. One that comes after the edge leaves the hand-over to commit, since the master
+has received the frame whole with its working counter incremented.
 
 ``rst_core_n`` leaves both mailboxes EMPTY with no owner and nothing pending. ``rst_tx_n`` drops
-all pending hand-overs.
+the pending hand-overs whose frames have not left whole.
 
 
 Contention and ordering

@@ -94,7 +94,7 @@ figures are relative sizes.
    * - ``mailbox``
      - 2
      - ``clk_core``
-     - state, owner, settling and commit timer
+     - state, owner, settling and commit port
      - 330
      - 253
    * - ``dc_unit``
@@ -289,18 +289,22 @@ A thread takes ownership only with an accepted access to the mailbox's first byt
 ignored, whatever byte it touches, so a datagram that starts inside a mailbox is ignored whole
 (Mailbox hand-over protocol, rule 1). The access that reaches the mailbox's last byte sets the
 settling flag. From then on all datagram accesses to that mailbox are ignored, the owner's included,
-until the hand-over is committed or dropped. The commit comes 50 cycles (600 ns) after the owner's
-EOF, if the frame was good, its transmit port saw no reset in that time and that port's underrun
-count did not change between the frame's SOF and the commit. It turns the write mailbox FULL or the
-read mailbox EMPTY. A drop leaves the state as it was. Ownership ends at the commit or the drop, or
-at the frame's EOF when the last byte was not reached.
+until the hand-over is committed or dropped. A frame that is good at its EOF (and whose port's
+underrun count has not changed since its SOF) leaves the decision to its transmit port. ``esc``
+records each thread's port when ``port_route`` grants it, and the mailbox takes the owner's port at
+the EOF. The commit turns the write mailbox FULL or the read mailbox EMPTY. A drop leaves the state
+as it was. Ownership ends at the commit or the drop, or at the frame's EOF when the last byte was
+not reached.
 
-The 50 cycles cover the frame's tail. The last FCS byte reaches the TX buffer about 32 ns after the
-thread reads the EOF entry. Its slot on the wire comes at most 356 ns later (120 ns of synchronizer,
-200 ns of reserve and output register, and 36 ns by which it can be early against the first byte),
-and its second nibble, TX_EN falling and clock-to-out add 100 ns. TX_EN therefore falls within about
-490 ns of the EOF. A transmit reset at that moment reaches ``clk_core`` within 24 ns, which leaves
-about 85 ns of margin.
+Each ``mii_tx`` toggles ``sent_toggle`` at the ``tx_clk`` edge that ends the last nibble of a frame
+sent with its own FCS, and sets ``sent_whole`` two cycles earlier when that FCS goes out good. Both
+pass two flops into ``clk_core``, where a change of the toggle is the port's report that its frame
+has been sent. The mailbox commits at that report if ``sent_whole`` is set and drops otherwise, so
+it commits 24 to 48 ns after TX_EN falls. The two flops have no transmit reset, so a frame that has
+left still reports after a ``rst_tx_n`` that follows at once. A transmit reset drops a pending
+hand-over only after three ``clk_core`` cycles of reset without the report, because the report of a
+frame sent just before the reset can arrive a cycle after the reset indication, which also passes
+two flops. The core side's reset request clears both flops, which start unknown otherwise.
 
 The MCU side needs no delay. Its read of the write mailbox's last byte makes it EMPTY, and its write
 of the read mailbox's last byte makes it FULL, in the cycle in which the arbiter grants that access
@@ -518,6 +522,9 @@ Only these signals cross between clocks:
    * - transmitter busy, per port
      - ``tx_clk`` to ``clk_core``
      - two flops
+   * - frame-sent toggle and its good-FCS flag, per port
+     - ``tx_clk`` to ``clk_core``
+     - two flops, the flag settled two ``tx_clk`` cycles before the toggle
    * - ``latch_in[1:0]``
      - pin to ``clk_core``
      - two flops
@@ -570,10 +577,11 @@ A reset of one domain alone has these effects:
        N aborts any frame in flight, which leaves truncated with a failing FCS and commits no
        hand-over.
    * - ``rst_tx_n``
-     - All four ``mii_tx`` and the read side of all TX buffers. TX_EN and TXD go low on all ports.
+     - All four ``mii_tx`` but their frame-sent flops, and the read side of all TX buffers. TX_EN
+       and TXD go low on all ports.
      - After two ``clk_core`` edges the core sides of all TX buffers are held, and a cycle later
-       all threads abort their frames. Pending hand-overs are dropped, and no thread starts a frame
-       until the exchange ends. Frames arriving meanwhile are dropped whole.
+       all threads abort their frames. Pending hand-overs of frames not yet sent whole are dropped,
+       and no thread starts a frame until the exchange ends. Frames arriving meanwhile are dropped whole.
    * - ``rst_core_n``
      - Threads, ``port_route``, arbiter, register file (reset values), mailboxes (both EMPTY, no
        owner, nothing pending), DC unit (system time 0), ``host_port`` (``reg_ack`` low) and the
@@ -861,3 +869,13 @@ Changes to rtl/ after the freeze:
   taken is the same; the ports' receive times keep their one-cycle timing. The bench (18 of 18),
   coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run
   again on it and passed (``make mutants`` on bc9cb20).
+- a7ce5a5, ``dc_unit``: SYNC1 is due at its reference SYNC0's nominal time plus the SYNC1 cycle
+  time (``sync1_time_q``, compared with system time), and the next reference is the first SYNC0 in
+  or after the cycle of that SYNC1. Reason: issue 25, item 8, where each SYNC0 reloaded the SYNC1
+  countdown, so a SYNC1 cycle time over the SYNC0 cycle time gave no SYNC1 and an equal one lost a
+  SYNC1 whenever the SYNC0 spacing rounded down.
+- 35bd5ea, ``mailbox``, ``mii_tx``, ``esc`` and a port of ``tx_buffer``: a hand-over commits at its
+  transmit port's report that the frame has been sent whole (``sent_toggle``, ``sent_whole``)
+  instead of 50 cycles after EOF, and a transmit reset drops it only before that report. Reason:
+  issue 25, item 9, where ``rst_tx_n`` inside the 50 cycles dropped the hand-over of a frame that
+  had left whole.

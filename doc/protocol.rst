@@ -14,12 +14,13 @@ The models found that the ownership rule of the plan lets a datagram take a mail
 the middle of its data, which loses or mixes messages, so ownership is now taken only at
 the first byte of a mailbox. They also fixed the cycle in which a write enters the
 write buffer, showed that the thread pipeline has no margin on the five-cycle byte
-spacing, and showed a window in which the R5 rule drops the hand-over of a frame that
-left whole. Every counterexample is also written as a bench case.
+spacing, and showed that a commit at a fixed delay after EOF lets ``rst_tx_n`` drop the
+hand-over of a frame that has already left whole, so the commit now waits for the
+transmit port's report. Every counterexample is also written as a bench case.
 
 ``make -C model model`` runs both models (rumur, its C compiled with ``-O2 -mcx16``, two
 threads, a limit of 300 s per run). It is not part of CI. ``make -C model model-broken``
-runs ten deliberately broken copies, each of which must stop with its counterexample.
+runs eleven deliberately broken copies, each of which must stop with its counterexample.
 
 
 Protocol as checked
@@ -36,16 +37,16 @@ it is FULL.
    on every datagram access to the mailbox is ignored, the owner's included, in the
    same frame and in the owner's later frames, until the hand-over is committed or
    dropped.
-3. The hand-over commits 50 cycles after the owner's EOF if the frame was good and
-   ``rst_tx_n`` was not seen meanwhile: the write mailbox becomes FULL, the read
-   mailbox EMPTY. Otherwise it is dropped and the state stays. Ownership ends at the
-   commit or the drop. An owner whose frame ends before the last byte loses ownership
-   at its EOF.
+3. The hand-over of a frame that was good at its EOF commits when the frame's transmit
+   port reports that the frame's last byte has left whole: the write mailbox becomes
+   FULL, the read mailbox EMPTY. Otherwise it is dropped and the state stays. Ownership
+   ends at the commit or the drop. An owner whose frame ends before the last byte loses
+   ownership at its EOF.
 4. The MCU's read of the write mailbox that includes 0x33FF makes it EMPTY, and its
    write of the read mailbox that includes 0x37FF makes it FULL, both in the cycle the
    arbiter grants that access on port 0 of the macro.
 5. ``rst_core_n`` makes both mailboxes EMPTY without owner. ``rst_tx_n`` drops every
-   pending hand-over. ``rst_rxN_n`` ends thread N's frame in flight as bad, which drops
+   pending hand-over whose frame has not left whole. ``rst_rxN_n`` ends thread N's frame in flight as bad, which drops
    a hand-over only if that frame had not reached its EOF.
 
 With an EtherCAT master, which writes and reads a mailbox from its first byte, rule 1
@@ -77,7 +78,8 @@ can meet, so a message that a state does not expect stops the run.
        datagrams to either mailbox
    * - frame tail sent, hand-over commit
      - transmit side, mailbox
-     - the pending 50 cycles: the frame's last byte leaves TXD, then the commit
+     - the pending state: the transmit port reports the frame's last byte sent, then the
+       commit
    * - MCU read, MCU write
      - MCU, mailbox
      - the MCU reads the write mailbox after it saw FULL and writes the read mailbox
@@ -111,6 +113,8 @@ thread notes which cells of that message its frame has read.
    * - a read mailbox message is removed only by a good frame that read all of it
      - at the owner's good EOF its frame has read every cell, and at the commit the
        frame has left TXD whole
+   * - a hand-over is dropped by ``rst_tx_n`` only when its frame has not left whole
+     - at every drop by ``rst_tx_n``
    * - ownership belongs to a frame in flight
      - invariant: an owner that is not pending is in its frame
    * - every ownership is released, no mailbox stays in SETTLING
@@ -120,14 +124,14 @@ thread notes which cells of that message its frame has read.
    * - deadlock
      - rumur's ``stuck`` detection
    * - reachability
-     - covers: a commit; two threads in frames while a mailbox is owned; a frame that
-       left whole and still lost its hand-over to ``rst_tx_n``
+     - covers: a commit; two threads in frames while a mailbox is owned; ``rst_tx_n``
+       between a frame that left whole and its commit
 
-The 50 cycles are a pending state. The tail of the frame leaves TXD at some point in it,
-and the commit may follow only after that. This rests on the latency budget. A byte
-leaves at most 574 ns after it arrives, and the thread sees EOF roughly 100 ns after
-the last byte arrives, so the last byte should be on TXD about 100 ns before the commit
-600 ns after EOF. The bench measures it (case B5).
+The pending state lasts until the transmit port reports the frame's tail sent, and the
+commit follows that report. The report is a toggle that ``mii_tx`` flips as the last
+nibble is taken and that a transmit reset does not clear, so in the design too a reset
+after the tail has left cannot drop the hand-over. The bench measures the order (case
+B5).
 
 Left out: a third thread and a middle cell (run once each, see Runs), per-port skew of
 ``rst_tx_n`` between transmit ports, the timing of accesses inside a frame, and masters
@@ -166,7 +170,7 @@ plan's cycle table.
 Bytes of one thread come at least five cycles apart, with any longer gap. The held word
 is dropped at the datagram end. Mailbox state is read at stage 3 and changed at the end
 of the cycle; the MCU's state changes come at its port 0 grant, and the commit comes a
-fixed delay after the owner's EOF.
+fixed delay after the owner's EOF, the earliest the design allows.
 
 What a thread may see
 ~~~~~~~~~~~~~~~~~~~~~
@@ -267,8 +271,10 @@ Further cuts:
   and the EOF comes right after the datagram's last byte, whereas a real frame has at
   least the WKC and FCS, six byte times, in between.
 - The commit comes at the end of the eighth cycle after the EOF is in stage 3
-  (``COMMIT_MIN`` 7). The design waits 50 cycles after EOF, which is later and therefore
-  safe for every property here.
+  (``COMMIT_MIN`` 7). The design waits for the transmit port's report that the frame has
+  been sent, which needs the EOF entry through the TX buffer's three-flop synchronizer,
+  the last FCS byte on TXD and two flops back, well over 7 cycles, and is therefore safe
+  for every property here.
 - When a port 0 write and a port 1 read meet on one word in one cycle, the macro's read
   of the written bytes is modelled as the old data. The bytes the write does not touch
   are taken from the macro as correct, which is an assumption about the macro (see
@@ -320,7 +326,7 @@ The RTL and the interface document should follow them.
     one cycle, and the read wait bound has to be checked again.
 11. The commit may come no earlier than the end of the eighth cycle after the owner's EOF
     is in stage 3 with four threads (the sixth with two), when the owner's last flush
-    has surely been granted. The plan's 50 cycles leave a wide margin.
+    has surely been granted. The transmit port's report comes far later.
 12. Bytes of one thread must be at least five cycles apart. Four cycles break both the
     fetch path and the write buffer (Finding F5). ``rx_buffer`` delivers a byte every
     6.67 cycles on average, and its synchronizer moves each by at most one cycle, so we
@@ -387,6 +393,9 @@ all).
    * - tx_reset
      - ``rst_tx_n`` does not drop a pending hand-over
      - hand-over committed for a frame that did not leave whole
+   * - sent_drop
+     - ``rst_tx_n`` drops a pending hand-over whose frame has left whole
+     - hand-over dropped for a frame that left whole
    * - first_byte
      - ownership by the first access of any byte (the plan's rule)
      - datagram partly taken
@@ -461,20 +470,20 @@ frame".
   with a bad FCS, the write mailbox stays EMPTY, and a later FPWR of data C is read by
   the MCU as C throughout.
 
-F3. A frame that left whole can lose its hand-over. ``rst_tx_n`` after the frame's last
-byte left TXD and before the commit 600 ns after EOF drops the hand-over as the rule
-says, although the master got the frame with WKC incremented. The model's cover "frame
-left whole but its hand-over was dropped" is hit. For the write mailbox the master
-believes the message delivered and the MCU never sees it; for the read mailbox the
-master receives the message a second time. Master software can recover from both
-through the counter and the time-outs of the mailbox protocol. The window is accepted:
-the interface states it, and it stays listed as a weakness of the hand-over.
+F3. A frame that left whole can lose its hand-over if the commit comes a fixed delay
+after EOF. ``rst_tx_n`` after the frame's last byte left TXD and before that commit
+drops the hand-over, although the master got the frame with WKC incremented. For the
+write mailbox the master believes the message delivered and the MCU never sees it; for
+the read mailbox the master receives the message a second time. Rule 3 therefore waits
+for the transmit port's report, and the model asserts at every drop by ``rst_tx_n`` that
+the frame has not left whole (broken copy sent_drop).
 
-- B4: FPWR of 0x3000, length 0x400, in a good frame; a ``rst_tx_n`` pulse of two
-  ``tx_clk`` cycles starts after TX_EN of the transmit port has fallen and before 600 ns
-  after the thread's EOF. Expected per the current rules: the frame on TXD is complete
-  with WKC incremented, and the write mailbox stays EMPTY. The same with FPRD of a FULL
-  read mailbox: it stays FULL and the next FPRD returns the same message.
+- B4: FPWR of 0x3000, length 0x400, in a good frame; a ``rst_tx_n`` pulse of 100 ns
+  starts 60 ns after TX_EN of the transmit port has fallen, within 600 ns after the
+  thread's EOF. Expected: the frame on TXD is complete with WKC incremented, and the
+  write mailbox becomes FULL. The same with FPRD of a FULL read mailbox returning on its
+  own port and with FPWR from port 3, each with the pulse just after TX_EN fell: the read
+  mailbox becomes EMPTY and the write mailbox FULL.
 - B5: In every mailbox run, the transmit port's TX_EN of the owning frame has fallen
   before the hand-over commits (the timing assumption of the message model).
 
@@ -528,15 +537,15 @@ Intended counterexamples
 
 Settling without the owner. Thread 0 writes both cells, its good EOF starts the pending
 hand-over, its next frame writes cell 0 again, and the commit hands over a mixture. In
-the design the same thread cannot reach the mailbox within 50 cycles of its EOF, because
-its next frame's first datagram byte is at least 34 bytes later, but the same rule
-covers a second datagram in one frame and other threads.
+the design the same thread cannot reach the mailbox before its frame has been sent,
+because its next frame's first datagram byte is at least 34 bytes later, but the same
+rule covers a second datagram in one frame and other threads.
 
 - B7: One frame with two datagrams, FPWR of 0x3000, length 0x400, data A, then the same
   with data B. Expected: the second datagram's WKC is not incremented by this node, and
   the MCU reads A. Then, with ports 0 and 1 process enabled, port 1's FPWR of the write
-  mailbox reaches 0x3000 within 600 ns after port 0's EOF of a frame that wrote A:
-  ignored as a whole, and the MCU reads A.
+  mailbox reaches 0x3000 about 300 ns after port 0's EOF of a frame that wrote A, while
+  that hand-over is pending: ignored as a whole, and the MCU reads A.
 
 R5 without the drop. A good FPWR frame ends, ``rst_tx_n`` cuts its tail on TXD, and the
 hand-over commits anyway, so the write mailbox becomes FULL for a frame the master never

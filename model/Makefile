@@ -33,6 +33,7 @@ RUNS := messages two_threads write_mailbox read_mailbox four_threads four_thread
 # the run it is made from, the sed edit, and the message the run must stop with.
 settling_BROKEN := messages|/case AWAIT_EOF, PENDING:/{n;s/granted := false;/granted := true;/}|committed write mailbox holds data of another frame
 tx_reset_BROKEN := messages|/tail_on_wire := false;/{n;/Release(m);/d}|hand-over committed for a frame that did not leave whole
+sent_drop_BROKEN := messages|s/phase = PENDING \& mailbox\[m\].tail_on_wire then/phase = PENDING then/|hand-over dropped for a frame that left whole
 first_byte_BROKEN := messages|s/if RightState(m) \& c = 0 then/if RightState(m) then/|datagram partly taken
 mcu_restart_BROKEN := messages|/The MCU sees the core reset/,+2d|MCU read a write mailbox that is not FULL
 same_cycle_BROKEN := two_threads|/arrival\[l\] := port0.data\[l\];/d|neither the latest committed nor its own
@@ -42,7 +43,7 @@ datagram_end_BROKEN := two_threads|/held_valid := false;/{N;/held_word;/{N;N;N;d
 commit_delay_BROKEN := four_threads_mailbox|s/^  COMMIT_MIN : 7;/  COMMIT_MIN : 6;/|committed before its data left
 byte_gap_BROKEN := four_threads|s/^  MIN_GAP : 5;/  MIN_GAP : 4;/|fetch requested before the previous fetch returned
 
-BROKEN := settling tx_reset first_byte mcu_restart same_cycle own_write write_through \
+BROKEN := settling tx_reset sent_drop first_byte mcu_restart same_cycle own_write write_through \
           datagram_end commit_delay byte_gap
 
 .PHONY: model model-broken tool clean

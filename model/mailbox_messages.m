@@ -256,14 +256,15 @@ begin
       FrameEnd(t, false);
     endif;
   endfor;
+  -- A pending hand-over whose frame has left whole waits for its commit.
   for m : mailbox_id do
     if mailbox[m].owner != NO_OWNER then
-      if mailbox[m].phase = PENDING then
-        if mailbox[m].delivered then
-          cover "frame left whole but its hand-over was dropped" true;
-        endif;
+      if mailbox[m].phase = PENDING & mailbox[m].tail_on_wire then
+        assert !mailbox[m].delivered "hand-over dropped for a frame that left whole";
         mailbox[m].tail_on_wire := false;
         Release(m);
+      elsif mailbox[m].phase = PENDING then
+        cover "rst_tx_n between a frame that left whole and its commit" true;
       endif;
     endif;
   endfor;
@@ -385,7 +386,7 @@ ruleset m : mailbox_id do
     mailbox[m].delivered := true;
   end;
 
-  -- The commit comes 50 cycles after EOF, later than the frame's last byte at the pin.
+  -- The commit follows the transmit port's report that the frame's last byte has left.
   rule "hand-over commit"
     mailbox[m].owner != NO_OWNER &
     mailbox[m].phase = PENDING &

@@ -1302,9 +1302,9 @@ module esc_tb;
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
   endtask
 
-  // The R5 window: rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell.
-  // The commit comes 50 cycles after the thread's end of frame, which is after RX_DV fell, so an
-  // assertion within 600 ns of that fall is inside the window.
+  // rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell, and within
+  // 600 ns after its RX_DV fell, where a commit 50 cycles after the thread's end of frame would
+  // still be pending.
   task automatic reset_after_frame(candidate entry);
     int port;
     realtime fell;
