@@ -878,4 +878,6 @@ Changes to rtl/ after the freeze:
   transmit port's report that the frame has been sent whole (``sent_toggle``, ``sent_whole``)
   instead of 50 cycles after EOF, and a transmit reset drops it only before that report. Reason:
   issue 25, item 9, where ``rst_tx_n`` inside the 50 cycles dropped the hand-over of a frame that
-  had left whole.
+  had left whole. With both changes the bench (18 of 18), coverage (99.3% of lines, 98.6% of
+  branches), mutants (29 of 30, control 18 of 20) and the Murphi models (six runs and eleven
+  broken copies) were run again and passed.
