@@ -2711,7 +2711,7 @@ module esc_tb;
     for (int i = 0; i < seen && i < references.size(); i++) begin
       real apart;
       apart = sync_rise[1][i] - sync_rise[0][references[i]] - cycle1 / time_rate;
-      if (apart > 12.0 || apart < -12.0)
+      if (apart > core_period || apart < -core_period)
         fail($sformatf("SYNC1 cycle %0d ns: SYNC1 pulse %0d is %0.1f ns after SYNC0 pulse %0d, expected %0d", cycle1, i,
                        sync_rise[1][i] - sync_rise[0][references[i]], references[i], cycle1));
       if (sync_fall[1].size() > i && sync_fall[1][i] - sync_rise[1][i] != core_period)
