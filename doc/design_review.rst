@@ -105,9 +105,9 @@ The architecture changes that followed were reviewed in the same way, with these
    * - S1
      - high
      - Ownership of a mailbox ended at the owner's frame end, but the hand-over commits only after
-       the frame has been sent. In between a datagram of another thread, or a later datagram of the same frame,
-       overwrites the message and the MCU reads a mixture of two. The read mailbox fails in the same
-       way.
+       the frame has been sent. In between a datagram of another thread, or a later datagram of
+       the same frame, overwrites the message and the MCU reads a mixture of two. The read mailbox
+       fails in the same way.
      - Reaching the last byte starts a settling state. Ownership is kept until the commit or drop,
        and every later datagram access is ignored, the owner's included.
      - mailbox (a second datagram after the last byte in the same frame, and port 1's FPWR at 0x3000

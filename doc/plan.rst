@@ -581,7 +581,8 @@ A reset of one domain alone has these effects:
        and TXD go low on all ports.
      - After two ``clk_core`` edges the core sides of all TX buffers are held, and a cycle later
        all threads abort their frames. Pending hand-overs of frames not yet sent whole are dropped,
-       and no thread starts a frame until the exchange ends. Frames arriving meanwhile are dropped whole.
+       and no thread starts a frame until the exchange ends. Frames arriving meanwhile are dropped
+       whole.
    * - ``rst_core_n``
      - Threads, ``port_route``, arbiter, register file (reset values), mailboxes (both EMPTY, no
        owner, nothing pending), DC unit (system time 0), ``host_port`` (``reg_ack`` low) and the

@@ -46,8 +46,8 @@ it is FULL.
    write of the read mailbox that includes 0x37FF makes it FULL, both in the cycle the
    arbiter grants that access on port 0 of the macro.
 5. ``rst_core_n`` makes both mailboxes EMPTY without owner. ``rst_tx_n`` drops every
-   pending hand-over whose frame has not left whole. ``rst_rxN_n`` ends thread N's frame in flight as bad, which drops
-   a hand-over only if that frame had not reached its EOF.
+   pending hand-over whose frame has not left whole. ``rst_rxN_n`` ends thread N's frame
+   in flight as bad, which drops a hand-over only if that frame had not reached its EOF.
 
 With an EtherCAT master, which writes and reads a mailbox from its first byte, rule 1
 means that a mailbox datagram is either taken as a whole (WKC incremented) or ignored as
