@@ -704,7 +704,7 @@ Distributed clocks
      - RW
      - RW
      - 0
-     - in ns, delay of SYNC1 after each SYNC0
+     - in ns, delay of SYNC1 after its reference SYNC0 (SYNC outputs below)
    * - 0x09AE
      - 1
      - latch0 status
@@ -775,14 +775,22 @@ Latch inputs
 SYNC outputs
   The schedule runs while bit 0 of the activation register and either SYNC bit are set. SYNC0 comes
   in the first cycle whose system time is at or past the start time, and the start time then
-  advances by the SYNC0 cycle time, so it reads back the time of the next SYNC0. SYNC1 comes SYNC1
-  cycle time after each SYNC0. ``sync_out[k]`` pulses only when its activation bit is set, for the
+  advances by the SYNC0 cycle time, so it reads back the time of the next SYNC0. With a SYNC1 cycle
+  time of 0, SYNC1 comes with each SYNC0. Otherwise SYNC1 comes in the first cycle whose system time
+  is at or past the nominal time of its reference SYNC0 (the start time it fired for, not the cycle
+  of its pulse) plus the SYNC1 cycle time. The first SYNC0 of the schedule is a reference, and after
+  each SYNC1 the next reference is the first SYNC0 in or after the cycle of that SYNC1. With a SYNC1
+  cycle time at or below the SYNC0 cycle time, each SYNC0 therefore gets a SYNC1, at the latest in
+  the cycle of the next SYNC0. With a longer one, SYNC1 comes that time after a SYNC0 and the next
+  one that time after the first SYNC0 that follows it, so a SYNC1 cycle time of n SYNC0 cycles gives
+  SYNC1 with every n-th SYNC0. ``sync_out[k]`` pulses only when its activation bit is set, for the
   pulse length, and the pulse sets the status bit. A write of the start time or the activation
-  register starts the schedule again. A start time that has already passed gives a SYNC0 in every
-  cycle until the schedule catches up, so the master writes a start time ahead of system time. The
-  pulse length must be shorter than the SYNC0 cycle time, and the start time is written while bit 0
-  of the activation register is clear, because a datagram writes its eight bytes one byte time apart
-  and each byte restarts the schedule.
+  register starts the schedule again, SYNC1 included, so that a SYNC1 not yet due is dropped and the
+  next SYNC0 is a reference. A start time that has already passed gives a SYNC0 in every cycle until
+  the schedule catches up, so the master writes a start time ahead of system time. The pulse length
+  must be shorter than the SYNC0 cycle time, and the start time is written while bit 0 of the
+  activation register is clear, because a datagram writes its eight bytes one byte time apart and
+  each byte restarts the schedule.
 
 
 Frame processing
@@ -1128,22 +1136,20 @@ A thread becomes the owner with an accepted datagram access to the mailbox's fir
 0x3400). A refused access takes no ownership, and an access to any other byte by a thread that does
 not own the mailbox is refused. A master writes and reads a mailbox from its first byte, so a
 mailbox datagram is either taken whole or refused whole. While settling, all datagram accesses to
-the mailbox are refused, the owner's included. The hand-over is committed 50 ``clk_core`` cycles
-(600 ns) after the owner's frame ends, if the frame was good (no receive error, right length, not
-cut or aborted), no transmit reset came in those 50 cycles and the frame's transmit port had no
-underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at the commit or the
-drop, or at the frame's end when the last byte was not reached. While settling, the MCU sees the
-state from before.
+the mailbox are refused, the owner's included. The hand-over waits until the owner's frame has
+left its transmit port, whichever port that is. It is committed 24 to 48 ns after the ``tx_clk``
+edge at which TX_EN falls at the end of that frame, if the frame was good (no receive error, right
+length, not cut or aborted) and left whole, that is, with its four FCS bytes and the last one not
+inverted by an underrun. Otherwise it is dropped and the state stays as it was. Ownership ends at
+the commit or the drop, or at the frame's end when the last byte was not reached. While settling,
+the MCU sees the state from before.
 
-The frame's last byte leaves TXD before the commit: TX_EN fell 204 to 290 ns before it at the 11
-commits of the mailbox run in run 012. A ``rst_tx_n`` in that window still drops the hand-over,
-although the master has received the frame whole with its working counter incremented. A write
-mailbox message then looks delivered to the master but never reaches the MCU, and a read mailbox
-message is received a second time by the next read. The master recovers through the counter and
-time-outs of its mailbox protocol.
+A ``rst_tx_n`` that comes before that ``tx_clk`` edge cuts the frame on TXD and drops the
+hand-over. One that comes after the edge leaves the hand-over to commit, since the master
+has received the frame whole with its working counter incremented.
 
 ``rst_core_n`` leaves both mailboxes EMPTY with no owner and nothing pending. ``rst_tx_n`` drops
-all pending hand-overs.
+the pending hand-overs whose frames have not left whole.
 
 
 Contention and ordering

@@ -1164,19 +1164,19 @@ module esc_tb;
       fail($sformatf("read mailbox %s %s", value[11] ? "FULL" : "EMPTY", when));
   endtask
 
-  // rst_tx_n inside the mailbox data, between its last byte and the frame end, within 600 ns
-  // after the frame, and after the frame has left TXD whole but before the commit: each hand-over
-  // is dropped, and the retry gets the same reply
+  // rst_tx_n inside the mailbox data, between its last byte and the frame end, and within 450 ns
+  // after the frame, before it has left TXD whole: each hand-over is dropped, and the retry gets
+  // the same reply
   task automatic run_mailbox_resets();
     candidate entry;
     realtime start;
     realtime last_byte;
     realtime frame_end;
     realtime committed;
-    string where[5];
-    int kinds[9];
-    where = '{"inside the data", "after the last byte", "after the frame", "", "after TX_EN fell"};
-    kinds = '{0, 1, 2, 4, 3, 0, 2, 4, 3};
+    string where[3];
+    int kinds[7];
+    where = '{"inside the data", "after the last byte", "after the frame"};
+    kinds = '{0, 1, 2, 3, 0, 2, 3};
     strict_order = 0;
     reset_all();
     open_all();
@@ -1188,14 +1188,12 @@ module esc_tb;
     check_mailboxes(0, 1, "after the MCU filled the read mailbox");
 
     // Read mailbox, then write mailbox
-    for (int attempt = 0; attempt < 9; attempt++) begin
+    for (int attempt = 0; attempt < 7; attempt++) begin
       bit write;
       int kind;
-      write = attempt >= 5;
+      write = attempt >= 4;
       kind = kinds[attempt];
       offer_mailbox(0, write, 8'(attempt * 16), kind < 3, entry);
-      if (kind == 4)
-        check_reference(write ? 201 : 200, entry.outputs[0], "FPRD or FPWR that leaves whole before rst_tx_n");
       while (entry.item.dv_rise < 0.0)
         #10.0;
       start = entry.item.dv_rise;
@@ -1209,8 +1207,6 @@ module esc_tb;
       endcase
       if (kind == 3)
         watch_commit(entry, write, committed);
-      else if (kind == 4)
-        reset_after_frame(entry);
       else
         wait_sent(entry.item);
       #(2000.0);
@@ -1220,13 +1216,12 @@ module esc_tb;
         check_mailboxes(0, kind != 3, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good read");
       else
         check_mailboxes(kind == 3, 0, kind != 3 ? {"after rst_tx_n ", where[kind]} : "after a good write");
-      if (kind >= 3 && !entry.intact)
-        fail($sformatf("the %s of the %s mailbox did not leave intact", kind == 3 ? "retry" : "FPRD or FPWR before rst_tx_n",
-                       write ? "write" : "read"));
-      if (attempt == 4)
+      if (kind == 3 && !entry.intact)
+        fail($sformatf("the retry of the %s mailbox did not leave intact", write ? "write" : "read"));
+      if (attempt == 3)
         board.read_full = 0;
     end
-    check_write_box(8'(8 * 16), "the last FPWR");
+    check_write_box(8'(6 * 16), "the last FPWR");
     check_mailboxes(0, 0, "after the MCU read the write mailbox");
     core_reset_mailboxes();
     mailbox_races();
@@ -1234,12 +1229,82 @@ module esc_tb;
     mailbox_owner_reset();
     mailbox_settling_other_port();
     read_mailbox_race();
+    mailbox_commit_after_reset();
     finish_own();
   endtask
 
-  // The R5 window: rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell.
-  // The commit comes 50 cycles after the thread's end of frame, which is after RX_DV fell, so an
-  // assertion within 600 ns of that fall is inside the window.
+  // rst_tx_n after a mailbox frame has left TXD whole, within 600 ns after its RX_DV fell:
+  // the hand-over commits all the same. First a whole-box FPWR from rx0 out on tx1 with
+  // rst_tx_n for 100 ns from 60 ns after TX_EN fell, then an FPRD from rx0 that returns on tx0
+  // through closed loops and an FPWR from rx3 out on tx0, each with rst_tx_n just after the fall.
+  task automatic mailbox_commit_after_reset();
+    candidate entry;
+    logic [31:0] value;
+    int port;
+    realtime fell;
+    check_mailboxes(0, 0, "before the resets after whole frames");
+
+    // Whole write mailbox
+    offer_whole_box(1, entry);
+    port = board.route(0, board.open_ports);
+    while (!entry.item.done || tx_fall[port] < entry.item.dv_fall - 80.0 || tx_en[port] !== 1'b0)
+      #1.0;
+    fell = tx_fall[port];
+    pulse_at("rst_tx_n", fell + 60.0, 100.0);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    note($sformatf("rst_tx_n 60.0 ns after TX_EN of tx%0d fell, %0.1f ns after RX_DV fell", port,
+                   fell + 60.0 - entry.item.dv_fall));
+    if (!entry.intact)
+      fail("whole-box FPWR before rst_tx_n did not leave intact");
+    check_mailboxes(1, 0, "after rst_tx_n behind a whole-box FPWR that left whole");
+    board.write_empty = 0;
+    mcu.read(16'h3000, value);
+    if (value != 32'h160F_0801)
+      fail($sformatf("write mailbox word 0x3000 is %08h after the whole-box FPWR, expected 160f0801", value));
+    mcu.read(16'h33FC, value);
+    if (value != 32'hFAF3_ECE5)
+      fail($sformatf("write mailbox word 0x33FC is %08h after the whole-box FPWR, expected faf3ece5", value));
+    board.write_empty = 1;
+
+    // Read mailbox, returning on tx0 with ports 1 to 3 closed
+    mcu.write(16'h0100, {16'h0000, 8'hFE, 4'h0, board.enables}, 4'b0011);
+    board.open_ports = 4'b0001;
+    for (int i = 0; i < 256; i++)
+      if (i == 0 || i >= 192) begin
+        board.read_box[i] = $urandom();
+        mcu.write(16'h3400 + 16'(4 * i), board.read_box[i]);
+      end
+    board.read_full = 1;
+    offer_mailbox(0, 0, 8'hB0, 0, entry);
+    reset_after_frame(entry);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPRD returning on tx0 before rst_tx_n did not leave intact");
+    check_mailboxes(0, 0, "after rst_tx_n behind an FPRD that returned whole on tx0");
+    board.read_full = 0;
+    mcu.write(16'h0100, 32'h0000_000F, 4'b0011);
+    board.open_ports = 4'hF;
+
+    // Write mailbox from rx3 out on tx0
+    offer_mailbox(3, 1, 8'hC0, 0, entry);
+    reset_after_frame(entry);
+    #(2000.0);
+    repeat (100)
+      @(posedge clk_core);
+    if (!entry.intact)
+      fail("FPWR from rx3 before rst_tx_n did not leave intact");
+    check_mailboxes(1, 0, "after rst_tx_n behind an FPWR that left whole on tx0");
+    check_write_box(8'hC0, "the FPWR from rx3");
+    check_mailboxes(0, 0, "after the MCU read the write mailbox");
+  endtask
+
+  // rst_tx_n for two tx_clk cycles from just after the owning frame's TX_EN fell, and within
+  // 600 ns after its RX_DV fell, where a commit 50 cycles after the thread's end of frame would
+  // still be pending.
   task automatic reset_after_frame(candidate entry);
     int port;
     realtime fell;
@@ -1257,8 +1322,8 @@ module esc_tb;
   endtask
 
   // Poll the mailbox status from the end of the owning frame on RX until the hand-over
-  // commits. The frame's TX_EN must have fallen before the last poll that still saw the
-  // old state was asked, so that the master has the whole frame before the commit.
+  // commits. The commit comes 24 to 48 ns after the frame's TX_EN fell, so no poll answered
+  // before the fall may see the new state, and none asked more than 48 ns after it the old.
   task automatic watch_commit(candidate entry, bit write, output realtime committed);
     int port;
     logic [15:0] address;
@@ -1282,10 +1347,13 @@ module esc_tb;
     committed = $realtime;
     if (value[11] != write)
       fail($sformatf("%s mailbox not handed over within 3 us after the frame", write ? "write" : "read"));
-    else if (tx_en[port] !== 1'b0 || tx_fall[port] < entry.item.dv_rise || last_old < 0.0 || tx_fall[port] > last_old)
+    else if (tx_en[port] !== 1'b0 || tx_fall[port] < entry.item.dv_rise || tx_fall[port] >= committed)
       fail($sformatf("%s mailbox committed before %0.1f ns, TX_EN of tx%0d %s", write ? "write" : "read",
                      committed, port, tx_fall[port] < entry.item.dv_rise ? "still high"
-                     : $sformatf("fell at %0.1f ns, after the last poll that saw no commit", tx_fall[port])));
+                     : $sformatf("fell at %0.1f ns", tx_fall[port])));
+    else if (last_old > tx_fall[port] + 48.0)
+      fail($sformatf("%s mailbox not committed at %0.1f ns, TX_EN of tx%0d fell at %0.1f ns", write ? "write" : "read",
+                     last_old, port, tx_fall[port]));
     else
       note($sformatf("%s mailbox committed %0.1f to %0.1f ns after TX_EN of tx%0d fell", write ? "write" : "read",
                      last_old - tx_fall[port], committed - tx_fall[port], port));
@@ -2954,6 +3022,76 @@ module esc_tb;
       fail($sformatf("%s stamp %0d outside %0.0f to %0.0f for the edge at %0.2f ns", name, stamp, low, high, edge_time));
   endtask
 
+  // SYNC1 cycle time against a SYNC0 cycle of 622 ns, with pulses of one cycle and the start
+  // 3 us ahead. Each SYNC1 is due its cycle time after the nominal time of its reference SYNC0,
+  // and the next reference is the first SYNC0 at or after that SYNC1. The observed SYNC0 rise
+  // stands for the nominal time, since both pulses come in the first cycle at or past their time.
+  task automatic sync1_schedule(int cycle1);
+    localparam int cycle0 = 622;
+    localparam int last = 7;
+    longint now;
+    longint start;
+    realtime asked;
+    realtime answered;
+    realtime limit;
+    realtime cutoff;
+    int references[$];
+    int reference;
+    int seen;
+    read_time(16'h0910, now, asked, answered);
+    start = now + 3000;
+    mcu.write(16'h09A0, cycle0);
+    mcu.write(16'h09A4, cycle1);
+    mcu.write(16'h0990, start[31:0]);
+    mcu.write(16'h0994, start[63:32]);
+    sync_rise[0].delete();
+    sync_rise[1].delete();
+    sync_fall[1].delete();
+    mcu.write(16'h0980, 32'h0000_0700, 4'b1110);
+    limit = $realtime + 3000.0 + (last + 4) * cycle0;
+    while (sync_rise[0].size() <= last && $realtime < limit)
+      #10.0;
+    #(150.0);
+    mcu.write(16'h0980, 32'h0000_0000, 4'b0010);
+    if (sync_rise[0].size() <= last) begin
+      fail($sformatf("SYNC1 cycle %0d ns: %0d SYNC0 pulses, expected %0d", cycle1, sync_rise[0].size(), last + 1));
+      return;
+    end
+
+    // Reference SYNC0 of each SYNC1 due before the cutoff
+    cutoff = sync_rise[0][last] + 150.0;
+    reference = 0;
+    while (reference * cycle0 + cycle1 <= last * cycle0 + 100) begin
+      references.push_back(reference);
+      reference = (reference * cycle0 + cycle1 + cycle0 - 1) / cycle0;
+    end
+    seen = 0;
+    foreach (sync_rise[1][i])
+      if (sync_rise[1][i] < cutoff)
+        seen++;
+    if (seen != references.size())
+      fail($sformatf("SYNC1 cycle %0d ns: %0d SYNC1 pulses over %0d SYNC0 cycles, expected %0d", cycle1, seen, last,
+                     references.size()));
+    for (int i = 0; i < seen && i < references.size(); i++) begin
+      real apart;
+      apart = sync_rise[1][i] - sync_rise[0][references[i]] - cycle1 / time_rate;
+      if (apart > core_period || apart < -core_period)
+        fail($sformatf("SYNC1 cycle %0d ns: SYNC1 pulse %0d is %0.1f ns after SYNC0 pulse %0d, expected %0d", cycle1, i,
+                       sync_rise[1][i] - sync_rise[0][references[i]], references[i], cycle1));
+      if (sync_fall[1].size() > i && sync_fall[1][i] - sync_rise[1][i] != core_period)
+        fail($sformatf("SYNC1 cycle %0d ns: SYNC1 pulse %0d lasts %0.1f ns with pulse length 0", cycle1, i,
+                       sync_fall[1][i] - sync_rise[1][i]));
+    end
+    note($sformatf("SYNC1 cycle %0d ns: %0d SYNC1 pulses over %0d SYNC0 cycles of %0d ns", cycle1, seen, last, cycle0));
+  endtask
+
+  task automatic sync1_cycles();
+    int cycles[5];
+    cycles = '{684, 933, 1244, 1555, 622};
+    foreach (cycles[i])
+      sync1_schedule(cycles[i]);
+  endtask
+
   task automatic run_dc();
     realtime edges[4];
     longint stamps[4];
@@ -2967,6 +3105,7 @@ module esc_tb;
     int pulse;
     strict_order = 0;
     calibrate();
+    sync1_cycles();
 
     // Latch edges at random phases
     for (int round = 0; round < 3; round++) begin
