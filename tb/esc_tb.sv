@@ -2726,7 +2726,344 @@ module esc_tb;
     check_datagram_time_access();
     check_drift(1);
     check_drift(0);
+    read_write_side_effects();
+    reads_across_changes();
+    latch_held_through_reset();
     finish_own();
+  endtask
+
+  // Register reads with side effects: read-and-write commands, reads across a change, and
+  // latch inputs held through a core reset
+
+  // A fresh rising edge on latch_in[0]
+  task automatic raise_latch0();
+    latch_in[0] = 1'b0;
+    repeat (6)
+      @(posedge clk_core);
+    latch_in[0] = 1'b1;
+    repeat (10)
+      @(posedge clk_core);
+  endtask
+
+  // Stamp read by the MCU with no byte enabled, which has no side effect
+  task automatic peek_stamp(logic [15:0] address, output logic [63:0] stamp);
+    logic [31:0] low;
+    logic [31:0] high;
+    mcu.read(address, low, 4'b0000);
+    mcu.read(address + 16'd4, high, 4'b0000);
+    stamp = {high, low};
+  endtask
+
+  // Frame of a datagram list from a port and its replies; other replies may be added later.
+  // We return once its RX_DV has risen.
+  task automatic offer_replies(int port, datagram list[$], datagram replies[$], output candidate entry);
+    bytes_t outputs[$];
+    outputs.push_back(ecat_frame(replies, 8'(port)));
+    offer(port, ecat_frame(list, 8'(port)), outputs, 1 << board.route(port, board.open_ports), 0, entry);
+    entry.list = list;
+    while (entry.item.dv_rise < 0.0)
+      #10.0;
+  endtask
+
+  // Reply of a read at ADP 0: ADP 1, working counter 1
+  function automatic datagram read_reply(datagram read, logic [63:0] value);
+    datagram reply;
+    reply = read.copy();
+    reply.position = 16'h0001;
+    for (int i = 0; i < reply.data.size(); i++)
+      reply.data[i] = value[8*i +: 8];
+    reply.counter = 16'd1;
+    return reply;
+  endfunction
+
+  // Windows 0 and 1 of type 3, logical 0x00040000 onto AL status and 0x00040002 onto the latch0
+  // rising stamp, or both off
+  function automatic datagram register_windows(bit on);
+    datagram settings;
+    settings = new(8'd5, board.station, 16'h0600, 32);
+    if (on)
+      for (int w = 0; w < 2; w++) begin
+        settings.data[16 * w] = w == 0 ? 8'h00 : 8'h02;
+        settings.data[16 * w + 2] = 8'h04;
+        settings.data[16 * w + 4] = w == 0 ? 8'h02 : 8'h08;
+        settings.data[16 * w + 8] = w == 0 ? 8'h30 : 8'hB0;
+        settings.data[16 * w + 9] = w == 0 ? 8'h01 : 8'h09;
+        settings.data[16 * w + 11] = 8'h03;
+        settings.data[16 * w + 12] = 8'h01;
+      end
+    return settings;
+  endfunction
+
+  // APRW, FPRW, BRW and LRW through windows each read AL status and the latch0 rising stamp
+  // and write them back unchanged, each from its own port. Every read clears ECAT event bit 3
+  // and latch0 status bit 0.
+  task automatic read_write_side_effects();
+    byte unsigned commands[4];
+    string names[4];
+    candidate entries[$];
+    commands = '{8'd3, 8'd6, 8'd9, 8'd12};
+    names = '{"APRW", "FPRW", "BRW", "LRW"};
+    for (int i = 0; i < 4; i++) begin
+      datagram list[$];
+      datagram replies[$];
+      datagram reply;
+      candidate entry;
+      logic [15:0] status;
+      logic [63:0] stamp;
+      logic [31:0] value;
+      logic [15:0] position;
+      status = 16'h0100 * (i + 3) + 16'h0012;
+      mcu.write(16'h0130, {16'h0000, status}, 4'b0011);
+      raise_latch0();
+      peek_stamp(16'h09B0, stamp);
+      mcu.read(16'h0210, value);
+      if (!value[3])
+        fail($sformatf("ECAT event request %04h after an MCU write of AL status", value[15:0]));
+      mcu.read(16'h09AC, value, 4'b1100);
+      if (!value[16])
+        fail($sformatf("latch0 status %02h after a rising edge", value[23:16]));
+
+      if (commands[i] == 8'd12) begin
+        reply = register_windows(1);
+        list.push_back(reply);
+        replies.push_back(board.node_result(reply, i));
+        reply = new(8'd12, 16'h0000, 16'h0004, 10);
+        list.push_back(reply);
+        reply = reply.copy();
+        reply.data[0] = status[7:0];
+        reply.data[1] = status[15:8];
+        for (int k = 0; k < 8; k++)
+          reply.data[2 + k] = stamp[8*k +: 8];
+        reply.counter = 16'd3;
+        replies.push_back(reply);
+        reply = register_windows(0);
+        list.push_back(reply);
+        replies.push_back(board.node_result(reply, i));
+      end else begin
+        position = commands[i] == 8'd6 ? board.station : 16'h0000;
+        reply = new(commands[i], position, 16'h0130, 2);
+        list.push_back(reply);
+        reply = new(commands[i], position, 16'h09B0, 8);
+        list.push_back(reply);
+        foreach (list[d]) begin
+          reply = list[d].copy();
+          if (commands[i] != 8'd6)
+            reply.position = position + 16'd1;
+          for (int k = 0; k < reply.data.size(); k++)
+            reply.data[k] = d == 0 ? status[8*k +: 8] : stamp[8*k +: 8];
+          reply.counter = 16'd3;
+          replies.push_back(reply);
+        end
+      end
+      offer_replies(i, list, replies, entry);
+      entries.push_back(entry);
+      wait_until(entry.item.dv_rise + (commands[i] == 8'd12 ? 7400.0 : 4800.0), "reads of the frame done");
+      mcu.read(16'h0210, value);
+      if (value[3])
+        fail($sformatf("%s of AL status left ECAT event bit 3 set (0x0210 reads %04h)", names[i], value[15:0]));
+      mcu.read(16'h09AC, value, 4'b1100);
+      if (value[16])
+        fail($sformatf("%s of the latch0 rising stamp left latch0 status %02h", names[i], value[23:16]));
+    end
+    foreach (entries[i])
+      wait_sent(entries[i].item);
+    #(1000.0);
+    board.match_loose();
+    foreach (entries[i])
+      if (!entries[i].intact)
+        fail($sformatf("%s of AL status and the latch0 rising stamp from rx%0d did not return the old bytes with a working counter of 3",
+                       names[i], i));
+  endtask
+
+  // Multi-byte reads against a change of the register. An APRD of AL status meets an MCU write
+  // three cycles later in each frame, and an APRD of the latch0 rising stamp meets a rising
+  // edge 13 cycles later in each frame. Each returns the old or the new value whole, and the
+  // event stays set when the old one came back. Frames rotate over the four ports.
+  task automatic reads_across_changes();
+    candidate entries[$];
+    bit set_after[$];
+    string pattern;
+    logic [31:0] value;
+
+    for (int k = 0; k < 6; k++) begin
+      datagram list[$];
+      datagram replies[$];
+      datagram read;
+      candidate entry;
+      logic [15:0] values[2];
+      values[0] = 16'h0101 * (2 * k + 1);
+      values[1] = 16'h0101 * (2 * k + 2);
+      mcu.write(16'h0130, {16'h0000, values[0]}, 4'b0011);
+      read = new(8'd1, 16'h0000, 16'h0130, 2);
+      read.index = 8'(k);
+      list.push_back(read);
+      replies.push_back(read_reply(read, 64'(values[0])));
+      offer_replies(k % 4, list, replies, entry);
+      replies[0] = read_reply(read, 64'(values[1]));
+      entry.outputs.push_back(ecat_frame(replies, 8'(k % 4)));
+      entries.push_back(entry);
+      wait_until(entry.item.dv_rise + 2844.0 + 3.0 * core_period * k, "AL status write against the read");
+      mcu.write(16'h0130, {16'h0000, values[1]}, 4'b0011);
+      wait_until(entry.item.dv_rise + 3300.0, "AL status read done");
+      mcu.read(16'h0210, value);
+      set_after.push_back(value[3]);
+    end
+    foreach (entries[k])
+      wait_sent(entries[k].item);
+    #(1000.0);
+    board.match_loose();
+    pattern = "";
+    foreach (entries[k])
+      if (!entries[k].intact) begin
+        pattern = {pattern, "m"};
+        fail($sformatf("APRD %0d of AL status from rx%0d against an MCU write returned neither %04h nor %04h whole",
+                       k, k % 4, 16'h0101 * (2 * k + 1), 16'h0101 * (2 * k + 2)));
+      end else begin
+        pattern = {pattern, entries[k].chosen == 0 ? "o" : "n"};
+        if (set_after[k] != (entries[k].chosen == 0))
+          fail($sformatf("ECAT event bit 3 is %0d after APRD %0d of AL status returned the %s value", set_after[k], k,
+                         entries[k].chosen == 0 ? "old" : "new"));
+      end
+    note($sformatf("APRDs of AL status against MCU writes three cycles later each: %s", pattern));
+    if (pattern[0] != "n" || pattern[pattern.len() - 1] != "o")
+      fail($sformatf("bench: the MCU writes did not span the AL status read (%s)", pattern));
+
+    entries.delete();
+    set_after.delete();
+    for (int k = 0; k < 6; k++) begin
+      datagram list[$];
+      datagram replies[$];
+      datagram read;
+      candidate entry;
+      logic [63:0] stamps[2];
+      latch_in[0] = 1'b0;
+      repeat (10)
+        @(posedge clk_core);
+      peek_stamp(16'h09B0, stamps[0]);
+      read = new(8'd1, 16'h0000, 16'h09B0, 8);
+      read.index = 8'(k);
+      list.push_back(read);
+      replies.push_back(read_reply(read, stamps[0]));
+      offer_replies(k % 4, list, replies, entry);
+      entries.push_back(entry);
+      wait_until(entry.item.dv_rise + 2700.0 + 13.0 * core_period * k, "latch edge against the stamp read");
+      latch_in[0] = 1'b1;
+      repeat (10)
+        @(posedge clk_core);
+      peek_stamp(16'h09B0, stamps[1]);
+      replies[0] = read_reply(read, stamps[1]);
+      entry.outputs.push_back(ecat_frame(replies, 8'(k % 4)));
+      wait_until(entry.item.dv_rise + 3800.0, "stamp read done");
+      mcu.read(16'h09AC, value, 4'b1100);
+      set_after.push_back(value[16]);
+    end
+    foreach (entries[k])
+      wait_sent(entries[k].item);
+    #(1000.0);
+    board.match_loose();
+    pattern = "";
+    foreach (entries[k])
+      if (!entries[k].intact) begin
+        pattern = {pattern, "m"};
+        fail($sformatf("APRD %0d of the latch0 rising stamp from rx%0d against an edge returned neither stamp whole",
+                       k, k % 4));
+      end else begin
+        pattern = {pattern, entries[k].chosen == 0 ? "o" : "n"};
+        if (set_after[k] != (entries[k].chosen == 0))
+          fail($sformatf("latch0 status bit 0 is %0d after APRD %0d of the rising stamp returned the %s stamp",
+                         set_after[k], k, entries[k].chosen == 0 ? "old" : "new"));
+      end
+    note($sformatf("APRDs of the latch0 rising stamp against edges 13 cycles later each: %s", pattern));
+    if (pattern[0] != "n" || pattern[pattern.len() - 1] != "o")
+      fail($sformatf("bench: the latch edges did not span the stamp read (%s)", pattern));
+
+    // The MCU reads the low word, an edge comes, and the MCU reads the high word. System time
+    // is moved so that its low word wraps between the two edges, and the high word must still
+    // be that of the first stamp.
+    begin
+      logic [31:0] offset_words[2];
+      logic [63:0] offset;
+      longint now;
+      realtime asked;
+      realtime answered;
+      logic [63:0] first;
+      logic [63:0] second;
+      logic [31:0] low;
+      logic [31:0] high;
+      mcu.read(16'h0920, offset_words[0]);
+      mcu.read(16'h0924, offset_words[1]);
+      read_time(16'h0910, now, asked, answered);
+      offset = {offset_words[1], offset_words[0]} + 64'(32'hFFFF_FFFF - now[31:0] - 32'd3000);
+      mcu.write(16'h0920, offset[31:0]);
+      mcu.write(16'h0924, offset[63:32]);
+      raise_latch0();
+      peek_stamp(16'h09B0, first);
+      mcu.read(16'h09B0, low);
+      latch_in[0] = 1'b0;
+      #(3000.0);
+      latch_in[0] = 1'b1;
+      repeat (10)
+        @(posedge clk_core);
+      mcu.read(16'h09B4, high);
+      mcu.read(16'h09AC, value, 4'b1100);
+      peek_stamp(16'h09B0, second);
+      if (second[63:32] != first[63:32] + 32'd1)
+        fail($sformatf("bench: stamps %016h and %016h do not straddle a wrap of the low word", first, second));
+      if ({high, low} != first)
+        fail($sformatf("MCU read %08h_%08h from the latch0 rising stamp, low word first, across an edge; the stamp was %016h, then %016h",
+                       high, low, first, second));
+      if (!value[16])
+        fail($sformatf("latch0 status %02h after an edge that came between the MCU's reads of the low and high word",
+                       value[23:16]));
+      mcu.write(16'h0920, offset_words[0]);
+      mcu.write(16'h0924, offset_words[1]);
+      calibrate();
+    end
+  endtask
+
+  // Both latch inputs high before, through and after rst_core_n: no edge, no status, stamps 0.
+  // Edges after the reset are stamped.
+  task automatic latch_held_through_reset();
+    logic [31:0] value;
+    logic [63:0] stamp;
+    realtime fall;
+    longint stamps[2];
+    bit ok;
+    settle(ok);
+    latch_in = 2'b11;
+    repeat (10)
+      @(posedge clk_core);
+    rst_core_n = 1'b0;
+    #(1000.0);
+    rst_core_n = 1'b1;
+    repeat (30)
+      @(posedge clk_core);
+    mcu.read(16'h09AC, value, 4'b1100);
+    if (value[31:16] != 16'h0000)
+      fail($sformatf("latch status %02h %02h with both inputs held high through rst_core_n", value[23:16],
+                     value[31:24]));
+    mcu.read(16'h0220, value);
+    if (value[2])
+      fail($sformatf("AL event request %08h with both latch inputs held high through rst_core_n", value));
+    for (int s = 0; s < 4; s++) begin
+      peek_stamp(16'h09B0 + 16'(8 * s), stamp);
+      if (stamp != 64'd0)
+        fail($sformatf("stamp 0x%04h is %016h with both latch inputs held high through rst_core_n",
+                       16'h09B0 + 16'(8 * s), stamp));
+    end
+
+    open_all();
+    calibrate();
+    fall = $realtime;
+    latch_in = 2'b00;
+    repeat (10)
+      @(posedge clk_core);
+    mcu.read(16'h09AC, value, 4'b1100);
+    if (value[31:16] != 16'h0202)
+      fail($sformatf("latch status %02h %02h after the first falling edges since rst_core_n", value[23:16],
+                     value[31:24]));
+    check_stamp("latch0 falling", 16'h09B8, fall, stamps[0]);
+    check_stamp("latch1 falling", 16'h09C8, fall, stamps[1]);
   endtask
 
   // Mailbox SMs and DC registers by the MCU, then DC registers by datagram from every port
