@@ -9,6 +9,7 @@ module dc_unit (
 
   input  logic [3:0]       treg_en,
   input  logic [3:0]       treg_we,
+  input  logic [3:0]       treg_re,
   input  logic [3:0][11:0] treg_addr,
   input  logic [3:0][7:0]  treg_wdata,
   output logic [3:0][7:0]  treg_rdata,
@@ -39,7 +40,7 @@ module dc_unit (
 
   for (genvar t = 0; t < 4; t++) begin : thread_decode
     assign thread_write[t] = treg_en[t] && treg_we[t] && treg_addr[t][11:8] == 4'h9;
-    assign thread_read[t] = treg_en[t] && !treg_we[t] && treg_addr[t][11:8] == 4'h9;
+    assign thread_read[t] = treg_en[t] && treg_re[t] && treg_addr[t][11:8] == 4'h9;
     assign thread_offset[t] = treg_addr[t][7:0];
   end
 
@@ -377,6 +378,7 @@ module dc_unit (
   // Latch inputs
   logic [1:0]       latch_level;
   logic [1:0]       latch_previous_q;
+  logic [2:0]       latch_ready_q;
   logic [3:0]       latch_edge;
   logic [3:0]       latch_edge_q;
   logic [3:0]       stamp_read;
@@ -397,20 +399,25 @@ module dc_unit (
     .q     (latch_level)
   );
 
+  // The synchronizer and the previous level start from 0 at reset, so a level that is already
+  // high when the reset ends would look like a rising edge. We compare only from the third
+  // cycle on, when both hold samples of the pin.
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       latch_previous_q <= '0;
+      latch_ready_q <= '0;
       latch_edge_q <= '0;
     end else begin
       latch_previous_q <= latch_level;
+      latch_ready_q <= {latch_ready_q[1:0], 1'b1};
       latch_edge_q <= latch_edge;
     end
 
   // Stamp order: latch0 rising, latch0 falling, latch1 rising, latch1 falling
-  assign latch_edge[0] = latch_level[0] & ~latch_previous_q[0];
-  assign latch_edge[1] = ~latch_level[0] & latch_previous_q[0];
-  assign latch_edge[2] = latch_level[1] & ~latch_previous_q[1];
-  assign latch_edge[3] = ~latch_level[1] & latch_previous_q[1];
+  assign latch_edge[0] = latch_ready_q[2] & latch_level[0] & ~latch_previous_q[0];
+  assign latch_edge[1] = latch_ready_q[2] & ~latch_level[0] & latch_previous_q[0];
+  assign latch_edge[2] = latch_ready_q[2] & latch_level[1] & ~latch_previous_q[1];
+  assign latch_edge[3] = latch_ready_q[2] & ~latch_level[1] & latch_previous_q[1];
 
   // An edge is seen two cycles after the one in which it arrived, so we stamp the system time of
   // that cycle, 24 ns back. The subtraction takes two cycles, low half and borrow first, and the
@@ -433,6 +440,96 @@ module dc_unit (
 
   assign stamp_time = {stamp_low_q[32] ? stamp_high_q - 32'd1 : stamp_high_q, stamp_low_q[31:0]};
 
+  // Stamp reads. Each reader keeps a copy of the stamp it is reading, so that a multi-byte read
+  // returns one stamp. A thread's read of a stamp byte takes bytes 1 to 7, and its following
+  // register reads return the copy while they are of the next bytes in order. The MCU's read of
+  // a low word takes the high word for its next register read. Only the read that takes a copy
+  // clears the status bit, and an edge in that cycle or later sets it again.
+  logic [3:0]       thread_stamp_read;
+  logic [3:0][1:0]  thread_stamp;
+  logic [3:0]       thread_copy_hit;
+  logic [3:0][7:0]  thread_copy_byte;
+  logic [3:0][3:0]  thread_first_read;
+  logic [3:0]       thread_copy_valid_q;
+  logic [3:0][1:0]  thread_copy_stamp_q;
+  logic [3:0][2:0]  thread_copy_byte_q;
+
+  for (genvar t = 0; t < 4; t++) begin : thread_copy
+    logic [2:0]  index;
+    logic        copy_clock;
+    logic [55:0] copy;
+
+    assign thread_stamp_read[t] = thread_read[t] && (thread_offset[t][7:4] == 4'hB || thread_offset[t][7:4] == 4'hC);
+    assign thread_stamp[t] = {thread_offset[t][6], thread_offset[t][3]};
+    assign index = thread_offset[t][2:0];
+    assign thread_copy_hit[t] = thread_stamp_read[t] && thread_copy_valid_q[t] && thread_copy_stamp_q[t] == thread_stamp[t]
+                              && index != 3'd0 && index == thread_copy_byte_q[t] + 3'd1;
+    assign thread_copy_byte[t] = copy[8 * (index - 3'd1) +: 8];
+
+    for (genvar s = 0; s < 4; s++) begin : stamp_hit
+      assign thread_first_read[t][s] = thread_stamp_read[t] && !thread_copy_hit[t] && thread_stamp[t] == 2'(s);
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n)
+      if (!rst_n) begin
+        thread_copy_valid_q[t] <= 1'b0;
+        thread_copy_stamp_q[t] <= 2'd0;
+        thread_copy_byte_q[t] <= 3'd0;
+      end else if (treg_en[t] && treg_re[t]) begin
+        thread_copy_valid_q[t] <= thread_stamp_read[t];
+        thread_copy_stamp_q[t] <= thread_stamp[t];
+        thread_copy_byte_q[t] <= index;
+      end
+
+    clock_gate copy_gate (
+      .clk       (clk_core),
+      .enable    (|thread_first_read[t]),
+      .test_mode (test_mode),
+      .gated_clk (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock or negedge rst_n)
+      if (!rst_n)
+        copy <= '0;
+      else
+        copy <= stamp_q[thread_stamp[t]][63:8];
+  end
+
+  // MCU copy of a high word
+  logic        host_stamp_word;
+  logic        host_copy_hit;
+  logic [1:0]  host_stamp;
+  logic        host_copy_valid_q;
+  logic [1:0]  host_copy_stamp_q;
+  logic [31:0] host_copy_q;
+  logic        host_copy_clock;
+
+  assign host_stamp_word = hreg_addr[11:8] == 4'h9 && hreg_addr[7:3] >= 5'h16 && hreg_addr[7:3] <= 5'h19;
+  assign host_stamp = 2'(hreg_addr[7:3] - 5'h16);
+  assign host_copy_hit = host_stamp_word && hreg_addr[2] && host_copy_valid_q && host_copy_stamp_q == host_stamp;
+
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n) begin
+      host_copy_valid_q <= 1'b0;
+      host_copy_stamp_q <= 2'd0;
+    end else if (hreg_en && !hreg_we) begin
+      host_copy_valid_q <= host_stamp_word && !hreg_addr[2] && |hreg_be;
+      host_copy_stamp_q <= host_stamp;
+    end
+
+  clock_gate host_copy_gate (
+    .clk       (clk_core),
+    .enable    (host_read && host_stamp_word && !hreg_addr[2] && |hreg_be),
+    .test_mode (test_mode),
+    .gated_clk (host_copy_clock)
+  );
+
+  always_ff @(posedge host_copy_clock or negedge rst_n)
+    if (!rst_n)
+      host_copy_q <= '0;
+    else
+      host_copy_q <= stamp_q[host_stamp][63:32];
+
   for (genvar s = 0; s < 4; s++) begin : stamp
     logic        stamp_clock;
     logic        thread_read_hit;
@@ -441,11 +538,12 @@ module dc_unit (
     always_comb begin
       thread_read_hit = 1'b0;
       for (int t = 0; t < 4; t++)
-        if (thread_read[t] && (thread_offset[t] & 8'hF8) == 8'hB0 + 8'(8 * s))
+        if (thread_first_read[t][s])
           thread_read_hit = 1'b1;
     end
 
-    assign stamp_read[s] = thread_read_hit | (host_read && hreg_addr[7:3] == 5'h16 + 5'(s) && |hreg_be);
+    assign stamp_read[s] = thread_read_hit
+                         | (host_read && host_stamp_word && host_stamp == 2'(s) && !host_copy_hit && |hreg_be);
 
     always_ff @(posedge clk_core or negedge rst_n)
       if (!rst_n)
@@ -606,14 +704,18 @@ module dc_unit (
   for (genvar t = 0; t < 4; t++) begin : thread_port
     always_comb begin
       treg_rdata[t] = '0;
-      if (treg_addr[t][11:8] == 4'h9)
+      if (thread_copy_hit[t])
+        treg_rdata[t] = thread_copy_byte[t];
+      else if (treg_addr[t][11:8] == 4'h9)
         treg_rdata[t] = image[treg_addr[t][7:0]];
     end
   end
 
   always_comb begin
     hreg_rdata = '0;
-    if (hreg_addr[11:8] == 4'h9)
+    if (host_copy_hit)
+      hreg_rdata = host_copy_q;
+    else if (hreg_addr[11:8] == 4'h9)
       for (int lane = 0; lane < 4; lane++)
         hreg_rdata[8*lane +: 8] = image[{hreg_addr[7:2], 2'(lane)}];
   end

@@ -44,6 +44,7 @@ module dg_thread #(
 
   output logic                     treg_en,
   output logic                     treg_we,
+  output logic                     treg_re,
   output logic [11:0]              treg_addr,
   output logic [7:0]               treg_wdata,
   input  logic [7:0]               treg_rdata,
@@ -795,6 +796,7 @@ module dg_thread #(
       mem_flush <= 1'b0;
       treg_en <= 1'b0;
       treg_we <= 1'b0;
+      treg_re <= 1'b0;
       treg_deferred <= 1'b0;
       mailbox_read_access <= 1'b0;
       mailbox_read_first <= 1'b0;
@@ -810,6 +812,7 @@ module dg_thread #(
       mem_flush <= abort | (stage3_valid & (stage3_wkc_low | stage3_eof));
       treg_en <= ~abort & (register_read | register_write | treg_deferred);
       treg_we <= ~abort & ((register_write & (~register_read | same_address)) | treg_deferred);
+      treg_re <= ~abort & register_read;
       treg_deferred <= ~abort & register_read & register_write & ~same_address;
       mailbox_read_access <= ~abort & read_wanted & read_is_mailbox;
       mailbox_read_first <= read_physical[9:0] == 10'h000;

@@ -234,6 +234,7 @@ module esc #(
   // Register bus
   logic [3:0]                   treg_en;
   logic [3:0]                   treg_we;
+  logic [3:0]                   treg_re;
   logic [3:0][11:0]             treg_addr;
   logic [3:0][7:0]              treg_wdata;
   logic [3:0][7:0]              treg_rdata;
@@ -315,6 +316,7 @@ module esc #(
       .window_physical      (window_physical[t]),
       .treg_en              (treg_en[t]),
       .treg_we              (treg_we[t]),
+      .treg_re              (treg_re[t]),
       .treg_addr            (treg_addr[t]),
       .treg_wdata           (treg_wdata[t]),
       .treg_rdata           (treg_rdata[t]),
@@ -612,6 +614,7 @@ module esc #(
     .test_mode          (test_mode),
     .treg_en            (treg_en),
     .treg_we            (treg_we),
+    .treg_re            (treg_re),
     .treg_addr          (treg_addr),
     .treg_wdata         (treg_wdata),
     .treg_rdata         (treg_rdata),
@@ -656,6 +659,7 @@ module esc #(
     .test_mode   (test_mode),
     .treg_en     (treg_en),
     .treg_we     (treg_we),
+    .treg_re     (treg_re),
     .treg_addr   (treg_addr),
     .treg_wdata  (treg_wdata),
     .treg_rdata  (dc_treg_rdata),

@@ -11,6 +11,7 @@ module esc_regs #(
 
   input  logic [3:0]                   treg_en,
   input  logic [3:0]                   treg_we,
+  input  logic [3:0]                   treg_re,
   input  logic [3:0][11:0]             treg_addr,
   input  logic [3:0][7:0]              treg_wdata,
   output logic [3:0][7:0]              treg_rdata,
@@ -95,7 +96,7 @@ module esc_regs #(
   assign host_write = hreg_en & hreg_we;
   assign host_read = hreg_en & ~hreg_we;
   assign thread_write = treg_en & treg_we;
-  assign thread_read = treg_en & ~treg_we;
+  assign thread_read = treg_en & treg_re;
 
   // Register bytes. Of two threads writing one byte in a cycle the lower one wins, and the MCU
   // is applied after both.
@@ -160,7 +161,6 @@ module esc_regs #(
 
   for (genvar t = 0; t < 4; t++) begin : thread_event
     assign al_control_written[t] = thread_write[t] && treg_addr[t][11:1] == 11'h090;
-    assign al_status_read[t] = thread_read[t] && treg_addr[t][11:1] == 11'h098;
   end
 
   assign al_control_read = host_read && hreg_addr == 10'h048 && (hreg_be[0] || hreg_be[1]);
@@ -171,10 +171,39 @@ module esc_regs #(
     else
       al_control_event <= |al_control_written | (al_control_event & ~al_control_read);
 
-  // AL status changed event: set by an MCU write of AL status, cleared by a datagram read of it
-  logic al_status_written;
+  // AL status changed event: set by an MCU write of AL status, cleared by a datagram's read of
+  // the first AL status byte it reads. A thread's read of 0x0130 takes a copy of 0x0131, which
+  // its next register read returns when that is of 0x0131, so a two-byte read returns one value
+  // and an MCU write after its first byte sets the event again.
+  logic            al_status_written;
+  logic [3:0]      status_copy_hit;
+  logic [3:0][7:0] status_copy;
 
   assign al_status_written = host_write && hreg_addr == 10'h04C && (hreg_be[0] || hreg_be[1]);
+
+  for (genvar t = 0; t < 4; t++) begin : status_copy_port
+    logic       low_read;
+    logic       high_read;
+    logic       valid;
+    logic [7:0] copy;
+
+    assign low_read = thread_read[t] && treg_addr[t] == 12'h130;
+    assign high_read = thread_read[t] && treg_addr[t] == 12'h131;
+    assign status_copy_hit[t] = high_read & valid;
+    assign status_copy[t] = copy;
+    assign al_status_read[t] = low_read | (high_read & ~valid);
+
+    always_ff @(posedge clk_core or negedge rst_n)
+      if (!rst_n) begin
+        valid <= 1'b0;
+        copy <= '0;
+      end else begin
+        if (thread_read[t])
+          valid <= low_read;
+        if (low_read)
+          copy <= byte_q[9];
+      end
+  end
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n)
@@ -300,9 +329,9 @@ module esc_regs #(
   for (genvar t = 0; t < 4; t++) begin : thread_port
     logic [7:0] collected;
 
-    assign collected = read_byte(treg_addr[t], byte_q, error_count_q, underrun_count,
-                                 al_event_request, flags)
-                     | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t];
+    assign collected = status_copy_hit[t] ? status_copy[t]
+                     : read_byte(treg_addr[t], byte_q, error_count_q, underrun_count, al_event_request, flags)
+                       | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t];
 
     always_ff @(posedge clk_core or negedge rst_n)
       if (!rst_n) begin
