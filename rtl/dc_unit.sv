@@ -458,13 +458,15 @@ module dc_unit (
     logic [2:0]  index;
     logic        copy_clock;
     logic [55:0] copy;
+    logic [63:0] copy_bytes;
 
     assign thread_stamp_read[t] = thread_read[t] && (thread_offset[t][7:4] == 4'hB || thread_offset[t][7:4] == 4'hC);
     assign thread_stamp[t] = {thread_offset[t][6], thread_offset[t][3]};
     assign index = thread_offset[t][2:0];
     assign thread_copy_hit[t] = thread_stamp_read[t] && thread_copy_valid_q[t] && thread_copy_stamp_q[t] == thread_stamp[t]
                               && index != 3'd0 && index == thread_copy_byte_q[t] + 3'd1;
-    assign thread_copy_byte[t] = copy[8 * (index - 3'd1) +: 8];
+    assign copy_bytes = {copy, 8'h00};
+    assign thread_copy_byte[t] = copy_bytes[8 * index +: 8];
 
     for (genvar s = 0; s < 4; s++) begin : stamp_hit
       assign thread_first_read[t][s] = thread_stamp_read[t] && !thread_copy_hit[t] && thread_stamp[t] == 2'(s);
