@@ -13,6 +13,8 @@ module dc_unit (
   input  logic [3:0][11:0] treg_addr,
   input  logic [3:0][7:0]  treg_wdata,
   output logic [3:0][7:0]  treg_rdata,
+  output logic [3:0]       treg_copy_hit,
+  output logic [3:0][7:0]  treg_copy_data,
 
   input  logic             hreg_en,
   input  logic             hreg_we,
@@ -445,10 +447,13 @@ module dc_unit (
   // register reads return the copy while they are of the next bytes in order. The MCU's read of
   // a low word takes the high word for its next register read. Only the read that takes a copy
   // clears the status bit, and an edge in that cycle or later sets it again.
+  // The copies stay off the address-to-data paths of the read multiplexers, which were the worst
+  // paths at sign-off. A thread's copy byte is chosen in the cycle after its request from
+  // registers, and the register file puts it in place of the registered read byte. The MCU's copy
+  // replaces the stamp's high word at the data inputs of the host multiplexer.
   logic [3:0]       thread_stamp_read;
   logic [3:0][1:0]  thread_stamp;
   logic [3:0]       thread_copy_hit;
-  logic [3:0][7:0]  thread_copy_byte;
   logic [3:0][3:0]  thread_first_read;
   logic [3:0]       thread_copy_valid_q;
   logic [3:0][1:0]  thread_copy_stamp_q;
@@ -459,6 +464,7 @@ module dc_unit (
     logic        copy_clock;
     logic [55:0] copy;
     logic [63:0] copy_bytes;
+    logic        hit_q;
 
     assign thread_stamp_read[t] = thread_read[t] && (thread_offset[t][7:4] == 4'hB || thread_offset[t][7:4] == 4'hC);
     assign thread_stamp[t] = {thread_offset[t][6], thread_offset[t][3]};
@@ -466,7 +472,8 @@ module dc_unit (
     assign thread_copy_hit[t] = thread_stamp_read[t] && thread_copy_valid_q[t] && thread_copy_stamp_q[t] == thread_stamp[t]
                               && index != 3'd0 && index == thread_copy_byte_q[t] + 3'd1;
     assign copy_bytes = {copy, 8'h00};
-    assign thread_copy_byte[t] = copy_bytes[8 * index +: 8];
+    assign treg_copy_hit[t] = hit_q;
+    assign treg_copy_data[t] = copy_bytes[8 * thread_copy_byte_q[t] +: 8];
 
     for (genvar s = 0; s < 4; s++) begin : stamp_hit
       assign thread_first_read[t][s] = thread_stamp_read[t] && !thread_copy_hit[t] && thread_stamp[t] == 2'(s);
@@ -477,10 +484,14 @@ module dc_unit (
         thread_copy_valid_q[t] <= 1'b0;
         thread_copy_stamp_q[t] <= 2'd0;
         thread_copy_byte_q[t] <= 3'd0;
-      end else if (treg_en[t] && treg_re[t]) begin
-        thread_copy_valid_q[t] <= thread_stamp_read[t];
-        thread_copy_stamp_q[t] <= thread_stamp[t];
-        thread_copy_byte_q[t] <= index;
+        hit_q <= 1'b0;
+      end else begin
+        if (treg_en[t] && treg_re[t]) begin
+          thread_copy_valid_q[t] <= thread_stamp_read[t];
+          thread_copy_stamp_q[t] <= thread_stamp[t];
+          thread_copy_byte_q[t] <= index;
+        end
+        hit_q <= thread_copy_hit[t];
       end
 
     clock_gate copy_gate (
@@ -706,20 +717,25 @@ module dc_unit (
   for (genvar t = 0; t < 4; t++) begin : thread_port
     always_comb begin
       treg_rdata[t] = '0;
-      if (thread_copy_hit[t])
-        treg_rdata[t] = thread_copy_byte[t];
-      else if (treg_addr[t][11:8] == 4'h9)
+      if (treg_addr[t][11:8] == 4'h9)
         treg_rdata[t] = image[treg_addr[t][7:0]];
     end
   end
 
+  logic [255:0][7:0] host_image;
+
+  always_comb begin
+    host_image = image;
+    for (int s = 0; s < 4; s++)
+      if (host_copy_valid_q && host_copy_stamp_q == 2'(s))
+        host_image[8'hB4 + 8'(8 * s) +: 4] = host_copy_q;
+  end
+
   always_comb begin
     hreg_rdata = '0;
-    if (host_copy_hit)
-      hreg_rdata = host_copy_q;
-    else if (hreg_addr[11:8] == 4'h9)
+    if (hreg_addr[11:8] == 4'h9)
       for (int lane = 0; lane < 4; lane++)
-        hreg_rdata[8*lane +: 8] = image[{hreg_addr[7:2], 2'(lane)}];
+        hreg_rdata[8*lane +: 8] = host_image[{hreg_addr[7:2], 2'(lane)}];
   end
 
 endmodule

@@ -249,6 +249,8 @@ module esc #(
   logic [1:0][3:0][7:0]         mailbox_treg_rdata;
   logic [1:0][31:0]             mailbox_hreg_rdata;
   logic [3:0][7:0]              dc_treg_rdata;
+  logic [3:0]                   dc_copy_hit;
+  logic [3:0][7:0]              dc_copy_data;
   logic [31:0]                  dc_hreg_rdata;
 
   // Threads
@@ -629,6 +631,8 @@ module esc #(
     .mailbox_treg_rdata (mailbox_treg_rdata[0] | mailbox_treg_rdata[1]),
     .mailbox_hreg_rdata (mailbox_hreg_rdata[0] | mailbox_hreg_rdata[1]),
     .dc_treg_rdata      (dc_treg_rdata),
+    .dc_copy_hit        (dc_copy_hit),
+    .dc_copy_data       (dc_copy_data),
     .dc_hreg_rdata      (dc_hreg_rdata),
     .write_mbx_full     (mailbox_full[0]),
     .read_mbx_full      (mailbox_full[1]),
@@ -663,6 +667,8 @@ module esc #(
     .treg_addr   (treg_addr),
     .treg_wdata  (treg_wdata),
     .treg_rdata  (dc_treg_rdata),
+    .treg_copy_hit  (dc_copy_hit),
+    .treg_copy_data (dc_copy_data),
     .hreg_en     (hreg_en),
     .hreg_we     (hreg_we),
     .hreg_addr   (hreg_addr),

@@ -28,6 +28,8 @@ module esc_regs #(
   input  logic [3:0][7:0]              mailbox_treg_rdata,
   input  logic [31:0]                  mailbox_hreg_rdata,
   input  logic [3:0][7:0]              dc_treg_rdata,
+  input  logic [3:0]                   dc_copy_hit,
+  input  logic [3:0][7:0]              dc_copy_data,
   input  logic [31:0]                  dc_hreg_rdata,
 
   input  logic                         write_mbx_full,
@@ -174,9 +176,10 @@ module esc_regs #(
   // AL status changed event: set by an MCU write of AL status, cleared by a datagram's read of
   // the first AL status byte it reads. A thread's read of 0x0130 takes a copy of 0x0131, which
   // its next register read returns when that is of 0x0131, so a two-byte read returns one value
-  // and an MCU write after its first byte sets the event again.
+  // and an MCU write after its first byte sets the event again. The copy takes the place of the
+  // registered read byte, off the address-to-data paths.
   logic            al_status_written;
-  logic [3:0]      status_copy_hit;
+  logic [3:0]      status_copy_hit_q;
   logic [3:0][7:0] status_copy;
 
   assign al_status_written = host_write && hreg_addr == 10'h04C && (hreg_be[0] || hreg_be[1]);
@@ -189,7 +192,6 @@ module esc_regs #(
 
     assign low_read = thread_read[t] && treg_addr[t] == 12'h130;
     assign high_read = thread_read[t] && treg_addr[t] == 12'h131;
-    assign status_copy_hit[t] = high_read & valid;
     assign status_copy[t] = copy;
     assign al_status_read[t] = low_read | (high_read & ~valid);
 
@@ -197,11 +199,13 @@ module esc_regs #(
       if (!rst_n) begin
         valid <= 1'b0;
         copy <= '0;
+        status_copy_hit_q[t] <= 1'b0;
       end else begin
         if (thread_read[t])
           valid <= low_read;
         if (low_read)
           copy <= byte_q[9];
+        status_copy_hit_q[t] <= high_read & valid;
       end
   end
 
@@ -329,9 +333,9 @@ module esc_regs #(
   for (genvar t = 0; t < 4; t++) begin : thread_port
     logic [7:0] collected;
 
-    assign collected = status_copy_hit[t] ? status_copy[t]
-                     : read_byte(treg_addr[t], byte_q, error_count_q, underrun_count, al_event_request, flags)
-                       | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t];
+    assign collected = read_byte(treg_addr[t], byte_q, error_count_q, underrun_count,
+                                 al_event_request, flags)
+                     | window_thread_data[WINDOWS][t] | mailbox_treg_rdata[t];
 
     always_ff @(posedge clk_core or negedge rst_n)
       if (!rst_n) begin
@@ -342,7 +346,9 @@ module esc_regs #(
         treg_rdata_dc_q[t] <= dc_treg_rdata[t];
       end
 
-    assign treg_rdata[t] = treg_rdata_units_q[t] | treg_rdata_dc_q[t];
+    assign treg_rdata[t] = dc_copy_hit[t] ? dc_copy_data[t]
+                         : status_copy_hit_q[t] ? status_copy[t]
+                         : treg_rdata_units_q[t] | treg_rdata_dc_q[t];
   end
 
   // Host read data, ORed over the units; host_port registers it

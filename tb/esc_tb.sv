@@ -3063,6 +3063,10 @@ module esc_tb;
       fail($sformatf("latch status %02h %02h after the first falling edges since rst_core_n", value[23:16],
                      value[31:24]));
     check_stamp("latch0 falling", 16'h09B8, fall, stamps[0]);
+    mcu.read(16'h09AC, value, 4'b1100);
+    if (value[31:16] != 16'h0200)
+      fail($sformatf("latch status %02h %02h after the MCU read the latch0 falling stamp alone", value[23:16],
+                     value[31:24]));
     check_stamp("latch1 falling", 16'h09C8, fall, stamps[1]);
   endtask
 
