@@ -326,7 +326,7 @@ module esc_regs #(
   // register file, -0.993 ns at ss in run 022). It is registered as it arrives, and the other
   // units' bytes are ORed and registered beside it; the OR of the two registers lies on the path
   // to the thread's stage 6, which had 6.9 ns to spare at ss (run 024). Each thread still gets
-  // the OR of all units one cycle after its request.
+  // the OR of all units one cycle after its request, or its copy byte of AL status or a stamp.
   logic [3:0][7:0] treg_rdata_dc_q;
   logic [3:0][7:0] treg_rdata_units_q;
 
