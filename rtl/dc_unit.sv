@@ -501,11 +501,8 @@ module dc_unit (
       .gated_clk (copy_clock)
     );
 
-    always_ff @(posedge copy_clock or negedge rst_n)
-      if (!rst_n)
-        copy <= '0;
-      else
-        copy <= stamp_q[thread_stamp[t]][63:8];
+    always_ff @(posedge copy_clock)
+      copy <= stamp_q[thread_stamp[t]][63:8];
   end
 
   // MCU copy of a high word
@@ -537,11 +534,8 @@ module dc_unit (
     .gated_clk (host_copy_clock)
   );
 
-  always_ff @(posedge host_copy_clock or negedge rst_n)
-    if (!rst_n)
-      host_copy_q <= '0;
-    else
-      host_copy_q <= stamp_q[host_stamp][63:32];
+  always_ff @(posedge host_copy_clock)
+    host_copy_q <= stamp_q[host_stamp][63:32];
 
   for (genvar s = 0; s < 4; s++) begin : stamp
     logic        stamp_clock;

@@ -198,15 +198,16 @@ module esc_regs #(
     always_ff @(posedge clk_core or negedge rst_n)
       if (!rst_n) begin
         valid <= 1'b0;
-        copy <= '0;
         status_copy_hit_q[t] <= 1'b0;
       end else begin
         if (thread_read[t])
           valid <= low_read;
-        if (low_read)
-          copy <= byte_q[9];
         status_copy_hit_q[t] <= high_read & valid;
       end
+
+    always_ff @(posedge clk_core)
+      if (low_read)
+        copy <= byte_q[9];
   end
 
   always_ff @(posedge clk_core or negedge rst_n)

@@ -3021,14 +3021,16 @@ module esc_tb;
     end
   endtask
 
-  // Both latch inputs high before, through and after rst_core_n: no edge, no status, stamps 0.
-  // Edges after the reset are stamped.
+  // Both latch inputs high before, through and after rst_core_n: no edge, no status, stamps 0
   task automatic latch_held_through_reset();
     logic [31:0] value;
     logic [63:0] stamp;
     realtime fall;
-    longint stamps[2];
+    realtime rise;
+    longint stamps[4];
+    string names[4];
     bit ok;
+    names = '{"latch0 rising", "latch0 falling", "latch1 rising", "latch1 falling"};
     settle(ok);
     latch_in = 2'b11;
     repeat (10)
@@ -3052,22 +3054,28 @@ module esc_tb;
                        16'h09B0 + 16'(8 * s), stamp));
     end
 
+    // Edges after it are stamped, and each stamp's read clears its own status bit only
     open_all();
     calibrate();
     fall = $realtime;
     latch_in = 2'b00;
     repeat (10)
       @(posedge clk_core);
+    rise = $realtime;
+    latch_in = 2'b11;
+    repeat (10)
+      @(posedge clk_core);
     mcu.read(16'h09AC, value, 4'b1100);
-    if (value[31:16] != 16'h0202)
-      fail($sformatf("latch status %02h %02h after the first falling edges since rst_core_n", value[23:16],
-                     value[31:24]));
-    check_stamp("latch0 falling", 16'h09B8, fall, stamps[0]);
-    mcu.read(16'h09AC, value, 4'b1100);
-    if (value[31:16] != 16'h0200)
-      fail($sformatf("latch status %02h %02h after the MCU read the latch0 falling stamp alone", value[23:16],
-                     value[31:24]));
-    check_stamp("latch1 falling", 16'h09C8, fall, stamps[1]);
+    if (value[31:16] != 16'h0303)
+      fail($sformatf("latch status %02h %02h after the first edges since rst_core_n", value[23:16], value[31:24]));
+    for (int s = 0; s < 4; s++) begin
+      logic [3:0] left;
+      check_stamp(names[s], 16'h09B0 + 16'(8 * s), s % 2 == 0 ? rise : fall, stamps[s]);
+      left = 4'b1110 << s;
+      mcu.read(16'h09AC, value, 4'b1100);
+      if ({value[25:24], value[17:16]} != left)
+        fail($sformatf("latch status %02h %02h after the MCU read the %s stamp", value[23:16], value[31:24], names[s]));
+    end
   endtask
 
   // Mailbox SMs and DC registers by the MCU, then DC registers by datagram from every port
