@@ -189,7 +189,9 @@ No port accepts a transfer while the logic behind it is in reset.
        after it, is sampled at the third ``clk_core`` edge after the pin is released and then
        acknowledged as usual.
    * - ``latch_in``, ``sync_out``, ``irq``
-     - Latch edges are ignored and both outputs are low during ``rst_core_n``.
+     - Latch edges are ignored and both outputs are low during ``rst_core_n``. A latch input that
+       is high when the reset ends, or rises before the third ``clk_core`` edge after the pin is
+       released, gives no edge.
    * - flash bus
      - not reset
 
@@ -294,6 +296,15 @@ ignore writes. A write by a side without write access is ignored, though for a d
 counts in the working counter. A write takes effect in the next cycle, so a read in the same cycle
 returns the old value. Where an access that sets an event bit and one that clears it meet in one
 cycle, the bit is set.
+
+A register whose read clears an event bit is read through a copy, so that a read of several bytes
+returns one value. These are AL status for datagrams and the latch stamps for both sides. The first
+byte that a reader reads of such a register takes a copy of its other bytes, and the event bit
+clears in that cycle. A thread's following register reads return the copy while they are of the
+next bytes in address order. The MCU's next register read returns the copy when it is of the high
+word of the stamp whose low word it read. Any other register read ends the reader's copy, and an
+MCU read with no byte enabled takes none. A change in the cycle of the first byte or later sets the
+event bit again, so the reader learns of every value it has not received.
 
 Identity and addressing
 -----------------------
@@ -401,7 +412,7 @@ Data link, application layer and PHY link
      - R
      - RW
      - 0x0001
-     - A P write of either byte sets ECAT event bit 3. An E read of either byte clears it.
+     - A P write of either byte sets ECAT event bit 3. An E read clears it, through a copy (above).
    * - 0x0134
      - 2
      - AL status code
@@ -767,8 +778,12 @@ Receive times
 
 Latch inputs
   Each edge of ``latch_in[k]`` stores the system time of the edge, to within one cycle, in its stamp
-  and sets its status bit. A later edge of the same kind overwrites the stamp. A read of any byte of
-  a stamp, by either side, clears its status bit.
+  and sets its status bit. A later edge of the same kind overwrites the stamp. A read of a stamp,
+  by either side, clears its status bit through a copy (see Registers). A datagram that reads
+  several bytes of a stamp gets them from one stamp, whichever byte it starts at. The MCU reads the
+  low word and then the high word as its next register read, and gets the stamp as it was at the
+  low word. A read of the high word alone returns the current high word and clears the status bit
+  too.
 
 SYNC outputs
   The schedule runs while bit 0 of the activation register and either SYNC bit are set. SYNC0 comes
@@ -985,8 +1000,9 @@ read that is refused or has no target leaves the frame byte as it came.
 
 Datagram register accesses have these side effects: a read of AL status clears ECAT event bit 3, a
 write of AL control sets AL event bit 0, a write of 0x0900 latches receive times, a write of 0x0913
-starts a drift compare, and a read of a latch stamp clears its status bit. A read of 0x0910 to
-0x0917 returns the SOF time of the frame being processed.
+starts a drift compare, and a read of a latch stamp clears its status bit. The read of a
+read-and-write command has the side effects of a read, and so has the read of ARMW and FRMW on the
+node that reads. A read of 0x0910 to 0x0917 returns the SOF time of the frame being processed.
 
 Writes take effect as the frame passes. A frame that later turns out bad does not undo them, and
 only mailbox hand-overs wait for a good frame.
@@ -1172,6 +1188,8 @@ Contention and ordering
      - The MCU's write is applied last, byte by byte, so bytes written by both keep the MCU's value
        and bytes written by one keep that one's value.
    * - MCU read of a 64-bit time
-     - The two word reads are separate accesses, so a time that changes between them (system time,
-       a new stamp) can be read torn. The MCU reads the high word before and after the low word and
-       repeats when they differ.
+     - The two word reads of system time, of a receive time of the processing unit or of the start
+       time are separate accesses, so a time that changes between them can be read torn. The MCU
+       reads the high word before and after the low word and repeats when they differ. A latch
+       stamp is read low word first, with the high word as the next register read, and returns
+       one stamp (see Latch inputs).

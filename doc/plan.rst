@@ -209,7 +209,11 @@ A thread reads a memory word once, at the first byte it needs from it, and holds
 other bytes. Writes to one word collect in a one-word write buffer per thread and go to the macro
 once, with a byte mask, when the thread leaves the word or the datagram ends. A thread's read of a
 word in its own write buffer takes those bytes from the buffer. Register bytes travel on the
-register bus in cycle 4, and the read byte is back, registered, in cycle 5.
+register bus in cycle 4, and the read byte is back, registered, in cycle 5. A bus access carries a
+read strobe and a write strobe, and a byte that a read-and-write command reads and writes at one
+register address is one access with both, so it has the read's side effects. Registers whose read
+clears an event keep a copy for each reader (AL status in ``esc_regs``, the latch stamps in
+``dc_unit``), as the esc interface document gives under Registers.
 
 A thread read that has to wait for its grant delays the rest of the frame by up to three cycles
 (36 ns). Bytes arrive every 6.67 cycles, so the thread catches up within the next byte, and the
@@ -861,3 +865,16 @@ Changes to rtl/ after the freeze:
   taken is the same; the ports' receive times keep their one-cycle timing. The bench (18 of 18),
   coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30, control 18 of 20) were run
   again on it and passed (``make mutants`` on bc9cb20).
+- 157f131, 3a2df13, 5f0de42 and c78a710, ``dg_thread``, ``esc_regs``, ``dc_unit``: the register bus
+  carries a read strobe (``treg_re``) beside ``treg_we``, and the read side effects are taken from
+  it, so a byte that a read-and-write command reads and writes clears its event too. AL status (8
+  bits per thread) and the latch stamps (56 bits per thread, 32 for the MCU) are read through a copy
+  that the reader's first byte takes, and only that read clears the event. The copies stay off the
+  address-to-data paths of the read multiplexers. A thread's copy byte takes the place of the
+  registered read byte in the cycle after its request, and the MCU's copy replaces the stamp's high
+  word at the data inputs of the host multiplexer. The latch edge detector compares from the third
+  cycle after reset. Reason: issue 25, items 5 to 7, where a read-and-write left the event set, a
+  two-byte read of AL status returned bytes of two values and cleared the event of the second, and a
+  latch input held high through ``rst_core_n`` gave a stamp of -12 ns. The dc run has a failing test
+  for each (9dcb63e). The bench (18 of 18), coverage (99.3% of lines, 98.6% of branches) and mutants
+  (29 of 30, control 18 of 20) were run again on it and passed (``make mutants`` on c78a710).
