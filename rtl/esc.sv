@@ -265,6 +265,7 @@ module esc #(
   // Register bus
   logic [3:0]                   treg_en;
   logic [3:0]                   treg_we;
+  logic [3:0]                   treg_re;
   logic [3:0][11:0]             treg_addr;
   logic [3:0][7:0]              treg_wdata;
   logic [3:0][7:0]              treg_rdata;
@@ -279,6 +280,8 @@ module esc #(
   logic [1:0][3:0][7:0]         mailbox_treg_rdata;
   logic [1:0][31:0]             mailbox_hreg_rdata;
   logic [3:0][7:0]              dc_treg_rdata;
+  logic [3:0]                   dc_copy_hit;
+  logic [3:0][7:0]              dc_copy_data;
   logic [31:0]                  dc_hreg_rdata;
 
   // Threads
@@ -346,6 +349,7 @@ module esc #(
       .window_physical      (window_physical[t]),
       .treg_en              (treg_en[t]),
       .treg_we              (treg_we[t]),
+      .treg_re              (treg_re[t]),
       .treg_addr            (treg_addr[t]),
       .treg_wdata           (treg_wdata[t]),
       .treg_rdata           (treg_rdata[t]),
@@ -663,6 +667,7 @@ module esc #(
     .test_mode          (test_mode),
     .treg_en            (treg_en),
     .treg_we            (treg_we),
+    .treg_re            (treg_re),
     .treg_addr          (treg_addr),
     .treg_wdata         (treg_wdata),
     .treg_rdata         (treg_rdata),
@@ -677,6 +682,8 @@ module esc #(
     .mailbox_treg_rdata (mailbox_treg_rdata[0] | mailbox_treg_rdata[1]),
     .mailbox_hreg_rdata (mailbox_hreg_rdata[0] | mailbox_hreg_rdata[1]),
     .dc_treg_rdata      (dc_treg_rdata),
+    .dc_copy_hit        (dc_copy_hit),
+    .dc_copy_data       (dc_copy_data),
     .dc_hreg_rdata      (dc_hreg_rdata),
     .write_mbx_full     (mailbox_full[0]),
     .read_mbx_full      (mailbox_full[1]),
@@ -707,9 +714,12 @@ module esc #(
     .test_mode   (test_mode),
     .treg_en     (treg_en),
     .treg_we     (treg_we),
+    .treg_re     (treg_re),
     .treg_addr   (treg_addr),
     .treg_wdata  (treg_wdata),
     .treg_rdata  (dc_treg_rdata),
+    .treg_copy_hit  (dc_copy_hit),
+    .treg_copy_data (dc_copy_data),
     .hreg_en     (hreg_en),
     .hreg_we     (hreg_we),
     .hreg_addr   (hreg_addr),

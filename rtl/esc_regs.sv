@@ -11,6 +11,7 @@ module esc_regs #(
 
   input  logic [3:0]                   treg_en,
   input  logic [3:0]                   treg_we,
+  input  logic [3:0]                   treg_re,
   input  logic [3:0][11:0]             treg_addr,
   input  logic [3:0][7:0]              treg_wdata,
   output logic [3:0][7:0]              treg_rdata,
@@ -27,6 +28,8 @@ module esc_regs #(
   input  logic [3:0][7:0]              mailbox_treg_rdata,
   input  logic [31:0]                  mailbox_hreg_rdata,
   input  logic [3:0][7:0]              dc_treg_rdata,
+  input  logic [3:0]                   dc_copy_hit,
+  input  logic [3:0][7:0]              dc_copy_data,
   input  logic [31:0]                  dc_hreg_rdata,
 
   input  logic                         write_mbx_full,
@@ -95,7 +98,7 @@ module esc_regs #(
   assign host_write = hreg_en & hreg_we;
   assign host_read = hreg_en & ~hreg_we;
   assign thread_write = treg_en & treg_we;
-  assign thread_read = treg_en & ~treg_we;
+  assign thread_read = treg_en & treg_re;
 
   // Register bytes. Of two threads writing one byte in a cycle the lower one wins, and the MCU
   // is applied after both.
@@ -160,7 +163,6 @@ module esc_regs #(
 
   for (genvar t = 0; t < 4; t++) begin : thread_event
     assign al_control_written[t] = thread_write[t] && treg_addr[t][11:1] == 11'h090;
-    assign al_status_read[t] = thread_read[t] && treg_addr[t][11:1] == 11'h098;
   end
 
   assign al_control_read = host_read && hreg_addr == 10'h048 && (hreg_be[0] || hreg_be[1]);
@@ -171,10 +173,42 @@ module esc_regs #(
     else
       al_control_event <= |al_control_written | (al_control_event & ~al_control_read);
 
-  // AL status changed event: set by an MCU write of AL status, cleared by a datagram read of it
-  logic al_status_written;
+  // AL status changed event: set by an MCU write of AL status, cleared by a datagram's read of
+  // the first AL status byte it reads. A thread's read of 0x0130 takes a copy of 0x0131, which
+  // its next register read returns when that is of 0x0131, so a two-byte read returns one value
+  // and an MCU write after its first byte sets the event again. The copy takes the place of the
+  // registered read byte, off the address-to-data paths.
+  logic            al_status_written;
+  logic [3:0]      status_copy_hit_q;
+  logic [3:0][7:0] status_copy;
 
   assign al_status_written = host_write && hreg_addr == 10'h04C && (hreg_be[0] || hreg_be[1]);
+
+  for (genvar t = 0; t < 4; t++) begin : status_copy_port
+    logic       low_read;
+    logic       high_read;
+    logic       valid;
+    logic [7:0] copy;
+
+    assign low_read = thread_read[t] && treg_addr[t] == 12'h130;
+    assign high_read = thread_read[t] && treg_addr[t] == 12'h131;
+    assign status_copy[t] = copy;
+    assign al_status_read[t] = low_read | (high_read & ~valid);
+
+    always_ff @(posedge clk_core or negedge rst_n)
+      if (!rst_n) begin
+        valid <= 1'b0;
+        status_copy_hit_q[t] <= 1'b0;
+      end else begin
+        if (thread_read[t])
+          valid <= low_read;
+        status_copy_hit_q[t] <= high_read & valid;
+      end
+
+    always_ff @(posedge clk_core)
+      if (low_read)
+        copy <= byte_q[9];
+  end
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n)
@@ -293,7 +327,7 @@ module esc_regs #(
   // register file, -0.993 ns at ss in run 022). It is registered as it arrives, and the other
   // units' bytes are ORed and registered beside it; the OR of the two registers lies on the path
   // to the thread's stage 6, which had 6.9 ns to spare at ss (run 024). Each thread still gets
-  // the OR of all units one cycle after its request.
+  // the OR of all units one cycle after its request, or its copy byte of AL status or a stamp.
   logic [3:0][7:0] treg_rdata_dc_q;
   logic [3:0][7:0] treg_rdata_units_q;
 
@@ -313,7 +347,9 @@ module esc_regs #(
         treg_rdata_dc_q[t] <= dc_treg_rdata[t];
       end
 
-    assign treg_rdata[t] = treg_rdata_units_q[t] | treg_rdata_dc_q[t];
+    assign treg_rdata[t] = dc_copy_hit[t] ? dc_copy_data[t]
+                         : status_copy_hit_q[t] ? status_copy[t]
+                         : treg_rdata_units_q[t] | treg_rdata_dc_q[t];
   end
 
   // Host read data, ORed over the units; host_port registers it
