@@ -507,7 +507,7 @@ Error counters
      - R
      - R
      - 0
-     - transmit underruns, wrapping at 256
+     - transmit underruns and frames that did not fit in the transmit buffer, wrapping at 256
 
 An MCU write of either byte of a port's RX error counter clears both bytes of that counter only, and
 the clear wins over a count in the same cycle. All received frames count, whether their port is open

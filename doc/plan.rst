@@ -912,17 +912,17 @@ Changes to rtl/ after the freeze:
   buffer's registered outputs and the TX buffer write falls in cycle 7 (Thread pipeline). A
   frame's SOF entry goes on into cycle 3 while its route request waits in a register, and the
   answer keeps or drops it there. Reason: a failing bench case, TX_EN up to 528.6 ns after the
-  edge that samples RX_DV against the 520 ns of the latency budget (issue 25, item 3).
+  edge that samples RX_DV against the 520 ns of the latency budget.
 - 96107d7, ``dg_thread``: parsing also stops at b16 + length (``end_position``). Reason: failing
   bench cases in which frames whose EtherCAT length ends below b60 had later working counters,
-  ADP and IRQ fields, C bits and whole datagrams processed (issue 25, item 4). With both changes
+  ADP and IRQ fields, C bits and whole datagrams processed. With both changes
   the bench (18 of 18), coverage (99.3% of lines, 98.6% of branches) and mutants (29 of 30,
   control 19 of 20) passed (``make mutants``).
 - d2ef4ce, ``tx_buffer``: sixteen entries with 4-bit Gray pointers, a room check on the write
   side against the read pointer synchronized into ``clk_core``, which closes a frame that does not
   fit with an EOF entry marked bad, or drops it whole, and counts it as an underrun of its port,
   and a start threshold that counts four ``tx_clk`` cycles from the moment an SOF entry becomes
-  visible rather than from its arrival at the head. Reason: issue 25, items 1 and 2, where frames
+  visible rather than from its arrival at the head. Reason: frames
   that started late wrote over entries not yet read and left short with a good FCS or not at all,
   and a gap of one byte time between frames of one port left as 240 ns of TX_EN low. The errors
   run's transmit buffer cases fail on fc324cc and pass on it. The bench (18 of 18), coverage
@@ -930,13 +930,13 @@ Changes to rtl/ after the freeze:
   passed (``make mutants`` on aa901dd, which changes only comments of ``tx_buffer``).
 - a7ce5a5, ``dc_unit``: SYNC1 is due at its reference SYNC0's nominal time plus the SYNC1 cycle
   time (``sync1_time_q``, compared with system time), and the next reference is the first SYNC0 in
-  or after the cycle of that SYNC1. Reason: issue 25, item 8, where each SYNC0 reloaded the SYNC1
+  or after the cycle of that SYNC1. Reason: each SYNC0 reloaded the SYNC1
   countdown, so a SYNC1 cycle time over the SYNC0 cycle time gave no SYNC1 and an equal one lost a
   SYNC1 whenever the SYNC0 spacing rounded down.
 - 35bd5ea, ``mailbox``, ``mii_tx``, ``esc`` and a port of ``tx_buffer``: a hand-over commits at its
   transmit port's report that the frame has been sent whole (``sent_toggle``, ``sent_whole``)
   instead of 50 cycles after EOF, and a transmit reset drops it only before that report. Reason:
-  issue 25, item 9, where ``rst_tx_n`` inside the 50 cycles dropped the hand-over of a frame that
+  ``rst_tx_n`` inside the 50 cycles dropped the hand-over of a frame that
   had left whole. With both changes the bench (18 of 18), coverage (99.3% of lines, 98.6% of
   branches), mutants (29 of 30, control 18 of 20) and the Murphi models (six runs and eleven
   broken copies) were run again and passed.
@@ -948,7 +948,7 @@ Changes to rtl/ after the freeze:
   address-to-data paths of the read multiplexers. A thread's copy byte takes the place of the
   registered read byte in the cycle after its request, and the MCU's copy replaces the stamp's high
   word at the data inputs of the host multiplexer. The latch edge detector compares from the third
-  cycle after reset. Reason: issue 25, items 5 to 7, where a read-and-write left the event set, a
+  cycle after reset. Reason: a read-and-write left the event set, a
   two-byte read of AL status returned bytes of two values and cleared the event of the second, and a
   latch input held high through ``rst_core_n`` gave a stamp of -12 ns. The dc run has a failing test
   for each (9dcb63e). The bench (18 of 18), coverage (99.3% of lines, 98.6% of branches) and mutants

@@ -574,7 +574,7 @@ class Esc:
             fcs[3] ^= 0xFF
         result.wire = preamble + sent + fcs
 
-        # mailbox hand-over, 50 cycles after the frame end
+        # mailbox hand-over once the frame has left whole
         for mailbox in (self.write_mbx, self.read_mbx):
             if mailbox.owner != port:
                 continue

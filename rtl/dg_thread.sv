@@ -1034,9 +1034,7 @@ module dg_thread #(
   end
 
   // Stage 7: TX write and frame end. The verdict in frame_good stays until the
-  // next frame ends and falls when the frame's TX port underruns, because the mailbox
-  // reads it again at the commit, 50 cycles after the end. The inter-frame gap keeps
-  // the next SOF, and with it a new port and snapshot, later than that.
+  // next frame ends and falls when the frame's TX port underruns.
   logic frame_done;
   logic no_underrun;
 
