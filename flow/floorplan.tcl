@@ -356,6 +356,37 @@ foreach macro [concat $north_row $south_row] {
 if {!$register_count} { error "floorplan: no port-0 read register found in the SRAM wrappers" }
 puts "floorplan: $register_count port-0 read registers set beside their data pins"
 
+# Port-1 read registers
+# The arbiter's bank_read registers take a bank's port-1 read in the half cycle after the falling
+# edge, like the port-0 read registers above, but port 1 faces the edge channel. Left to the
+# placer they sat in the band, and the read crossed the gap on eleven repeaters (-0.920 ns at
+# sign-off, run 028). They are set beside their dout1 pins in the same way and have the full
+# cycle after them to reach the threads.
+set register_count 0
+foreach macro $banks {
+  if {![regexp {^bank\\\[(\d)\\\]\.} $macro -> bank]} { error "floorplan: no bank number in $macro" }
+  set inst [$block findInst $macro]
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set register [$block findInst "u_arbiter.bank_read\\\[$bank\\\].word\\\[$bit\\\]\$_DFFE_PP_"]
+    if {$register eq "NULL"} { error "floorplan: no read register for $macro/dout1\[$bit\]" }
+    set box [$iterm getBBox]
+    set x [snap [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $site_width $core_left down]
+    set row [expr {1 + $bit % 2}]
+    if {([$box yMin] + [$box yMax]) / 2 > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMax]}]] $row_height $core_bottom up] + ($row + 1) * $row_height}]
+    } else {
+      set y [expr {[snap [ord::dbu_to_microns [expr {[$macro_box yMin]}]] $row_height $core_bottom down] - ($row + 2) * $row_height}]
+    }
+    $register setLocation [microns $x] [microns $y]
+    $register setPlacementStatus FIRM
+    incr register_count
+  }
+}
+if {$register_count != 128} { error "floorplan: $register_count port-1 read registers found, not 128" }
+puts "floorplan: $register_count port-1 read registers set beside their data pins"
+
 # SRAM pin drivers
 # The macros' Liberty limits address and mask slew to 0.04 ns, which only a strong driver
 # right at the pin comes near, so each such pin gets its own buf_8 on the nearest free sites

@@ -30,9 +30,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The port-0 read registers may now move onto legal sites.
+# The read registers at the macros' data pins may now move onto legal sites.
 foreach inst [$block getInsts] {
-  if {[regexp {\.rdata0\[\d+\]\$_DFF_P_$} [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "FIRM"} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {([regexp {\.rdata0\[\d+\]\$_DFF_P_$} $name] || [regexp {^u_arbiter\.bank_read\[\d\]\.word\[\d+\]\$_DFFE_PP_$} $name])
+      && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }

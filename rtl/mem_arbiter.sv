@@ -427,15 +427,22 @@ module mem_arbiter (
     end
 
     // Read data registered at the macro
+    // The written bytes are merged after the register, so that the register can sit at the
+    // macro's port-1 pins without the write data running out to it.
+    logic [3:0]  held_mask;
+    logic [31:0] held_data;
+
     always_ff @(posedge clk_core) begin
       if (active) begin
-        for (int b = 0; b < 4; b++) begin
-          word[8 * b +: 8] <= forward_mask[b] ? forward_data[8 * b +: 8] : bank_rdata1[m][8 * b +: 8];
-        end
+        word <= bank_rdata1[m];
+        held_mask <= forward_mask;
+        held_data <= forward_data;
       end
     end
 
-    assign macro_word[m] = word;
+    for (genvar b = 0; b < 4; b++) begin : merge
+      assign macro_word[m][8 * b +: 8] = held_mask[b] ? held_data[8 * b +: 8] : word[8 * b +: 8];
+    end
   end
 
   logic [31:0] mailbox_word;
