@@ -279,11 +279,16 @@ counted from ``reg_req`` rising, and with the port-0 wait of up to four cycles a
 The bench holds every memory access to an acknowledge by cycle 12.
 
 The macro leaves a write on port 0 and a read of the same word on port 1 in one cycle undefined. The
-arbiter compares the two addresses and forwards the written bytes into the read data.
+arbiter compares the two addresses and forwards the written bytes into the read data. It registers
+the port-1 read data of each bank as it comes from the macro, together with the bytes to forward,
+and merges the two after the register.
 
 A thread read on port 1 has half a cycle (6 ns) from the falling edge to the capturing flop. The
 typical view with 10% derating gives 4.4 to 4.7 ns. These macros have a typical view only, so this
-and all other figures through them are estimates.
+and all other figures through them are estimates. Since port 1 of a bank faces the edge channel,
+the floorplan sets each of the arbiter's 32 port-1 read registers of a bank beside its ``dout1``
+pin, as the wrappers' port-0 read registers sit beside ``dout0``, and the whole cycle after the
+register carries the word through the gap to the threads.
 
 
 Mailbox hand-over
@@ -953,3 +958,9 @@ Changes to rtl/ after the freeze:
   latch input held high through ``rst_core_n`` gave a stamp of -12 ns. The dc run has a failing test
   for each (9dcb63e). The bench (18 of 18), coverage (99.3% of lines, 98.6% of branches) and mutants
   (29 of 30, control 18 of 20) were run again on it and passed (``make mutants`` on c78a710).
+- 106bf99, ``mem_arbiter``: each bank's port-1 read register takes the macro's data alone, and the
+  forwarded bytes of a same-word write are registered beside it and merged after it, with the same
+  value in every cycle as before. Reason: with the register set beside the ``dout1`` pins, the
+  merge in front of it drew the write data out through the gaps, and global routing overflowed
+  3,285 tracks against 369 (trial on 7b8a6aa's parent with the floorplan of 106bf99, 4 threads).
+  The bench passed (18 of 18).
