@@ -960,7 +960,9 @@ Changes to rtl/ after the freeze:
   (29 of 30, control 18 of 20) were run again on it and passed (``make mutants`` on c78a710).
 - 106bf99, ``mem_arbiter``: each bank's port-1 read register takes the macro's data alone, and the
   forwarded bytes of a same-word write are registered beside it and merged after it, with the same
-  value in every cycle as before. Reason: with the register set beside the ``dout1`` pins, the
-  merge in front of it drew the write data out through the gaps, and global routing overflowed
-  3,285 tracks against 369 (trial on 7b8a6aa's parent with the floorplan of 106bf99, 4 threads).
-  The bench passed (18 of 18).
+  value in every cycle as before. Reason: with the register set beside the ``dout1`` pins, a merge
+  in front of it drew the write data out through the gaps. In trials on b13b495's RTL at 4 threads,
+  global routing overflowed 3,285 tracks with the merge in front and 123 with it behind, against 369
+  with the registers left to the placer, and the bank reads into the registers had 4.0 ns to spare
+  at placement instead of 1.0 ns. The bench passed (18 of 18), and ``make mutants`` on 3abc11f gave
+  coverage of 99.4% of lines and 98.7% of branches and mutants 29 of 30, control 20 of 20.
