@@ -357,19 +357,23 @@ if {!$register_count} { error "floorplan: no port-0 read register found in the S
 puts "floorplan: $register_count port-0 read registers set beside their data pins"
 
 # Port-1 read registers
-# The arbiter's bank_read registers take a bank's port-1 read in the half cycle after the falling
-# edge, like the port-0 read registers above, but port 1 faces the edge channel. Left to the
-# placer they sat in the band, and the read crossed the gap on eleven repeaters (-0.920 ns at
-# sign-off, run 028). They are set beside their dout1 pins in the same way and have the full
-# cycle after them to reach the threads.
+# The arbiter's port-1 read registers take a macro's read in the half cycle after the falling
+# edge, like the port-0 read registers above. Left to the placer they sat in the band, and a
+# bank's read, whose port 1 faces the edge channel, crossed the gap on eleven repeaters (-0.920 ns
+# at sign-off, run 028). The registers of the four banks and of the read mailbox are set beside
+# their dout1 pins in the same way, and have the whole cycle after them to reach the threads.
 set register_count 0
-foreach macro $banks {
-  if {![regexp {^bank\\\[(\d)\\\]\.} $macro -> bank]} { error "floorplan: no bank number in $macro" }
+foreach macro [concat $banks [lindex $mailboxes 1]] {
+  if {[regexp {^bank\\\[(\d)\\\]\.} $macro -> bank]} {
+    set prefix "u_arbiter.bank_read\\\[$bank\\\].word"
+  } else {
+    set prefix "u_arbiter.mailbox_word"
+  }
   set inst [$block findInst $macro]
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
-    set register [$block findInst "u_arbiter.bank_read\\\[$bank\\\].word\\\[$bit\\\]\$_DFFE_PP_"]
+    set register [$block findInst "$prefix\\\[$bit\\\]\$_DFFE_PP_"]
     if {$register eq "NULL"} { error "floorplan: no read register for $macro/dout1\[$bit\]" }
     set box [$iterm getBBox]
     set x [snap [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $site_width $core_left down]
@@ -384,7 +388,7 @@ foreach macro $banks {
     incr register_count
   }
 }
-if {$register_count != 128} { error "floorplan: $register_count port-1 read registers found, not 128" }
+if {$register_count != 160} { error "floorplan: $register_count port-1 read registers found, not 160" }
 puts "floorplan: $register_count port-1 read registers set beside their data pins"
 
 # SRAM pin drivers

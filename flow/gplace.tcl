@@ -33,7 +33,7 @@ foreach region [$block getRegions] {
 # The read registers at the macros' data pins may now move onto legal sites.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {([regexp {\.rdata0\[\d+\]\$_DFF_P_$} $name] || [regexp {^u_arbiter\.bank_read\[\d\]\.word\[\d+\]\$_DFFE_PP_$} $name])
+  if {([regexp {\.rdata0\[\d+\]\$_DFF_P_$} $name] || [regexp {^u_arbiter\.(bank_read\[\d\]\.word|mailbox_word)\[\d+\]\$_DFFE_PP_$} $name])
       && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
