@@ -288,7 +288,8 @@ typical view with 10% derating gives 4.4 to 4.7 ns. These macros have a typical 
 and all other figures through them are estimates. Since port 1 of a bank faces the edge channel,
 the floorplan sets each of the arbiter's 32 port-1 read registers of a bank beside its ``dout1``
 pin, as the wrappers' port-0 read registers sit beside ``dout0``, and the whole cycle after the
-register carries the word through the gap to the threads.
+register carries the word through the gap to the threads. The read mailbox's port-1 read
+registers sit beside its ``dout1`` pins in the same way.
 
 
 Mailbox hand-over
