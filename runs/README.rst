@@ -343,3 +343,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean
      - 14 slew pins at ss; no antenna net
      - 028-unit-time-latch-trunk-sums-touch-up-guides.rst
+   * - 030
+     - 435c829
+     - sign-off (SIGNOFF OPEN, 27 passed; slack -0.477 ns, 43 slew pins)
+     - -0.477 (sign-off)
+     - -6.411 (sign-off)
+     - +0.086 (sign-off)
+     - 219
+     - clean
+     - 43 slew pins at ss; no antenna net
+     - 030-issue-25-mends-port-1-read-registers.rst

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_029.png)
+![routed layout, met1 to met4](runs/esc_routed_030.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -20,65 +20,96 @@ are in [doc/integration.rst](doc/integration.rst).
 Not signed off. Release 1.0 (tag `v1.0`, notes in [doc/release-1.0.rst](doc/release-1.0.rst))
 went out from run 022, one `make signoff` from a clean checkout with an empty build: `SIGNOFF
 OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capacitance pins at ss.
-The RTL was frozen at fd415b7; one change since, listed in the plan's RTL freeze section with its
-reason, registers the DC unit's read byte apart from the other units' (037d917). The bench passes
-with 99.3% line and 98.6% branch coverage.
+The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
+its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 030).
 
-Main's stage inputs are those of run 029d (c19e5eb): run 028, one `make signoff` from an empty
-build at 8 threads (162 minutes), up to the ECO stage, then the touch-up stage of c19e5eb and
-`make signoff` at 7 threads. It ended `SIGNOFF FAIL`: 26 checks pass, among them routing, DRC,
-LVS, the power grid, static IR drop, clock slew and hold in both modes. Antenna failed only
-because its pending row had nothing left under it (no net over the rule); the row is removed.
-Slack and electrical are open: setup at ss misses by 0.227 ns on the bank[1] read over the
-SRAM's port 1 (10 of 16,393 endpoints, TNS -0.914 ns), and 14 pins at ss are over the slew
-limit, none over capacitance. Our clock report fails on `clk_core` insertion, 4.684 ns against
-3.5 ns; skew is 0.397 ns. Every open item stands in [signoff/pending](signoff/pending) with its
-figure, and the run records are in [runs/](runs/README.rst) (runs/028 for this session's runs).
+Main's stage inputs are those of run 030 (435c829): one `make signoff` from an empty build at 10
+threads (192 minutes). It ended `SIGNOFF OPEN`: 27 checks pass, among them routing, DRC, LVS,
+antenna, the power grid, static IR drop, crossings, equivalence, gate simulation, clock slew and
+hold in both modes. Slack and electrical are open: setup at ss misses by 0.477 ns on the MCU's
+register read (31 of 18,435 endpoints, TNS -6.411 ns, all on the MCU's and the threads' register
+reads and six write-data flops), and 43 pins at ss are over the slew limit, none over capacitance
+and none at tt or ff. Our clock report fails on `clk_core` insertion, 5.121 ns against 3.5 ns; skew
+is 0.534 ns. Every open item stands in [signoff/pending](signoff/pending) with its figure, and the
+run records are in [runs/](runs/README.rst) (runs/030 for this run).
 
-Since run 025:
-- The DC unit takes the processing unit's receive time one cycle after the 0x0900 write
-  (bc9cb20, listed in the plan's RTL freeze section): none of run 025's 26 unit-time misses is
-  left.
-- A clock trunk level's repeaters are counted from the wire behind one driver: no trunk pin is
-  over the slew limit, and insertion fell from 5.403 to 4.684 ns.
-- The touch-up stage routes two-pin nets at shorts against a macro, and two-pin nets into pins
-  over the slew limit, again within L-shaped guides that cross no macro, and runs up to six
-  antenna rounds on what the ECO stage leaves. From run 028's ECO database it took the routing
-  violations from 41 to 0, slack from -0.920 to -0.227 ns and the slew pins from 29 to 14.
+Since run 029d:
+- The RTL carries nine mends, each listed in the plan's RTL freeze section with its reason and a
+  bench case that fails without it: a 16-entry transmit buffer that never writes over an unread
+  entry and closes or drops a frame that does not fit, a start threshold that keeps short gaps, a
+  seven-cycle thread pipeline, processing that stops at b16 + length, read side effects for
+  read-and-write commands, read copies that return one value of AL status and of a latch stamp,
+  no latch edge at reset release, a SYNC1 schedule for cycle times at and over SYNC0's, and a
+  mailbox commit at the transmit port's report that the frame left whole. Synthesis grew from
+  46,935 to 50,235 cells.
+- The arbiter's port-1 read registers sit beside the macros' `dout1` pins, and the forwarding merge
+  follows them: the bank read that missed in run 029d is met, and global-route overflow fell from
+  369 to 219.
+- The register reads now miss instead: their logic grew and the ECO stage's useful skew found no
+  room (runs/030).
 
-The picture shows met1 to met4 of the GDS of run 029d: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 030: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
 planned, so six, the count in the allowed range nearest the plan, was chosen. Synthesis by unit
-gave 46,746 cells with the lookahead mapping (run 008) and gives 46,935 with the prefix mapping
-and the read registers (run 028).
+gave 46,746 cells with the lookahead mapping (run 008) and gives 50,235 with the prefix mapping,
+the read registers and the mends of run 030.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 029d (c19e5eb) |
-| pin-to-pin delay, workload | at most 600 ns | 536.9 ns | signoff bench, 029d (c19e5eb) |
-| pin-to-pin delay spread | at most 60 ns | 40.5 ns | signoff bench, 029d (c19e5eb) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 029d (c19e5eb) |
-| coverage, lines and branches | at least 90% each | 99.3%, 98.6% | signoff coverage, 029d (c19e5eb) |
-| setup at ss, both modes | met | **missed**: -0.227 ns (func, `bank[1]` SRAM `dout1[1]` to `u_arbiter.bank_read[1].word[1]`, 10 of 16,393 endpoints, TNS -0.914 ns) | signoff slack, 029d (c19e5eb) |
-| hold at ff, both modes | met | met, +0.088 ns, outputs included | signoff slack, 029d (c19e5eb) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 14 slew pins at ss, worst 2.234 ns at `wire14362/A`; none over capacitance; 1 slew pin at tt, 1 at ff | signoff electrical, 029d (c19e5eb) |
-| antennas | no net over the rule | met: no net over the rule (the check failed only on its stale pending row) | signoff antenna, 029d (c19e5eb) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.684 ns at ss on extracted parasitics; skew met, 0.397 ns | make reports, 029d (c19e5eb) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 030 (435c829) |
+| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 030 (435c829) |
+| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 030 (435c829) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants, 030 (435c829) |
+| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 030 (435c829) |
+| setup at ss, both modes | met | **missed**: -0.477 ns (func, `u_host.address_q[3]` to `u_host.reg_rdata[0]`, 31 of 18,435 endpoints, TNS -6.411 ns) | signoff slack, 030 (435c829) |
+| hold at ff, both modes | met | met, +0.086 ns, outputs included | signoff slack, 030 (435c829) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 43 slew pins at ss, worst 1.023 ns at `u_arbiter._08973_/A0`; none over capacitance; none at tt or ff | signoff electrical, 030 (435c829) |
+| antennas | no net over the rule | met | signoff antenna, 030 (435c829) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 5.121 ns at ss on extracted parasitics; skew met, 0.534 ns | make reports, 030 (435c829) |
 | port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.777 ns; skew at most 0.337 ns on the rx clocks and 0.164 ns on tx_clk at ss | make reports, 025 (5eb3f6d) |
-| clock slew at tt | at most 150 ps | 122.4 ps at worst | signoff clocks, 029d (c19e5eb) |
+| clock slew at tt | at most 150 ps | 130.1 ps at worst | signoff clocks, 030 (435c829) |
 | Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.037 ns and 7.132 ns at ss, all 16 buses | make reports, 025 (5eb3f6d) |
-| global routing overflow | none | **missed**: 369 tracks (met1 84, met2 72, met3 189, met4 24); detailed routing converged despite it | make grt, 028 (15d639d) |
-| detailed routing | no markers | none after the touch-up stage (41 after the ECO stage) | signoff routing, make touchup, 029d (c19e5eb) |
-| static IR drop | at most 3% per rail | 0.278% (5.0 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 029d (c19e5eb) |
-| power at tt | none | 91.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 029d (c19e5eb) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 029d (c19e5eb) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 46,935 | signoff size, 029d (c19e5eb) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 55.0% of it in cells and macros after routing (73,384 cells) | make reports, 029d (c19e5eb) |
+| global routing overflow | none | **missed**: 219 tracks (met1 28, met2 40, met3 121, met4 30); detailed routing converged despite it | make grt, 030 (435c829) |
+| detailed routing | no markers | none after the touch-up stage (1 after the route, 0 after the ECO stage) | signoff routing, 030 (435c829) |
+| static IR drop | at most 3% per rail | 0.281% (5.1 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 030 (435c829) |
+| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 030 (435c829) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 030 (435c829) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 50,235 | signoff size, 030 (435c829) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.8% of it in cells and macros after routing | make reports, 030 (435c829) |
+
+## Known weaknesses
+
+These were found by reasoning or by probes and are not mended. None of them fails a check.
+
+- The bench's checker flags a preamble-only fragment that the transmit buffer's room check cuts,
+  unless a reset is near, although the interface allows one. The late-chain case is arranged so that
+  none arises.
+- The transmit buffer holds any frame up to 560 ns late, a bound derived by hand from the entry
+  count. The bench checks it with short frames only. A probe outside the bench saw at most 12 of the
+  13 allowed entries held for 1,518-byte frames at 200 ppm. Frames between 560 and about 880 ns late
+  may or may not be cut, depending on the clock phases.
+- "To within a tx_clk cycle" for the gaps of one port's frames ignores drift, which can reach 24 ns
+  over a 1,518-byte frame at 200 ppm.
+- A mailbox hand-over waits for its transmit port's report without a time limit. If tx_clk stops,
+  the mailbox stays settling until rst_tx_n or rst_core_n.
+- The two flops of each transmitter that report a frame sent (sent_toggle, sent_whole) have no
+  reset of their own. They are cleared by the core side's reset request, so they rely on tx_clk
+  running during rst_core_n, as the pointer chains do.
+- A frame that underruns after its end entry has been read (sent_whole low) has no bench case.
+- A thread's read copy of a stamp lasts until its next register read. A master that reads one stamp
+  over two datagrams, with no other register read between, gets the second part from the older
+  copy. The value is consistent and no event is lost.
+- Multi-byte registers that do not clear on read can still be read torn by a datagram: 0x0990,
+  which advances at each SYNC0, 0x0900 to 0x090F and 0x0918, which change when another thread
+  writes 0x0900, and 0x092C.
+- The dc run's older SYNC0 count check fails with `+period_ns=13`, on fc324cc too. The bench runs
+  at 12 ns.
+- Reference frames 200 and 201 in tests/cases are no longer compared by the bench.
 
 ## Layout of the repository
 
@@ -126,7 +157,7 @@ missing file was ABC's own output in its temporary folder), which it never did a
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 to 022 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8`, run 025 the same rounds with `NUM_CORES=8 SIGNOFF_JOBS=8` |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 to 022 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8`, run 025 the same rounds with `NUM_CORES=8 SIGNOFF_JOBS=8`, run 030 with `NUM_CORES=10 SIGNOFF_JOBS=8` |
 
 Build results go to build/, which may be a link to a cache folder.
 
