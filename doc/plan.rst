@@ -163,8 +163,8 @@ asking for one free port in the same cycle the lower-numbered wins.
 ``mii_tx`` starts a frame without waiting out an inter-frame gap of its own. A hold there would push
 every later frame of a back-to-back stream from a receive clock faster than ``tx_clk`` back a
 little further, beyond the latency bound and the buffer depth. Frames of one source therefore leave
-with the gaps they arrived with, to within a cycle, and the busy flag keeps frames of different
-threads at least 12 byte times apart.
+with the gaps they arrived with, within the tolerance that the esc interface document gives under
+Forwarding, and the busy flag keeps frames of different threads at least 12 byte times apart.
 
 The route also reports whether it skips a port 0 that is closed in auto mode with its link down.
 Such a frame is leaving a segment that has lost its master, and the thread marks or cuts it with the

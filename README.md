@@ -93,8 +93,6 @@ These were found by reasoning or by probes and are not mended. None of them fail
   count. The bench checks it with short frames only. A probe outside the bench saw at most 12 of the
   13 allowed entries held for 1,518-byte frames at 200 ppm. Frames between 560 and about 880 ns late
   may or may not be cut, depending on the clock phases.
-- "To within a tx_clk cycle" for the gaps of one port's frames ignores drift, which can reach 24 ns
-  over a 1,518-byte frame at 200 ppm.
 - A mailbox hand-over waits for its transmit port's report without a time limit. If tx_clk stops,
   the mailbox stays settling until rst_tx_n or rst_core_n.
 - The two flops of each transmitter that report a frame sent (sent_toggle, sent_whole) have no
