@@ -30,7 +30,6 @@ module esc_regs #(
   input  logic [3:0][7:0]              dc_treg_rdata,
   input  logic [3:0]                   dc_copy_hit,
   input  logic [3:0][7:0]              dc_copy_data,
-  input  logic [31:0]                  dc_hreg_rdata,
 
   input  logic                         write_mbx_full,
   input  logic                         read_mbx_full,
@@ -352,7 +351,7 @@ module esc_regs #(
                          : treg_rdata_units_q[t] | treg_rdata_dc_q[t];
   end
 
-  // Host read data, ORed over the units; host_port registers it
+  // Host read data, ORed over the units but the DC unit; host_port adds its word and registers it
   logic [31:0] own_host_data;
 
   for (genvar lane = 0; lane < 4; lane++) begin : host_lane
@@ -360,6 +359,6 @@ module esc_regs #(
                                                     al_event_request, flags);
   end
 
-  assign hreg_rdata = own_host_data | window_host_data[WINDOWS] | mailbox_hreg_rdata | dc_hreg_rdata;
+  assign hreg_rdata = own_host_data | window_host_data[WINDOWS] | mailbox_hreg_rdata;
 
 endmodule

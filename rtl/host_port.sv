@@ -22,6 +22,7 @@ module host_port (
   output logic [3:0]  hreg_be,
   output logic [31:0] hreg_wdata,
   input  logic [31:0] hreg_rdata,
+  input  logic [31:0] dc_hreg_rdata,
 
   output logic        hmem_req,
   output logic        hmem_we,
@@ -118,7 +119,9 @@ module host_port (
   assign hmem_wdata = write_data_q;
 
   // Read data, loaded only by a read's answer
-  assign read_data = ({32{hreg_en}} & hreg_rdata) | ({32{respond_memory}} & hmem_rdata);
+  // The DC unit's word comes straight here from its read multiplexers at the east end, beside
+  // us, rather than through the register file's OR of the other units.
+  assign read_data = ({32{hreg_en}} & (hreg_rdata | dc_hreg_rdata)) | ({32{respond_memory}} & hmem_rdata);
 
   clock_gate read_data_gate (
     .clk       (clk_core),

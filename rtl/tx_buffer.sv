@@ -107,6 +107,7 @@ module tx_buffer (
   logic       write_enable;
   logic       write_open;
   logic [7:0] lost_count;
+  logic [7:0] lost_next;
 
   assign write_index = gray_to_index(write_gray);
   assign held        = write_index - gray_to_index(read_gray_core);
@@ -121,6 +122,7 @@ module tx_buffer (
   assign write_accept = write_take && write_fits;
   assign write_close  = write_take && !write_fits && !tx_entry[10] && room_eof;
   assign write_enable = write_accept || write_close;
+  assign lost_next    = tx_in_reset ? 8'h00 : lost_count + 8'(write_take && !write_fits);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,11 +138,7 @@ module tx_buffer (
       end else if (write_take) begin
         write_open <= write_fits;
       end
-      if (tx_in_reset) begin
-        lost_count <= 8'h00;
-      end else if (write_take && !write_fits) begin
-        lost_count <= lost_count + 8'd1;
-      end
+      lost_count <= lost_next;
     end
   end
 
@@ -181,7 +179,22 @@ module tx_buffer (
     .q     (underrun_core)
   );
 
-  assign underrun_count = tx_in_reset ? 8'h00 : count_from_gray(underrun_core) + lost_count;
+  // The sum is registered here, so that the decode and the add stay off the register file's read
+  // path and the threads' underrun compare. It takes the lost count of the next cycle, so a refused
+  // entry reaches underrun_count in the cycle after its write, as the count alone did; the count
+  // from the tx side arrives a cycle later than its three stages. The reset mask stays after the
+  // register.
+  logic [7:0] underrun_sum;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun_sum <= 8'h00;
+    end else begin
+      underrun_sum <= count_from_gray(underrun_core) + lost_next;
+    end
+  end
+
+  assign underrun_count = tx_in_reset ? 8'h00 : underrun_sum;
 
   // The request and pointer chains have no reset, so that they still follow the core side while
   // the tx side is in reset. The pointer chain is a stage longer than the request chain, so that a
