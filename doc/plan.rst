@@ -451,9 +451,9 @@ beside it, and each tree starts there. Without it the port's own driver would se
 port clocks reach only the port strip, so their trees stay inside it: each ``rx_clkN`` tree covers
 band N, and ``tx_clk`` enters at mid-height and covers all four bands.
 
-``clk_core`` enters on the east edge in the middle of the central band and reaches the whole core,
-across the flash channel to the core sides of the elastic buffers in the port strip. The farthest
-of these sinks is about 3,100 um of wire from the pin. We build this tree ourselves rather than
+``clk_core`` enters on the north edge above the gap between the two north banks, about 890 um
+straight above the middle of its sinks where the H-tree starts, and reaches the whole core, across
+the flash channel to the core sides of the elastic buffers in the port strip. We build this tree ourselves rather than
 leave it to the tree builder, which balanced the gated branches against the free registers only
 coarsely (1.48 ns of skew at ss in run 008). A ``clkinv_16`` at the pin drives an H-tree of
 ``clkinv_16`` cells that splits the sinks by location into 32 tips. Every clock gate, upsized to
@@ -483,6 +483,16 @@ routing, so the tree keeps a repeater on each trunk wire over 800 um
 sinks arrive at 4.16 to 5.34 ns on global-route parasitics before repair (runs 015 and 016).
 Global routing stretches trunk and tip nets to two to four times their placed length round the
 central band, which is most of the 0.6 to 1.0 ns that it adds over the placement estimate.
+
+Up to run 030 the pin was on the east edge in the middle of the central band, 1,320 um from the
+tree's start. There the root wire, its repeater's wire and the level-1 wire took 3,934 um of
+detailed routes for 2,120 um between their pins, and the tree's start was reached 1.63 ns after
+the pin at ss, against 1.16 ns on placement estimates (run 030). The pin therefore moved to the
+north edge, where the root wire runs down the gap between the banks: on run 030's placement the
+latest sink came at 4.397 ns at ss on global-route parasitics, against 5.012 ns with the pin on
+the east edge (trial on run 030's placement, the tree stage and a global route). The detailed router
+also routes each trunk net of up to five pins within guides along an L from its driver to each
+load, one routing cell wide, that crosses no macro (flow/trunk_guides.tcl).
 
 A gate's leaves can lie far apart: the latest sink of run 024, 5.526 ns on extraction, was one
 of thread[3]'s entry registers, whose gate drove four leaves up to 800 um apart through the
@@ -668,7 +678,7 @@ run is named.
 
 ::
 
-     north edge: flash_in[139:0] over the flash channel
+     north edge: flash_in[139:0] over the flash channel, clk_core over the bank gap
     +----------+---------+----------------------------------------------+
     |          |         |  40 um channel, bank port 1 (thread reads)   |
     |  port 0  |         +-------------+-------------+---------+  40 um |
@@ -741,11 +751,12 @@ area. Pins per edge:
      - per band the port's MII pins and ``rx_clkN`` and ``rst_rxN_n``, with ``tx_clk`` and
        ``rst_tx_n`` at mid-height
    * - east
-     - 92
-     - ``reg_*``, ``latch_in``, ``sync_out``, ``irq``, ``clk_core``, ``rst_core_n``
+     - 91
+     - ``reg_*``, ``latch_in``, ``sync_out``, ``irq``, ``rst_core_n``
    * - north
-     - 140
-     - ``flash_in`` in bit order, over the flash channel
+     - 141
+     - ``flash_in`` in bit order, over the flash channel, and ``clk_core`` over the gap between
+       the two north banks
    * - south
      - 168
      - ``flash_out`` in bit order under the flash channel, then ``test_mode``, ``scan_en``,
@@ -967,3 +978,14 @@ Changes to rtl/ after the freeze:
   with the registers left to the placer, and the bank reads into the registers had 4.0 ns to spare
   at placement instead of 1.0 ns. The bench passed (18 of 18), and ``make mutants`` on 3abc11f gave
   coverage of 99.4% of lines and 98.7% of branches and mutants 29 of 30, control 20 of 20.
+- f002cd3, ``tx_buffer`` and ``host_port``: the underrun count's sum of the decoded count from the
+  tx side and the count of frames that did not fit is registered (``underrun_sum``). It takes the
+  lost count of the next cycle, so a refused entry still reaches ``underrun_count`` in the cycle
+  after its write, and the thread's underrun compare sees a frame cut in mid-frame as early as
+  before. The count from the tx side comes a cycle later than its three stages, and the reset mask
+  stays after the register. ``host_port`` ORs the DC unit's read word into the MCU's read data
+  itself, instead of taking it through the register file's OR of the other units. Reason: in the
+  slack report of run 030, 5 of the 31 endpoints that missed setup at ss were threads' read bytes
+  behind the Gray decode and the add, and the MCU's register read (20 endpoints, worst -0.477 ns)
+  ran from the DC unit's multiplexers at the east end to the register file and back. The bench
+  passed (18 of 18).

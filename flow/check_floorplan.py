@@ -252,8 +252,8 @@ def check_pins(layout):
                 fail(f"pin {name} is on the {sides[name]} edge, not {edge}")
 
     expect(r"mii\d_.*|rx_clk\d|rst_rx\d_n|tx_clk|rst_tx_n", "west")
-    expect(r"reg_.*|latch_in.*|sync_out.*|irq|clk_core|rst_core_n", "east")
-    expect(r"flash_in\[\d+\]", "north")
+    expect(r"reg_.*|latch_in.*|sync_out.*|irq|rst_core_n", "east")
+    expect(r"flash_in\[\d+\]|clk_core", "north")
     expect(r"flash_out\[\d+\]", "south")
     expect(r"test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "south")
 

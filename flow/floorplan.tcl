@@ -116,8 +116,9 @@ if {$flash_east - $flash_west < 150.0} {
 puts [format "floorplan: flash channel %.2f to %.2f um" $flash_west $flash_east]
 
 # Pins
-# West: MII ports in bands, port 0 north. East: register port, latch, SYNC, interrupt, clk_core
-# and rst_core_n in the central band. North and south: the flash bus at equal x in bit order.
+# West: MII ports in bands, port 0 north. East: register port, latch, SYNC, interrupt and
+# rst_core_n in the central band. North and south: the flash bus at equal x in bit order. clk_core
+# enters on the north edge above the gap between the two north banks.
 proc pin_layer {edge} {
   return [expr {$edge in {west east} ? "met3" : "met2"}]
 }
@@ -160,8 +161,19 @@ set central_top [expr {$core_top - $edge_channel - 420.0}]
 set east_south [concat latch_in\[1\] latch_in\[0\] sync_out\[1\] sync_out\[0\] irq reg_ack [lreverse [bus reg_rdata 32]]]
 set east_north [concat reg_req reg_we [bus reg_addr 16 2] [bus reg_be 4] [bus reg_wdata 32]]
 place_edge_pins east $east_south $central_bottom [expr {$middle - 10}]
-place_edge_pins east {rst_core_n clk_core} [expr {$middle - 10}] [expr {$middle + 10}]
+place_edge_pins east {rst_core_n} [expr {$middle - 10}] [expr {$middle + 10}]
 place_edge_pins east $east_north [expr {$middle + 10}] $central_top
+
+# The clk_core H-tree starts at the middle of its sinks, near the core's centre. From the east
+# edge the root wire ran 1,320 um along the central band, which global routing drew round to
+# 2,630 um (run 030); from the gap it runs straight down, about 890 um. On run 030's placement the
+# latest clk_core sink came at 4.397 ns at ss on global-route parasitics with the pin here,
+# against 5.012 ns with the pin on the east edge.
+set west_bank [[$block findInst [lindex $north_row 0]] getBBox]
+set east_bank [[$block findInst [lindex $north_row 1]] getBBox]
+set clock_x [expr {([ord::dbu_to_microns [$west_bank xMax]] + [ord::dbu_to_microns [$east_bank xMin]]) / 2}]
+place_edge_pins north {clk_core} [expr {$clock_x - 1}] [expr {$clock_x + 1}]
+puts [format "floorplan: clk_core pin at %.2f um on the north edge" $clock_x]
 
 place_edge_pins north [bus flash_in 140] [expr {$flash_west + 10}] [expr {$flash_east - 10}]
 place_edge_pins south [bus flash_out 140] [expr {$flash_west + 10}] [expr {$flash_east - 10}]

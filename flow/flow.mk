@@ -149,7 +149,7 @@ $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.stamp
 
 # detailed routing
 $(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_GRT_ODB) $(FLOW_SDC) flow/common.tcl flow/route.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_GRT_ODB) $(FLOW_SDC) flow/common.tcl flow/route.tcl flow/trunk_guides.tcl \
 	  text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_ANTENNA_ROUNDS)
 
 $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp

@@ -5,6 +5,9 @@ read_stage $flow_build/5_grt.odb
 set ::clock_tree_built 1
 read_constraints func
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
+set block [ord::get_db_block]
+
+source flow/trunk_guides.tcl
 
 # The router stops after round FLOW_ROUTE_ROUNDS (20 unless make is told otherwise), and sooner
 # once no marker is left; markers left then are listed in the report rather than ground down for
@@ -26,6 +29,13 @@ if {$::env(FLOW_ANTENNA_ROUNDS) > 0 && [check_antennas -report_file $flow_build/
     -output_drc $flow_build/5_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $flow_build/5_route_antennas.rpt
+
+# Trunk wire against the pins' distance
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^(clk_core_root|clock_repeater_\d+_net|clock_tree_0_net)$} [$net getName]]} { lappend routed_nets [$net getName] }
+}
+report_wire_length -net [join $routed_nets " "] -detailed_route
 
 # Every signal net with a driver and a load has wires.
 set unrouted 0
