@@ -41,6 +41,7 @@ FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
 FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FLOW_TOUCHUP_ODB := $(FLOW_BUILD)/5_touchup.odb
+FLOW_DRIVE_ODB := $(FLOW_BUILD)/5_drive.odb
 FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -51,7 +52,7 @@ FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
   FLOW_ECO_ANTENNA_ROUNDS FLOW_TOUCHUP_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
-.PHONY: synth floorplan gplace place cts grt route eco touchup final floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route eco touchup drive final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
@@ -61,6 +62,7 @@ grt: $(FLOW_GRT_ODB)
 route: $(FLOW_ROUTED_ODB)
 eco: $(FLOW_ECO_ODB)
 touchup: $(FLOW_TOUCHUP_ODB)
+drive: $(FLOW_DRIVE_ODB)
 final: $(FLOW_FINAL_GDS)
 
 # run-time SRAM views
@@ -197,12 +199,23 @@ $(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
 $(FLOW_TOUCHUP_ODB): $(FLOW_BUILD)/touchup.stamp
 	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC) TOUCHUP_ELECTRICAL=$(TOUCHUP_ELECTRICAL))
 
+# stronger drivers for the nets that are still over the slew limit, on a new extraction
+$(FLOW_BUILD)/drive.stamp: FORCE | $(FLOW_TOUCHUP_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_TOUCHUP_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl \
+	  flow/eco_guides.tcl flow/eco_extract.tcl flow/drive.tcl \
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
+
+$(FLOW_DRIVE_ODB): $(FLOW_BUILD)/drive.stamp
+	$(call flow_stage,5_drive_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_TOUCHUP_ODB) ECO_EXTRACT_NAME=5_drive_before)
+	$(call flow_stage,5_drive,flow/drive.tcl)
+	$(call flow_stage,5_drive_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_drive_after)
+
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 FLOW_SRAM_GDS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
-$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_TOUCHUP_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_TOUCHUP_ODB) flow/common.tcl flow/finish.tcl
+$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_DRIVE_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_DRIVE_ODB) flow/common.tcl flow/finish.tcl
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.stamp
 	$(call flow_stage,6_final,flow/finish.tcl)
