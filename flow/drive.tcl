@@ -46,6 +46,14 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The incremental global route starts ahead of the changes, so that it sees the new cells' nets,
+# as in the ECO stage.
+set guides_before [eco_guides_snapshot $block]
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -start_incremental
+
 set resized 0
 set strongest 0
 set buffered 0
@@ -162,17 +170,12 @@ if {[dict size $touched]} {
 puts "drive: $resized drivers resized, $buffered nets buffered, $strongest left, $moved other cells moved;\
   [dict size $touched] nets to route again ($extended with extension points)"
 
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_drive_congestion.rpt
 if {[dict size $touched]} {
-  set guides_before [eco_guides_snapshot $block]
-  foreach layer {met1 met2 met3 met4} {
-    set_global_routing_layer_adjustment $layer 0
-  }
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/5_drive_congestion.rpt
   eco_guides_restore $block $guides_before $touched $flow_build/5_drive_guides.rpt
   detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_drive_drc.rpt -verbose 1
 } else {
@@ -207,6 +210,13 @@ foreach net [$block getNets] {
   if {[$net getITermCount] + [$net getBTermCount] < 2} continue
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
-if {$unrouted} { error "drive: $unrouted nets have no wires" }
+if {$unrouted} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { puts "drive: [$net getName] has no wires, [llength [$net getGuides]] guides" }
+  }
+  error "drive: $unrouted nets have no wires"
+}
 
 stage_done drive $flow_build/5_drive.odb
