@@ -353,3 +353,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean
      - 43 slew pins at ss; no antenna net
      - 030-issue-25-mends-port-1-read-registers.rst
+   * - 031
+     - 314d992, from the drive stage 84f9ac3
+     - sign-off (SIGNOFF OPEN, 27 passed; slack -0.336 ns, 16 slew pins)
+     - -0.336 (sign-off)
+     - -2.658 (sign-off)
+     - +0.084 (sign-off)
+     - 628
+     - clean
+     - 16 slew pins at ss; no antenna net
+     - 031-register-reads-clock-pin-trunk-guides-drive.rst

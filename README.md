@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_030.png)
+![routed layout, met1 to met4](runs/esc_routed_031.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -21,71 +21,67 @@ Not signed off. Release 1.0 (tag `v1.0`, notes in [doc/release-1.0.rst](doc/rele
 went out from run 022, one `make signoff` from a clean checkout with an empty build: `SIGNOFF
 OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capacitance pins at ss.
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
-its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 030).
+its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 031).
 
-Main's stage inputs are those of run 030 (435c829): one `make signoff` from an empty build at 10
-threads (192 minutes). It ended `SIGNOFF OPEN`: 27 checks pass, among them routing, DRC, LVS,
-antenna, the power grid, static IR drop, crossings, equivalence, gate simulation, clock slew and
-hold in both modes. Slack and electrical are open: setup at ss misses by 0.477 ns on the MCU's
-register read (31 of 18,435 endpoints, TNS -6.411 ns, all on the MCU's and the threads' register
-reads and six write-data flops), and 43 pins at ss are over the slew limit, none over capacitance
-and none at tt or ff. Our clock report fails on `clk_core` insertion, 5.121 ns against 3.5 ns; skew
-is 0.534 ns. Every open item stands in [signoff/pending](signoff/pending) with its figure, and the
-run records are in [runs/](runs/README.rst) (runs/030 for this run).
+Main's stage inputs are those of run 031: one `make signoff` from an empty build at 10 threads
+on 314d992, resumed from the drive stage on 84f9ac3, whose earlier stages have the same inputs. It
+ended `SIGNOFF OPEN`: 27 checks pass, among them routing, DRC, LVS, antenna, the power grid, static
+IR drop, crossings, equivalence, gate simulation, clock slew and hold in both modes. Slack and
+electrical are open: setup at ss misses by 0.336 ns on a thread's stage-6 path (35 of 18,496
+endpoints, TNS -2.658 ns), and 16 pins at ss are over the slew limit, none over capacitance and
+none at tt or ff. Our clock report fails on `clk_core` insertion, 4.440 ns against 3.5 ns; skew is
+0.495 ns. Every open item stands in [signoff/pending](signoff/pending) with its figure, and the
+run records are in [runs/](runs/README.rst) (runs/031 for this run).
 
-Since run 029d:
-- The RTL carries nine mends, each listed in the plan's RTL freeze section with its reason and a
-  bench case that fails without it: a 16-entry transmit buffer that never writes over an unread
-  entry and closes or drops a frame that does not fit, a start threshold that keeps short gaps, a
-  seven-cycle thread pipeline, processing that stops at b16 + length, read side effects for
-  read-and-write commands, read copies that return one value of AL status and of a latch stamp,
-  no latch edge at reset release, a SYNC1 schedule for cycle times at and over SYNC0's, and a
-  mailbox commit at the transmit port's report that the frame left whole. Synthesis grew from
-  46,935 to 50,235 cells.
-- The arbiter's port-1 read registers sit beside the macros' `dout1` pins, and the forwarding merge
-  follows them: the bank read that missed in run 029d is met, and global-route overflow fell from
-  369 to 219.
-- The register reads now miss instead: their logic grew and the ECO stage's useful skew found no
-  room (runs/030).
+Since run 030:
+- The transmit buffer registers its underrun sum, and the host port ORs the DC unit's read word
+  itself. The MCU's register read, which missed by 0.477 ns in run 030, is met.
+- `clk_core` enters on the north edge over the gap between the two north banks, and the detailed
+  router keeps the tree's trunk nets in L-shaped guides. Insertion fell from 5.121 to 4.440 ns.
+- A drive stage after the touch-up gives the nets still over the slew limit stronger drivers or a
+  buffer: 46 pins before it, 16 at sign-off (run 030: 43).
 
-The picture shows met1 to met4 of the GDS of run 030: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 031: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
 planned, so six, the count in the allowed range nearest the plan, was chosen. Synthesis by unit
-gave 46,746 cells with the lookahead mapping (run 008) and gives 50,235 with the prefix mapping,
-the read registers and the mends of run 030.
+gave 46,746 cells with the lookahead mapping (run 008) and gives 51,184 with the prefix mapping,
+the read registers, the mends of run 030 and the changes of run 031.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 030 (435c829) |
-| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 030 (435c829) |
-| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 030 (435c829) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants, 030 (435c829) |
-| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 030 (435c829) |
-| setup at ss, both modes | met | **missed**: -0.477 ns (func, `u_host.address_q[3]` to `u_host.reg_rdata[0]`, 31 of 18,435 endpoints, TNS -6.411 ns) | signoff slack, 030 (435c829) |
-| hold at ff, both modes | met | met, +0.086 ns, outputs included | signoff slack, 030 (435c829) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 43 slew pins at ss, worst 1.023 ns at `u_arbiter._08973_/A0`; none over capacitance; none at tt or ff | signoff electrical, 030 (435c829) |
-| antennas | no net over the rule | met | signoff antenna, 030 (435c829) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 5.121 ns at ss on extracted parasitics; skew met, 0.534 ns | make reports, 030 (435c829) |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.777 ns; skew at most 0.337 ns on the rx clocks and 0.164 ns on tx_clk at ss | make reports, 025 (5eb3f6d) |
-| clock slew at tt | at most 150 ps | 130.1 ps at worst | signoff clocks, 030 (435c829) |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.037 ns and 7.132 ns at ss, all 16 buses | make reports, 025 (5eb3f6d) |
-| global routing overflow | none | **missed**: 219 tracks (met1 28, met2 40, met3 121, met4 30); detailed routing converged despite it | make grt, 030 (435c829) |
-| detailed routing | no markers | none after the touch-up stage (1 after the route, 0 after the ECO stage) | signoff routing, 030 (435c829) |
-| static IR drop | at most 3% per rail | 0.281% (5.1 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 030 (435c829) |
-| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 030 (435c829) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 030 (435c829) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 50,235 | signoff size, 030 (435c829) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.8% of it in cells and macros after routing | make reports, 030 (435c829) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 031 (84f9ac3) |
+| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 031 (84f9ac3) |
+| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 031 (84f9ac3) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 031 (84f9ac3) |
+| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 031 (84f9ac3) |
+| setup at ss, both modes | met | **missed**: -0.336 ns (func, `thread[3].u_thread.stage6_valid` to `thread[3].u_thread.remaining[3]`, 35 of 18,496 endpoints, TNS -2.658 ns) | signoff slack, 031 (84f9ac3) |
+| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 031 (84f9ac3) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 16 slew pins at ss, worst 0.941 ns at `fanout_buffer_1484/A`; none over capacitance; none at tt or ff | signoff electrical, 031 (84f9ac3) |
+| antennas | no net over the rule | met | signoff antenna, 031 (84f9ac3) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.440 ns at ss on extracted parasitics; skew met, 0.495 ns | make reports, 031 (84f9ac3) |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.634 ns; skew at most 0.324 ns on the rx clocks and 0.229 ns on tx_clk at ss | make reports, 031 (84f9ac3) |
+| clock slew at tt | at most 150 ps | 134.8 ps at worst | signoff clocks, 031 (84f9ac3) |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.368 ns at ss, all 16 buses | make reports, 031 (84f9ac3) |
+| global routing overflow | none | **missed**: 628 tracks (met1 180, met2 45, met3 382, met4 21); detailed routing converged despite it | make grt, 031 (314d992) |
+| detailed routing | no markers | none after the drive stage (0 after the route, the ECO stage and the touch-up) | signoff routing, 031 (84f9ac3) |
+| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 031 (84f9ac3) |
+| power at tt | none | 95.1 mW (estimate; the SRAMs have a typical view only) | signoff power, 031 (84f9ac3) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 031 (84f9ac3) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,184 | signoff size, 031 (84f9ac3) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 57.0% of it in cells and macros after routing | make reports, 031 (84f9ac3) |
 
 ## Known weaknesses
 
 These were found by reasoning or by probes and are not mended. None of them fails a check.
 
+- Mutant 110 of the control set (rtl/dg_thread.sv:472, the tag-position condition of
+  `decode_command` stuck at 0) survives the bench in run 031's draw. No bench case has been added
+  for it yet.
 - The bench's checker flags a preamble-only fragment that the transmit buffer's room check cuts,
   unless a reset is near, although the interface allows one. The late-chain case is arranged so that
   none arises.
@@ -155,7 +151,7 @@ missing file was ABC's own output in its temporary folder), which it never did a
 | `make reports` | own reports on a database: clock insertion delay and skew, Gray bus skew and launch to capture, utilization; `make reports-faults` plants a fault in each and expects it to fail |
 | `make gates` | scan shift through all 13 chains and a four-state Icarus run of the final netlist, each also on a broken copy that must fail |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/esc.toml` (both modes, every corner) and the own checks; fails at the end if any of them failed |
-| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 to 022 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8`, run 025 the same rounds with `NUM_CORES=8 SIGNOFF_JOBS=8`, run 030 with `NUM_CORES=10 SIGNOFF_JOBS=8` |
+| `FLOW_ROUTE_ROUNDS=N FLOW_ANTENNA_ROUNDS=N FLOW_ECO_ROUNDS=N FLOW_ECO_ANTENNA_ROUNDS=N` | on make's command line: the last detailed-routing round of the route, antenna and ECO stages (20, 0 and 20 by default; antenna diodes go in at global routing, in the grt target's second stage), and the ECO stage's rounds of antenna repair on the routed layout (5 by default; the first shares the ECO's reroute, and each further round routes again); `FLOW_ECO_ROUNDS=none` skips the ECO stage. the touch-up stage routes for up to the route's rounds. Runs 020 to 022 used 20, 0, 10 and 3 with `NUM_CORES=14 SIGNOFF_JOBS=8`, run 025 the same rounds with `NUM_CORES=8 SIGNOFF_JOBS=8`, runs 030 and 031 with `NUM_CORES=10 SIGNOFF_JOBS=8` |
 
 Build results go to build/, which may be a link to a cache folder.
 
