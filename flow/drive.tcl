@@ -4,7 +4,7 @@ source flow/routing.tcl
 source flow/antenna_rounds.tcl
 source flow/eco_guides.tcl
 
-read_stage $flow_build/5_touchup.odb
+read_stage $flow_build/5_straighten.odb
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -54,6 +54,103 @@ foreach layer {met1 met2 met3 met4} {
 }
 global_route -start_incremental
 
+# A net that the half-way rule below leaves, with many loads or near ones, may still run far
+# round a macro, as run 031's fanout_net_1512 did from the north edge of bank[2] to four loads in
+# the channel under it (0.94 ns of slew there). Its route is split half way to the farthest load:
+# the guides' boxes form a graph, joined where they touch, and the loads beyond the middle box get
+# a buf_16 in it. Nothing is split when that box lies within 200 um of the driver along the route.
+proc box_center {box} {
+  lassign $box x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+proc box_of {boxes x y} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+proc route_split {net driver loads} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -unique $boxes]
+  set count [llength $boxes]
+  if {$count == 0} { return "" }
+  set centers [lmap box $boxes {box_center $box}]
+
+  # shortest paths from the driver's box
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
+  }
+  set source [box_of $boxes $x $y]
+  set cost [lrepeat $count -1]
+  set parent [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  lset cost $source 0
+  while 1 {
+    set node -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $done $index] || [lindex $cost $index] < 0} continue
+      if {$node < 0 || [lindex $cost $index] < [lindex $cost $node]} { set node $index }
+    }
+    if {$node < 0} break
+    lset done $node 1
+    lassign [lindex $boxes $node] x0 y0 x1 y1
+    lassign [lindex $centers $node] cx cy
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $done $index]} continue
+      lassign [lindex $boxes $index] ox0 oy0 ox1 oy1
+      if {$ox0 > $x1 || $ox1 < $x0 || $oy0 > $y1 || $oy1 < $y0} continue
+      lassign [lindex $centers $index] ox oy
+      set next [expr {[lindex $cost $node] + abs($ox - $cx) + abs($oy - $cy)}]
+      if {[lindex $cost $index] < 0 || $next < [lindex $cost $index]} {
+        lset cost $index $next
+        lset parent $index $node
+      }
+    }
+  }
+
+  # the farthest load, and the box half way to it
+  set far -1
+  set load_nodes {}
+  foreach load $loads {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    lassign [[$inst findITerm [get_property $load lib_pin_name]] getAvgXY] found x y
+    set node [box_of $boxes $x $y]
+    lappend load_nodes $node
+    if {[lindex $cost $node] < 0} { return "" }
+    if {$far < 0 || [lindex $cost $node] > [lindex $cost $far]} { set far $node }
+  }
+  set middle $far
+  while {[lindex $parent $middle] >= 0 && [lindex $cost $middle] > [lindex $cost $far] / 2} {
+    set middle [lindex $parent $middle]
+  }
+  if {[lindex $cost $middle] < 200 * $units} { return "" }
+
+  # loads whose path from the driver passes the middle box
+  set far_loads {}
+  foreach load $loads node $load_nodes {
+    while {$node >= 0 && $node != $middle} { set node [lindex $parent $node] }
+    if {$node == $middle} { lappend far_loads $load }
+  }
+  if {[llength $far_loads] == 0} { return "" }
+  lassign [lindex $centers $middle] x y
+  return [list [list [expr {$x / double($units)}] [expr {$y / double($units)}]] $far_loads]
+}
+
 set resized 0
 set strongest 0
 set buffered 0
@@ -97,6 +194,16 @@ dict for {name net} $nets {
     set load_y [expr {$ys / [llength $loads]}]
     set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / $units}]
     if {[llength $loads] > 4 || $distance < 200} {
+      set split [route_split [sta::sta_to_db_net $net] $driver $loads]
+      if {$split ne ""} {
+        lassign $split location far_loads
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $net -load_pins $far_loads \
+          -buffer_name drive_buffer_$buffered -net_name drive_buffer_$buffered -location $location
+        puts [format "drive: %s: driver %s is %s, the strongest of its kind; a buf_16 at %.1f %.1f um, half way along the route to the farthest load, takes %d of its %d loads" \
+          $name [$driver getName] $master {*}$location [llength $far_loads] [llength $loads]]
+        incr buffered
+        continue
+      }
       puts [format "drive: %s: driver %s is %s, the strongest of its kind, with %d loads %.0f um away, left" \
         $name [$driver getName] $master [llength $loads] $distance]
       incr strongest
@@ -179,7 +286,7 @@ if {[dict size $touched]} {
   eco_guides_restore $block $guides_before $touched $flow_build/5_drive_guides.rpt
   detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $flow_build/5_drive_drc.rpt -verbose 1
 } else {
-  file copy -force $flow_build/5_touchup_drc.rpt $flow_build/5_drive_drc.rpt
+  file copy -force $flow_build/5_straighten_drc.rpt $flow_build/5_drive_drc.rpt
 }
 
 # Antenna rounds on what the reroute changed, as in the touch-up stage

@@ -41,6 +41,7 @@ FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
 FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FLOW_TOUCHUP_ODB := $(FLOW_BUILD)/5_touchup.odb
+FLOW_STRAIGHTEN_ODB := $(FLOW_BUILD)/5_straighten.odb
 FLOW_DRIVE_ODB := $(FLOW_BUILD)/5_drive.odb
 FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
@@ -52,7 +53,7 @@ FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
   FLOW_ECO_ANTENNA_ROUNDS FLOW_TOUCHUP_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
-.PHONY: synth floorplan gplace place cts grt route eco touchup drive final floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route eco touchup straighten drive final floorplan-check FORCE
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
@@ -62,6 +63,7 @@ grt: $(FLOW_GRT_ODB)
 route: $(FLOW_ROUTED_ODB)
 eco: $(FLOW_ECO_ODB)
 touchup: $(FLOW_TOUCHUP_ODB)
+straighten: $(FLOW_STRAIGHTEN_ODB)
 drive: $(FLOW_DRIVE_ODB)
 final: $(FLOW_FINAL_GDS)
 
@@ -199,14 +201,24 @@ $(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
 $(FLOW_TOUCHUP_ODB): $(FLOW_BUILD)/touchup.stamp
 	$(call flow_stage,5_touchup,flow/touchup.tcl,TOUCHUP_DRC=$(TOUCHUP_DRC) TOUCHUP_ELECTRICAL=$(TOUCHUP_ELECTRICAL))
 
-# stronger drivers for the nets that are still over the slew limit, on a new extraction
-$(FLOW_BUILD)/drive.stamp: FORCE | $(FLOW_TOUCHUP_ODB)
+# repeater chains of the near-critical paths back on the line between their ends, on a new extraction
+$(FLOW_BUILD)/straighten.stamp: FORCE | $(FLOW_TOUCHUP_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_TOUCHUP_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl \
+	  flow/eco_guides.tcl flow/eco_extract.tcl flow/straighten.tcl \
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
+
+$(FLOW_STRAIGHTEN_ODB): $(FLOW_BUILD)/straighten.stamp
+	$(call flow_stage,5_straighten_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_TOUCHUP_ODB) ECO_EXTRACT_NAME=5_straighten_before)
+	$(call flow_stage,5_straighten,flow/straighten.tcl)
+
+# stronger drivers for the nets that are still over the slew limit, on a new extraction
+$(FLOW_BUILD)/drive.stamp: FORCE | $(FLOW_STRAIGHTEN_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_STRAIGHTEN_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl \
 	  flow/eco_guides.tcl flow/eco_extract.tcl flow/drive.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
 
 $(FLOW_DRIVE_ODB): $(FLOW_BUILD)/drive.stamp
-	$(call flow_stage,5_drive_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_TOUCHUP_ODB) ECO_EXTRACT_NAME=5_drive_before)
+	$(call flow_stage,5_drive_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_STRAIGHTEN_ODB) ECO_EXTRACT_NAME=5_drive_before)
 	$(call flow_stage,5_drive,flow/drive.tcl)
 	$(call flow_stage,5_drive_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_drive_after)
 
