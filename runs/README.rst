@@ -363,3 +363,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean
      - 16 slew pins at ss; no antenna net
      - 031-register-reads-clock-pin-trunk-guides-drive.rst
+   * - 032
+     - 79212a5, from the straighten stage on run 031's build
+     - sign-off (SIGNOFF OPEN, 27 passed; slack -0.183 ns, 8 slew pins)
+     - -0.183 (sign-off)
+     - -0.625 (sign-off)
+     - +0.084 (sign-off)
+     - 628
+     - clean
+     - 8 slew pins at ss; no antenna net
+     - 032-straighten-repeater-chains.rst

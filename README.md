@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_031.png)
+![routed layout, met1 to met4](runs/esc_routed_032.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -23,57 +23,57 @@ OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capaci
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
 its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 031).
 
-Main's stage inputs are those of run 031: one `make signoff` from an empty build at 10 threads
-on 314d992, resumed from the drive stage on 84f9ac3, whose earlier stages have the same inputs. It
-ended `SIGNOFF OPEN`: 27 checks pass, among them routing, DRC, LVS, antenna, the power grid, static
-IR drop, crossings, equivalence, gate simulation, clock slew and hold in both modes. Slack and
-electrical are open: setup at ss misses by 0.336 ns on a thread's stage-6 path (35 of 18,496
-endpoints, TNS -2.658 ns), and 16 pins at ss are over the slew limit, none over capacitance and
-none at tt or ff. Our clock report fails on `clk_core` insertion, 4.440 ns against 3.5 ns; skew is
-0.495 ns. Every open item stands in [signoff/pending](signoff/pending) with its figure, and the
-run records are in [runs/](runs/README.rst) (runs/031 for this run).
+Main's stage inputs are those of run 032: `make signoff` at 10 threads on 79212a5 from the
+straighten stage, on the stages of run 031 up to the touch-up (one `make signoff` from an empty
+build on 314d992, whose inputs to those stages main's equal). It ended `SIGNOFF OPEN`: 27 checks
+pass, among them routing, DRC, LVS, antenna, the power grid, static IR drop, crossings,
+equivalence, gate simulation, clock slew and hold in both modes. Slack and electrical are open:
+setup at ss misses by 0.183 ns on a thread's transmit entry (22 of 18,496 endpoints, TNS
+-0.625 ns), and 8 pins at ss are over the slew limit, none over capacitance and none at tt or ff.
+Our clock report fails on `clk_core` insertion, 4.453 ns against 3.5 ns; skew is 0.496 ns. Every
+open item stands in [signoff/pending](signoff/pending) with its figure, and the run records are in
+[runs/](runs/README.rst) (runs/032 for this run).
 
-Since run 030:
-- The transmit buffer registers its underrun sum, and the host port ORs the DC unit's read word
-  itself. The MCU's register read, which missed by 0.477 ns in run 030, is met.
-- `clk_core` enters on the north edge over the gap between the two north banks, and the detailed
-  router keeps the tree's trunk nets in L-shaped guides. Insertion fell from 5.121 to 4.440 ns.
-- A drive stage after the touch-up gives the nets still over the slew limit stronger drivers or a
-  buffer: 46 pins before it, 16 at sign-off (run 030: 43).
+Since run 031:
+- A straighten stage after the touch-up puts the repeater chains of the paths within 0.1 ns of
+  failing back on a line between their ends where the global route had laid them on a detour.
+  Setup went from -0.336 to -0.183 ns and TNS from -2.658 to -0.625 ns.
+- The drive stage splits a net that it could not mend before half way along its route to the
+  farthest load. Slew pins went from 16 to 8.
 
-The picture shows met1 to met4 of the GDS of run 031: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 032: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
 planned, so six, the count in the allowed range nearest the plan, was chosen. Synthesis by unit
 gave 46,746 cells with the lookahead mapping (run 008) and gives 51,184 with the prefix mapping,
-the read registers, the mends of run 030 and the changes of run 031.
+the read registers, the mends of run 030 and the changes of run 031 (run 032 changed no RTL).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 031 (84f9ac3) |
-| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 031 (84f9ac3) |
-| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 031 (84f9ac3) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 031 (84f9ac3) |
-| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 031 (84f9ac3) |
-| setup at ss, both modes | met | **missed**: -0.336 ns (func, `thread[3].u_thread.stage6_valid` to `thread[3].u_thread.remaining[3]`, 35 of 18,496 endpoints, TNS -2.658 ns) | signoff slack, 031 (84f9ac3) |
-| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 031 (84f9ac3) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 16 slew pins at ss, worst 0.941 ns at `fanout_buffer_1484/A`; none over capacitance; none at tt or ff | signoff electrical, 031 (84f9ac3) |
-| antennas | no net over the rule | met | signoff antenna, 031 (84f9ac3) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.440 ns at ss on extracted parasitics; skew met, 0.495 ns | make reports, 031 (84f9ac3) |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.634 ns; skew at most 0.324 ns on the rx clocks and 0.229 ns on tx_clk at ss | make reports, 031 (84f9ac3) |
-| clock slew at tt | at most 150 ps | 134.8 ps at worst | signoff clocks, 031 (84f9ac3) |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.368 ns at ss, all 16 buses | make reports, 031 (84f9ac3) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 032 (79212a5) |
+| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 032 (79212a5) |
+| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 032 (79212a5) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 032 (79212a5) |
+| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 032 (79212a5) |
+| setup at ss, both modes | met | **missed**: -0.183 ns (func, `u_arbiter.bank_read[3].held_mask[0]` to `thread[3].u_thread.tx_entry[3]`, 22 of 18,496 endpoints, TNS -0.625 ns) | signoff slack, 032 (79212a5) |
+| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 032 (79212a5) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 8 slew pins at ss, worst 0.873 ns at `u_arbiter._08991_/A0`; none over capacitance; none at tt or ff | signoff electrical, 032 (79212a5) |
+| antennas | no net over the rule | met | signoff antenna, 032 (79212a5) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.453 ns at ss on extracted parasitics; skew met, 0.496 ns | make reports, 032 (79212a5) |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.634 ns; skew at most 0.326 ns on the rx clocks and 0.229 ns on tx_clk at ss | make reports, 032 (79212a5) |
+| clock slew at tt | at most 150 ps | 134.8 ps at worst | signoff clocks, 032 (79212a5) |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.380 ns at ss, all 16 buses | make reports, 032 (79212a5) |
 | global routing overflow | none | **missed**: 628 tracks (met1 180, met2 45, met3 382, met4 21); detailed routing converged despite it | make grt, 031 (314d992) |
-| detailed routing | no markers | none after the drive stage (0 after the route, the ECO stage and the touch-up) | signoff routing, 031 (84f9ac3) |
-| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 031 (84f9ac3) |
-| power at tt | none | 95.1 mW (estimate; the SRAMs have a typical view only) | signoff power, 031 (84f9ac3) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 031 (84f9ac3) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,184 | signoff size, 031 (84f9ac3) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 57.0% of it in cells and macros after routing | make reports, 031 (84f9ac3) |
+| detailed routing | no markers | none after the drive stage (0 after the route, the ECO stage, the touch-up and the straighten stage) | signoff routing, 032 (79212a5) |
+| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 032 (79212a5) |
+| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 032 (79212a5) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 032 (79212a5) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,184 | signoff size, 032 (79212a5) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.9% of it in cells and macros after routing | make reports, 032 (79212a5) |
 
 ## Known weaknesses
 
