@@ -112,10 +112,11 @@ proc along {a corner b length} {
     [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
 }
 
-# Chains on the near-critical paths
-set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+# Chains on the near-critical paths, up to 20 to each endpoint, since a path that shares the
+# endpoint may be next once the worst one is mended
+set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 20 \
   -slack_max $straighten_slack -sort_by_slack -scenes ss]
-puts "straighten: [llength $path_ends] endpoints within $straighten_slack ns of failing at ss"
+puts "straighten: [llength $path_ends] paths within $straighten_slack ns of failing at ss"
 set chains {}
 foreach path_end $path_ends {
   # data cells from the startpoint to the endpoint; the path lists its pins from the endpoint back
