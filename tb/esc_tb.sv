@@ -160,6 +160,20 @@ module esc_tb;
     end
   end
 
+  // Next clk_core rise after t
+  realtime core_rise = 0.0;
+
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  function automatic realtime core_rise_after(realtime t);
+    realtime next;
+    next = core_rise;
+    while (next <= t)
+      next += core_period;
+    return next;
+  endfunction
+
   // Register port rules. They start after time 0: a falling edge at time 0 comes in the same time
   // step as the first fall of rst_core_n, and a gate netlist whose flops start at 1 had not yet
   // cleared them when the rules read reg_ack, irq and sync_out.
@@ -978,6 +992,8 @@ module esc_tb;
       release_inside_frame(p, 0);
       release_inside_frame(p, 1);
     end
+    for (int p = 0; p < 4; p++)
+      short_reset_pulses(p, 2);
     finish_own();
   endtask
 
@@ -1081,6 +1097,65 @@ module esc_tb;
   function automatic int all_starts();
     return tx_starts[0] + tx_starts[1] + tx_starts[2] + tx_starts[3];
   endfunction
+
+  // A rst_rxN_n pulse of 2 ns in mid-frame cuts the frame as a long reset does, and the next
+  // frame passes intact. We end each pulse 2 ns before an rx_clk edge and keep clk_core edges out
+  // of it and of those 2 ns, so that no clock samples the pin low and only the asynchronous clear
+  // and the synchronized release can carry the reset. Every other port is idle.
+  task automatic short_reset_pulses(int port, int count);
+    realtime period;
+    period = 40.0 / (1.0 + rx_ppm[port] * 1.0e-6);
+    for (int k = 0; k < count; k++) begin
+      candidate cut_entry;
+      candidate next_entry;
+      bytes_t frame;
+      bytes_t outputs[$];
+      realtime start;
+      realtime edge_after;
+      int offset;
+      int starts;
+
+      starts = all_starts();
+      frame = plain_frame(64, port, sends[port].size());
+      outputs.push_back(frame);
+      offer(port, frame, outputs, 1 << board.route(port, board.open_ports), 0, cut_entry);
+      frame = plain_frame(64, port, sends[port].size());
+      outputs.delete();
+      outputs.push_back(frame);
+      offer(port, frame, outputs, 1 << board.route(port, board.open_ports), 0, next_entry);
+
+      // Pulse
+      while (cut_entry.item.dv_rise < 0.0)
+        #10.0;
+      offset = 30 + 5 * k;
+      wait_until(cut_entry.item.dv_rise + offset * 80.0, "pulse");
+      do begin
+        wait_rx_edge(port);
+        edge_after = $realtime + period;
+        start = edge_after - 4.0;
+      end while (core_rise_after(start) < edge_after + 1.0);
+      wait_until(start, "pulse");
+      rst_rx_n[port] = 1'b0;
+      #2.0;
+      rst_rx_n[port] = 1'b1;
+      note($sformatf("rst_rx%0d_n low for 2.0 ns at byte %0.1f of rx%0d send %0d", port,
+                     (start - cut_entry.item.dv_rise) / 80.0, port, cut_entry.serial));
+
+      // Cut frame, then the next one whole
+      wait_sent(next_entry.item);
+      #(1000.0);
+      board.match_loose();
+      if (!cut_entry.used || cut_entry.intact)
+        fail($sformatf("rx%0d send %0d did not leave cut after a 2 ns rst_rx%0d_n pulse at its byte %0d", port,
+                       cut_entry.serial, port, offset));
+      if (!next_entry.intact)
+        fail($sformatf("rx%0d send %0d, the frame after a 2 ns rst_rx%0d_n pulse, did not leave intact", port,
+                       next_entry.serial, port));
+      if (all_starts() != starts + 2)
+        fail($sformatf("%0d frames started on TX for rx%0d sends %0d and %0d, expected 2", all_starts() - starts,
+                       port, cut_entry.serial, next_entry.serial));
+    end
+  endtask
 
   // Reset pulse at a given time
   task automatic pulse_at(string name, realtime at, realtime width);
