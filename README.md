@@ -23,9 +23,11 @@ OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capaci
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
 its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 031).
 
-Main's stage inputs are those of run 032: `make signoff` at 10 threads on 79212a5 from the
-straighten stage, on the stages of run 031 up to the touch-up (one `make signoff` from an empty
-build on 314d992, whose inputs to those stages main's equal). It ended `SIGNOFF OPEN`: 27 checks
+The last sign-off run is run 032: `make signoff` at 10 threads on 79212a5 from the straighten
+stage, on the stages of run 031 up to the touch-up (one `make signoff` from an empty build on
+314d992, whose inputs to those stages main's equal). Main's stage inputs are those of run 032 but
+for the straighten stage, which since da20691 takes up to 20 paths to each endpoint instead of one
+and has not yet been through a sign-off run. Run 032 ended `SIGNOFF OPEN`: 27 checks
 pass, among them routing, DRC, LVS, antenna, the power grid, static IR drop, crossings,
 equivalence, gate simulation, clock slew and hold in both modes. Slack and electrical are open:
 setup at ss misses by 0.183 ns on a thread's transmit entry (22 of 18,496 endpoints, TNS
@@ -57,7 +59,7 @@ the read registers, the mends of run 030 and the changes of run 031 (run 032 cha
 | forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 032 (79212a5) |
 | pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 032 (79212a5) |
 | pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 032 (79212a5) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 032 (79212a5) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants in `make ci` on f220bf8 (the bench case for mutant 18; run 032: 29 of 30) |
 | coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 032 (79212a5) |
 | setup at ss, both modes | met | **missed**: -0.183 ns (func, `u_arbiter.bank_read[3].held_mask[0]` to `thread[3].u_thread.tx_entry[3]`, 22 of 18,496 endpoints, TNS -0.625 ns) | signoff slack, 032 (79212a5) |
 | hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 032 (79212a5) |
