@@ -373,3 +373,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean
      - 8 slew pins at ss; no antenna net
      - 032-straighten-repeater-chains.rst
+   * - 033
+     - 260b2ec, moved to f220bf8 during synthesis; empty build
+     - ECO stage, first pass (stopped for CI before the session's end)
+     - -0.13 (global route)
+     - -1.23 (global route)
+     - +0.10 (global route)
+     - 628
+     - clean after the detailed route
+     - reproduces run 031 up to the ECO stage's first extraction; trials at placement and the tree stage, none adopted
+     - 033-empty-build-tree-trials.rst

@@ -36,6 +36,11 @@ Our clock report fails on `clk_core` insertion, 4.453 ns against 3.5 ns; skew is
 open item stands in [signoff/pending](signoff/pending) with its figure, and the run records are in
 [runs/](runs/README.rst) (runs/032 for this run).
 
+Run 033 rebuilt main from an empty build on a new machine, since the build of runs 031 and 032 was
+lost with the machine that held it. It gave run 031's figures at every stage up to the ECO stage's
+first extraction and was stopped in the ECO stage before the session's end. It has no sign-off
+verdict; its record holds trials at placement and at the tree stage, none adopted.
+
 Since run 031:
 - A straighten stage after the touch-up puts the repeater chains of the paths within 0.1 ns of
   failing back on a line between their ends where the global route had laid them on a detour.
