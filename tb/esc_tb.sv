@@ -2629,11 +2629,13 @@ module esc_tb;
 
   // Frames whose EtherCAT length ends processing inside a datagram. Every byte from b16 + length
   // on leaves as it came, including working counters, ADP increments and IRQ fields, and a
-  // counter or ADP that the limit splits keeps its high byte. The datagrams fill b16 to b59, so
-  // the frames end at their FCS position and leave with a good FCS.
+  // counter or ADP that the limit splits keeps its high byte. The frames are cut at their FCS
+  // position, b16 + length or b60, and leave with a good FCS.
   function automatic bytes_t with_length(bytes_t frame, int length);
     bytes_t result;
-    result = frame[0:frame.size() - 5];
+    int fcs_position;
+    fcs_position = 16 + length < 60 ? 60 : 16 + length;
+    result = frame[0:8 + fcs_position - 1];
     result[8 + 14] = length[7:0];
     result[8 + 15] = {4'h1, 1'b0, length[10:8]};
     append_fcs(result);
@@ -2777,6 +2779,8 @@ module esc_tb;
 
     read_meets_mcu_write(2, 4'hF, 0, 20);
     read_meets_mcu_write(2, 4'b0101, 6, 12);
+    write_after_limit(16'h12C0, 8, 12, 1300.0);
+    write_after_limit(16'h1340, 40, 48, 2840.0);
     finish_own();
   endtask
 
@@ -3047,6 +3051,87 @@ module esc_tb;
     note($sformatf("FPRDs against MCU writes with byte enables %04b a cycle later each: %s", enables, pattern));
     if (switched <= 0)
       fail($sformatf("bench: the MCU writes did not span the thread read (%s)", pattern));
+  endtask
+
+  // APWR from rx0 whose EtherCAT length ends processing after the first two bytes of a word, and
+  // an APWR of the whole word from rx1 whose datagram ends after that and before rx0's frame ends.
+  // The rx1 write-back is the later one, so the word must hold all four of its bytes. With the
+  // limit at b60 or more the FCS starts there, and rx0's frame ends only four bytes later, so we
+  // place rx1's working counter 1.5 byte times after the limit byte.
+  task automatic write_after_limit(logic [15:0] word, int size, int length, realtime lead);
+    datagram list[$];
+    datagram processed[$];
+    datagram first;
+    datagram second;
+    candidate entries[$];
+    candidate cut_entry;
+    candidate later_entry;
+    bytes_t frame;
+    bytes_t full;
+    bytes_t expected;
+    bytes_t outputs[$];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    realtime start;
+    realtime limit_byte;
+    realtime counter_byte;
+    int limit;
+
+    limit = 16 + length;
+    old_word = 32'h6B1D_E407;
+    new_word = 32'hC35A_9128;
+    mcu.write(word, old_word);
+
+    // Cut frame, with bytes W and W + 1 just before the limit
+    first = new(8'd2, 16'h0000, word - 16'(length - 12), size);
+    foreach (first.data[i])
+      first.data[i] = 8'h81 + 8'(i);
+    list.push_back(first);
+    processed.push_back(first.copy());
+    processed[0].position = 16'h0001;
+    processed[0].counter = 16'h0001;
+    frame = with_length(ecat_frame(list, 8'd0), length);
+    full = ecat_frame(processed, 8'd0);
+    expected = frame[0:frame.size() - 5];
+    for (int b = 16; b < limit; b++)
+      expected[8 + b] = full[8 + b];
+    append_fcs(expected);
+    outputs.push_back(expected);
+    offer(0, frame, outputs, 1 << board.route(0, board.open_ports), 0, cut_entry);
+    entries.push_back(cut_entry);
+
+    // Whole word from rx1, launched lead after rx0's RX_DV rose
+    second = new(8'd2, 16'h0000, word, 4);
+    for (int k = 0; k < 4; k++)
+      second.data[k] = new_word[8*k +: 8];
+    list.delete();
+    list.push_back(second);
+    processed.delete();
+    processed.push_back(second.copy());
+    processed[0].position = 16'h0001;
+    processed[0].counter = 16'h0001;
+    outputs.delete();
+    outputs.push_back(ecat_frame(processed, 8'd1));
+    while (cut_entry.item.dv_rise < 0.0)
+      #10.0;
+    start = on_grid(launch_after(1, cut_entry.item.dv_rise + lead));
+    wait_until(start - 10.0, "APWR after the limit");
+    offer(1, ecat_frame(list, 8'd1), outputs, 1 << board.route(1, board.open_ports), 0, later_entry, 0);
+    entries.push_back(later_entry);
+    check_returned(entries, $sformatf("APWRs of 0x%04h around a limit at b%0d", word, limit));
+
+    // Byte starts: the limit byte on rx0 and the working counter, b30, on rx1
+    limit_byte = cut_entry.item.dv_rise + 80.0 * (8 + limit);
+    counter_byte = later_entry.item.dv_rise + 80.0 * (8 + 30);
+    note($sformatf("limit at b%0d: rx1's working counter started %0.1f ns after rx0's limit byte and %0.1f ns before rx0's RX_DV fell",
+                   limit, counter_byte - limit_byte, cut_entry.item.dv_fall - counter_byte));
+    if (counter_byte - limit_byte < 80.0 || cut_entry.item.dv_fall - counter_byte < 80.0)
+      fail($sformatf("bench: rx1's working counter is not between rx0's limit at b%0d and rx0's end", limit));
+    mcu.read(word, value);
+    if (value != new_word)
+      fail($sformatf("word 0x%04h is %08h after an APWR from rx0 cut at b%0d and a later APWR from rx1, expected %08h",
+                     word, value, limit, new_word));
   endtask
 
   // System time against bench time
