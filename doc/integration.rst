@@ -24,8 +24,10 @@ block specification and the esc interface document, which also give the function
 These notes describe release 1.0. Main has changed since (run 025, runs/025): the register file
 now holds the threads' read data in 64 flops, ``u_regs.treg_rdata_dc_q`` and
 ``u_regs.treg_rdata_units_q``, in place of the 32 ``u_regs.treg_rdata`` flops named below, and
-clk_core's tree has copies of wide clock gates (``*_copy*`` cells). Pins, bands, feed points and
-the outline are unchanged; the timing and clock figures below are not those of main.
+clk_core's tree has copies of wide clock gates (``*_copy*`` cells). ``clk_core`` now enters on
+the north edge above the gap between the two north banks, so the east edge has 91 pins and the north
+edge 141; the pin table below gives release 1.0's place on the east edge. The bands, the feed
+points and the outline are unchanged; the timing and clock figures below are not those of main.
 
 
 Pins

@@ -829,8 +829,8 @@ it is sent or executed. In a ring without loop changes this does not happen.
 
 The transmitter adds no inter-frame gap of its own, since a hold there would delay every later frame
 of a back-to-back stream. Frames from one receive port leave with the gaps they arrived with, to
-within a ``tx_clk`` cycle plus the drift between the receive clock and ``tx_clk`` over the frame
-before the gap (up to 24 ns over a 1,518-byte frame at 200 ppm). On one transmit port, frames from
+within 52 ns (the variation of the delay below) plus the drift between the receive clock and
+``tx_clk`` over the frame before the gap (up to 24 ns over a 1,518-byte frame at 200 ppm). On one transmit port, frames from
 different receive ports leave at least 12 byte times apart.
 
 A forwarded frame leaves with TX_EN rising 478 to 574 ns after RX_DV rose, and the delay varies by
