@@ -61,7 +61,7 @@ cases-check:
 # figures go to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_OUT := build/signoff/esc
 SIGNOFF_OWN_CHECKS := gates reports reports-faults floorplan-check power-sources-check handoff-check handoff-check-faults
-signoff: $(FLOW_FINAL_GDS)
+signoff: $(FLOW_FINAL_GDS) $(FLOW_RTL_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: hand-off views failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \

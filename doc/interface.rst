@@ -1031,10 +1031,10 @@ starts a drift compare, and a read of a latch stamp clears its status bit. The r
 read-and-write command has the side effects of a read, and so has the read of ARMW and FRMW on the
 node that reads. A read of 0x0910 to 0x0917 returns the SOF time of the frame being processed.
 
-Writes take effect as the frame passes. A write reaches its target by the end of its datagram. A
-thread writes a process-memory word back when it writes another word or when the datagram ends. A
-frame that later turns out bad does not undo the writes, and only mailbox hand-overs wait for a good
-frame.
+Writes take effect as the frame passes. A write reaches its target by the end of its datagram, or
+by the byte at b16 + length where processing stops inside it. A thread writes a process-memory word
+back when it writes another word, when the datagram ends or when processing stops. A frame that
+later turns out bad does not undo the writes, and only mailbox hand-overs wait for a good frame.
 
 Logical addressing
 ------------------

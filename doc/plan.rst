@@ -989,3 +989,11 @@ Changes to rtl/ after the freeze:
   behind the Gray decode and the add, and the MCU's register read (20 endpoints, worst -0.477 ns)
   ran from the DC unit's multiplexers at the east end to the register file and back. The bench
   passed (18 of 18).
+- a3e22be, ``dg_thread``: the stage-4 register raises ``mem_flush`` with each byte taken once
+  processing has stopped (``parse`` clear after the byte), besides the working counter, the frame's
+  end and an abort. Reason: where processing stopped at b16 + length, nothing raised the flush, so
+  a write cut there waited in the arbiter's write buffer until the frame's end and overwrote a
+  later write of the same word by another thread. The contention run's two cases of an APWR cut at
+  b28 and at b64 with a later APWR of the same word from another port fail without the change and
+  pass with it; the bench passed (18 of 18). The layout takes the change as a functional ECO on
+  the routed database (``flow/eco/flush_at_limit.tcl``).

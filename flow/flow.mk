@@ -27,18 +27,29 @@ FLOW_ECO_ROUNDS ?= 20
 FLOW_ECO_ANTENNA_ROUNDS ?= 5
 FLOW_TOUCHUP_ANTENNA_ROUNDS ?= 6
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+# Functional ECO. With FLOW_BASE_PATCH set, the layout stages run on the netlist of the RTL with
+# that patch applied (the RTL from which the layout was built), and the script FLOW_FUNCTIONAL_ECO
+# brings the routed database to the RTL as it is. The netlist that sign-off simulates as the
+# synthesized one, 1_synth_rtl.v, is always the RTL as it is. With both empty, the layout is built
+# from the RTL as it is and 1_synth_rtl.v is a copy of 1_synth.v.
+FLOW_BASE_PATCH ?= flow/eco/flush_at_limit.base.patch
+FLOW_FUNCTIONAL_ECO ?= flow/eco/flush_at_limit.tcl
+FLOW_BASE_RTL := $(FLOW_BUILD)/base_rtl
+FLOW_LAYOUT_RTL = $(if $(FLOW_BASE_PATCH),$(addprefix $(FLOW_BASE_RTL)/,$(FLOW_RTL)),$(FLOW_RTL))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_VIEW_FILES := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(FLOW_VIEWS)/$(macro).lef $(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
 FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_NETLIST := $(FLOW_BUILD)/1_synth.v
+FLOW_RTL_NETLIST := $(FLOW_BUILD)/1_synth_rtl.v
 FLOW_FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
 FLOW_GPLACE_ODB := $(FLOW_BUILD)/3_gplace.odb
 FLOW_PLACED_ODB := $(FLOW_BUILD)/4_place.odb
 FLOW_CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 FLOW_GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 FLOW_ROUTED_ODB := $(FLOW_BUILD)/5_route.odb
+FLOW_PATCH_ODB := $(FLOW_BUILD)/5_patch.odb
 FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FLOW_TOUCHUP_ODB := $(FLOW_BUILD)/5_touchup.odb
 FLOW_STRAIGHTEN_ODB := $(FLOW_BUILD)/5_straighten.odb
@@ -53,14 +64,15 @@ FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
   FLOW_ECO_ANTENNA_ROUNDS FLOW_TOUCHUP_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
-.PHONY: synth floorplan gplace place cts grt route eco touchup straighten drive final floorplan-check FORCE
-synth: $(FLOW_NETLIST)
+.PHONY: synth floorplan gplace place cts grt route patch eco touchup straighten drive final floorplan-check FORCE
+synth: $(FLOW_NETLIST) $(FLOW_RTL_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
 place: $(FLOW_PLACED_ODB)
 cts: $(FLOW_CTS_ODB)
 grt: $(FLOW_GRT_ODB)
 route: $(FLOW_ROUTED_ODB)
+patch: $(FLOW_PATCH_ODB)
 eco: $(FLOW_ECO_ODB)
 touchup: $(FLOW_TOUCHUP_ODB)
 straighten: $(FLOW_STRAIGHTEN_ODB)
@@ -76,24 +88,46 @@ $(FLOW_BUILD)/views.stamp: FORCE
 $(FLOW_VIEW_FILES) &: $(FLOW_BUILD)/views.stamp
 	python3 flow/views.py --out $(FLOW_VIEWS)
 
-# synthesis
+# synthesis: ORFS's Yosys script in work folder $(1), of the RTL files $(2), flattened into $(3)
+define flow_synth
+	rm -rf $(1) && mkdir -p $(FLOW_LOGS)
+	$(FLOW_TIME) -o $(FLOW_LOGS)/$(4).time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(NUM_CORES) \
+	  ESC_RTL="$(abspath $(2))" ESC_VIEWS=$(CURDIR)/$(FLOW_VIEWS) ESC_SDC=$(CURDIR)/constraints/func.sdc \
+	  ESC_MAPPING=$(FLOW_MAPPING) \
+	  $(CURDIR)/$(1)/results/sky130hd/esc/base/1_2_yosys.v > $(FLOW_LOGS)/$(4).log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/$(4).log; exit 1; }
+	FLATTEN_IN=$(1)/results/sky130hd/esc/base/1_2_yosys.v FLATTEN_OUT=$(3).part \
+	  FLATTEN_STAT=$(basename $(3))_stat.txt \
+	  FLATTEN_LIBS="$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(FLOW_VIEW_FILES))" \
+	  yosys -q -c flow/flatten.tcl > $(FLOW_LOGS)/$(4)_flatten.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(4)_flatten.log; exit 1; }
+	mv $(3).part $(3)
+	@echo "$(4): $$(cat $(FLOW_LOGS)/$(4).time)"
+endef
+
+# The layout's RTL: a copy of the RTL with FLOW_BASE_PATCH applied, written afresh at each call;
+# the stamp follows its content
 $(FLOW_BUILD)/synth.stamp: FORCE | $(FLOW_VIEW_FILES)
-	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk flow/flatten.tcl $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING)
+ifneq ($(FLOW_BASE_PATCH),)
+	@rm -rf $(FLOW_BASE_RTL) && mkdir -p $(FLOW_BASE_RTL) && cp --parents $(FLOW_RTL) $(FLOW_BASE_RTL)/ \
+	  && patch --quiet --forward --batch -p1 -d $(FLOW_BASE_RTL) < $(FLOW_BASE_PATCH)
+endif
+	@python3 flow/stamp.py $@ $(FLOW_LAYOUT_RTL) flow/config.mk flow/flatten.tcl $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING)
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth.stamp
-	rm -rf $(FLOW_ORFS) && mkdir -p $(FLOW_LOGS)
-	$(FLOW_TIME) -o $(FLOW_LOGS)/1_synth.time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
-	  ESC_RTL="$(abspath $(FLOW_RTL))" ESC_VIEWS=$(CURDIR)/$(FLOW_VIEWS) ESC_SDC=$(CURDIR)/constraints/func.sdc \
-	  ESC_MAPPING=$(FLOW_MAPPING) \
-	  $(CURDIR)/$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
-	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
-	FLATTEN_IN=$(FLOW_ORFS)/results/sky130hd/esc/base/1_2_yosys.v FLATTEN_OUT=$@.part \
-	  FLATTEN_STAT=$(FLOW_BUILD)/1_synth_stat.txt \
-	  FLATTEN_LIBS="$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(filter %.lib,$(FLOW_VIEW_FILES))" \
-	  yosys -q -c flow/flatten.tcl > $(FLOW_LOGS)/1_flatten.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_flatten.log; exit 1; }
-	mv $@.part $@
-	@echo "synth: $$(cat $(FLOW_LOGS)/1_synth.time)"
+	$(call flow_synth,$(FLOW_ORFS),$(FLOW_LAYOUT_RTL),$@,1_synth)
+
+$(FLOW_BUILD)/synth_rtl.stamp: FORCE | $(FLOW_VIEW_FILES)
+	@python3 flow/stamp.py $@ $(FLOW_RTL) flow/config.mk flow/flatten.tcl $(FLOW_VIEW_FILES) text=mapping=$(FLOW_MAPPING) \
+	  text=base=$(FLOW_BASE_PATCH)
+
+ifneq ($(FLOW_BASE_PATCH),)
+$(FLOW_RTL_NETLIST): $(FLOW_BUILD)/synth_rtl.stamp
+	$(call flow_synth,$(FLOW_BUILD)/orfs_rtl,$(FLOW_RTL),$@,1_synth_rtl)
+else
+$(FLOW_RTL_NETLIST): $(FLOW_BUILD)/synth_rtl.stamp $(FLOW_NETLIST)
+	cp $(FLOW_NETLIST) $@
+endif
 
 # floorplan: core, macros, pins, fences, scan flops, SRAM pin drivers, taps, grid
 $(FLOW_BUILD)/floorplan.stamp: FORCE | $(FLOW_NETLIST)
@@ -159,9 +193,21 @@ $(FLOW_BUILD)/route.stamp: FORCE | $(FLOW_GRT_ODB)
 $(FLOW_ROUTED_ODB): $(FLOW_BUILD)/route.stamp
 	$(call flow_stage,5_route,flow/route.tcl)
 
+# functional ECO on the routed database (FLOW_FUNCTIONAL_ECO), when the layout was built from an
+# earlier RTL; the ECO stage then starts from its database
+FLOW_ECO_IN := $(if $(FLOW_FUNCTIONAL_ECO),$(FLOW_PATCH_ODB),$(FLOW_ROUTED_ODB))
+FLOW_ECO_IN_DRC := $(FLOW_BUILD)/$(if $(FLOW_FUNCTIONAL_ECO),5_patch_drc.rpt,5_route_drc.rpt)
+$(FLOW_BUILD)/patch.stamp: FORCE | $(FLOW_ROUTED_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl \
+	  flow/eco_guides.tcl $(FLOW_FUNCTIONAL_ECO) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
+
+$(FLOW_PATCH_ODB): $(FLOW_BUILD)/patch.stamp
+	$(call flow_stage,5_patch,$(FLOW_FUNCTIONAL_ECO),PATCH_IN=$(FLOW_ROUTED_ODB) PATCH_OUT=$@ \
+	  PATCH_DRC=$(FLOW_BUILD)/5_patch_drc.rpt)
+
 # timing repair on extracted parasitics, and routing of what it changed
-$(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ROUTED_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_ROUTED_ODB) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco_guides.tcl flow/eco.tcl \
+$(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ECO_IN)
+	@python3 flow/stamp.py $@ $(FLOW_ECO_IN) $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/constant_nets.tcl flow/constant_gates.tcl flow/eco_guides.tcl flow/eco.tcl \
 	  flow/eco_extract.tcl \
 	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ECO_ROUNDS),$(FLOW_ECO_ANTENNA_ROUNDS)
 
@@ -174,12 +220,12 @@ ECO_EXTRACT_RULES = ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call ha
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
 ifeq ($(FLOW_ECO_ROUNDS),none)
 	@mkdir -p $(FLOW_LOGS)
-	cp $(FLOW_ROUTED_ODB) $@
+	cp $(FLOW_ECO_IN) $@
 	@echo "5_eco: skipped (FLOW_ECO_ROUNDS=none), the routed database taken as it is" | tee $(FLOW_LOGS)/5_eco.log
 else
-	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ROUTED_ODB) ECO_EXTRACT_NAME=5_eco_before)
-	$(call flow_stage,5_eco_1,flow/eco.tcl,ECO_IN=$(FLOW_ROUTED_ODB) ECO_PARASITICS=5_eco_before ECO_NAME=5_eco_1 \
-	  ECO_DRC=$(FLOW_BUILD)/5_route_drc.rpt \
+	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ECO_IN) ECO_EXTRACT_NAME=5_eco_before)
+	$(call flow_stage,5_eco_1,flow/eco.tcl,ECO_IN=$(FLOW_ECO_IN) ECO_PARASITICS=5_eco_before ECO_NAME=5_eco_1 \
+	  ECO_DRC=$(FLOW_ECO_IN_DRC) \
 	  ECO_OUT=$(FLOW_BUILD)/5_eco_1.odb)
 	$(call flow_stage,5_eco_mid,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_BUILD)/5_eco_1.odb \
 	  ECO_EXTRACT_NAME=5_eco_mid)
@@ -191,7 +237,7 @@ endif
 
 # last routing violations: a cell at each moves along its row and its nets are routed again
 # and the slew misses on the ECO stage's last extraction (none without an ECO stage)
-TOUCHUP_DRC := $(FLOW_BUILD)/$(if $(filter none,$(FLOW_ECO_ROUNDS)),5_route_drc.rpt,5_eco_2_drc.rpt)
+TOUCHUP_DRC := $(if $(filter none,$(FLOW_ECO_ROUNDS)),$(FLOW_ECO_IN_DRC),$(FLOW_BUILD)/5_eco_2_drc.rpt)
 TOUCHUP_ELECTRICAL := $(if $(filter none,$(FLOW_ECO_ROUNDS)),none,$(FLOW_BUILD)/5_eco_after_electrical.rpt)
 $(FLOW_BUILD)/touchup.stamp: FORCE | $(FLOW_ECO_ODB)
 	@python3 flow/stamp.py $@ $(FLOW_ECO_ODB) $(TOUCHUP_DRC) $(filter-out none,$(TOUCHUP_ELECTRICAL)) \

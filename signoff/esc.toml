@@ -3,9 +3,9 @@ include = "signoff/esc.limits.toml"
 design = "design.json"
 patience = 4
 
-# Netlist of synthesis, and the database and GDS of the finish stage
+# Netlist of synthesis of the RTL as it is (flow/flow.mk), and the database and GDS of the finish stage
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/1_synth_rtl.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
