@@ -217,19 +217,24 @@ $(FLOW_BUILD)/eco.stamp: FORCE | $(FLOW_ECO_IN)
 ECO_EXTRACT_RULES = ECO_RULES_ss=$(call handoff_rules,ss) ECO_RULES_ff=$(call handoff_rules,ff)
 
 # FLOW_ECO_ROUNDS=none skips the stage for a time-boxed pass: the routed database is taken as it is.
-$(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
+# The first pass is a target of its own, so that a build stopped in the second pass resumes there.
+FLOW_ECO_1_ODB := $(FLOW_BUILD)/5_eco_1.odb
 ifeq ($(FLOW_ECO_ROUNDS),none)
+$(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.stamp
 	@mkdir -p $(FLOW_LOGS)
 	cp $(FLOW_ECO_IN) $@
 	@echo "5_eco: skipped (FLOW_ECO_ROUNDS=none), the routed database taken as it is" | tee $(FLOW_LOGS)/5_eco.log
 else
+$(FLOW_ECO_1_ODB): $(FLOW_BUILD)/eco.stamp
 	$(call flow_stage,5_eco_before,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ECO_IN) ECO_EXTRACT_NAME=5_eco_before)
 	$(call flow_stage,5_eco_1,flow/eco.tcl,ECO_IN=$(FLOW_ECO_IN) ECO_PARASITICS=5_eco_before ECO_NAME=5_eco_1 \
 	  ECO_DRC=$(FLOW_ECO_IN_DRC) \
-	  ECO_OUT=$(FLOW_BUILD)/5_eco_1.odb)
-	$(call flow_stage,5_eco_mid,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_BUILD)/5_eco_1.odb \
+	  ECO_OUT=$@)
+
+$(FLOW_ECO_ODB): $(FLOW_ECO_1_ODB) $(FLOW_BUILD)/eco.stamp
+	$(call flow_stage,5_eco_mid,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$(FLOW_ECO_1_ODB) \
 	  ECO_EXTRACT_NAME=5_eco_mid)
-	$(call flow_stage,5_eco_2,flow/eco.tcl,ECO_IN=$(FLOW_BUILD)/5_eco_1.odb ECO_PARASITICS=5_eco_mid ECO_NAME=5_eco_2 \
+	$(call flow_stage,5_eco_2,flow/eco.tcl,ECO_IN=$(FLOW_ECO_1_ODB) ECO_PARASITICS=5_eco_mid ECO_NAME=5_eco_2 \
 	  ECO_DRC=$(FLOW_BUILD)/5_eco_1_drc.rpt \
 	  ECO_OUT=$@)
 	$(call flow_stage,5_eco_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_eco_after)
