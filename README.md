@@ -21,7 +21,7 @@ Not signed off. Release 1.0 (tag `v1.0`, notes in [doc/release-1.0.rst](doc/rele
 went out from run 022, one `make signoff` from a clean checkout with an empty build: `SIGNOFF
 OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capacitance pins at ss.
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
-its reason. The bench passes with 99.4% line and 98.7% branch coverage (run 031).
+its reason. The bench passes with 99.4% line and 98.7% branch coverage (`make ci` on 2324271).
 
 The last sign-off run is run 032: `make signoff` at 10 threads on 79212a5 from the straighten
 stage, on the stages of run 031 up to the touch-up (one `make signoff` from an empty build on
@@ -64,8 +64,8 @@ the read registers, the mends of run 030 and the changes of run 031 (run 032 cha
 | forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 032 (79212a5) |
 | pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 032 (79212a5) |
 | pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 032 (79212a5) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants in `make ci` on f220bf8 (the bench case for mutant 18; run 032: 29 of 30) |
-| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage, 032 (79212a5) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants in `make ci` on 2324271 (the RTL and bench of a3e22be) |
+| coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage in `make ci` on 2324271 |
 | setup at ss, both modes | met | **missed**: -0.183 ns (func, `u_arbiter.bank_read[3].held_mask[0]` to `thread[3].u_thread.tx_entry[3]`, 22 of 18,496 endpoints, TNS -0.625 ns) | signoff slack, 032 (79212a5) |
 | hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 032 (79212a5) |
 | slew, capacitance | within the Liberty and design limits | **missed**: 8 slew pins at ss, worst 0.873 ns at `u_arbiter._08991_/A0`; none over capacitance; none at tt or ff | signoff electrical, 032 (79212a5) |
@@ -117,6 +117,15 @@ These were found by reasoning or by probes and are not mended. None of them fail
 - The dc run's older SYNC0 count check fails with `+period_ns=13`, on fc324cc too. The bench runs
   at 12 ns.
 - Reference frames 200 and 201 in tests/cases are no longer compared by the bench.
+- The contention run's two cases of a write cut at b16 + length (a3e22be) are caught only by the
+  MCU's read of the word afterwards: the frames leave alike with and without the mend. In the case
+  with the limit at b64, the second port's working counter falls 147 ns after the limit byte and
+  172 ns before the first frame's end at seed 1; seeds 2 to 6 were run by hand only, with 120 to
+  156 ns on each side. The reference model has no case of these frames, so their expected output
+  comes from the bench alone.
+- The bench's runs took 38.7 s together in `make mutants` on a3e22be and 50.7 s in `make ci` on
+  2324271, both beside layout runs; over 40 s the sign-off command notes that gate simulation and
+  mutants slow down.
 
 ## Layout of the repository
 
