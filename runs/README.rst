@@ -383,3 +383,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean after the detailed route
      - reproduces run 031 up to the ECO stage's first extraction; trials at placement and the tree stage, none adopted
      - 033-empty-build-tree-trials.rst
+   * - 034
+     - 2324271, on run 033's build
+     - straighten (stopped before the session's end)
+     - -0.35 (after the touch-up)
+     - -2.99 (after the touch-up)
+     - +0.10 (after the touch-up)
+     - 628 (run 033)
+     - clean after the touch-up (210 left by the ECO stage)
+     - the flush mend (a3e22be) as a functional ECO on run 033's routed layout; sign-off's equiv, rtl and gatesim pass on the patch stage's database; clock nets at double spacing: not adopted
+     - 034-flush-at-limit-functional-eco.rst
