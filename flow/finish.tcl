@@ -1,7 +1,7 @@
 # esc fill, final database, DEF and netlist
 source flow/common.tcl
 
-read_db $flow_build/5_drive.odb
+read_db $flow_build/5_size.odb
 set block [ord::get_db_block]
 
 # Names

@@ -54,6 +54,7 @@ FLOW_ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FLOW_TOUCHUP_ODB := $(FLOW_BUILD)/5_touchup.odb
 FLOW_STRAIGHTEN_ODB := $(FLOW_BUILD)/5_straighten.odb
 FLOW_DRIVE_ODB := $(FLOW_BUILD)/5_drive.odb
+FLOW_SIZE_ODB := $(FLOW_BUILD)/5_size.odb
 FLOW_FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FLOW_FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -64,7 +65,7 @@ FLOW_CLOCK_REPEATER_SPACING ?= 800
 export FLOW_BUILD FLOW_VIEWS NUM_CORES FLOW_PLACE_DENSITY FLOW_ROUTE_ROUNDS FLOW_ANTENNA_ROUNDS FLOW_ECO_ROUNDS \
   FLOW_ECO_ANTENNA_ROUNDS FLOW_TOUCHUP_ANTENNA_ROUNDS FLOW_CLOCK_REPEATER_SPACING
 
-.PHONY: synth floorplan gplace place cts grt route patch eco touchup straighten drive final floorplan-check FORCE
+.PHONY: synth floorplan gplace place cts grt route patch eco touchup straighten drive size final floorplan-check FORCE
 synth: $(FLOW_NETLIST) $(FLOW_RTL_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_ODB)
 gplace: $(FLOW_GPLACE_ODB)
@@ -77,6 +78,7 @@ eco: $(FLOW_ECO_ODB)
 touchup: $(FLOW_TOUCHUP_ODB)
 straighten: $(FLOW_STRAIGHTEN_ODB)
 drive: $(FLOW_DRIVE_ODB)
+size: $(FLOW_SIZE_ODB)
 final: $(FLOW_FINAL_GDS)
 
 # run-time SRAM views
@@ -273,12 +275,23 @@ $(FLOW_DRIVE_ODB): $(FLOW_BUILD)/drive.stamp
 	$(call flow_stage,5_drive,flow/drive.tcl)
 	$(call flow_stage,5_drive_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_drive_after)
 
+# cells of the paths that still fail setup sized up on the drive stage's last extraction, and a
+# new extraction
+$(FLOW_BUILD)/size.stamp: FORCE | $(FLOW_DRIVE_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_DRIVE_ODB) $(FLOW_BUILD)/5_drive_after_ss.spef $(FLOW_BUILD)/5_drive_after_ff.spef \
+	  $(FLOW_SDC) flow/common.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/eco_guides.tcl flow/eco_extract.tcl flow/size.tcl \
+	  text=rules=$(call handoff_rules,ss),$(call handoff_rules,ff) text=rounds=$(FLOW_ROUTE_ROUNDS),$(FLOW_TOUCHUP_ANTENNA_ROUNDS)
+
+$(FLOW_SIZE_ODB): $(FLOW_BUILD)/size.stamp
+	$(call flow_stage,5_size,flow/size.tcl)
+	$(call flow_stage,5_size_after,flow/eco_extract.tcl,$(ECO_EXTRACT_RULES) ECO_EXTRACT_ODB=$@ ECO_EXTRACT_NAME=5_size_after)
+
 # fill, final database, DEF, netlist and GDS
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 FLOW_SRAM_GDS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
-$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_DRIVE_ODB)
-	@python3 flow/stamp.py $@ $(FLOW_DRIVE_ODB) flow/common.tcl flow/finish.tcl
+$(FLOW_BUILD)/final.stamp: FORCE | $(FLOW_SIZE_ODB)
+	@python3 flow/stamp.py $@ $(FLOW_SIZE_ODB) flow/common.tcl flow/finish.tcl
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.stamp
 	$(call flow_stage,6_final,flow/finish.tcl)
