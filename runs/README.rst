@@ -393,3 +393,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean after the touch-up (210 left by the ECO stage)
      - the flush mend (a3e22be) as a functional ECO on run 033's routed layout; sign-off's equiv, rtl and gatesim pass on the patch stage's database; clock nets at double spacing: not adopted
      - 034-flush-at-limit-functional-eco.rst
+   * - 035
+     - 80fe823, from the straighten stage on run 034's build
+     - sign-off (SIGNOFF OPEN, 27 passed; slack -0.113 ns, 4 slew pins)
+     - -0.113 (sign-off)
+     - -0.724 (sign-off)
+     - +0.084 (sign-off)
+     - 628 (run 033)
+     - clean
+     - 4 slew pins at ss; no antenna net; first sign-off of the patch stage and of da20691's straighten stage
+     - 035-patched-layout-signoff.rst

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_032.png)
+![routed layout, met1 to met4](runs/esc_routed_035.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -23,75 +23,64 @@ OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capaci
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
 its reason. The bench passes with 99.4% line and 98.7% branch coverage (`make ci` on 2324271).
 
-The last sign-off run is run 032: `make signoff` at 10 threads on 79212a5 from the straighten
-stage, on the stages of run 031 up to the touch-up. Run 032 ended `SIGNOFF OPEN`: 27 checks pass,
+The last sign-off run is run 035: `make signoff` at 10 threads on 80fe823 from the straighten
+stage, on the stages of run 034 up to the touch-up. Run 035 ended `SIGNOFF OPEN`: 27 checks pass,
 among them routing, DRC, LVS, antenna, the power grid, static IR drop, crossings, equivalence, gate
 simulation, clock slew and hold in both modes. Slack and electrical are open: setup at ss misses by
-0.183 ns on a thread's transmit entry (22 of 18,496 endpoints, TNS -0.625 ns), and 8 pins at ss are
+0.113 ns on the threads' register read (26 of 18,496 endpoints, TNS -0.724 ns), and 4 pins at ss are
 over the slew limit, none over capacitance and none at tt or ff. Our clock report fails on
-`clk_core` insertion, 4.453 ns against 3.5 ns; skew is 0.496 ns. Every open item stands in
+`clk_core` insertion, 4.440 ns against 3.5 ns; skew is 0.502 ns. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and the run records are in
 [runs/](runs/README.rst).
 
-Main's RTL has changed since run 032 (a3e22be): a thread writes its pending process-memory word
-back once processing has stopped at b16 + length, where before the word waited for the frame's end
-and could overwrite a later write of the same word by another thread. The layout takes the change
-as a functional ECO. The layout stages synthesize the RTL as it stood before a3e22be
-(flow/eco/flush_at_limit.base.patch, which gives run 033's netlist byte for byte), and the patch
-stage (flow/eco/flush_at_limit.tcl, run by the flow from 2324271) adds an and2b_1 and an or2_1 in
-front of each thread's `mem_flush` flop on the routed database. Sign-off takes
-build/flow/1_synth_rtl.v, the synthesis of the RTL as it is, as the synthesized netlist. A run
-from the RTL as it is, with `FLOW_BASE_PATCH` and `FLOW_FUNCTIONAL_ECO` empty, needs neither file.
+The layout has the RTL as it is, with a3e22be's mend (a thread writes its pending process-memory
+word back once processing has stopped at b16 + length), as a functional ECO. The layout stages
+synthesize the RTL as it stood before a3e22be (flow/eco/flush_at_limit.base.patch, which gives
+run 033's netlist byte for byte), and the patch stage (flow/eco/flush_at_limit.tcl) adds an
+and2b_1 and an or2_1 in front of each thread's `mem_flush` flop on the routed database. Sign-off
+takes build/flow/1_synth_rtl.v, the synthesis of the RTL as it is, as the synthesized netlist, and
+its equivalence, rtl and gate-simulation checks pass on the patched layout in run 035. A run from
+the RTL as it is, with `FLOW_BASE_PATCH` and `FLOW_FUNCTIONAL_ECO` empty, needs neither file.
 
-Run 034 ran `make signoff` on 2324271, on run 033's build (an empty build on 260b2ec and f220bf8
-whose stages up to the route main's equal), and was stopped in the straighten stage so that the
-session's work could land; it has no sign-off verdict, and main's stages from the patch stage on,
-the straighten stage of da20691 among them, have not yet been through a sign-off run. Its ECO stage
-ended at -0.35 ns and 99 slew pins at ss on its last extraction (run 031 there: -0.34 ns, 64 pins)
-with 210 routing violations, which the touch-up cleared; after the touch-up: -0.35 ns, TNS
--2.99 ns, 84 slew pins. The sign-off command's equiv, rtl and gatesim
-checks passed on the patch stage's database in a scratch build (runs/034).
+Main's flow has a size stage after the drive stage (1be76e5) that has not been through a sign-off
+run. It sizes up cells and swaps pins on the paths that still fail setup, on the drive stage's
+last extraction, and adds no cell. On run 035's drive database, a trial of the same repair outside
+the flow took setup on that extraction from -0.11 to +0.06 ns with 22 cells resized (runs/035).
 
-Since run 031:
-- A straighten stage after the touch-up puts the repeater chains of the paths within 0.1 ns of
-  failing back on a line between their ends where the global route had laid them on a detour.
-  Setup went from -0.336 to -0.183 ns and TNS from -2.658 to -0.625 ns.
-- The drive stage splits a net that it could not mend before half way along its route to the
-  farthest load. Slew pins went from 16 to 8.
-
-The picture shows met1 to met4 of the GDS of run 032: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 035: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
 `WINDOWS` is 6. The first synthesis gave 64,607 cells at eight windows against about 39,000
 planned, so six, the count in the allowed range nearest the plan, was chosen. Synthesis by unit
-gave 46,746 cells with the lookahead mapping (run 008) and gives 51,184 with the prefix mapping,
-the read registers, the mends of run 030 and the changes of run 031 (run 032 changed no RTL).
+gave 46,746 cells with the lookahead mapping (run 008). With the prefix mapping, the read
+registers, the mends of run 030, the changes of run 031 and a3e22be, sign-off counts 51,083 cells
+in build/flow/1_synth_rtl.v (run 035).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 032 (79212a5) |
-| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 032 (79212a5) |
-| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 032 (79212a5) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 035 (80fe823) |
+| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 035 (80fe823) |
+| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 035 (80fe823) |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants in `make ci` on 2324271 (the RTL and bench of a3e22be) |
 | coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage in `make ci` on 2324271 |
-| setup at ss, both modes | met | **missed**: -0.183 ns (func, `u_arbiter.bank_read[3].held_mask[0]` to `thread[3].u_thread.tx_entry[3]`, 22 of 18,496 endpoints, TNS -0.625 ns) | signoff slack, 032 (79212a5) |
-| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 032 (79212a5) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 8 slew pins at ss, worst 0.873 ns at `u_arbiter._08991_/A0`; none over capacitance; none at tt or ff | signoff electrical, 032 (79212a5) |
-| antennas | no net over the rule | met | signoff antenna, 032 (79212a5) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.453 ns at ss on extracted parasitics; skew met, 0.496 ns | make reports, 032 (79212a5) |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.634 ns; skew at most 0.326 ns on the rx clocks and 0.229 ns on tx_clk at ss | make reports, 032 (79212a5) |
-| clock slew at tt | at most 150 ps | 134.8 ps at worst | signoff clocks, 032 (79212a5) |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.380 ns at ss, all 16 buses | make reports, 032 (79212a5) |
+| setup at ss, both modes | met | **missed**: -0.113 ns (func, `thread[3].u_thread.treg_addr[3]` to `u_regs.treg_rdata_units_q[31]`, 26 of 18,496 endpoints, TNS -0.724 ns) | signoff slack, 035 (80fe823) |
+| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 035 (80fe823) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 4 slew pins at ss, worst 0.883 ns at `u_arbiter._09059_/Y` and `wire8441/A`; none over capacitance; none at tt or ff | signoff electrical, 035 (80fe823) |
+| antennas | no net over the rule | met | signoff antenna, 035 (80fe823) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.440 ns at ss on extracted parasitics; skew met, 0.502 ns | make reports, 035 (80fe823) |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.635 ns; skew at most 0.324 ns on the rx clocks and 0.231 ns on tx_clk at ss | make reports, 035 (80fe823) |
+| clock slew at tt | at most 150 ps | 134.4 ps at worst | signoff clocks, 035 (80fe823) |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.360 ns at ss, all 16 buses | make reports, 035 (80fe823) |
 | global routing overflow | none | **missed**: 628 tracks (met1 180, met2 45, met3 382, met4 21); detailed routing converged despite it | make grt, 031 (314d992) |
-| detailed routing | no markers | none after the drive stage (0 after the route, the ECO stage, the touch-up and the straighten stage) | signoff routing, 032 (79212a5) |
-| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 032 (79212a5) |
-| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 032 (79212a5) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 032 (79212a5) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,184 | signoff size, 032 (79212a5) |
-| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.9% of it in cells and macros after routing | make reports, 032 (79212a5) |
+| detailed routing | no markers | none after the drive stage (0 after the route, the patch stage, the touch-up and the straighten stage) | signoff routing, 035 (80fe823) |
+| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 035 (80fe823) |
+| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 035 (80fe823) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 035 (80fe823) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,083 | signoff size, 035 (80fe823) |
+| die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.9% of it in cells and macros after routing | make reports, 035 (80fe823) |
 
 ## Known weaknesses
 
