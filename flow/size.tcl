@@ -1,13 +1,15 @@
-# esc last setup repair on the routed database: cells of the failing paths sized up, pins swapped
+# esc last setup repair on the routed database: cells of the failing paths sized up
 #
 # The drive stage's last extraction of run 035 had setup at -0.11 ns at ss (TNS -0.70 ns, 37
-# endpoints within the ECO stage's margin): the threads' register read into u_regs.treg_rdata_units_q
+# endpoints within a 0.05 ns margin): the threads' register read into u_regs.treg_rdata_units_q
 # through an or4_1 of 1.44 ns, the DC unit's SYNC1 time, the arbiter's write buffer 3 and
-# thread[3]'s tx_entry. On that database and its SPEF, sizing and pin swaps alone (22 cells sized
-# up, 18 pin swaps, no cell added) took setup to +0.06 ns at ss, with hold at ff unchanged at
-# +0.10 ns (trial outside the flow). Sizing keeps every net, so each net keeps its extracted
+# thread[3]'s tx_entry. Sizing keeps every net and every pin, so each net keeps its extracted
 # parasitics and only the nets of the resized cells and of the cells that the legalizer moved are
-# routed again. Buffering is left out for the reason given in flow/eco.tcl.
+# routed again. Buffering is left out for the reason given in flow/eco.tcl. Pin swaps are left out
+# too: on run 035's drive database, sizing with swaps read +0.06 ns on the drive stage's SPEF, but
+# the next extraction read -0.24 ns (run 036). Swaps on the register read's nor4_4 and or4_4 had
+# moved u_regs._1610_ from pin D to A and u_regs._1621_ from D to C, and those arcs took 0.23 and
+# 0.13 ns more; the SPEF's parasitics are read against the pins that they were extracted for.
 source flow/common.tcl
 source flow/routing.tcl
 source flow/antenna_rounds.tcl
@@ -54,7 +56,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup
 puts "size: after repair, on the drive stage's parasitics"
 report_worst_slack -max
 report_tns -max
@@ -75,7 +77,8 @@ unlock_cells $locked
 check_placement -verbose
 global_connect
 
-# Nets of the resized, moved and pin-swapped cells, and nets with the router's extension points
+# Nets of the resized and moved cells (and of any cell whose pins changed, which no move here
+# does), and nets with the router's extension points
 # (flow/eco.tcl), are routed again from a fresh global route; a new guide that detours takes the
 # old ones back.
 set touched [dict create]
