@@ -100,4 +100,4 @@ Setup and the slew pins are still open, and so is clk_core's insertion delay. Ou
 on the drive stage's database and SPEF, a trial of ``repair_timing -setup -sequence sizeup,swap``
 with a 0.05 ns margin sized up 22 cells and swapped pins on 18. It added no cell. Setup went
 from -0.11 ns to +0.06 ns on that SPEF, and hold stayed at +0.10 ns. 1be76e5 adds this repair to
-the flow as the size stage, after the drive stage.
+the flow as the size stage, after the drive stage; run 036 tried it.

@@ -403,3 +403,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean
      - 4 slew pins at ss; no antenna net; first sign-off of the patch stage and of da20691's straighten stage
      - 035-patched-layout-signoff.rst
+   * - 036
+     - 1be76e5 and 2f28418, from the size stage on run 035's build
+     - size (stopped in the hand-off views; then ``make size`` with 2f28418)
+     - +0.04 (size stage's extraction; -0.24 with pin swaps)
+     - 0 (size stage's extraction)
+     - +0.10 (size stage's extraction)
+     - 628 (run 033)
+     - clean after the size stage
+     - 26 cells sized up, no cell added; 4 slew pins at ss; pin swaps not adopted
+     - 036-size-stage.rst

@@ -42,10 +42,11 @@ takes build/flow/1_synth_rtl.v, the synthesis of the RTL as it is, as the synthe
 its equivalence, rtl and gate-simulation checks pass on the patched layout in run 035. A run from
 the RTL as it is, with `FLOW_BASE_PATCH` and `FLOW_FUNCTIONAL_ECO` empty, needs neither file.
 
-Main's flow has a size stage after the drive stage (1be76e5) that has not been through a sign-off
-run. It sizes up cells and swaps pins on the paths that still fail setup, on the drive stage's
-last extraction, and adds no cell. On run 035's drive database, a trial of the same repair outside
-the flow took setup on that extraction from -0.11 to +0.06 ns with 22 cells resized (runs/035).
+Main's flow has a size stage after the drive stage (1be76e5, sizing only since 2f28418) that has
+not been through the sign-off command. It sizes up cells on the paths that still fail setup, on
+the drive stage's last extraction, and adds no cell. In run 036, on run 035's drive database, it
+sized up 26 cells, and its own extraction then read setup +0.04 ns at ss, TNS 0, hold +0.10 ns and
+4 slew pins (runs/036). A first version that also swapped pins read -0.24 ns there.
 
 The picture shows met1 to met4 of the GDS of run 035: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
@@ -164,7 +165,7 @@ missing file was ABC's own output in its temporary folder), which it never did a
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make touchup`, `make straighten`, `make drive`, `make size`, `make final` | the flow up to that stage (`eco` runs two passes, each on an extraction of its input, the first a target of its own, build/flow/5_eco_1.odb, so that a build stopped in the second pass resumes there: it delays the clock of the register file's read flops (useful skew), gives each load of a gate that tie cells make constant a tie cell of its own, repairs slew, capacitance and timing, puts in antenna diodes and routes what it changed and the nets at the last route's violations, giving a net that the reroute detours its routed guides back or guides over its pins' box; `touchup` moves a cell at each routing violation left after the ECO stage along its row and routes its nets again; `straighten` puts the repeater chains of the paths within 0.1 ns of failing (up to 20 paths to each endpoint), where they stand on a detour, back on an L between their ends with one repeater for each 600 um, and routes their nets again; `drive` gives each net still over the slew limit on a new extraction the strongest driver of its kind, or a buffer half way to a few distant loads or half way along its route to the farthest load, and routes what changed; `size` sizes up cells and swaps pins on the paths that still fail setup on the drive stage's last extraction, adding no cell, and routes the nets of the cells that changed or moved; `final` ends with the GDS); a stage reruns only when the content of its inputs changed |
+| `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make touchup`, `make straighten`, `make drive`, `make size`, `make final` | the flow up to that stage (`eco` runs two passes, each on an extraction of its input, the first a target of its own, build/flow/5_eco_1.odb, so that a build stopped in the second pass resumes there: it delays the clock of the register file's read flops (useful skew), gives each load of a gate that tie cells make constant a tie cell of its own, repairs slew, capacitance and timing, puts in antenna diodes and routes what it changed and the nets at the last route's violations, giving a net that the reroute detours its routed guides back or guides over its pins' box; `touchup` moves a cell at each routing violation left after the ECO stage along its row and routes its nets again; `straighten` puts the repeater chains of the paths within 0.1 ns of failing (up to 20 paths to each endpoint), where they stand on a detour, back on an L between their ends with one repeater for each 600 um, and routes their nets again; `drive` gives each net still over the slew limit on a new extraction the strongest driver of its kind, or a buffer half way to a few distant loads or half way along its route to the farthest load, and routes what changed; `size` sizes up cells on the paths that still fail setup on the drive stage's last extraction, adding no cell, and routes the nets of the cells that changed or moved; `final` ends with the GDS); a stage reruns only when the content of its inputs changed |
 | `make patch` | the functional ECO between the route and the ECO stage: `FLOW_BASE_PATCH` (flow/eco/flush_at_limit.base.patch) takes the RTL back to the state that the layout stages synthesize, and `FLOW_FUNCTIONAL_ECO` (flow/eco/flush_at_limit.tcl) brings the routed database to the RTL as it is; `make synth` also synthesizes the RTL as it is into build/flow/1_synth_rtl.v, the netlist that `signoff` takes as the synthesized one. With both variables empty on make's command line the layout is built from the RTL as it is, with no patch stage |
 | `make bench` | `signoff` design and bench checks |
 | `make cases` | regenerate tests/cases from the reference model |
