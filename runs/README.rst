@@ -413,3 +413,13 @@ record says otherwise; hold is at ff n40C 1.95 V.
      - clean after the size stage
      - 26 cells sized up, no cell added; 4 slew pins at ss; pin swaps not adopted
      - 036-size-stage.rst
+   * - 037
+     - 2f28418, from the final stage on run 036's build
+     - sign-off (SIGNOFF FAIL, 27 passed; slack failed on the pending row alone, setup +0.034 ns; 4 slew pins)
+     - +0.034 (sign-off)
+     - 0 (sign-off)
+     - +0.084 (sign-off)
+     - 628 (run 033)
+     - clean
+     - 4 slew pins at ss; setup met; the slack check failed on the stale pending row for setup, removed since
+     - 037-size-stage-signoff.rst

@@ -8,7 +8,7 @@ memories and registers through a 32-bit register port. A distributed-clock unit 
 time, stamps latch edges and drives two SYNC outputs, and the MCU's 140-bit flash bus passes
 through with one register stage.
 
-![routed layout, met1 to met4](runs/esc_routed_035.png)
+![routed layout, met1 to met4](runs/esc_routed_037.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -23,14 +23,16 @@ OPEN`, setup -0.993 ns at ss on the threads' register read, 99 slew and 5 capaci
 The RTL was frozen at fd415b7. Every change since is listed in the plan's RTL freeze section with
 its reason. The bench passes with 99.4% line and 98.7% branch coverage (`make ci` on 2324271).
 
-The last sign-off run is run 035: `make signoff` at 10 threads on 80fe823 from the straighten
-stage, on the stages of run 034 up to the touch-up. Run 035 ended `SIGNOFF OPEN`: 27 checks pass,
-among them routing, DRC, LVS, antenna, the power grid, static IR drop, crossings, equivalence, gate
-simulation, clock slew and hold in both modes. Slack and electrical are open: setup at ss misses by
-0.113 ns on the threads' register read (26 of 18,496 endpoints, TNS -0.724 ns), and 4 pins at ss are
-over the slew limit, none over capacitance and none at tt or ff. Our clock report fails on
-`clk_core` insertion, 4.440 ns against 3.5 ns; skew is 0.502 ns. Every open item stands in
-[signoff/pending](signoff/pending) with its figure, and the run records are in
+The last sign-off run is run 037: `make signoff` at 10 threads on 2f28418 from the final stage,
+on the stages of run 036 up to the new size stage. Run 037 ended `SIGNOFF FAIL` with 27 checks
+passed, among them routing, DRC, LVS, antenna, the power grid, static IR drop, crossings,
+equivalence, gate simulation and clock slew. Setup and hold are met at every corner in both modes:
+setup +0.034 ns at ss, with no failing endpoint, and hold +0.084 ns. The slack check failed only because signoff/pending
+still held a row for setup, and the sign-off command asks for a row under which nothing fails to
+be removed; the row is removed here, so the check has not yet passed in a run. Electrical is open:
+4 pins at ss are over the slew limit, none is over capacitance, and none is at tt or ff. Our clock
+report fails on `clk_core` insertion, 4.441 ns against 3.5 ns; skew is 0.503 ns. Every open item
+stands in [signoff/pending](signoff/pending) with its figure, and the run records are in
 [runs/](runs/README.rst).
 
 The layout has the RTL as it is, with a3e22be's mend (a thread writes its pending process-memory
@@ -39,16 +41,15 @@ synthesize the RTL as it stood before a3e22be (flow/eco/flush_at_limit.base.patc
 run 033's netlist byte for byte), and the patch stage (flow/eco/flush_at_limit.tcl) adds an
 and2b_1 and an or2_1 in front of each thread's `mem_flush` flop on the routed database. Sign-off
 takes build/flow/1_synth_rtl.v, the synthesis of the RTL as it is, as the synthesized netlist, and
-its equivalence, rtl and gate-simulation checks pass on the patched layout in run 035. A run from
+its equivalence, rtl and gate-simulation checks pass on the patched layout in runs 035 and 037. A run from
 the RTL as it is, with `FLOW_BASE_PATCH` and `FLOW_FUNCTIONAL_ECO` empty, needs neither file.
 
-Main's flow has a size stage after the drive stage (1be76e5, sizing only since 2f28418) that has
-not been through the sign-off command. It sizes up cells on the paths that still fail setup, on
-the drive stage's last extraction, and adds no cell. In run 036, on run 035's drive database, it
-sized up 26 cells, and its own extraction then read setup +0.04 ns at ss, TNS 0, hold +0.10 ns and
-4 slew pins (runs/036). A first version that also swapped pins read -0.24 ns there.
+The size stage (2f28418) sizes up cells on the paths that still fail setup, on the drive stage's
+last extraction, and adds no cell. In run 036 it sized up 26 cells, and setup went from -0.113 ns
+(run 035's sign-off) to +0.034 ns (run 037's). A first version that also swapped pins read
+-0.24 ns on its own extraction (runs/036).
 
-The picture shows met1 to met4 of the GDS of run 035: the port strip on the west edge, the flash
+The picture shows met1 to met4 of the GDS of run 037: the port strip on the west edge, the flash
 column beside it, SRAM rows north and south, and the central band between them, with the threads,
 windows and arbiter in its west part and the DC unit, register file and host port at its east end.
 
@@ -62,25 +63,25 @@ in build/flow/1_synth_rtl.v (run 035).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 035 (80fe823) |
-| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 035 (80fe823) |
-| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 035 (80fe823) |
+| forwarding rate, workload | at least 99.9 Mb/s | 99.997 Mb/s | signoff bench, 037 (2f28418) |
+| pin-to-pin delay, workload | at most 600 ns | 535.1 ns | signoff bench, 037 (2f28418) |
+| pin-to-pin delay spread | at most 60 ns | 39.1 ns | signoff bench, 037 (2f28418) |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants in `make ci` on 2324271 (the RTL and bench of a3e22be) |
 | coverage, lines and branches | at least 90% each | 99.4%, 98.7% | signoff coverage in `make ci` on 2324271 |
-| setup at ss, both modes | met | **missed**: -0.113 ns (func, `thread[3].u_thread.treg_addr[3]` to `u_regs.treg_rdata_units_q[31]`, 26 of 18,496 endpoints, TNS -0.724 ns) | signoff slack, 035 (80fe823) |
-| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 035 (80fe823) |
-| slew, capacitance | within the Liberty and design limits | **missed**: 4 slew pins at ss, worst 0.883 ns at `u_arbiter._09059_/Y` and `wire8441/A`; none over capacitance; none at tt or ff | signoff electrical, 035 (80fe823) |
-| antennas | no net over the rule | met | signoff antenna, 035 (80fe823) |
-| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.440 ns at ss on extracted parasitics; skew met, 0.502 ns | make reports, 035 (80fe823) |
-| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.635 ns; skew at most 0.324 ns on the rx clocks and 0.231 ns on tx_clk at ss | make reports, 035 (80fe823) |
-| clock slew at tt | at most 150 ps | 134.4 ps at worst | signoff clocks, 035 (80fe823) |
-| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.360 ns at ss, all 16 buses | make reports, 035 (80fe823) |
+| setup at ss, both modes | met | met, +0.034 ns (func at ss), no failing endpoint; the check failed on signoff/pending's row for setup, removed since | signoff slack, 037 (2f28418) |
+| hold at ff, both modes | met | met, +0.084 ns, outputs included | signoff slack, 037 (2f28418) |
+| slew, capacitance | within the Liberty and design limits | **missed**: 4 slew pins at ss, worst 0.883 ns at `u_arbiter._09059_/Y` and `wire8441/A`; none over capacitance; none at tt or ff | signoff electrical, 037 (2f28418) |
+| antennas | no net over the rule | met | signoff antenna, 037 (2f28418) |
+| clk_core insertion delay and skew | at most 3.5 ns and 0.6 ns | **missed** insertion: 4.441 ns at ss on extracted parasitics; skew met, 0.503 ns | clock report on the final database, 037 (2f28418) |
+| port clock insertion delay and skew | at most 3.0 ns and 0.5 ns | at most 1.635 ns; skew at most 0.324 ns on the rx clocks and 0.230 ns on tx_clk at ss | clock report on the final database, 037 (2f28418) |
+| clock slew at tt | at most 150 ps | 134.4 ps at worst | signoff clocks, 037 (2f28418) |
+| Gray bus skew, launch to capture | at most 1.5 ns, 8 ns | at most 1.071 ns and 6.360 ns at ss, all 16 buses | Gray report on the final database, 037 (2f28418) |
 | global routing overflow | none | **missed**: 628 tracks (met1 180, met2 45, met3 382, met4 21); detailed routing converged despite it | make grt, 031 (314d992) |
-| detailed routing | no markers | none after the drive stage (0 after the route, the patch stage, the touch-up and the straighten stage) | signoff routing, 035 (80fe823) |
-| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 035 (80fe823) |
-| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 035 (80fe823) |
-| DRC and LVS | clean | clean | signoff drc and lvs, 035 (80fe823) |
-| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,083 | signoff size, 035 (80fe823) |
+| detailed routing | no markers | none after the size stage (0 after the route, the patch stage, the touch-up, the straighten and the drive stage) | signoff routing, 037 (2f28418) |
+| static IR drop | at most 3% per rail | 0.282% (5.07 mV), at tt with the workload's activity; the SRAMs' share rests on their typical view | signoff ir, 037 (2f28418) |
+| power at tt | none | 95.0 mW (estimate; the SRAMs have a typical view only) | signoff power, 037 (2f28418) |
+| DRC and LVS | clean | clean | signoff drc and lvs, 037 (2f28418) |
+| synthesized cells | at most 117,000 (1.5 x 78,000) | 51,083 | signoff size, 037 (2f28418) |
 | die and core | freeze outline, 4,450,000 to 4,460,000 um2 | die 2,572.32 x 1,732.64 um (4,456,905 um2), fixed in the floorplan; core 2,531.84 x 1,689.12 um, 56.9% of it in cells and macros after routing | make reports, 035 (80fe823) |
 
 ## Known weaknesses
